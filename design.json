@@ -1,0 +1,133 @@
+{
+  "top": "wpq_top",
+  "files": [
+    "rtl/wpq_pkg.sv",
+    "rtl/wpq_sram_256x128.sv",
+    "rtl/wpq_regfile_64x64.sv",
+    "rtl/wpq_clock_gate.sv",
+    "rtl/wpq_clock_mux.sv",
+    "rtl/wpq_clock_divider.sv",
+    "rtl/wpq_sync.sv",
+    "rtl/wpq_reset_sync.sv",
+    "rtl/wpq_secded_enc.sv",
+    "rtl/wpq_secded_dec.sv",
+    "rtl/wpq_async_fifo.sv",
+    "rtl/wpq_gearbox_tx.sv",
+    "rtl/wpq_gearbox_rx.sv",
+    "rtl/wpq_match_array.sv",
+    "rtl/wpq_retry_engine.sv",
+    "rtl/wpq_issue.sv",
+    "rtl/wpq_channel.sv",
+    "rtl/wpq_ingress.sv",
+    "rtl/wpq_slot_alloc.sv",
+    "rtl/wpq_line_store.sv",
+    "rtl/wpq_response_merge.sv",
+    "rtl/wpq_reg_port.sv",
+    "rtl/wpq_regs.sv",
+    "rtl/wpq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "mclk0",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mclk1",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mclk2",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "mclk3",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mclk0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "mclk1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "mclk2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "mclk3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wpq_tb",
+    "files": [
+      "model/wpq_ref_model.sv",
+      "tb/wpq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wpq_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/wpq_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
