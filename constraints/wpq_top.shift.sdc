@@ -1,0 +1,67 @@
+# ============================================================================
+# wpq_top.shift.sdc : top level, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Shift mode: both clock muxes pass scan_clk, every scan flop takes its chain
+# input and the reset synchronizer outputs are forced inactive.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so its arcs carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Ports, scan_clk
+# ----------------------------------------------------------------------------
+# Every register runs on scan_clk here, so the chain ports and the functional
+# ports alike get a fifth of its period outside.
+source /opt/signoff/sdc.tcl
+
+set scan_outside  [at_mean_arrival scan_clk]
+set clock_ports   [get_ports {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3 scan_clk}]
+set mode_ports    [get_ports {scan_mode scan_en}]
+set reset_ports   [get_ports *_rst_n]
+set data_inputs   [get_ports -filter "direction == input" *]
+set data_inputs   [lmap port $data_inputs {
+    if {$port in $clock_ports || $port in $mode_ports || $port in $reset_ports} continue
+    set port
+}]
+
+set_input_delay  {*}$scan_outside -max 2000 $data_inputs
+set_input_delay  {*}$scan_outside -min 0    $data_inputs
+set_output_delay {*}$scan_outside -max 2000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0    [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+# The resets still clear the synchronizers asynchronously, which run on
+# scan_clk here, so one scan_clk period bounds them.
+set_max_delay 10000 -ignore_clock_latency -from $reset_ports
+# The resets are asynchronous to scan_clk, so hold has no meaning.
+set_false_path -hold -from $reset_ports
