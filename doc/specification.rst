@@ -1,0 +1,1388 @@
+=====================================
+Wetterhorn-WPQ write-pending queue
+=====================================
+
+.. contents::
+   :local:
+   :depth: 1
+
+1 Design
+========
+
+Wetterhorn-WPQ is the write-pending queue of a persistent-memory module
+controller. It takes 64-byte line writes and line reads from the link layer on a
+256-bit valid/ready channel, keeps the written lines in on-die SRAM and drains
+them to four media channels. A read that finds a queued write of its line is
+answered from the queue, and a read that misses is sent to the media. A media
+write that fails is reissued to a spare line, and later writes to the line wait
+until the new location is known.
+
+The queue runs at 1.05 GHz (core_clk, 952 ps) in ASAP7. It accepts one line
+write every three core cycles, which is 22.4 GB/s of line data. Each channel
+drains one line every four mclk_div2 cycles (10 ns), so the four channels
+together drain one line every 2.5 ns against one write every 2.857 ns. A read
+that hits the queue returns its first data 10 core cycles after acceptance.
+
+The host line address has 34 bits. Its two low bits select the channel, and
+the channel works on the 32-bit channel line address (line[33:2]). Every line
+of the media and every spare line is named by such a channel line address.
+
+2 Levels and units
+==================
+
+The design has two implementation levels. The top, wpq_top, holds the host
+interface, the line data and the response merge. It contains four copies of the
+hardened partition wpq_channel (u_channel0 to u_channel3), one per media
+channel. The units of each level are listed below, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Level
+     - Module
+     - Function
+   * - top
+     - wpq_top
+     - Top netlist, clock muxes, reset synchronizers
+   * - top
+     - wpq_ingress
+     - Host request port, sequence numbers, channel selection, dispatch credits
+   * - top
+     - wpq_slot_alloc
+     - Free list of the 512 line slots
+   * - top
+     - wpq_line_store
+     - Eight 256x128 SRAMs, port arbitration, two-line write buffer
+   * - top
+     - wpq_response_merge
+     - Host response port, 8-line response buffer, merge of forwarded and media reads
+   * - top
+     - wpq_reg_port, wpq_regs
+     - cfg_clk request/acknowledge handshake, register file in core_clk
+   * - channel
+     - wpq_channel
+     - Partition netlist, clock divider and muxes, reset synchronizers, pin registers
+   * - channel
+     - wpq_match_array
+     - MATCH_ENTRIES address entries in flops, one search a cycle
+   * - channel
+     - wpq_issue
+     - Drain selection, media command build, read tracker (16 reads)
+   * - channel
+     - wpq_retry_engine
+     - 16-entry pending-remap table, spare allocation, hold release
+   * - channel
+     - wpq_secded_enc, wpq_secded_dec
+     - SEC-DED (72,64) per 64 bits
+   * - channel
+     - wpq_async_fifo
+     - 64x128 two-clock FIFO with Gray pointers, one each way
+   * - channel
+     - wpq_gearbox_tx, wpq_gearbox_rx
+     - 1:2 and 2:1 between mclk_div2 and mclk
+   * - both
+     - wpq_sram_256x128, wpq_regfile_64x64, wpq_clock_gate, wpq_clock_mux,
+       wpq_clock_divider, wpq_sync, wpq_reset_sync
+     - Wrappers around macros and special cells
+
+The package wpq_pkg holds the sizes that both levels share. They are given in
+the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Name
+     - Value
+     - Meaning
+   * - MATCH_ENTRIES
+     - 128
+     - Match entries per channel, the sizing parameter (32 to 160)
+   * - SLOTS
+     - 512
+     - Line slots at the top, slot[8] is the bank and slot[7:0] the SRAM address
+   * - READ_TRACKERS
+     - 16
+     - Missed reads outstanding per channel
+   * - REMAP_ENTRIES
+     - 16
+     - Pending-remap entries per channel
+   * - RSP_CREDITS
+     - 8
+     - Lines of the response buffer
+   * - LINE_BITS, CHANNEL_LINE_BITS
+     - 34, 32
+     - Host line address, channel line address
+   * - ID_BITS, SEQ_BITS, TAG_BITS
+     - 8, 16, 8
+     - Host request id, write sequence number, media command tag
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed below. core_clk, each mclk and cfg_clk are mutually
+asynchronous. mclk_div2 is divided from mclk in each partition, and the paths
+between mclk and mclk_div2 are timed both ways without exceptions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 20 20
+
+   * - Clock
+     - Period
+     - Source
+     - Uncertainty (setup / hold)
+     - Insertion limit
+   * - core_clk
+     - 0.952 ns
+     - top port core_clk, muxed at the top, partition pin core_clk
+     - 30 / 8 ps
+     - 640 ps from the top pin to any sink
+   * - mclk
+     - 1.25 ns
+     - top ports mclk0 to mclk3, partition pin mclk
+     - 35 / 8 ps
+     - 380 ps from the partition pin
+   * - mclk_div2
+     - 2.5 ns
+     - divide-by-2 register on mclk in each partition
+     - 60 / 8 ps
+     - 450 ps from the partition pin
+   * - cfg_clk
+     - 10 ns
+     - top port cfg_clk
+     - none / 8 ps
+     - none
+   * - scan_clk
+     - 10 ns
+     - top port scan_clk, partition pin scan_clk
+     - none / 8 ps
+     - none
+
+Each level muxes each of its own clock roots with scan_clk in wpq_clock_mux,
+selected by scan_mode. The top muxes core_clk and cfg_clk and feeds the muxed
+core_clk to the partitions, which do not mux it again. A partition muxes mclk,
+and the divider output is muxed again, so scan_clk drives every flop in shift.
+
+3.2 Modes
+---------
+
+Two modes are signed off. In func, scan_mode and scan_en are 0. In shift,
+both are 1 and scan_clk drives every chain. Capture is not a signed-off mode.
+scan_mode and scan_en are held by case analysis in each mode.
+
+3.3 Resets
+----------
+
+Each clock domain has its own active-low asynchronous reset input. These are
+core_rst_n, cfg_rst_n and mclk0_rst_n to mclk3_rst_n at the top, and
+core_rst_n and mclk_rst_n at a partition. The top passes its core_rst_n port
+unsynchronized to every partition, and each level synchronizes its own resets in
+wpq_reset_sync, which asserts asynchronously and releases after two
+synchronous stages. Logic flops take a synchronous reset from the synchronizer
+output, so that they map to scan flops. Only the synchronizer flops and the
+divider flop have an asynchronous clear. In shift mode every synchronizer output
+is forced inactive.
+
+The synchronized mclk reset clears the divider, which stops mclk_div2 until the
+reset is released. The mclk_div2 domain has its own synchronizer clocked by
+mclk_div2, so its logic is reset on the first two mclk_div2 edges after the
+release.
+
+No port accepts a transfer while the logic behind it is in reset.
+host_req_ready is 0 while the core domain is in reset. phyN_tx_cmd_valid,
+phyN_tx_valid, phyN_rx_rsp_ready and phyN_rx_ready are 0 while channel N's mclk
+domain is in reset, and reg_ack stays 0 while the cfg domain is in reset.
+
+3.4 FIFO resets
+---------------
+
+Each channel FIFO has a core_clk side and an mclk_div2 side, and each side has a
+reset of its own. The rules below keep the two sides consistent whichever
+domain is reset.
+
+1. The mclk_div2 side is reset by the mclk_div2 domain reset, or by the core
+   reset latched in mclk_div2. The latched core reset is applied only between
+   lines, so a line that has started on ``phyN_tx_`` is always finished.
+2. The tx side starts a line only when its four words and its command are all
+   in the FIFO. A line therefore never waits for words that a core reset has
+   cleared.
+3. The core side is reset by the core domain reset or by the mclk_div2 side's
+   FIFO reset. The latter enters core_clk through a synchronizer for assertion
+   as well as release, so every core-side FIFO flop is reset on the same
+   core_clk edge.
+4. After a core reset the core side stays in reset until the mclk_div2 side has
+   applied the latched core reset and released its own FIFO reset. No new
+   command can enter the FIFO before the mclk_div2 side has been cleared.
+
+The core side therefore always leaves reset last, after the mclk_div2 pointers
+have been cleared on a running clock, and the two resets form no loop.
+
+3.5 Reset of one domain alone
+-----------------------------
+
+A reset of core_rst_n alone has these effects.
+
+- The whole queue, the read trackers, the remap tables, the response buffer,
+  the write buffer, the registers and the core side of every channel FIFO are
+  cleared. Writes accepted and not yet completed at the media are lost, which
+  is one of the two events that lose an accepted write. Reads accepted before
+  the reset get no response. A remap not yet reported is not reported.
+- The spare allocators are unloaded. A failed write that needs a spare waits
+  until the host has written SPARE_NEXT of its channel (Section 7.6).
+- The mclk_div2 side of each FIFO finishes the line that it is sending, then
+  applies the reset (Section 3.4).
+- Each channel counts the commands outstanding at its PHY in the mclk domain,
+  which a core reset does not clear. After a core reset the channel sends no
+  new command until every command sent before the reset has been answered. It
+  drops those responses, and the eight data beats of a dropped read, so a late
+  response never meets a reused tag and an old write never reaches the media
+  after a new write of the same line.
+- Credits start at zero and are returned on ``free_`` once the partition leaves
+  reset (Section 5.5).
+
+A reset of mclkN_rst_n alone has these effects.
+
+- Channel N's mclk and mclk_div2 logic, its gearboxes, both FIFOs and the
+  outstanding-command count are cleared. The core side of both FIFOs is cleared
+  through the synchronized FIFO reset (Section 3.4, rule 3).
+- By integration rule, mclkN_rst_n also resets PHY N, which cancels every
+  command that it holds.
+- The channel's core logic is not reset. Writes of the channel that were issued
+  and not completed are issued again after the reset, to their current media
+  address. Missed reads that were issued and not answered are answered with
+  host_rsp_error = 1. Reads that were not yet issued are issued after the reset
+  and return normal data.
+- A media read line that has started on ``rdata_`` is finished with rdata_error set
+  on its remaining words, and the top sets host_rsp_error on both beats.
+- The host port stays open. Requests for channel N wait only for credits.
+
+A reset of cfg_rst_n alone resets the register port handshake on the cfg_clk
+side and nothing else. The registers keep their values. After the reset the port
+waits until a pending acknowledge from the core side has cleared before it
+accepts a request.
+
+4 Interfaces
+============
+
+Ports are grouped by interface, and each group has a fixed prefix. Every port,
+the lane protocols, the register port and the register map are specified in the
+interface specification. The groups are summarized below, with their port
+budgets from Section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 12 16 10 26
+
+   * - Level
+     - Prefix
+     - Clock
+     - Budget (max)
+     - Edge
+     - Content
+   * - top
+     - ``host_req_``, ``host_rsp_``, ``host_remap_``
+     - core_clk
+     - 400 ps
+     - north
+     - requests, read responses, remap reports
+   * - top
+     - ``reg_``
+     - cfg_clk
+     - 5 ns
+     - north
+     - register port, 4-phase
+   * - top
+     - ``phy0_`` to ``phy3_``
+     - mclkN
+     - 450 ps
+     - south
+     - command, tx data, response and rx data lanes
+   * - top
+     - ``scan_``
+     - scan_clk
+     - 2.0 ns
+     - north
+     - scan_mode, scan_en, scan_in[35:0], scan_out[35:0]
+   * - channel
+     - ``search_``, ``hit_``, ``free_``, ``drain_``, ``rdata_``, ``remap_``, ``cfg_``, ``status_``
+     - core_clk
+     - 190 ps in, 150 ps out
+     - north
+     - search, results, credits, line data, read data, reports, configuration
+   * - channel
+     - ``phy_``
+     - mclk
+     - 490 ps
+     - south
+     - as the top's ``phyN_`` ports
+   * - channel
+     - ``scan_``
+     - scan_clk
+     - 2.2 ns
+     - north
+     - scan_mode, scan_en, scan_in[7:0], scan_out[7:0]
+
+Every signal that crosses the partition boundary is registered on both sides,
+at the launching level and again at the pin of the capturing level. No port is
+timed on mclk_div2. The gearbox marks the first mclk beat of each pair on
+phy_tx_first and takes the same mark on phy_rx_first, so the divided clock's
+phase is visible at the boundary.
+
+5 Pipelines
+===========
+
+5.1 Write path
+--------------
+
+A write is two beats on ``host_req_`` and is accepted at the edge that transfers
+its second beat. At the ingress register (E1) the write takes a sequence number,
+a slot from wpq_slot_alloc and a write credit of its channel. Beat 0 goes to
+slices 0 and 1 of the slot's bank and beat 1 to slices 2 and 3, through the
+two-line write buffer of wpq_line_store. The dispatch register (E2) sends the
+write's channel line address and slot on ``search_``, and the partition stores the
+write in a match entry at E6.
+
+5.2 Read-hit pipeline
+---------------------
+
+A read that hits is planned at ten cycles from acceptance to first data,
+against the limit of eleven. The stages are listed below as edges after the
+accepting edge E0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Edge
+     - Level
+     - Stage
+   * - E1
+     - top
+     - Ingress register, channel selected, read credit and response credit taken
+   * - E2
+     - top
+     - Dispatch register, drives the partition's ``search_`` pins
+   * - E3
+     - channel
+     - Search pin register
+   * - E4
+     - channel
+     - Key translated through the pending-remap table
+   * - E5
+     - channel
+     - Key compared against every entry and against the write in E5 (bypass),
+       match vector registered
+   * - E6
+     - channel
+     - Single candidate selected, slot registered on the ``hit_`` pins
+   * - E7
+     - top
+     - Hit register, SRAM read requested at top priority
+   * - E8
+     - top
+     - SRAM clocked, data out within the cycle
+   * - E9
+     - top
+     - Read data registered
+   * - E10
+     - top
+     - Response merge register on ``host_rsp_``, first beat valid
+
+The hit latency is E10 - E0 = 10 cycles. The spare cycle may be spent on
+boundary retiming only. The compare at E5 completes in one cycle against all
+MATCH_ENTRIES entries. It also matches the key against the write that is in E5
+in the same cycle, which is the one bypass of the pipeline. A bypass match
+overrides every array match in the same compare, because that write is younger
+than every entry in the array and the superseded flag of its predecessor is set
+at the same edge. Each entry keeps that superseded flag, so the youngest match is
+the single unsuperseded one and no sequence comparison is needed.
+
+A read that misses takes a read tracker entry at E6 and reports the miss on
+``hit_`` (hit_hit = 0). Its media data returns on ``rdata_`` and merges into ``host_rsp_``.
+
+A forwarded read that finds ``host_rsp_`` busy waits in the response buffer. Hits
+leave the response buffer in the order in which they were accepted.
+
+5.3 SRAM port priority and write buffer
+---------------------------------------
+
+Each SRAM is single-ported. The line store arbitrates each bank in this order.
+
+1. Forwarded read (E7 request, E8 access), which always wins.
+2. Host write beat from the two-line write buffer.
+3. Drain read for a partition.
+
+Because forwarded reads always win, a hit reads its slot exactly two cycles
+after the hit is registered at the top. Host beats arrive at most one a cycle
+and each hit stands for one accepted read, so in the eight cycles between a
+write's acceptance and the first E8 of a read accepted after it, hits occupy at
+most six cycles of the bank. The write buffer writes its beats in the others,
+so a line is always in the SRAM before any hit on it reads the SRAM. A drain
+read never passes a buffered write of the same slot.
+
+5.4 Slot reuse
+--------------
+
+A slot and its match entry are freed only when the line's media write has
+completed, or the write has been dropped (Section 7.5). The partition returns
+the slot on free_slot. Because an entry can complete between its compare (E5)
+and the select (E6), free_slot can reach the top one cycle before a hit that
+names the same slot. The top therefore returns a slot to its free list four
+cycles after free_slot is registered, which is longer than the hit's path to
+its SRAM read.
+
+5.5 Credits
+-----------
+
+The top dispatches to a channel only against credits, so the search pipeline
+never stalls. The credits are listed below. All of them start at zero after a
+core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Credit
+     - Count
+     - Taken and returned
+   * - Write
+     - MATCH_ENTRIES per channel
+     - Taken by a write at E1. Returned on free_entry when the entry is freed.
+       After reset the partition gives MATCH_ENTRIES pulses, one a cycle.
+   * - Read
+     - 16 per channel
+     - Taken by a read at E1. Returned on free_read, one cycle after a hit or
+       when a tracker entry is freed, up to two a cycle. After reset 16 in all.
+   * - Response
+     - 8 at the top
+     - Taken by every read at acceptance. Returned when the partition reports a
+       miss, or when the last beat of a hit is accepted on ``host_rsp_``.
+   * - Slot
+     - 512 at the top
+     - Taken by a write at E1. Returned by free_slot through the delay of
+       Section 5.4.
+
+The response buffer therefore never overflows. The queue holds at most
+MATCH_ENTRIES lines per channel and 512 in all. The host port is in order, so a
+request that cannot take its credits holds the port until they return.
+
+6 Drain and media path
+======================
+
+6.1 Issue and tx FIFO
+---------------------
+
+wpq_issue picks the next issuable write round-robin. An entry is issuable when
+it is the oldest queued write of its line, is not in flight, is not waiting for
+a spare and has no older missed read of its line still unissued. Unissued
+missed reads take priority over writes. For a write the partition asks the top
+for the line on ``drain_``, and the four 128-bit words that return are written into
+the tx FIFO. The line is then committed to the FIFO with its command (write,
+media address, tag) in a 16-line metadata array of flops. A read command
+commits a line with no words. Only a committed line is visible to the
+mclk_div2 side.
+
+The tx FIFO holds 64 words of 128 bits (16 lines) on two 64x64 register files
+side by side, with Gray-coded pointers.
+
+6.2 mclk_div2 and mclk side
+---------------------------
+
+On the mclk_div2 side one word a cycle is read, encoded into two 72-bit halves
+and split by the gearbox into two mclk beats. A line takes four mclk_div2
+cycles and eight mclk beats. The command goes out on the command lane, which
+is separate from the data lane, so neither read commands nor write completions
+take data beats.
+
+The rx path mirrors this. Two mclk beats form 144 bits, each 72-bit half is
+decoded, single errors are corrected and double errors are flagged, and the
+128-bit word crosses in the rx FIFO with the line's metadata (tag, kind, error
+flags). The core side reads a media read line out of the rx FIFO only when its
+four words are present.
+
+6.3 SEC-DED code
+----------------
+
+Each 64-bit word carries eight check bits as a Hsiao (72,64) code. Data bit i
+has an 8-bit column h(i). For i = 0 to 55, h(i) is the i-th 8-bit value of
+weight three in ascending numeric order. For i = 56 to 63, h(i) is the
+(i - 55)-th value of weight five in ascending order. Check bit k is the XOR of
+the data bits whose column has bit k set. On the lanes, bits 63:0 are data and
+bit 64 + k is check bit k.
+
+The decoder forms the syndrome as the recomputed check bits XOR the received
+ones. A zero syndrome is clean. A syndrome equal to h(i) corrects data bit i,
+and a syndrome of weight one marks a corrected check bit. Every other syndrome
+is uncorrectable.
+
+6.4 Media rates
+---------------
+
+The rates below set the throughput that the bench measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Host line writes
+     - 1 per 3 core cycles (2.857 ns)
+     - requirement
+   * - Writes per channel, spread evenly
+     - 1 per 12 core cycles (11.43 ns)
+     - line[1:0] selects the channel
+   * - Drain per channel
+     - 1 line per 4 mclk_div2 cycles (10 ns)
+     - 8 beats of 72 bits at 800 MHz
+   * - tx data lane load, even spread
+     - 87.5%
+     - 10 ns per 11.43 ns
+
+7 Ordering and retry rules
+==========================
+
+These rules are the protocol of the queue, written so that a reference model
+can follow them transaction by transaction. They hold per channel, since
+channels share no line.
+
+7.1 State
+---------
+
+A channel has this state, which the reference model keeps too.
+
+- The queue. Each queued write has its media key (the channel line address,
+  or a spare after a re-key), its slot and its data. The writes of one key form
+  a chain in acceptance order.
+- The remap table. Each live entry maps an original line L to a spare S and
+  has one owner, the write that is being reissued.
+- The spare allocator, with its next free spare, its limit (exclusive) and a
+  loaded flag that is cleared by a core reset.
+- The media, a line of data for each channel line address.
+
+7.2 Order and reads
+-------------------
+
+1. Requests are ordered by acceptance. A write is accepted at the edge of its
+   last beat, and a read at the edge of its only beat.
+2. A read of L returns the data of the youngest write of L accepted before it,
+   whether that write is still queued or already on the media. With no such
+   write it returns the media data of L. For example W1(L), W2(L), R(L)
+   accepted back to back return W2, which R finds through the bypass.
+3. A read that misses returns media data older than every write accepted after
+   it. A write of L is not issued while an older missed read of L is unissued.
+4. A read of a line that is being remapped is translated to the spare at E4
+   and finds the queued writes there, so rule 2 holds through a remap.
+
+7.3 Writes to the media
+-----------------------
+
+5. Media writes to one line are issued in acceptance order, with at most one in
+   flight.
+6. A line's slot and entry are freed only when its write has completed, or it
+   has been dropped (rule 13).
+
+7.4 Failure and remap
+---------------------
+
+7. A failed write of key K is handled in this order. If the allocator is not
+   loaded, it waits. If a live remap entry has L = K or S = K, it waits until
+   that entry is freed. If the spares are exhausted, it is dropped (rule 13).
+   If the remap table is full, it waits. Otherwise it takes the entry K to S,
+   with S the next free spare, and is reissued to S.
+8. Every queued write of K is re-keyed to S at the edge T at which the entry is
+   written. At the same edge the key change is applied to the keys being loaded
+   at E4 and E5 and to the entry being written, so a search that was
+   translated with the old table in the cycle before T still finds its line.
+9. Every younger write of the line is held (not issued) while the failed write
+   waits or is reissued.
+10. A reissue that fails again keeps its entry and takes the next spare S2. The
+    entry becomes K to S2 and the queued writes are re-keyed from S to S2. A
+    line never holds two entries.
+11. The remap commits when the reissued write completes. The held writes are
+    then released and issued to S in order, and the remap is reported on
+    ``host_remap_`` with line K and spare S. The host addresses S from the cycle
+    after it accepts the report. The entry is freed only after the report has
+    been accepted and every request accepted before that acceptance has passed
+    E4. In the design the top sends remap_ack once the report is accepted and
+    every earlier request has been dispatched, and the entry is freed two
+    cycles after the partition sees it.
+12. A released write that fails at S while the entry L to S is live waits, with
+    the younger writes held, until that entry is freed. It then takes a new
+    entry S to S2 and is reported with line S, which is the address the host
+    then uses.
+
+7.5 Spare exhaustion
+--------------------
+
+13. If the spares are exhausted the failed write is dropped. Its entry and slot
+    are freed and it is reported on ``host_remap_`` with error = 1 and line K (for
+    a reissue that failed at a spare, the original line L). Its held writes are
+    re-keyed to that line and released to it. This loss is always reported.
+
+Spares are taken one at a time in increasing order from SPARE_NEXT, one for
+each handled failure. The order in which the failures of one channel are
+handled is free.
+
+7.6 Spare allocation across resets
+----------------------------------
+
+The allocator state is not kept through a core reset. After a core reset a
+failed write waits until the host has written SPARE_NEXT of its channel, which
+loads the allocator. The host keeps the next free spare of each channel, from
+the last value it read back or one past the highest spare it has been told of,
+and loads it after every power-up and every core reset. This keeps a spare
+that holds live data from being allocated twice.
+
+7.7 Loss and error outcomes
+---------------------------
+
+The reference model treats these cases as follows.
+
+- Core reset. Writes not completed at the media are lost. Each line of the
+  media holds the data of a prefix of its accepted writes in acceptance order,
+  and a line is never torn. Reads and reports outstanding at the reset produce
+  nothing.
+- mclkN reset. No write is lost. A read of channel N outstanding when
+  mclkN_rst_n falls returns either its correct data or host_rsp_error = 1. A
+  read accepted while mclkN_rst_n is low or after it returns correct data.
+- Spare exhaustion. A read of the dropped write's line that would return the
+  dropped write's data returns either that data or undefined data, until a
+  younger write of the line is accepted.
+- Media errors. An uncorrectable word or a failed media read (kind 3) sets
+  host_rsp_error on both beats, and the data is undefined.
+
+7.8 Protocol models
+-------------------
+
+The rules of Sections 7.2 to 7.5 are checked by two Murphi models in
+model/murphi/, run by make model outside CI. A message model follows one
+channel at the smallest size at which requests collide, with reads, writes,
+failures, report acceptance and resets as events, and checks data, order,
+ownership and deadlock freedom. A pipeline model follows the search pipeline
+from E3 to E6 cycle by cycle, with the match entries, the remap table and the
+only bypass that this specification states, and checks that the select stage
+sees at most one candidate and that no search loses its line in a re-key
+cycle. What the models found, and what each leaves out, is recorded below as
+the models are completed.
+
+8 Memories
+==========
+
+The macros are the kit's, behind wrappers, and none is replaced by flops. They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 14 14 28 14
+
+   * - Level
+     - Macro
+     - Size
+     - Count
+     - Use
+     - IR figure
+   * - top
+     - fakeram_256x128
+     - 16.72 x 84.0 um
+     - 8
+     - 512 lines, two banks of four 128-bit slices
+     - 3 mW each
+   * - channel
+     - fakeregfile_64x64
+     - 8.36 x 28.0 um
+     - 4 per channel
+     - tx and rx FIFO, two side by side for 128 bits
+     - 1.5 mW each
+
+The macros' Liberty is a typical view only (0.7 V, 25 C). It gives 218 ps
+access and a flat 50 ps setup and hold on every input at every corner. The
+macros' arcs therefore carry a 10% derate, against 5% on the cells, and every
+figure in this document that rests on these views is an estimate. With the
+derate the access is 240 ps and the hold 55 ps. Every input pin of a macro lies
+on one edge on M4.
+
+Each wrapper has its own simulation model with the Liberty pin names and a
+write that replaces the stored word, and the register file model has two
+clocks. The kit's Verilog models are not used, because they OR new data into
+the stored word and the register file model has one clock.
+
+9 Size
+======
+
+The estimates are 65,000 instances per partition and 25,000 at the top,
+counted as every instance of the final database except filler and decap cells.
+At 0.145 um2 a cell, that is 9,425 um2 of cells in a partition and 3,625 um2 at
+the top.
+
+The register inventory gives about 12,000 flops in a partition, of which the
+match array holds about 7,800 (128 entries of about 61 bits). At the top it
+gives about 12,700 flops, of which the response buffer holds 4,200 and the
+read-data skid buffers 2,200. As scan flops (0.36 um2) these alone take about
+4,600 um2, so the top's cell area is likely above the instance estimate. The
+top outline is therefore derived from the measured area (Section 10).
+
+MATCH_ENTRIES is sized by this rule. Cells are counted at the first synthesis
+and the first placement. MATCH_ENTRIES is then set within 32 to 160 so that
+placed instances per partition come nearest 65,000, and the value is kept from
+then on. Slots stay at 512, so only the queue capacity moves, and the
+throughput holds at any value. Above 128 entries the slots, not the entries,
+bound the queue.
+
+The counts are recorded in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Partition instances, synthesized
+     - 54,000
+     - to be measured at the first synthesis
+   * - Partition instances, placed
+     - 65,000
+     - to be measured at the first placement
+   * - Top instances, placed
+     - 25,000
+     - to be measured at the first placement
+   * - MATCH_ENTRIES kept
+     - 128
+     - set after the first placement
+   * - RTL freeze commit
+     - not applicable
+     - to be recorded at RTL freeze
+
+The synthesized estimate allows 20% for scan, the clock tree and repair.
+
+10 Floorplan
+============
+
+10.1 Outline estimate
+---------------------
+
+The outline is derived from the measured area after the first placement,
+because scan, the clock tree and repair add 20% or more to synthesized area.
+The estimate below, recomputed from the sizes of Sections 8 and 9, shows that
+the plan fits. Top utilization counts every instance of the top, and the
+partitions at their full outline, over the top's core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Item
+     - Estimate
+   * - Partition cells
+     - 65,000 x 0.145 um2 = 9,425 um2
+   * - Partition macros
+     - 4 x 8.36 x 28.0 um = 936 um2
+   * - Partition core at 64%
+     - 10,361 / 0.64 = 16,190 um2, 114.0 um wide and 142.0 um high
+   * - Top partitions
+     - 4 x 16,190 um2 = 64,760 um2
+   * - Top SRAMs
+     - 8 x 16.72 x 84.0 um = 11,236 um2
+   * - Top cells
+     - 25,000 x 0.145 um2 = 3,625 um2
+   * - Top core at 62%
+     - 79,621 / 0.62 = 128,420 um2
+   * - Top core at 2:1
+     - 506.8 um wide and 253.4 um high
+   * - Partition row
+     - 4 x 114.0 + 3 x 12.0 = 492.0 um, leaving 7.4 um at each end
+   * - Height
+     - 10 um port-buffer strip, 142.0 um partitions, 101.4 um above them
+
+The partition width follows from the row. Four partitions and three 12 um
+channels must fit the top's width, and the height of each partition then
+follows from its area. If the top's cells come out at the 4,600 um2 that the
+register inventory suggests, the top core grows to 130,000 um2 (509.9 by
+255.0 um), and the partitions keep their outline.
+
+The measured outline is recorded in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Partition outline
+     - 114.0 x 142.0 um
+     - to be measured at the first placement
+   * - Top outline
+     - 506.8 x 253.4 um
+     - to be measured at the first placement
+   * - Partition utilization
+     - 64%
+     - to be measured at the first placement
+   * - Top utilization
+     - 62%
+     - to be measured at the first placement
+
+10.2 Top
+--------
+
+The four partitions stand in a row along the south edge with channels of at
+most 12 um between them. Their PHY pins face the die's south edge, and each
+mclkN port lies directly under its partition's mclk pin. A strip of tapped rows
+between the partitions and the south core edge holds the PHY port buffers. The
+channels and the gaps at each end carry hard placement blockages, because rows
+under 14 um beside a macro get no taps.
+
+The band above the partitions holds the eight SRAMs upright (84 um high) in
+four mirrored pairs, whose pin edges face a shared logic channel. The pairs are
+centred under the host ports. Ingress and response merge sit along the north
+edge, and the dispatch and drain logic between the SRAMs and the partitions'
+north pins.
+
+10.3 Partition
+--------------
+
+In the partition, core-side pins are on the north edge and PHY pins, mclk and
+mclk_rst_n on the south edge. Signal pins are on M5 and supply pins on M6. The
+match array takes the northern half next to the ``search_`` and ``hit_`` pins. The four
+FIFO macros sit in the southern third with their pin edges towards the media
+logic, and the gearboxes lie along the south edge.
+
+The pin counts are checked against the edges in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Edge
+     - Pins
+     - Fit
+   * - Partition north
+     - 576
+     - 267 inputs, 288 outputs and 21 clock, reset and scan pins. At every
+       third M5 track (0.144 um) they take 83 um of 114 um.
+   * - Partition south
+     - 207
+     - 87 inputs, 118 outputs, mclk and mclk_rst_n, 30 um at the same pitch
+   * - Top north
+     - 797
+     - ``host_``, ``reg_``, ``scan_``, core and cfg clocks and resets, 115 um
+   * - Top south
+     - 828
+     - 207 for each channel, each group under its partition
+
+Partitions route on M1 to M6 and the top on M1 to M7, supplies included.
+
+11 Clock trees
+==============
+
+The insertion targets below leave margin under the limits of Section 3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 42
+
+   * - Clock
+     - Segment
+     - Target
+     - Against the limit
+   * - core_clk
+     - partition pin to sinks
+     - 300 ps
+     - 230 + 300 = 530 ps of 640 ps from the top pin
+   * - core_clk
+     - top pin to partition pin
+     - 230 ps
+     - as above
+   * - core_clk
+     - top pin to top sinks
+     - 530 ps
+     - balanced to the partitions' sinks, 110 ps under 640 ps
+   * - mclk
+     - partition pin to sinks
+     - 330 ps
+     - 50 ps under 380 ps, balanced to mclk_div2 within 30 ps
+   * - mclk_div2
+     - partition pin to sinks
+     - 350 ps
+     - 100 ps under 450 ps, including the divider
+
+Skew is at most 60 ps within a domain at one level and 120 ps for core_clk
+across the hierarchy. With both levels at 530 ps, a spread of 60 ps at each
+level and means matched within 20 ps, the flat spread is at most 80 ps.
+
+Trees are built on M5 clock wiring with BUFx12-class buffers, which gave about
+300 ps at 52,000 cells on this kit. SRAM and FIFO clock pins are hung on the
+register tree one buffer stage above the leaves, so that they are clocked
+before the registers that drive them. At the slow corner a leaf stage is worth
+about 50 ps and at the fast corner about 30 ps, which is inside the 60 ps window
+and covers most of the macros' 55 ps hold (Section 13).
+
+12 Port budgets
+===============
+
+12.1 Basis
+----------
+
+Port budgets count from the mean clock arrival at the registers behind the
+port. The top's budgets are given (400 ps on host ports, 450 ps on PHY ports,
+5 ns on the register port). The host and register ports end on the top's own
+registers, so these budgets stay at the top. The partition's budgets are
+derived below from the top's clock and wire plan. The figures used are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Figure
+     - Value
+     - Source
+   * - Flop clock to output, slow corner, with 5% late derate
+     - 65 ps
+     - 62 ps, kit Liberty
+   * - Flop clock to output, fast corner, with 5% early derate
+     - 31 ps
+     - 33 ps, kit Liberty
+   * - Flop setup, slow corner / hold, fast corner
+     - 20 / 5 ps
+     - kit Liberty, rounded up
+   * - Top wire and buffers, boundary register to partition pin, slow / fast
+     - 75 / 2 ps
+     - allotment for up to 100 um on M4 and M5
+   * - Top path, PHY port to partition pin, slow / fast
+     - 40 / 10 ps
+     - port buffer in the strip and about 20 um of wire
+   * - Top path, scan port to partition pin, slow
+     - 200 ps
+     - up to 400 um across the top, buffered
+   * - Top boundary register against the partition mean, either way
+     - 50 ps
+     - 30 ps half window at the top, 20 ps mismatch of means
+
+The partition's mean core_clk arrival is 230 + 300 = 530 ps from the top pin,
+which is the target of the top's own sinks, so the two levels' boundary
+registers are clocked together within the 50 ps allowance.
+
+12.2 core_clk ports of the partition
+------------------------------------
+
+The partition's core_clk inputs are launched by a top register and its outputs
+are captured by one. The arithmetic is as follows.
+
+- Input, max: 65 (clock to output) + 75 (top wire) + 50 (top register late) =
+  190 ps.
+- Input, min: 31 (clock to output) + 2 (top wire) - 50 (top register early) =
+  -17 ps, taken as -20 ps.
+- Output, max: 75 (top wire) + 20 (top setup) + 50 (top register early) =
+  145 ps, taken as 150 ps.
+- Output, min: 2 (top wire) - 5 (top hold) - 50 (top register late) = -53 ps,
+  taken as -55 ps.
+
+The partition then has 952 - 30 - 190 - 20 = 712 ps from an input pin to its
+register, and 952 - 30 - 150 = 772 ps from its register to an output pin. The
+negative minimum delays place the hold repair of the boundary inside the
+partition (Section 13).
+
+12.3 mclk ports of the partition
+--------------------------------
+
+The ``phy_`` pins connect to the top's ``phyN_`` ports through a port buffer, and the
+registers behind both are the partition's own, so the top's 450 ps grows by the
+top's path.
+
+- Input and output, max: 450 + 40 = 490 ps.
+- Input and output, min: 0 ps. The top's path of 10 ps at the fast corner is
+  kept as margin.
+
+The partition then has 1250 - 35 - 490 - 20 = 705 ps from a ``phy_`` input pin to
+its register.
+
+12.4 Scan ports
+---------------
+
+The top's scan ports are given 2.0 ns each way, 20% of the 10 ns scan_clk
+period, and a chain's first and last flop lie in a partition. The partition's
+scan ports get 2.0 + 0.2 = 2.2 ns max and 0 ps min, leaving 10 - 2.2 - 2.2 =
+5.6 ns for the chain ends inside it.
+
+12.5 Summary
+------------
+
+The budgets are collected below for the constraints of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Level
+     - Ports
+     - In max
+     - In min
+     - Out max
+     - Out min
+   * - top
+     - ``host_``
+     - 400
+     - 0
+     - 400
+     - 0
+   * - top
+     - ``phyN_``
+     - 450
+     - 0
+     - 450
+     - 0
+   * - top
+     - ``reg_``
+     - 5000
+     - 0
+     - 5000
+     - 0
+   * - top
+     - ``scan_`` (shift)
+     - 2000
+     - 0
+     - 2000
+     - 0
+   * - channel
+     - core_clk ports
+     - 190
+     - -20
+     - 150
+     - -55
+   * - channel
+     - ``phy_``
+     - 490
+     - 0
+     - 490
+     - 0
+   * - channel
+     - ``scan_`` (shift)
+     - 2200
+     - 0
+     - 2200
+     - 0
+
+All values are in ps.
+
+13 Hold-buffer estimate
+=======================
+
+13.1 Basis
+----------
+
+Hold buffers must stay under 5% of cell area at each level, with hold met in
+both modes at both corners. That is 471 um2 in a partition and 181 um2 at the
+top. Fast-corner short paths cluster in four places: partition boundaries,
+SRAM clock pins, the mclk divider and scan chains. The estimate below uses the
+HB hold cells, whose delays at the fast corner are taken from the kit's
+Liberty at 20 ps slew and 2.9 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Cell
+     - Delay, fast
+     - Area
+     - Delay per area
+   * - BUFx2
+     - 16 ps
+     - 0.073 um2
+     - 218 ps/um2
+   * - HB1xp67
+     - 14 ps
+     - 0.058 um2
+     - 240 ps/um2
+   * - HB2xp67
+     - 21 ps
+     - 0.073 um2
+     - 285 ps/um2
+   * - HB4xp67
+     - 34 ps
+     - 0.102 um2
+     - 334 ps/um2
+
+At light load HB4xp67 gives 2.7 times the delay of a BUFx2 for 1.4 times its
+area. The hold need of each cluster follows from the flat 55 ps macro hold, the
+fast-corner clock to output of 31 ps, 8 ps of hold uncertainty and the clock
+offsets of Sections 11 and 12.
+
+13.2 Clusters
+-------------
+
+The clusters are estimated below for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 34 22 14
+
+   * - Level
+     - Cluster
+     - Need
+     - Repair
+     - Area
+   * - channel
+     - Boundary, core side
+     - 555 pins, about 30 ps on average from the budgets of Section 12.2
+     - one HB4xp67 a pin
+     - 57 um2
+   * - channel
+     - Boundary, PHY side
+     - 87 inputs, 0 to 30 ps, outputs none
+     - one HB2xp67 on half
+     - 3 um2
+   * - channel
+     - FIFO clock pins
+     - 312 switching inputs (wmask is tied), 0 to 10 ps after the early tap
+     - one HB1xp67 on half
+     - 9 um2
+   * - channel
+     - mclk divider
+     - about 300 paths across the gearboxes, up to 28 ps
+     - one HB2xp67 on a third
+     - 7 um2
+   * - channel
+     - Scan chains
+     - 12,000 flops, one link in ten crosses leaf clusters and needs 10 to 20 ps
+     - one HB2xp67 a crossing link
+     - 88 um2
+   * - channel
+     - Total
+     - 
+     - 
+     - 164 um2, 1.7%
+   * - top
+     - Boundary
+     - 349 host and register inputs, 0 to 30 ps
+     - one HB1xp67 on half
+     - 10 um2
+   * - top
+     - SRAM clock pins
+     - 1,104 switching inputs, 0 to 10 ps after the early tap
+     - one HB1xp67 on half
+     - 32 um2
+   * - top
+     - mclk divider
+     - none at the top
+     - 
+     - 0 um2
+   * - top
+     - Scan chains
+     - 12,700 flops, one link in ten as in the partition
+     - one HB2xp67 a crossing link
+     - 93 um2
+   * - top
+     - Total
+     - 
+     - 
+     - 135 um2, 3.7%
+
+The SRAM clock pins show why the tree plan matters. With the macro clocked
+30 ps early at the fast corner, the arrival is 30 + 31 + 2 = 63 ps against a
+required 55 + 8 = 63 ps, so most pins need nothing. Without the early tap every
+pin would need about 30 ps. That is one HB4xp67 a pin (113 um2) or three
+BUFx2 a pin (242 um2), and the top would reach 5.8% or 9.4%. The boundary of the
+partition's core side is placed in the partition by the negative minimum delays
+of Section 12.2, so the top needs no repair on those paths. Chains stay in one
+clock domain, so the cluster of chains that cross domains does not arise.
+
+The measured shares are recorded below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Hold-buffer share, wpq_channel, both corners and modes
+     - 1.7%
+     - to be measured after the first routed run
+   * - Hold-buffer share, wpq_top, both corners and modes
+     - 3.7%
+     - to be measured after the first routed run
+
+14 Power and IR drop
+====================
+
+Each partition has M1 and M2 rails and M5 and M6 straps, with supply pins on M6
+and straps over the FIFO macros' M4 pins. The top adds M7 straps that cross the
+partitions' M6 pins. Static IR drop is computed at the SS corner (0.63 V) with
+the macro powers of Section 8.
+
+The limit of 2.5% per rail is shared between the levels, because their drops
+add. The top carries every partition's current laterally on M7, so it takes the
+larger share. The shares are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Drop at 0.63 V
+   * - wpq_channel
+     - 0.5%
+     - 3.15 mV, from the partition's M6 pins to its cells
+   * - wpq_top
+     - 2.0%
+     - 12.6 mV, from the feed points to every cell and partition pin
+   * - Sum
+     - 2.5%
+     - 15.75 mV
+
+The top is fed at points on its M7 straps on a 40 um grid, which stand for the
+chip grid above it. Over the top core of Section 10.1 that is 13 by 7 points a
+rail, and no point of the core lies more than 28.3 um from a feed point. The
+macro currents are 4.76 mA for each SRAM (38.1 mA at the top) and 2.38 mA for
+each register file (9.5 mA a partition). The standard-cell current comes from
+the workload's activity and is to be measured with the first routed layout, as
+is the drop of each rail.
+
+15 Scan
+=======
+
+Chains stay in one clock domain, so no lockup latch is needed, and they are
+stitched in placement order. The chains are listed below. The partitions'
+chains run straight to the top's scan ports, 36 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Level
+     - Chain
+     - Clock in func
+     - Top port
+   * - channel N
+     - scan_in[0] to [5]
+     - core_clk
+     - scan_in[8N] to scan_in[8N+5]
+   * - channel N
+     - scan_in[6]
+     - mclk_div2
+     - scan_in[8N+6]
+   * - channel N
+     - scan_in[7]
+     - mclk
+     - scan_in[8N+7]
+   * - top
+     - three chains
+     - core_clk
+     - scan_in[32] to scan_in[34]
+   * - top
+     - one chain
+     - cfg_clk
+     - scan_in[35]
+
+scan_out has the same numbering. Clock gates (wpq_clock_gate on ICGx1) take
+scan_en as their test enable. Reset synchronizer flops are not scanned, and no
+chain ends on a synchronizer's first stage. In RTL scan_out is driven low and
+the chains are stitched in the layout.
+
+16 Timing exceptions
+====================
+
+Every asynchronous crossing has set_max_delay -ignore_clock_latency of one
+destination period, with set_false_path -hold. No multicycle path is planned.
+The crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 20 32
+
+   * - Level
+     - Crossing
+     - Bound
+     - Reason
+   * - channel
+     - Gray pointers, core_clk to mclk_div2 and back
+     - 0.952 ns both ways
+     - A core_clk pointer steps every 952 ps, and bit skew beyond that lets a
+       sample combine two steps.
+   * - channel
+     - tx metadata array into mclk_div2
+     - 2.5 ns
+     - Read only after its write pointer has crossed
+   * - channel
+     - rx metadata array into core_clk
+     - 0.952 ns
+     - As above
+   * - channel
+     - Core reset latched into mclk_div2
+     - 2.5 ns
+     - Enters through a synchronizer
+   * - channel
+     - mclk_div2 FIFO reset into core_clk
+     - 0.952 ns
+     - Enters through a synchronizer for assertion and release
+   * - channel
+     - core_rst_n, mclk_rst_n inputs
+     - 0.952 ns, 1.25 ns
+     - Asynchronous, enter through their synchronizers
+   * - top
+     - Register port into core_clk
+     - 0.952 ns
+     - Request synchronized, address and data held until acknowledge
+   * - top
+     - Register port into cfg_clk
+     - 10 ns
+     - Acknowledge synchronized, read data held while it is high
+   * - top
+     - core_rst_n, cfg_rst_n, mclkN_rst_n inputs
+     - one period of their domain
+     - Asynchronous, enter through their synchronizers
+
+The register files' two clocks have no arc between them, so the FIFO data
+needs no exception. The Gray pointers are bounded to 0.952 ns both ways, which
+is within one destination period and also within one source period.
+
+17 Sign-off
+===========
+
+The levels are wpq_channel and wpq_top. Their limits are
+signoff/wpq_channel.limits.toml and signoff/wpq_top.limits.toml, included by
+signoff/wpq_channel.toml and signoff/wpq_top.toml. The modes are func and
+shift.
+
+The top's bench prints three figures, each from one run, and no other run
+prints these names. They are given below with their limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 14 14
+
+   * - Figure
+     - Run
+     - Limit
+     - Plan
+   * - write_cycles_per_line
+     - sustained workload, a read in the third cycle of each write, reads both
+       hitting and missing
+     - 3.0
+     - 3.0
+   * - drain_cycles_per_line
+     - one channel kept full, in mclk_div2 cycles
+     - 4.0
+     - 4.0
+   * - hit_latency_cycles
+     - uncontended read hit, acceptance to first data
+     - 11
+     - 10
+
+The sign-off command checks the rest at every level. The project's own scripts
+in scripts/ measure what it does not. These are utilization, insertion delay
+per domain, skew, hold-buffer share per level at both corners and in both
+modes, SLVT share (at most 25% of cells per level), channel width, flat timing
+across the hierarchy, scan shift through every chain and a four-state
+simulation in which no control output is unknown after reset. A check in CI
+holds the placed design and the flow's settings to the floorplan and scan
+targets (utilization, keep-outs, pin sides, macro orientation, chains and
+routing layers).
