@@ -1,0 +1,196 @@
+// ============================================================================
+// wpq_host_driver.sv : host request port driver
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module wpq_host_driver (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  output logic         host_req_valid,
+  input  logic         host_req_ready,
+  output logic         host_req_write,
+  output logic [33:0]  host_req_line,
+  output logic [7:0]   host_req_id,
+  output logic [255:0] host_req_data,
+  output logic         host_req_last
+);
+
+  import wpq_ref_model_pkg::*;
+  import wpq_scoreboard_pkg::*;
+
+  typedef struct {
+    bit         write;
+    host_line_t line;
+    line_data_t data;
+    int         gap;
+  } request_t;
+
+  request_t    queue[$];
+  request_t    current;
+  bit          busy;
+  int          beat;
+  int          current_id;
+  int          next_id;
+  int          reset_seen;
+
+  // acceptance record for the throughput and latency figures
+  longint      cycle;
+  longint      first_write_cycle;
+  longint      last_write_cycle;
+  int unsigned writes_accepted;
+  int unsigned reads_accepted;
+  int unsigned write_serial_last;
+  realtime     last_read_time;
+  int          last_read_id;
+  longint      last_read_cycle;
+
+  initial begin
+    queue.delete();
+    busy              = 0;
+    beat              = 0;
+    current_id        = -1;
+    next_id           = 0;
+    reset_seen        = 0;
+    cycle             = 0;
+    first_write_cycle = -1;
+    last_write_cycle  = -1;
+    writes_accepted   = 0;
+    reads_accepted    = 0;
+    write_serial_last = 0;
+    last_read_time    = 0;
+    last_read_id      = -1;
+    last_read_cycle   = -1;
+    host_req_valid    = 1'b0;
+    host_req_write    = 1'b0;
+    host_req_line     = '0;
+    host_req_id       = '0;
+    host_req_data     = '0;
+    host_req_last     = 1'b0;
+  end
+
+  // ==========================================================================
+  // Requests from the tests
+  // ==========================================================================
+
+  function automatic void write_line(host_line_t line, line_data_t data, int gap = 0);
+    request_t request;
+    request.write = 1;
+    request.line  = line;
+    request.data  = data;
+    request.gap   = gap;
+    queue.push_back(request);
+  endfunction
+
+  function automatic void read_line(host_line_t line, int gap = 0);
+    request_t request;
+    request.write = 0;
+    request.line  = line;
+    request.data  = '0;
+    request.gap   = gap;
+    queue.push_back(request);
+  endfunction
+
+  function automatic bit idle();
+    return !busy && queue.size() == 0;
+  endfunction
+
+  function automatic void flush();
+    queue.delete();
+  endfunction
+
+  // Next id that no outstanding read holds
+  function automatic int free_id();
+    for (int step = 0; step < 256; step++) begin
+      if (!scoreboard.model.reads.exists((next_id + step) % 256)) begin
+        return (next_id + step) % 256;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Beats
+  // ==========================================================================
+
+  // The id is chosen once and held until the read is accepted
+  task automatic present();
+    if (current.write) begin
+      host_req_valid <= 1'b1;
+      host_req_write <= 1'b1;
+      host_req_line  <= current.line;
+      host_req_id    <= '0;
+      host_req_data  <= beat == 0 ? current.data[255:0] : current.data[511:256];
+      host_req_last  <= beat == 1;
+    end else begin
+      if (current_id < 0) begin
+        current_id = free_id();
+      end
+      if (current_id < 0) begin
+        host_req_valid <= 1'b0;
+        return;
+      end
+      host_req_valid <= 1'b1;
+      host_req_write <= 1'b0;
+      host_req_line  <= current.line;
+      host_req_id    <= current_id[7:0];
+      host_req_data  <= '0;
+      host_req_last  <= 1'b1;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+
+    // a core reset abandons a write cut between its beats
+    if (reset_seen != wpq_tb_pkg::core_resets) begin
+      reset_seen = wpq_tb_pkg::core_resets;
+      if (busy && current.write && beat == 1) begin
+        busy = 0;
+        host_req_valid <= 1'b0;
+      end
+    end
+
+    if (host_req_valid && host_req_ready === 1'b1) begin
+      if (current.write && beat == 0) begin
+        beat = 1;
+      end else begin
+        if (current.write) begin
+          write_serial_last = scoreboard.write_accepted(current.line, current.data);
+          writes_accepted++;
+          if (first_write_cycle < 0) begin
+            first_write_cycle = cycle;
+          end
+          last_write_cycle = cycle;
+        end else begin
+          scoreboard.read_accepted(current.line, host_req_id);
+          reads_accepted++;
+          last_read_time  = $realtime;
+          last_read_id    = host_req_id;
+          last_read_cycle = cycle;
+          next_id         = (host_req_id + 1) % 256;
+        end
+        busy = 0;
+      end
+    end
+
+    if (!busy && queue.size() > 0) begin
+      if (queue[0].gap > 0) begin
+        queue[0].gap--;
+      end else begin
+        current    = queue.pop_front();
+        busy       = 1;
+        beat       = 0;
+        current_id = -1;
+      end
+    end
+
+    if (busy) begin
+      present();
+    end else begin
+      host_req_valid <= 1'b0;
+      host_req_last  <= 1'b0;
+    end
+  end
+
+endmodule

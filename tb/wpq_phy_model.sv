@@ -1,0 +1,378 @@
+// ============================================================================
+// wpq_phy_model.sv : media PHY model of one channel
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module wpq_phy_model (
+  input  logic        mclk,
+  input  logic        mclk_rst_n,
+  input  logic [1:0]  channel,
+
+  input  logic        tx_cmd_valid,
+  output logic        tx_cmd_ready,
+  input  logic        tx_cmd_write,
+  input  logic [7:0]  tx_cmd_tag,
+  input  logic [31:0] tx_cmd_addr,
+
+  input  logic        tx_valid,
+  output logic        tx_ready,
+  input  logic        tx_first,
+  input  logic [71:0] tx_data,
+
+  output logic        rx_rsp_valid,
+  input  logic        rx_rsp_ready,
+  output logic [1:0]  rx_rsp_kind,
+  output logic [7:0]  rx_rsp_tag,
+
+  output logic        rx_valid,
+  input  logic        rx_ready,
+  output logic        rx_first,
+  output logic [71:0] rx_data
+);
+
+  import wpq_tb_pkg::*;
+  import wpq_ref_model_pkg::*;
+  import wpq_scoreboard_pkg::*;
+
+  // ==========================================================================
+  // Commands
+  // ==========================================================================
+
+  typedef struct {
+    bit             write;
+    logic [7:0]     tag;
+    logic [31:0]    address;
+    realtime        accepted;
+    bit             has_data;
+    line_data_t     data;
+    bit             failed;
+    media_outcome_t outcome;
+    logic [71:0]    beats [8];
+    longint         due;
+  } command_t;
+
+  command_t    commands[int];
+  int          next_handle;
+  int          awaiting_data[$];
+  int          scheduled[$];
+  int          responses[$];
+  logic [71:0] rx_beats[$];
+  longint      cycle;
+
+  // tx line under assembly
+  logic [71:0] tx_line[8];
+  int          tx_beat_count;
+  line_data_t  tx_lines[$];
+
+  int unsigned lines_received;
+  realtime     line_times[$];
+  int unsigned reads_received;
+  int unsigned rx_beat_index;
+
+  string       name;
+
+  initial begin
+    name = "";
+    clear_state();
+  end
+
+  function automatic void clear_state();
+    commands.delete();
+    awaiting_data.delete();
+    scheduled.delete();
+    responses.delete();
+    rx_beats.delete();
+    tx_lines.delete();
+    next_handle    = 0;
+    tx_beat_count  = 0;
+    cycle          = 0;
+    rx_beat_index  = 0;
+    lines_received = 0;
+    reads_received = 0;
+  endfunction
+
+  function automatic int latency(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + $urandom_range(high - low);
+  endfunction
+
+  // ==========================================================================
+  // Command lane
+  // ==========================================================================
+
+  function automatic void accept_command();
+    command_t command;
+    int       handle;
+    wpq_phy_config config_handle;
+    config_handle = phy_config[channel];
+
+    if ($isunknown({tx_cmd_write, tx_cmd_tag, tx_cmd_addr})) begin
+      scoreboard.fail(name, $sformatf("command with unknown bits: write %b tag %h address %h", tx_cmd_write, tx_cmd_tag, tx_cmd_addr));
+      return;
+    end
+
+    // tags are unique among outstanding commands of one kind
+    foreach (commands[other]) begin
+      if (commands[other].write == tx_cmd_write && commands[other].tag == tx_cmd_tag) begin
+        scoreboard.fail(name, $sformatf("%s tag %0d reused while outstanding (address %h, first %h)", tx_cmd_write ? "write" : "read", tx_cmd_tag, tx_cmd_addr, commands[other].address));
+      end
+    end
+
+    // no new command while commands from before a core reset are outstanding
+    if (core_resets > 0 && $realtime > core_reset_release_time) begin
+      foreach (commands[other]) begin
+        if (commands[other].accepted < core_reset_release_time) begin
+          scoreboard.fail(name, $sformatf("%s command to %h issued after the core reset while a %s command to %h from before it is outstanding", tx_cmd_write ? "write" : "read", tx_cmd_addr, commands[other].write ? "write" : "read", commands[other].address));
+          break;
+        end
+      end
+    end
+
+    command.write    = tx_cmd_write;
+    command.tag      = tx_cmd_tag;
+    command.address  = tx_cmd_addr;
+    command.accepted = $realtime;
+    command.has_data = 0;
+    command.failed   = 0;
+    command.outcome  = MEDIA_CLEAN;
+    command.due      = 0;
+    handle           = next_handle;
+    next_handle++;
+
+    if (tx_cmd_write) begin
+      commands[handle] = command;
+      awaiting_data.push_back(handle);
+      match_lines();
+    end else begin
+      reads_received++;
+      prepare_read(command);
+      command.due = cycle + latency(config_handle.read_latency_min, config_handle.read_latency_max);
+      commands[handle] = command;
+      scheduled.push_back(handle);
+    end
+  endfunction
+
+  // Read data is taken from the media when the command is accepted
+  function automatic void prepare_read(ref command_t command);
+    line_data_t   data;
+    logic [63:0]  word;
+    read_inject_t inject;
+    int           beat_index;
+    data        = scoreboard.model.media_read(channel, command.address);
+    command.data = data;
+    inject      = phy_config[channel].next_read_inject(command.address);
+    beat_index  = phy_config[channel].read_inject_beat;
+    for (int beat = 0; beat < 8; beat++) begin
+      word = data[64*beat +: 64];
+      command.beats[beat] = secded_encode(word);
+    end
+    case (inject)
+      INJECT_SINGLE: begin
+        command.beats[beat_index][5 + beat_index] ^= 1'b1;
+        command.outcome = MEDIA_CORRECTED;
+      end
+      INJECT_CHECK_BIT: begin
+        command.beats[beat_index][66] ^= 1'b1;
+        command.outcome = MEDIA_CORRECTED;
+      end
+      INJECT_DOUBLE: begin
+        command.beats[beat_index][17] ^= 1'b1;
+        command.beats[beat_index][40] ^= 1'b1;
+        command.outcome = MEDIA_UNCORRECTABLE;
+      end
+      INJECT_READ_FAIL: begin
+        command.outcome = MEDIA_FAILED;
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Tx data lane
+  // ==========================================================================
+
+  function automatic void accept_beat();
+    line_data_t line;
+    if ($isunknown({tx_first, tx_data})) begin
+      scoreboard.fail(name, $sformatf("tx beat %0d with unknown bits: first %b data %h", tx_beat_count, tx_first, tx_data));
+    end
+    if (tx_first != (tx_beat_count % 2 == 0)) begin
+      scoreboard.fail(name, $sformatf("tx beat %0d of a line has first = %b", tx_beat_count, tx_first));
+    end
+    if (secded_syndrome(tx_data) != 8'h00) begin
+      scoreboard.fail(name, $sformatf("tx beat %0d has check bits %h, data %h needs %h", tx_beat_count, tx_data[71:64], tx_data[63:0], secded_check(tx_data[63:0])));
+    end
+    tx_line[tx_beat_count] = tx_data;
+    tx_beat_count++;
+    if (tx_beat_count == 8) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        line[64*beat +: 64] = tx_line[beat][63:0];
+      end
+      tx_lines.push_back(line);
+      line_times.push_back($realtime);
+      tx_beat_count = 0;
+      lines_received++;
+      match_lines();
+    end
+  endfunction
+
+  // Lines pair with write commands in command order
+  function automatic void match_lines();
+    int            handle;
+    command_t      command;
+    wpq_phy_config config_handle;
+    config_handle = phy_config[channel];
+    while (awaiting_data.size() > 0 && tx_lines.size() > 0) begin
+      handle           = awaiting_data.pop_front();
+      command          = commands[handle];
+      command.data     = tx_lines.pop_front();
+      command.has_data = 1;
+      command.failed   = config_handle.write_fails(command.address);
+      command.due      = cycle + latency(config_handle.write_latency_min, config_handle.write_latency_max);
+      commands[handle] = command;
+      scheduled.push_back(handle);
+      scoreboard.media_write_issued(channel, command.address, command.data);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Response lanes
+  // ==========================================================================
+
+  function automatic void release_due();
+    int index;
+    if (phy_config[channel].hold_responses) begin
+      return;
+    end
+    index = 0;
+    while (index < scheduled.size()) begin
+      if (commands[scheduled[index]].due <= cycle) begin
+        responses.push_back(scheduled[index]);
+        scheduled.delete(index);
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
+  function automatic void response_taken();
+    int       handle;
+    command_t command;
+    handle  = responses.pop_front();
+    command = commands[handle];
+    commands.delete(handle);
+    if (command.write) begin
+      scoreboard.media_write_answered(channel, command.address, command.data, command.failed);
+    end else begin
+      scoreboard.media_read_answered(channel, command.address, command.data, command.outcome);
+      if (command.outcome != MEDIA_FAILED) begin
+        for (int beat = 0; beat < 8; beat++) begin
+          rx_beats.push_back(command.beats[beat]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] response_kind(command_t command);
+    if (command.write) begin
+      return command.failed ? KIND_WRITE_FAIL : KIND_WRITE_DONE;
+    end
+    return command.outcome == MEDIA_FAILED ? KIND_READ_FAIL : KIND_READ_DATA;
+  endfunction
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // The PHY is reset with its channel's mclk domain and cancels every command
+  function automatic void cancel_all();
+    foreach (commands[handle]) begin
+      if (commands[handle].write && commands[handle].has_data) begin
+        scoreboard.media_cancelled(channel, commands[handle].address, commands[handle].data);
+      end
+    end
+    clear_state();
+  endfunction
+
+  // ==========================================================================
+  // Clocked behaviour
+  // ==========================================================================
+
+  always @(posedge mclk or negedge mclk_rst_n) begin
+    if (!mclk_rst_n) begin
+      if (commands.num() > 0 || tx_beat_count > 0 || tx_lines.size() > 0) begin
+        cancel_all();
+      end
+      tx_cmd_ready <= 1'b0;
+      tx_ready     <= 1'b0;
+      rx_rsp_valid <= 1'b0;
+      rx_rsp_kind  <= 2'd0;
+      rx_rsp_tag   <= 8'd0;
+      rx_valid     <= 1'b0;
+      rx_first     <= 1'b0;
+      rx_data      <= '0;
+    end else begin
+      cycle++;
+      name = $sformatf("phy%0d", channel);
+
+      // transfers of the edge
+      if (tx_cmd_valid === 1'b1 && tx_cmd_ready) begin
+        accept_command();
+      end
+      if (tx_valid === 1'b1 && tx_ready) begin
+        accept_beat();
+      end
+      if (rx_rsp_valid && rx_rsp_ready === 1'b1) begin
+        response_taken();
+      end
+      if (rx_valid && rx_ready === 1'b1) begin
+        void'(rx_beats.pop_front());
+        rx_beat_index++;
+      end
+      release_due();
+
+      // next cycle
+      tx_cmd_ready <= $urandom_range(99) < phy_config[channel].command_ready_percent;
+      tx_ready     <= $urandom_range(99) < phy_config[channel].data_ready_percent;
+      if (responses.size() > 0) begin
+        rx_rsp_valid <= 1'b1;
+        rx_rsp_kind  <= response_kind(commands[responses[0]]);
+        rx_rsp_tag   <= commands[responses[0]].tag;
+      end else begin
+        rx_rsp_valid <= 1'b0;
+      end
+      if (rx_beats.size() > 0) begin
+        rx_valid <= 1'b1;
+        rx_first <= rx_beat_index % 2 == 0;
+        rx_data  <= rx_beats[0];
+      end else begin
+        rx_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // End of test
+  // ==========================================================================
+
+  function automatic void final_check();
+    if (tx_beat_count != 0) begin
+      scoreboard.fail(name, $sformatf("tx line cut off after %0d beats", tx_beat_count));
+    end
+    if (tx_lines.size() > 0) begin
+      scoreboard.fail(name, $sformatf("%0d tx lines with no write command", tx_lines.size()));
+    end
+    if (awaiting_data.size() > 0) begin
+      scoreboard.fail(name, $sformatf("%0d write commands never got their eight beats", awaiting_data.size()));
+    end
+  endfunction
+
+  function automatic int busy();
+    return commands.num() + rx_beats.size() + tx_lines.size() + tx_beat_count;
+  endfunction
+
+endmodule

@@ -1,0 +1,110 @@
+// ============================================================================
+// wpq_reg_driver.sv : register port driver, four-phase handshake
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module wpq_reg_driver (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  import wpq_scoreboard_pkg::*;
+
+  int unsigned accesses;
+  bit          aborted;
+  longint      timeout_cycles;
+  logic [31:0] ack_data;
+
+  initial begin
+    accesses       = 0;
+    aborted        = 0;
+    timeout_cycles = 4000;
+    ack_data       = '0;
+    reg_req        = 1'b0;
+    reg_write      = 1'b0;
+    reg_addr       = '0;
+    reg_wdata      = '0;
+  end
+
+  // One access. A cfg reset during it abandons the access and sets aborted.
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    longint waited;
+    aborted   = 0;
+    read_data = 'x;
+    @(posedge cfg_clk);
+    while (!cfg_rst_n) begin
+      @(posedge cfg_clk);
+    end
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+
+    // ack rises
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n) begin
+        aborted = 1;
+        reg_req <= 1'b0;
+        return;
+      end
+      if (waited > timeout_cycles) begin
+        scoreboard.fail("reg", $sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
+        reg_req <= 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+    accesses++;
+
+    // ack falls
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n) begin
+        return;
+      end
+      if (waited > timeout_cycles) begin
+        scoreboard.fail("reg", $sformatf("acknowledge of %h never fell", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    access(1, address, data, unused);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    access(0, address, '0, data);
+  endtask
+
+  // rdata is valid while ack is high
+  logic        ack_before;
+  logic [31:0] rdata_before;
+  initial begin
+    ack_before   = 1'b0;
+    rdata_before = '0;
+  end
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n && ack_before && reg_ack === 1'b1) begin
+      assert (reg_rdata === rdata_before)
+        else $error("reg: rdata changed from %h to %h while ack was high", rdata_before, reg_rdata);
+    end
+    ack_before   <= cfg_rst_n && reg_ack === 1'b1;
+    rdata_before <= reg_rdata;
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// ============================================================================
+// wpq_remap_monitor.sv : remap report port, ready and checks
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module wpq_remap_monitor (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         host_remap_valid,
+  output logic         host_remap_ready,
+  input  logic [1:0]   host_remap_channel,
+  input  logic [31:0]  host_remap_line,
+  input  logic [31:0]  host_remap_spare,
+  input  logic         host_remap_error
+);
+
+  import wpq_scoreboard_pkg::*;
+
+  typedef struct {
+    int          channel;
+    logic [31:0] line;
+    logic [31:0] spare;
+    bit          error;
+    realtime     seen;
+    realtime     accepted;
+  } report_t;
+
+  // ready policy: accept at once unless held
+  bit          hold;
+  bit          pending;
+  report_t     current;
+  report_t     accepted[$];
+  int          reset_seen;
+
+  initial begin
+    hold             = 0;
+    pending          = 0;
+    reset_seen       = 0;
+    accepted.delete();
+    host_remap_ready = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (reset_seen != wpq_tb_pkg::core_resets) begin
+      reset_seen = wpq_tb_pkg::core_resets;
+      pending    = 0;
+    end
+
+    // a new report is checked in its first cycle of valid
+    if (host_remap_valid === 1'b1 && !pending) begin
+      if ($isunknown({host_remap_channel, host_remap_line, host_remap_error}) || (!host_remap_error && $isunknown(host_remap_spare))) begin
+        scoreboard.fail("host_remap", $sformatf("report with unknown bits: channel %h line %h spare %h error %b", host_remap_channel, host_remap_line, host_remap_spare, host_remap_error));
+      end
+      pending         = 1;
+      current.channel = host_remap_channel;
+      current.line    = host_remap_line;
+      current.spare   = host_remap_spare;
+      current.error   = host_remap_error;
+      current.seen    = $realtime;
+      scoreboard.remap_seen(current.channel, current.line, current.spare, current.error);
+    end
+
+    if (host_remap_valid === 1'b1 && host_remap_ready) begin
+      current.accepted = $realtime;
+      accepted.push_back(current);
+      scoreboard.remap_accepted(current.channel, current.line, current.spare, current.error);
+      pending = 0;
+    end
+
+    host_remap_ready <= !hold;
+  end
+
+endmodule

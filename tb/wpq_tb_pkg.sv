@@ -1,0 +1,152 @@
+// ============================================================================
+// wpq_tb_pkg.sv : bench settings, SEC-DED code and PHY options
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package wpq_tb_pkg;
+
+  // ==========================================================================
+  // SEC-DED (72,64)
+  // ==========================================================================
+
+  // Hsiao code: the 56 columns of weight three in ascending order, then the
+  // first eight of weight five. Check bit k is the parity of the data bits
+  // whose column has bit k set.
+  function automatic logic [7:0] secded_column(int bit_index);
+    int count;
+    count = 0;
+    for (int weight = 3; weight <= 5; weight += 2) begin
+      for (int value = 1; value < 256; value++) begin
+        if ($countones(value) == weight) begin
+          if (count == bit_index) begin
+            return value[7:0];
+          end
+          count++;
+        end
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  function automatic logic [7:0] secded_check(logic [63:0] data);
+    logic [7:0] check;
+    check = '0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      if (data[bit_index]) begin
+        check = check ^ secded_column(bit_index);
+      end
+    end
+    return check;
+  endfunction
+
+  function automatic logic [71:0] secded_encode(logic [63:0] data);
+    return {secded_check(data), data};
+  endfunction
+
+  function automatic logic [7:0] secded_syndrome(logic [71:0] beat);
+    return secded_check(beat[63:0]) ^ beat[71:64];
+  endfunction
+
+  // ==========================================================================
+  // Clock-domain events shared by the bench components
+  // ==========================================================================
+
+  // Counts of reset assertions, read by the PHY models and monitors
+  int      core_resets;
+  realtime core_reset_assert_time;
+  realtime core_reset_release_time;
+  int      mclk_resets[4];
+
+  // ==========================================================================
+  // PHY options
+  // ==========================================================================
+
+  // Injection on a media read: none, one flipped data bit, two flipped bits,
+  // one flipped check bit, or a failed read (kind 3)
+  typedef enum int {
+    INJECT_NONE,
+    INJECT_SINGLE,
+    INJECT_DOUBLE,
+    INJECT_CHECK_BIT,
+    INJECT_READ_FAIL
+  } read_inject_t;
+
+  class wpq_phy_config;
+
+    // latencies in mclk cycles from command (read) or last beat (write)
+    int           read_latency_min;
+    int           read_latency_max;
+    int           write_latency_min;
+    int           write_latency_max;
+
+    // ready of the tx lanes in percent of mclk cycles
+    int           command_ready_percent;
+    int           data_ready_percent;
+
+    // responses wait while this is set
+    bit           hold_responses;
+
+    // write failures
+    bit           fail_once[logic [31:0]];
+    bit           fail_always[logic [31:0]];
+    bit           fail_first_spare_write;
+    bit           fail_every_spare_write;
+    logic [31:0]  spare_low;
+    logic [31:0]  spare_high;
+    bit           spare_written[logic [31:0]];
+
+    // read injections, consumed one per read of the address
+    read_inject_t read_inject[logic [31:0]][$];
+    int           read_inject_beat;
+
+    function new();
+      read_latency_min      = 6;
+      read_latency_max      = 30;
+      write_latency_min     = 2;
+      write_latency_max     = 12;
+      command_ready_percent = 100;
+      data_ready_percent    = 100;
+      hold_responses        = 0;
+      fail_first_spare_write = 0;
+      fail_every_spare_write = 0;
+      spare_low             = '1;
+      spare_high            = '1;
+      read_inject_beat      = 0;
+    endfunction
+
+    // Decides the outcome of a write as its last beat arrives
+    function bit write_fails(logic [31:0] address);
+      bit in_spares;
+      if (fail_always.exists(address)) begin
+        return 1;
+      end
+      if (fail_once.exists(address)) begin
+        fail_once.delete(address);
+        return 1;
+      end
+      in_spares = address >= spare_low && address < spare_high;
+      if (in_spares && fail_every_spare_write) begin
+        return 1;
+      end
+      if (in_spares && fail_first_spare_write && !spare_written.exists(address)) begin
+        spare_written[address] = 1;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function read_inject_t next_read_inject(logic [31:0] address);
+      read_inject_t inject;
+      if (!read_inject.exists(address) || read_inject[address].size() == 0) begin
+        return INJECT_NONE;
+      end
+      inject = read_inject[address].pop_front();
+      return inject;
+    endfunction
+
+  endclass
+
+  wpq_phy_config phy_config[4];
+
+endpackage
