@@ -1,0 +1,61 @@
+# ============================================================================
+# sim.mk : testbench runs in the four-state simulator and Verilator
+# ============================================================================
+
+SIMULATOR      ?= poppy
+VERILATOR      ?= verilator
+BENCH_TOP      ?= wpq_tb
+BENCH_PERIOD   ?= 0.952
+BENCH_DIR      ?= build/bench
+
+# ============================================================================
+# Sources and runs, from the design description
+# ============================================================================
+
+bench_json      = python3 -c "import json,sys; b=json.load(open('design.json'))$(1); print(b)"
+BENCH_RTL      ?= $(shell $(call bench_json,['files']) | tr -d "[]',")
+BENCH_MACROS   ?= $(wildcard tb/macros/*.sv)
+BENCH_FILES    ?= $(shell $(call bench_json,['bench']['files']) | tr -d "[]',")
+BENCH_RUNS     ?= $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').lstrip('+') for p in json.load(open('design.json'))['bench']['plusargs']))")
+
+# +test=retry +seed=2 runs as test=retry,seed=2
+run_plusargs    = $(addprefix +,$(subst $(comma), ,$(1)))
+comma          := ,
+
+$(BENCH_DIR)/files.f: design.json FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) > $@.new
+	cmp -s $@.new $@ || mv -f $@.new $@
+	rm -f $@.new
+
+# ============================================================================
+# Four-state runs
+# ============================================================================
+
+# One log per run. The run passes when its last line is BENCH PASS.
+$(BENCH_DIR)/four_state/%.log: $(BENCH_DIR)/files.f FORCE
+	@mkdir -p $(@D)
+	$(SIMULATOR) sim -f $< --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    $(call run_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
+	@tail -1 $@ | grep -qx "BENCH PASS" || { tail -20 $@; echo "FAIL $*"; exit 1; }
+
+bench-four-state: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/four_state/$(run).log)
+
+# ============================================================================
+# Verilator runs, as the sign-off bench check builds them
+# ============================================================================
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) -f $< > $(@D)/build.log 2>&1 \
+	    || { tail -20 $(@D)/build.log; exit 1; }
+
+$(BENCH_DIR)/verilator/%.log: $(BENCH_DIR)/verilator/$(BENCH_TOP) FORCE
+	$< $(call run_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
+	@tail -1 $@ | grep -qx "BENCH PASS" || { tail -20 $@; echo "FAIL $*"; exit 1; }
+
+bench-verilator: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).log)
+
+.PHONY: bench-four-state bench-verilator FORCE
+FORCE:
