@@ -1,0 +1,127 @@
+// ============================================================================
+// wpq_reg_port.sv : register port handshake in cfg_clk
+// ============================================================================
+
+module wpq_reg_port (
+  input  logic          clock,
+  input  logic          reset_n,
+
+  // Register port
+  input  logic          reg_req,
+  input  logic          reg_write,
+  input  logic [11:0]   reg_addr,
+  input  logic [31:0]   reg_wdata,
+  output logic          reg_ack,
+  output logic [31:0]   reg_rdata,
+
+  // Crossing to the core register file
+  output logic          port_request,
+  output logic          port_write,
+  output logic [11:0]   port_address,
+  output logic [31:0]   port_write_data,
+  input  logic          port_acknowledge,
+  input  logic [31:0]   port_read_data
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    ACKNOWLEDGE,
+    RELEASE
+  } state_t;
+
+  state_t          state;
+  logic            acknowledge_sync;
+  logic [1:0]      settle;
+
+  // ==========================================================================
+  // Acknowledge synchronizer
+  // ==========================================================================
+  // Not reset with cfg_rst_n, so that it still shows an acknowledge that the
+  // core side raised for a request from before the reset.
+
+  wpq_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clock    (clock),
+    .reset_n  (1'b1),
+    .data_in  (port_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  // ==========================================================================
+  // Four-phase handshake
+  // ==========================================================================
+  // After a reset the port waits three cycles and then for the core side to
+  // drop its acknowledge, which covers an acknowledge still on its way
+  // through the synchronizer.
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      state        <= IDLE;
+      settle       <= 2'd3;
+      port_request <= 1'b0;
+      reg_ack      <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (settle != 2'd0) begin
+            settle <= settle - 2'd1;
+          end else if (reg_req && !acknowledge_sync) begin
+            port_request <= 1'b1;
+            state        <= REQUEST;
+          end
+        end
+        REQUEST: begin
+          if (acknowledge_sync) begin
+            reg_ack <= 1'b1;
+            state   <= ACKNOWLEDGE;
+          end
+        end
+        ACKNOWLEDGE: begin
+          if (!reg_req) begin
+            port_request <= 1'b0;
+            state        <= RELEASE;
+          end
+        end
+        default: begin
+          if (!acknowledge_sync) begin
+            reg_ack <= 1'b0;
+            state   <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Held request and read data
+  // ==========================================================================
+
+  always_ff @(posedge clock) begin
+    if (state == IDLE) begin
+      port_write      <= reg_write;
+      port_address    <= reg_addr;
+      port_write_data <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      reg_rdata <= '0;
+    end else if ((state == REQUEST) && acknowledge_sync) begin
+      reg_rdata <= port_read_data;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  request_held : assert property (@(posedge clock) disable iff (!reset_n)
+    !(state == REQUEST) || reg_req);
+  request_stable : assert property (@(posedge clock) disable iff (!reset_n)
+    !(state == REQUEST) || ((reg_addr == port_address) && (reg_write == port_write)
+                            && (reg_wdata == port_write_data)));
+
+endmodule
