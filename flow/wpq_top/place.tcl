@@ -1,0 +1,72 @@
+# ============================================================================
+# place.tcl : pins, timing-driven placement and repair at the slow corner
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage pdn
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+set_routing_layers -signal $routing_layers
+
+# ============================================================================
+# North pins
+# ============================================================================
+
+# The host, register, scan, clock and reset ports share the middle of the
+# north edge, over the SRAM band. A first placement without them tells the
+# pin placer where their logic lies.
+global_placement -skip_io -density $place_density
+
+set north_ports {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(host_|reg_|scan_|core_|cfg_)} $name]} {
+        lappend north_ports $name
+    }
+}
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / $units}]
+set core_width [expr {[$core dx] / $units}]
+set north_llx [expr {$core_llx + (1 - $north_pin_share) / 2 * $core_width}]
+set_io_pin_constraint -pin_names $north_ports \
+    -region [format "top:%.3f-%.3f" $north_llx [expr {$north_llx + $north_pin_share * $core_width}]]
+place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+
+# Port buffers: those of the PHY ports land in the strip under the partitions
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# ============================================================================
+# Legal placement
+# ============================================================================
+
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > [file join $::env(RESULTS_DIR) place timing.txt]
+
+save_stage place -def
+report_stage place $clocks

@@ -1,0 +1,78 @@
+# ============================================================================
+# setup.tcl : top level settings, by stage
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+
+set clocks {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Utilization counts the partitions at their full outline, the SRAMs and the
+# cells over the core. Scan, the clock tree and repair add about a fifth to the
+# synthesized cells, which is taken in up front.
+set core_utilization   0.62
+set cell_growth        1.2
+
+# Die, core and macro origins sit on a grid that holds whole rows and sites
+# and the M4 tracks, so that macros placed on it are on track.
+set floorplan_grid     2.16
+set core_margin_y      2.16
+set core_margin_x      4.32
+
+set partition_master   wpq_channel
+set partition_pin_grid 0.432
+set channel_max        12.0
+set strip_height       6.48
+
+set sram_master        fakeram_256x128
+set pair_channel       30.24
+set pair_gap           19.872
+set band_gap_min       8.64
+set band_lower_share   0.6
+
+set macro_halo         2.0
+set row_min_width      14.0
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+set pin_layer          M5
+set pin_length         0.3
+set north_pin_share    0.7
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width         0.018
+set strap_pitch        5.4
+set top_strap_width    0.544
+set top_strap_pitch    4.32
+set top_cut_pitch      {0.08 0.08}
+set feed_pitch         40.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_enable_port   scan_en
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+# Synchronizer stages stay plain, so that no chain starts or ends on them
+set scan_skip          {*first_stage* *second_stage*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density      0.65
+set port_buffer        BUFx2_ASAP7_75t_R
+set routing_layers     M2-M7
