@@ -18,6 +18,10 @@ set_clock_uncertainty -setup 35 [get_clocks mclk*]
 set_clock_uncertainty -hold  8  [get_clocks mclk*]
 set_clock_uncertainty -hold  8  [get_clocks cfg_clk]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -42,7 +46,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Port drive and load
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Host interface, core_clk
@@ -129,6 +133,12 @@ set_output_delay {*}$cfg_outside  0 [chain_ports out 35 35]
 # ----------------------------------------------------------------------------
 # Reset inputs
 # ----------------------------------------------------------------------------
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside  0 [get_ports cfg_rst_n]
+foreach channel {0 1 2 3} {
+    set_input_delay {*}[at_mean_arrival mclk$channel] 0 [get_ports mclk${channel}_rst_n]
+}
+
 # core_rst_n asserts asynchronously and is released through two-stage
 # synchronizers at this level and in each partition, so one core_clk period
 # bounds it.

@@ -9,6 +9,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -33,7 +37,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Port drive and load
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Ports, scan_clk
@@ -60,6 +64,8 @@ set_output_delay {*}$scan_outside -min 0    [all_outputs]
 # ----------------------------------------------------------------------------
 # Reset inputs
 # ----------------------------------------------------------------------------
+set_input_delay {*}$scan_outside 0 $reset_ports
+
 # The resets still clear the synchronizers asynchronously, which run on
 # scan_clk here, so one scan_clk period bounds them.
 set_max_delay 10000 -ignore_clock_latency -from $reset_ports
