@@ -1,0 +1,188 @@
+=====================================
+Wetterhorn-WPQ design review
+=====================================
+
+The plan was reviewed against the requirements by readers who had no part in
+writing it. They worked concrete cases through it step by step, recomputed its
+budgets and reported only faults that they could show. Rows OP, LE, BU and GE
+come from the first review and rows SR from a second reading of the plan. The
+plan, and so the specification, carries each fix.
+
+The findings are listed below. Bench runs are named by their +test name, and
+the two protocol models are in model/murphi/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OP-1
+     - Two hits on consecutive cycles with host_rsp_ready low have read the
+       SRAM on schedule, and the data has nowhere to wait.
+     - high
+     - 8-line response buffer. Every read takes a response credit at
+       acceptance, a miss returns it at the miss report and a hit at its last
+       beat.
+     - response_backpressure, and the handshake assertion that the payload
+       holds while valid is high and ready low
+   * - OP-2
+     - W1(L,A), W2(L,B), R(L) back to back. R sees W1 in the array and W2
+       through the bypass, and can return A.
+     - medium
+     - A bypass match overrides every array match in the same compare.
+     - wpq_search_pipeline (one candidate at E6), read_write_order
+   * - OP-3
+     - R(L) misses behind a full FIFO and W(L,B) follows. If W is issued
+       first, R returns B, written after R.
+     - medium
+     - A write is not issued while an older missed read of its line is
+       unissued.
+     - wpq_retry_protocol, read_write_order
+   * - OP-4
+     - The kit's SRAM model ORs new data into the old word, and its register
+       file model has one clock and other pin names.
+     - medium
+     - Own model for each wrapper, with Liberty pin names, two clocks and a
+       replacing write.
+     - workload (over 1,024 writes, complementary data on slot reuse), gate
+       simulation of the routed wpq_channel netlist
+   * - OP-5
+     - With read commands and completions on the data lane, a channel gets
+       12.5 ns of PHY work in every 11.43 ns, and writes slow to one per 3.3
+       cycles.
+     - low
+     - Separate command and response lanes that take no data beats.
+     - workload (write_cycles_per_line, missing reads included)
+   * - LE-1
+     - A read outstanding at the PHY meets an mclk or core reset. Its tag is
+       reused after the reset and the new read gets the old data, and a core
+       reset that cuts a line leaves the PHY misframed.
+     - high
+     - mclkN_rst_n also resets PHY N. After a core reset, responses to older
+       commands are counted in the mclk domain and dropped. A started line is
+       finished first.
+     - core_reset, mclk_reset (PHY model with long read latency that checks
+       eight beats per write)
+   * - LE-2
+     - W1(L) is remapped to S and W2(L) is released to S. After the report the
+       host reads S and misses W2, still keyed L.
+     - high
+     - Queued entries of L are re-keyed to S, searches are translated at E4,
+       and the entry lives until every earlier request has passed E4.
+     - wpq_retry_protocol, retry_remap
+   * - LE-3
+     - An mclk reset stops the divider, so the mclk_div2 pointers keep their
+       value while the core side clears and leaves reset first.
+     - high
+     - mclk_div2 has its own reset synchronizer, and the core side of each
+       FIFO leaves reset after the mclk_div2 side.
+     - mclk_reset (release phase swept), four-state reset simulation of
+       wpq_channel
+   * - LE-4
+     - A reissue that fails at its spare takes a second entry for the line.
+       Repeated failures fill the table and stop the request port.
+     - medium
+     - A failing reissue keeps its entry and takes the next spare.
+     - wpq_retry_protocol (deadlock, one entry per line), retry_remap (PHY
+       fails the first write to every spare)
+   * - LE-5
+     - With Gray bits bounded only to 2.5 ns, the mclk_div2 side can sample a
+       pointer that combines two core_clk steps.
+     - medium
+     - Gray pointers bounded to 0.952 ns both ways.
+     - Timing report of each Gray bus's arrival spread at both corners, and
+       sign-off timing with the bound
+   * - BU-1
+     - Flat 50 ps macro hold takes about five BUFx2 on each of 1,104 SRAM
+       inputs, twice the top's hold-buffer budget.
+     - high
+     - Macro clock pins one buffer stage above the leaves, HB hold cells,
+       chains in placement order, hold estimate per cluster.
+     - Minimum-delay report into every macro input at the fast corner, and
+       the hold-buffer share script per level, both corners and modes
+   * - BU-2
+     - ASAP7 grids fed at 50 um drop 2.7% or more, so 1.5% at a
+       top that ends at M7 was out of reach.
+     - medium
+     - Share of 0.5% in the partition and 2.0% at the top, M7 dense over the
+       partitions, feed points on a 40 um grid.
+     - Sign-off power and IR check on each level's first routed layout
+   * - BU-3
+     - The PHY port buffers would land in the untapped channels and end gaps.
+     - medium
+     - Hard blockages over channels and end gaps, a tapped strip for port
+       buffers.
+     - Floorplan check in CI, early sign-off on the top's placed layout
+   * - BU-4
+     - Sizing on synthesized cells, which grow by 20 to 35% in layout, would
+       overfill the outline.
+     - low
+     - Size MATCH_ENTRIES on the placed count and derive outlines after the
+       first placement.
+     - First synthesis and placement of wpq_channel at 128 entries against the
+       size table of the specification
+   * - BU-5
+     - A 250 ps partition tree target is below what a tuned tree gives on this
+       kit, and a stock tree breaks 640 ps.
+     - low
+     - Partition target 300 ps, top sinks balanced to 530 ps, M5 clock wiring,
+       BUFx12-class trees.
+     - Insertion-delay script after the partition's first tree, flat core_clk
+       latency from the top pin
+   * - GE-1
+     - With spares exhausted the held writes are released to the failed line
+       and lost unreported.
+     - medium
+     - Spare exhaustion is a named loss, always reported with
+       host_remap_error.
+     - spare_exhausted
+   * - SR-1
+     - A write translated in the cycle before a re-key registers the old key,
+       misses the re-keyed entries and is issued to the failed line.
+     - high
+     - The key change of a re-key cycle also applies to the keys loaded at E4
+       and E5 and to the entry being written.
+     - wpq_search_pipeline, read_write_order
+   * - SR-2
+     - After a core reset the allocator starts again at the first spare and
+       overwrites a spare that holds live data.
+     - high
+     - SPARE_NEXT and SPARE_LIMIT per channel. After a core reset a failed
+       write waits until the host loads SPARE_NEXT.
+     - wpq_retry_protocol, core_reset
+   * - SR-3
+     - A released write fails at S while L to S is live. A second entry S to
+       S2 leaves reads of L translated once, to S, and stale.
+     - medium
+     - The write waits, with younger writes held, until L to S is freed, then
+       takes S to S2.
+     - wpq_retry_protocol, wpq_search_pipeline, retry_remap
+   * - SR-4
+     - After a core reset a new write reuses the tag of an old write still at
+       the PHY, and the old completion is taken as the new one.
+     - high
+     - No new command goes to the PHY until every command from before the
+       reset has been answered and dropped.
+     - wpq_retry_protocol, core_reset
+   * - SR-5
+     - A core reset clears the FIFO that holds the rest of a line being sent,
+       or a late reset clears commands written after a short one.
+     - high
+     - A line starts only when all four words and its command are in the
+       FIFO. The core reset is latched in mclk_div2 and applied at a line end,
+       and the core side stays in reset until then.
+     - core_reset (reset with word 1 on the lane, eight beats checked per
+       write)
+   * - SR-6
+     - An mclk reset reaches core-side FIFO flops on different edges, the
+       empty rx FIFO looks full for one cycle and an old completion frees a
+       live write.
+     - medium
+     - The mclk_div2 FIFO reset enters core_clk through a synchronizer for
+       assertion too, so every core-side flop resets on one edge.
+     - mclk_reset (reset with an empty rx FIFO and non-zero pointers), the
+       sign-off crossing check
