@@ -1,0 +1,59 @@
+# ============================================================================
+# wpq_channel.shift.sdc : scan shift mode constraints of the channel
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 100 [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Every clock mux selects scan_clk and every scan flop loads its scan input
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] wpq_channel.common.sdc]
+
+# ============================================================================
+# scan_clk ports
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# The top's 2.0 ns at its scan ports plus 0.2 ns across the top. Functional
+# ports meet the top's boundary registers, which scan_clk clocks as well, and
+# take the same budget.
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {core_clk mclk scan_mode scan_en core_rst_n mclk_rst_n}} {
+        lappend shift_inputs $port
+    }
+}
+
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_outside -max 2200 $shift_inputs
+set_input_delay  {*}$scan_outside -min 0    $shift_inputs
+set_output_delay {*}$scan_outside -max 2200 [all_outputs]
+set_output_delay {*}$scan_outside -min 0    [all_outputs]
+
+# ============================================================================
+# Reset inputs
+# ============================================================================
+
+set_input_delay {*}$scan_outside 0 [get_ports {core_rst_n mclk_rst_n}]
+
+# Both resets are asynchronous and enter only through their reset synchronizers
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n mclk_rst_n}]
+# Both resets are asynchronous, so their removal is not held to scan_clk
+set_false_path -hold -from [get_ports {core_rst_n mclk_rst_n}]
