@@ -1,0 +1,160 @@
+# ============================================================================
+# stage.tcl : procs shared by the stages of every level
+# ============================================================================
+
+# read_kit
+#   Reads the technology, cell and macro LEFs and the Liberty files that the
+#   make rules name in TECH_LEF, SC_LEF, ADDITIONAL_LEFS and LIB_FILES, the
+#   platform's wire values, and bars the cells of DONT_USE_CELLS from repair.
+proc read_kit {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    foreach liberty $::env(LIB_FILES) {
+        read_liberty $liberty
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# stage_file stage suffix
+#   Path of a stage's result in the level's build folder, such as
+#   build/wpq_channel/place/wpq_channel.odb for "place" and "odb".
+proc stage_file {stage suffix} {
+    return [file join $::env(RESULTS_DIR) $stage $::env(DESIGN_NAME).$suffix]
+}
+
+# open_stage stage
+#   Reads the kit and the database that a stage wrote, then the functional
+#   constraints named in SDC_FILE.
+proc open_stage {stage} {
+    read_kit
+    read_db [stage_file $stage odb]
+    read_sdc $::env(SDC_FILE)
+}
+
+# save_stage stage ?-def?
+#   Writes the stage's database, and with -def also its DEF for open tools.
+proc save_stage {stage args} {
+    file mkdir [file join $::env(RESULTS_DIR) $stage]
+    write_db [stage_file $stage odb]
+    if {"-def" in $args} {
+        write_def [stage_file $stage def]
+    }
+}
+
+# is_fill master
+#   True for filler and decap masters, which the instance count leaves out.
+proc is_fill {master} {
+    set name [$master getName]
+    return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
+}
+
+# clock_slack clock
+#   Worst and total negative setup slack, in ps, over the data pins of the
+#   registers and macros that the clock captures.
+proc clock_slack {clock} {
+    set worst 1e30
+    set total 0.0
+    foreach pin [all_registers -clock $clock -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack > 1e20} {
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+        }
+    }
+    return [list $worst $total]
+}
+
+# report_stage stage clocks
+#   Writes setup WNS and TNS of each clock, the instance count without filler
+#   and decap, cell and macro area and the core utilization to
+#   STAGE/figures.txt, and prints them.
+proc report_stage {stage clocks} {
+    set block [ord::get_db_block]
+    set count 0
+    set cell_area 0.0
+    set macro_area 0.0
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[is_fill $master]} {
+            continue
+        }
+        incr count
+        set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
+
+    set lines {}
+    lappend lines [format "%-22s %s" stage $stage]
+    foreach clock $clocks {
+        lassign [clock_slack $clock] worst total
+        lappend lines [format "%-22s %.1f ps" "wns_$clock" $worst]
+        lappend lines [format "%-22s %.1f ps" "tns_$clock" $total]
+    }
+    lappend lines [format "%-22s %d" instances $count]
+    lappend lines [format "%-22s %.1f um2" cell_area $cell_area]
+    lappend lines [format "%-22s %.1f um2" macro_area $macro_area]
+    lappend lines [format "%-22s %.1f um2" core_area $core_area]
+    lappend lines [format "%-22s %.1f %%" utilization \
+        [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+    set path [file join $::env(RESULTS_DIR) $stage figures.txt]
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+# swap_scan_flops scan_enable flop_map skip
+#   Replaces each flop whose master is a key of flop_map (a dict of plain
+#   master to scan master, pins D CLK QN kept, SE and SI added) by its scan
+#   twin under the same name. SE goes to the net of port scan_enable, and SI
+#   to the data net until the chains are stitched. Instances whose name
+#   matches a pattern of skip stay as they are. Returns the count.
+proc swap_scan_flops {scan_enable flop_map skip} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![dict exists $flop_map $master_name]} {
+            continue
+        }
+        set name [$inst getName]
+        set kept 0
+        foreach pattern $skip {
+            if {[string match $pattern $name]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
+            continue
+        }
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster [dict get $flop_map $master_name]] $name]
+        foreach pin {D CLK QN} {
+            [$scan findITerm $pin] connect [dict get $nets $pin]
+        }
+        [$scan findITerm SE] connect $enable_net
+        [$scan findITerm SI] connect [dict get $nets D]
+        incr swapped
+    }
+    return $swapped
+}

@@ -1,0 +1,111 @@
+# ============================================================================
+# flow.mk : channel partition stages, synthesis to placement
+# ============================================================================
+
+# ============================================================================
+# Kit
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
+KIT_VT          ?= LVT RVT
+
+kit_tag          = $(subst VT,,$(1))
+kit_libs         = $(foreach vt,$(KIT_VT), \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                     $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF          := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call kit_tag,$(vt))_1x_220121a.lef)
+SLOW_LIB_FILES  := $(call kit_libs,SS)
+FAST_LIB_FILES  := $(call kit_libs,FF)
+
+# Cells kept out of synthesis and repair: the weakest sizes, scan flops and
+# clock gates (placed by hand or swapped in), and DFFHQx4, which has no scan twin.
+DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Layout may size the scan flops that it swapped in
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+# ============================================================================
+# Content keys
+# ============================================================================
+
+# A stage's key is rewritten only when the content of its inputs or its
+# settings change, so a stage is redone for new content, never for a date.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "key changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# wpq_channel
+# ============================================================================
+
+CHANNEL_DIR     := build/wpq_channel
+CHANNEL_FLOW    := flow/wpq_channel
+CHANNEL_SDC     := constraints/wpq_channel.func.sdc constraints/wpq_channel.shift.sdc \
+                   constraints/wpq_channel.common.sdc
+CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl
+CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
+CHANNEL_MACROS  := fakeregfile_64x64
+CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png
+
+$(CHANNEL_LAYOUT): export DESIGN_NAME     = wpq_channel
+$(CHANNEL_LAYOUT): export RESULTS_DIR     = $(CHANNEL_DIR)
+$(CHANNEL_LAYOUT): export NETLIST         = $(CHANNEL_NETLIST)
+$(CHANNEL_LAYOUT): export SDC_FILE        = constraints/wpq_channel.func.sdc
+$(CHANNEL_LAYOUT): export PLATFORM_DIR   := $(PLATFORM_DIR)
+$(CHANNEL_LAYOUT): export TECH_LEF       := $(TECH_LEF)
+$(CHANNEL_LAYOUT): export SC_LEF         := $(SC_LEF)
+$(CHANNEL_LAYOUT): export ADDITIONAL_LEFS = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+$(CHANNEL_LAYOUT): export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+$(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+
+.PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place
+wpq_channel-synth:     $(CHANNEL_NETLIST)
+wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
+wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
+wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
+
+# ============================================================================
+# wpq_channel stages
+# ============================================================================
+
+$(CHANNEL_DIR)/keys/floorplan.key: $(CHANNEL_NETLIST) FORCE
+	$(call content_key,$(CHANNEL_NETLIST) $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/floorplan.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/floorplan/wpq_channel.odb: $(CHANNEL_DIR)/keys/floorplan.key
+	@mkdir -p $(@D)
+	$(call layout_step,$(CHANNEL_FLOW)/floorplan.tcl,$(@D)/floorplan.log)
+
+$(CHANNEL_DIR)/keys/pdn.key: $(CHANNEL_DIR)/floorplan/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/pdn.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/pdn/wpq_channel.odb: $(CHANNEL_DIR)/keys/pdn.key
+	@mkdir -p $(@D)
+	$(call layout_step,$(CHANNEL_FLOW)/pdn.tcl,$(@D)/pdn.log)
+
+$(CHANNEL_DIR)/keys/place.key: $(CHANNEL_DIR)/pdn/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/place.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.def &: $(CHANNEL_DIR)/keys/place.key
+	@mkdir -p $(@D)
+	$(call layout_step,$(CHANNEL_FLOW)/place.tcl,$(@D)/place.log)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# Drawn by OpenROAD from the DEF, without a display
+$(CHANNEL_DIR)/%.png: $(CHANNEL_DIR)/%.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl > $(@D)/picture.log 2>&1
