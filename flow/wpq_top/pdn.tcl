@@ -62,12 +62,25 @@ pdngen
 # Feed points
 # ============================================================================
 
-# The chip grid above feeds the M7 straps on a 40 um grid. Each point lies on
-# the strap of its net nearest to the grid position, written in the form of
-# the sign-off configuration's power sources.
+# The chip grid above feeds the M7 straps on a 40 um grid, centred on the
+# core so that no point of it lies further than half a diagonal from a feed.
+# Each point lies on the strap of its net nearest to the grid position, and
+# the list is written in the form of the sign-off configuration's sources.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
+
+proc feed_positions {low high pitch} {
+    set count [expr {int(ceil(($high - $low) / $pitch))}]
+    set first [expr {($low + $high - ($count - 1) * $pitch) / 2.0}]
+    set positions {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend positions [expr {$first + $index * $pitch}]
+    }
+    return $positions
+}
+set feed_x [feed_positions [expr {[$core xMin] / $units}] [expr {[$core xMax] / $units}] $feed_pitch]
+set feed_y [feed_positions [expr {[$core yMin] / $units}] [expr {[$core yMax] / $units}] $feed_pitch]
 
 set lines {}
 foreach net_name {VDD VSS} {
@@ -82,10 +95,8 @@ foreach net_name {VDD VSS} {
         }
     }
     set points {}
-    for {set y [expr {[$core yMin] / $units + $feed_pitch / 2}]} {$y < [$core yMax] / $units} \
-        {set y [expr {$y + $feed_pitch}]} {
-        for {set x [expr {[$core xMin] / $units + $feed_pitch / 2}]} {$x < [$core xMax] / $units} \
-            {set x [expr {$x + $feed_pitch}]} {
+    foreach y $feed_y {
+        foreach x $feed_x {
             set best {}
             foreach strap $straps {
                 lassign $strap strap_x strap_low strap_high

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage pdn
-set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]

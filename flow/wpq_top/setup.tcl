@@ -25,12 +25,12 @@ set core_margin_x      4.32
 set partition_master   wpq_channel
 set partition_pin_grid 0.432
 set channel_max        12.0
-set strip_height       6.48
+set strip_height       10.8
 
 set sram_master        fakeram_256x128
 set pair_channel       30.24
 set pair_gap           19.872
-set band_gap_min       8.64
+set band_gap_min       6.48
 set band_lower_share   0.6
 
 set macro_halo         2.0
