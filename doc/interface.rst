@@ -681,14 +681,14 @@ follows.
      - It waits, with later writes of its line held, until SPARE_NEXT of its
        channel is written.
    * - Slot reuse
-     - A slot is freed only when its write completes or is dropped, and
-       returns to the free list four cycles after the top registers the free.
-       A hit that names the slot in the same or the next cycle still reads the
-       freed line's data.
+     - A slot is freed only when its write completes or is dropped, and is
+       free again two cycles after the top registers the free. A hit that
+       names the slot in the same or the next cycle still reads the freed
+       line's data.
    * - SRAM port of a bank
-     - Forwarded read first, host write beat second, drain read last. A line
-       is in the SRAM before any hit on it reads, and a drain read never passes
-       a buffered write of its slot.
+     - Forwarded read first, line write second, drain read last. A hit whose
+       line is still in the write buffer reads it from there, and a drain read
+       waits until its line has left the buffer.
    * - ``host_rsp_`` busy
      - Hits wait in the 8-line response buffer, which the response credits
        keep from overflowing, and leave in acceptance order ahead of media

@@ -341,9 +341,10 @@ phase is visible at the boundary.
 
 A write is two beats on ``host_req_`` and is accepted at the edge that transfers
 its second beat. At the ingress register (E1) the write takes a sequence number,
-a slot from wpq_slot_alloc and a write credit of its channel. Beat 0 goes to
-slices 0 and 1 of the slot's bank and beat 1 to slices 2 and 3, through the
-two-line write buffer of wpq_line_store. The dispatch register (E2) sends the
+a slot from wpq_slot_alloc and a write credit of its channel. Its beats fill
+an entry of the two-line write buffer of wpq_line_store, beat 0 for slices 0
+and 1 and beat 1 for slices 2 and 3, and the complete line is written to the
+four slices of the slot's bank in one access. The dispatch register (E2) sends the
 write's channel line address and slot on ``search_``, and the partition stores the
 write in a match entry at E6.
 
@@ -414,16 +415,15 @@ leave the response buffer in the order in which they were accepted.
 Each SRAM is single-ported. The line store arbitrates each bank in this order.
 
 1. Forwarded read (E7 request, E8 access), which always wins.
-2. Host write beat from the two-line write buffer.
+2. Line write from the two-line write buffer.
 3. Drain read for a partition.
 
-Because forwarded reads always win, a hit reads its slot exactly two cycles
-after the hit is registered at the top. Host beats arrive at most one a cycle
-and each hit stands for one accepted read, so in the eight cycles between a
-write's acceptance and the first E8 of a read accepted after it, hits occupy at
-most six cycles of the bank. The write buffer writes its beats in the others,
-so a line is always in the SRAM before any hit on it reads the SRAM. A drain
-read never passes a buffered write of the same slot.
+Because forwarded reads always win, a hit reads its slot two cycles after the
+hit is registered at the top. A hit can reach the line store while its line is
+still in the write buffer. The hit's slot is therefore compared with the buffer
+at E7, and a buffered line replaces the SRAM output at E9. A buffer entry is
+not reloaded before that hit has taken it. A drain read waits while its line
+is in the write buffer, so it never passes a buffered write.
 
 5.4 Slot reuse
 --------------
@@ -432,9 +432,9 @@ A slot and its match entry are freed only when the line's media write has
 completed, or the write has been dropped (Section 7.5). The partition returns
 the slot on free_slot. Because an entry can complete between its compare (E5)
 and the select (E6), free_slot can reach the top one cycle before a hit that
-names the same slot. The top therefore returns a slot to its free list four
-cycles after free_slot is registered, which is longer than the hit's path to
-its SRAM read.
+names the same slot. The top therefore makes a returned slot free again two
+cycles after it registers free_slot, through a capture and a delay register.
+The hit is then at its SRAM read, and a write can take the slot only later.
 
 5.5 Credits
 -----------
