@@ -39,9 +39,11 @@ source [file join [file dirname [info script]] wpq_channel.common.sdc]
 
 source /opt/signoff/sdc.tcl
 
+# The stopped scan_clk reaches only deselected mux inputs, and is given a
+# delay so that no input is left open.
 set core_inputs [get_ports {
     search_* drain_req_ack drain_data_valid drain_data[*] rdata_ready remap_ack cfg_*
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_clk
 }]
 set core_outputs [get_ports {
     hit_* free_* drain_req_valid drain_req_slot[*]

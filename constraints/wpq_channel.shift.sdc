@@ -33,10 +33,11 @@ source /opt/signoff/sdc.tcl
 
 # The top's 2.0 ns at its scan ports plus 0.2 ns across the top. Functional
 # ports meet the top's boundary registers, which scan_clk clocks as well, and
-# take the same budget.
+# take the same budget. The stopped functional clocks reach only deselected
+# mux inputs, and are given the same delay so that no input is left open.
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {[get_name $port] ni {core_clk mclk scan_mode scan_en core_rst_n mclk_rst_n}} {
+    if {[get_name $port] ni {scan_mode scan_en core_rst_n mclk_rst_n}} {
         lappend shift_inputs $port
     }
 }
