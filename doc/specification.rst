@@ -236,8 +236,8 @@ A reset of core_rst_n alone has these effects.
   until the host has written SPARE_NEXT of its channel (Section 7.6).
 - The mclk_div2 side of each FIFO finishes the line that it is sending, then
   applies the reset (Section 3.4).
-- Each channel counts the commands outstanding at its PHY in the mclk domain,
-  which a core reset does not clear. After a core reset the channel sends no
+- Each channel counts the commands outstanding at its PHY in its mclk_div2
+  logic, which a core reset does not clear. After a core reset the channel sends no
   new command until every command sent before the reset has been answered. It
   drops those responses, and the eight data beats of a dropped read, so a late
   response never meets a reused tag and an old write never reaches the media
@@ -591,8 +591,8 @@ A channel has this state, which the reference model keeps too.
 7.4 Failure and remap
 ---------------------
 
-7. A failed write of key K is handled in this order. If the allocator is not
-   loaded, it waits. If a live remap entry has L = K or S = K, it waits until
+7. A failed write of key K that is not a reissue is handled in this order. If
+   the allocator is not loaded, it waits. If a live remap entry has L = K or S = K, it waits until
    that entry is freed. If the spares are exhausted, it is dropped (rule 13).
    If the remap table is full, it waits. Otherwise it takes the entry K to S,
    with S the next free spare, and is reissued to S.
@@ -602,9 +602,10 @@ A channel has this state, which the reference model keeps too.
    translated with the old table in the cycle before T still finds its line.
 9. Every younger write of the line is held (not issued) while the failed write
    waits or is reissued.
-10. A reissue that fails again keeps its entry and takes the next spare S2. The
-    entry becomes K to S2 and the queued writes are re-keyed from S to S2. A
-    line never holds two entries.
+10. A reissue that fails again keeps its entry and takes the next spare S2,
+    or is dropped if the spares are exhausted (rule 13). The entry becomes K
+    to S2 and the queued writes are re-keyed from S to S2. A line never holds
+    two entries.
 11. The remap commits when the reissued write completes. The held writes are
     then released and issued to S in order, and the remap is reported on
     ``host_remap_`` with line K and spare S. The host addresses S from the cycle
