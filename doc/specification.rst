@@ -376,8 +376,8 @@ accepting edge E0.
      - Key translated through the pending-remap table
    * - E5
      - channel
-     - Key compared against every entry and against the write in E5 (bypass),
-       match vector registered
+     - Key compared against every entry and against the write one stage
+       ahead (bypass), match vector registered
    * - E6
      - channel
      - Single candidate selected, slot registered on the ``hit_`` pins
@@ -396,11 +396,11 @@ accepting edge E0.
 
 The hit latency is E10 - E0 = 10 cycles. The spare cycle may be spent on
 boundary retiming only. The compare at E5 completes in one cycle against all
-MATCH_ENTRIES entries. It also matches the key against the write that is in E5
-in the same cycle, which is the one bypass of the pipeline. A bypass match
-overrides every array match in the same compare, because that write is younger
-than every entry in the array and the superseded flag of its predecessor is set
-at the same edge. Each entry keeps that superseded flag, so the youngest match is
+MATCH_ENTRIES entries. It also matches the key against the write one stage
+ahead, which is written into the array at the same edge, and that is the one
+bypass of the pipeline. A bypass match overrides every array match in the same
+compare, because that write is younger than every entry in the array and the
+superseded flag of its predecessor is set at the same edge. Each entry keeps that superseded flag, so the youngest match is
 the single unsuperseded one and no sequence comparison is needed.
 
 A read that misses takes a read tracker entry at E6 and reports the miss on
