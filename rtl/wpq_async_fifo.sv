@@ -1,0 +1,220 @@
+// ============================================================================
+// wpq_async_fifo.sv : two-clock line FIFO with Gray-coded pointers
+// ============================================================================
+
+module wpq_async_fifo #(
+  parameter int META_BITS = 8
+) (
+  input  logic                 write_clock,
+  input  logic                 write_reset_n,
+  input  logic                 write_clear,
+  input  logic                 write_word_enable,
+  input  logic [1:0]           write_word_index,
+  input  logic [127:0]         write_word_data,
+  input  logic                 write_commit,
+  input  logic [META_BITS-1:0] write_meta,
+  output logic [4:0]           write_used,
+
+  input  logic                 read_clock,
+  input  logic                 read_reset_n,
+  input  logic                 read_clear,
+  output logic [4:0]           read_available,
+  output logic [META_BITS-1:0] read_meta,
+  input  logic                 read_word_enable,
+  input  logic [1:0]           read_word_index,
+  output logic [127:0]         read_word_data,
+  input  logic                 read_release
+);
+
+  // ==========================================================================
+  // Pointer codes
+  // ==========================================================================
+
+  function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    to_gray = binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [4:0] to_binary(input logic [4:0] gray);
+    to_binary[4] = gray[4];
+    for (int position = 3; position >= 0; position--) begin
+      to_binary[position] = to_binary[position + 1] ^ gray[position];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  logic [4:0]           write_binary;
+  logic [4:0]           write_gray;
+  logic [4:0]           write_binary_next;
+  logic                 write_commit_taken;
+  logic [4:0]           write_gray_synced;
+  logic [4:0]           read_binary;
+  logic [4:0]           read_gray;
+  logic [4:0]           read_binary_next;
+  logic                 read_release_taken;
+  logic [4:0]           read_gray_synced;
+  logic [META_BITS-1:0] meta [16];
+
+
+  assign write_commit_taken = write_reset_n && write_commit;
+  assign write_binary_next  = write_binary + 5'd1;
+
+  // Pointers clear only on write_clear, which the owner raises once the far
+  // side is known to be in reset, so the far side never sees the jump.
+  always_ff @(posedge write_clock) begin
+    if (write_clear) begin
+      write_binary <= 5'd0;
+      write_gray   <= 5'd0;
+    end else if (write_commit_taken) begin
+      write_binary <= write_binary_next;
+      write_gray   <= to_gray(write_binary_next);
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (write_commit_taken) begin
+      meta[write_binary[3:0]] <= write_meta;
+    end
+  end
+
+  wpq_sync #(
+    .WIDTH (5)
+  ) u_read_gray_sync (
+    .clock    (write_clock),
+    .reset_n  (1'b1),
+    .data_in  (read_gray),
+    .data_out (read_gray_synced)
+  );
+
+  assign write_used = write_binary - to_binary(read_gray_synced);
+
+  // ==========================================================================
+  // Line storage: two 64x64 register files side by side
+  // ==========================================================================
+
+  logic       storage_write;
+  logic       storage_read;
+  logic [5:0] storage_write_address;
+  logic [5:0] storage_read_address;
+
+  assign storage_write         = write_reset_n && write_word_enable;
+  assign storage_write_address = {write_binary[3:0], write_word_index};
+  assign storage_read          = read_reset_n && read_word_enable;
+  assign storage_read_address  = {read_binary[3:0], read_word_index};
+
+  wpq_regfile_64x64 u_storage_low (
+    .write_clock   (write_clock),
+    .write_enable  (storage_write),
+    .write_address (storage_write_address),
+    .write_data    (write_word_data[63:0]),
+    .read_clock    (read_clock),
+    .read_enable   (storage_read),
+    .read_address  (storage_read_address),
+    .read_data     (read_word_data[63:0])
+  );
+
+  wpq_regfile_64x64 u_storage_high (
+    .write_clock   (write_clock),
+    .write_enable  (storage_write),
+    .write_address (storage_write_address),
+    .write_data    (write_word_data[127:64]),
+    .read_clock    (read_clock),
+    .read_enable   (storage_read),
+    .read_address  (storage_read_address),
+    .read_data     (read_word_data[127:64])
+  );
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  assign read_release_taken = read_reset_n && read_release;
+  assign read_binary_next   = read_binary + 5'd1;
+
+  always_ff @(posedge read_clock) begin
+    if (read_clear) begin
+      read_binary <= 5'd0;
+      read_gray   <= 5'd0;
+    end else if (read_release_taken) begin
+      read_binary <= read_binary_next;
+      read_gray   <= to_gray(read_binary_next);
+    end
+  end
+
+  wpq_sync #(
+    .WIDTH (5)
+  ) u_write_gray_sync (
+    .clock    (read_clock),
+    .reset_n  (1'b1),
+    .data_in  (write_gray),
+    .data_out (write_gray_synced)
+  );
+
+  assign read_available = to_binary(write_gray_synced) - read_binary;
+
+  // Metadata flops of the write domain, selected by the read pointer. A line
+  // is only selected once its pointer step has crossed, so the word is stable.
+  assign read_meta = meta[read_binary[3:0]];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Each synchronized Gray pointer moves by at most one bit per cycle
+  always_ff @(posedge read_clock) begin
+    if (read_reset_n && $past(read_reset_n)) begin
+      assert ($countones(write_gray_synced ^ $past(write_gray_synced)) <= 1);
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (write_reset_n && $past(write_reset_n)) begin
+      assert ($countones(read_gray_synced ^ $past(read_gray_synced)) <= 1);
+    end
+  end
+
+  // No overflow and no underflow
+  always_ff @(posedge write_clock) begin
+    if (write_commit_taken) begin
+      assert (write_used < 5'd16);
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (read_release_taken) begin
+      assert (read_available != 5'd0);
+    end
+  end
+
+  // A side that has seen the other in reset for five of its own cycles is in
+  // reset itself, so neither side reads or writes against a side in reset.
+  always_ff @(posedge read_clock) begin
+    if (!write_reset_n && !$past(write_reset_n, 1) && !$past(write_reset_n, 2) && !$past(write_reset_n, 3)
+        && !$past(write_reset_n, 4)) begin
+      assert (!read_reset_n);
+    end
+  end
+
+  always_ff @(posedge write_clock) begin
+    if (!read_reset_n && !$past(read_reset_n, 1) && !$past(read_reset_n, 2) && !$past(read_reset_n, 3)
+        && !$past(read_reset_n, 4)) begin
+      assert (!write_reset_n);
+    end
+  end
+
+  // Pointers clear only while their own side is in reset
+  always_ff @(posedge write_clock) begin
+    if (write_clear) begin
+      assert (!write_reset_n);
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (read_clear) begin
+      assert (!read_reset_n);
+    end
+  end
+
+endmodule
