@@ -158,3 +158,103 @@ proc swap_scan_flops {scan_enable flop_map skip} {
     }
     return $swapped
 }
+
+# drop_unloaded net
+#   Removes a net that drives nothing, with the cells that drive it.
+proc drop_unloaded {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return
+        }
+        lappend drivers [$term getInst]
+    }
+    foreach driver $drivers {
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+}
+
+# stitch_scan_chains chains ?band?
+#   Links the scan flops of each clock into chains in placement order. chains
+#   holds pairs of a clock and its list of {scan_in scan_out} port pairs. The
+#   clock's flops are ordered along bands of rows (band um high), in
+#   alternating direction, and cut into one run of nearly equal length for
+#   each port pair. Each run is linked from its input port through SI and QN
+#   to its output port. An output port's buffer is kept and takes the last
+#   QN, and its old driver goes. Returns the chain lengths.
+proc stitch_scan_chains {chains {band 2.7}} {
+    set block [ord::get_db_block]
+    set band_units [expr {round($band * [$block getDbUnitsPerMicron])}]
+    set lengths {}
+    foreach {clock ports} $chains {
+        set flops {}
+        foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst findITerm SI] eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set row [expr {$y / $band_units}]
+            set key [expr {$row % 2 ? -$x : $x}]
+            lappend flops [list $inst $row $key]
+        }
+        set flops [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+
+        set count [llength $ports]
+        set size [expr {int(ceil(double([llength $flops]) / $count))}]
+        set first 0
+        foreach pair $ports {
+            lassign $pair input output
+            set input_term [$block findBTerm $input]
+            set net [$input_term getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $input]
+                $input_term connect $net
+            }
+            set run [lrange $flops $first [expr {$first + $size - 1}]]
+            incr first $size
+            foreach flop $run {
+                set scan_input [[lindex $flop 0] findITerm SI]
+                $scan_input disconnect
+                $scan_input connect $net
+                set net [[[lindex $flop 0] findITerm QN] getNet]
+            }
+
+            set output_term [$block findBTerm $output]
+            set port_net [$output_term getNet]
+            set buffer_input ""
+            if {$port_net ne "NULL"} {
+                foreach term [$port_net getITerms] {
+                    if {![$term isOutputSignal]} {
+                        continue
+                    }
+                    set inputs {}
+                    foreach pin [[$term getInst] getITerms] {
+                        if {[$pin isInputSignal]} {
+                            lappend inputs $pin
+                        }
+                    }
+                    if {[llength $inputs] == 1} {
+                        set buffer_input [lindex $inputs 0]
+                    }
+                }
+            }
+            if {$buffer_input ne ""} {
+                set old [$buffer_input getNet]
+                $buffer_input disconnect
+                $buffer_input connect $net
+            } else {
+                set old $port_net
+                $output_term disconnect
+                $output_term connect $net
+            }
+            drop_unloaded $old
+            lappend lengths "$output [llength $run]"
+        }
+    }
+    return $lengths
+}

@@ -16,11 +16,18 @@ estimate_parasitics -placement
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+set lengths [stitch_scan_chains $scan_chains]
+puts "scan chains: $lengths"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
+buffer_ports
 estimate_parasitics -placement
-
 repair_design
 
 detailed_placement

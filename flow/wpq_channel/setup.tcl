@@ -50,6 +50,14 @@ set scan_flop_map {
 # Synchronizer stages stay plain, so that no chain starts or ends on them
 set scan_skip          {*first_stage* *second_stage*}
 
+# Each chain stays in one clock domain, so no lockup latch is needed
+set scan_chains {
+    core_clk  {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}
+               {scan_in[3] scan_out[3]} {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]}}
+    mclk_div2 {{scan_in[6] scan_out[6]}}
+    mclk      {{scan_in[7] scan_out[7]}}
+}
+
 # ============================================================================
 # Placement
 # ============================================================================
