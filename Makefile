@@ -54,8 +54,36 @@ early-wpq_top: wpq_top-place
 CI_CHECKS = function-wpq_channel function-wpq_top \
             wpq_channel-place wpq_top-place \
             early-wpq_channel early-wpq_top \
+            floorplan-wpq_channel floorplan-wpq_top floorplan-selftest \
             wpq_channel-equivalence
 
 .PHONY: ci
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)
+
+# ============================================================================
+# Floorplan and scan targets on the placed layouts
+# ============================================================================
+
+CHANNEL_CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+TOP_CHECK_LEFS     = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_LEF)
+
+.PHONY: floorplan-wpq_channel floorplan-wpq_top
+floorplan-wpq_channel: wpq_channel-place
+	LEVEL=wpq_channel DEF=build/wpq_channel/place/wpq_channel.def SETUP=flow/wpq_channel/setup.tcl \
+	LEFS="$(CHANNEL_CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+floorplan-wpq_top: wpq_top-place
+	LEVEL=wpq_top DEF=build/wpq_top/place/wpq_top.def SETUP=flow/wpq_top/setup.tcl \
+	LEFS="$(TOP_CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The check must fail on a layout with a core-side pin moved to the south edge
+.PHONY: floorplan-selftest
+floorplan-selftest: wpq_channel-place
+	mkdir -p build/checks/floorplan-selftest
+	awk -v PIN=search_valid -v XPOS=20000 -f tests/cases/move_pin_south.awk \
+	    build/wpq_channel/place/wpq_channel.def > build/checks/floorplan-selftest/bad.def
+	! LEVEL=wpq_channel DEF=build/checks/floorplan-selftest/bad.def SETUP=flow/wpq_channel/setup.tcl \
+	    LEFS="$(CHANNEL_CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	    > build/checks/floorplan-selftest/check.log 2>&1
+	grep -q "^FAIL pin_sides .*search_valid" build/checks/floorplan-selftest/check.log
