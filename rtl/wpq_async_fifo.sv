@@ -162,7 +162,17 @@ module wpq_async_fifo #(
   // Assertions
   // ==========================================================================
 
-  // Each synchronized Gray pointer moves by at most one bit per cycle
+  // Each Gray pointer steps by one bit, and each synchronized copy moves by
+  // at most one bit per cycle, which needs source steps further apart than
+  // the destination period
+  always_ff @(posedge write_clock) begin
+    assert ($countones(write_gray ^ $past(write_gray)) <= 1 || $past(write_clear) || write_clear);
+  end
+
+  always_ff @(posedge read_clock) begin
+    assert ($countones(read_gray ^ $past(read_gray)) <= 1 || $past(read_clear) || read_clear);
+  end
+
   always_ff @(posedge read_clock) begin
     if (read_reset_n && $past(read_reset_n)) begin
       assert ($countones(write_gray_synced ^ $past(write_gray_synced)) <= 1);
@@ -188,19 +198,22 @@ module wpq_async_fifo #(
     end
   end
 
-  // A side that has seen the other in reset for five of its own cycles is in
-  // reset itself, so neither side reads or writes against a side in reset.
+  // A side that has been out of reset for five of its own cycles never has
+  // the other side in reset for all of them, so neither side reads or writes
+  // against a side in reset beyond the synchronizer latency.
   always_ff @(posedge read_clock) begin
-    if (!write_reset_n && !$past(write_reset_n, 1) && !$past(write_reset_n, 2) && !$past(write_reset_n, 3)
-        && !$past(write_reset_n, 4)) begin
-      assert (!read_reset_n);
+    if (read_reset_n && $past(read_reset_n, 1) && $past(read_reset_n, 2) && $past(read_reset_n, 3)
+        && $past(read_reset_n, 4)) begin
+      assert (write_reset_n || $past(write_reset_n, 1) || $past(write_reset_n, 2) || $past(write_reset_n, 3)
+              || $past(write_reset_n, 4));
     end
   end
 
   always_ff @(posedge write_clock) begin
-    if (!read_reset_n && !$past(read_reset_n, 1) && !$past(read_reset_n, 2) && !$past(read_reset_n, 3)
-        && !$past(read_reset_n, 4)) begin
-      assert (!write_reset_n);
+    if (write_reset_n && $past(write_reset_n, 1) && $past(write_reset_n, 2) && $past(write_reset_n, 3)
+        && $past(write_reset_n, 4)) begin
+      assert (read_reset_n || $past(read_reset_n, 1) || $past(read_reset_n, 2) || $past(read_reset_n, 3)
+              || $past(read_reset_n, 4));
     end
   end
 

@@ -557,10 +557,15 @@ module wpq_channel
     .read_release      (tx_release)
   );
 
-  // The ready flag already counts a commit of this cycle and goes low on the
-  // same edge as the FIFO core-side reset.
+  // Core-side pointer steps are kept three core_clk cycles apart (2.86 ns),
+  // longer than an mclk_div2 period, so every mclk_div2 sample of a core
+  // pointer sees at most one Gray step. The ready flag also counts a commit
+  // of this cycle and goes low on the same edge as the FIFO core-side reset.
+  logic tx_commit_last;
+
   always_ff @(posedge core_clk) begin
-    tx_line_ready <= !fifo_reset_core_next && (({1'b0, tx_write_used} + {5'd0, tx_line_valid}) < 6'd16);
+    tx_commit_last <= tx_line_valid;
+    tx_line_ready  <= !fifo_reset_core_next && !tx_line_valid && !tx_commit_last && (tx_write_used < 5'd16);
   end
 
   // ==========================================================================
@@ -796,8 +801,9 @@ module wpq_channel
   logic [1:0]           rx_queue_count_next;
   logic [WORD_BITS-1:0] rx_queue [3];
   logic                 rx_queue_pop;
+  logic                 rx_release_last;
 
-  assign rx_head_load  = !rx_line_valid && (rx_read_available != 5'd0);
+  assign rx_head_load  = !rx_line_valid && !rx_release_last && (rx_read_available != 5'd0);
   assign rx_line_taken = rx_line_valid && rx_line_pop;
   assign rx_release    = rx_line_taken;
 
@@ -836,6 +842,12 @@ module wpq_channel
       rx_line_corrected  <= rx_read_meta[1];
       rx_line_error      <= rx_read_meta[0];
     end
+  end
+
+  // The next head waits a cycle after a release, which spaces the read
+  // pointer steps three cycles apart like the tx commits.
+  always_ff @(posedge core_clk) begin
+    rx_release_last <= rx_line_taken;
   end
 
   always_ff @(posedge core_clk) begin
