@@ -19,7 +19,6 @@ module wpq_channel
   input  logic                         search_write,
   input  logic [CHANNEL_LINE_BITS-1:0] search_line,
   input  logic [SLOT_BITS-1:0]         search_slot,
-  input  logic [SEQ_BITS-1:0]          search_seq,
   input  logic [ID_BITS-1:0]           search_id,
   input  logic [RSP_BITS-1:0]          search_tag,
   output logic                         hit_valid,
