@@ -106,27 +106,30 @@ set_false_path -hold -from [get_ports mclk_rst_n]
 
 # Gray pointer bits must arrive within one core_clk period of each other, so
 # that a sample never combines two pointer steps. This holds in both directions.
-set pointer_samplers [get_cells {*pointer_sync*first_stage*}]
+set pointer_samplers [get_cells {u_tx_fifo.u_*_gray_sync.first_stage* u_rx_fifo.u_*_gray_sync.first_stage*}]
 set_max_delay 952 -ignore_clock_latency -to $pointer_samplers
-# The first synchronizer stage samples asynchronously, so it has no hold relation
+# A synchronizer's first stage samples asynchronously, so it has no hold relation
 set_false_path -hold -to $pointer_samplers
 
-# Transmit metadata is read in mclk_div2 only after its pointer has crossed
-set_max_delay 2500 -ignore_clock_latency -from [get_cells {*tx*metadata*}] -to [get_clocks mclk_div2]
-# Transmit metadata stands still for two synchronizer cycles before it is read
-set_false_path -hold -from [get_cells {*tx*metadata*}] -to [get_clocks mclk_div2]
+# Transmit metadata is read in mclk_div2 only after its line's pointer has crossed
+set_max_delay 2500 -ignore_clock_latency -from [get_cells {u_tx_fifo.meta[*}] -to [get_clocks mclk_div2]
+# Transmit metadata stands still from its write until its line is released
+set_false_path -hold -from [get_cells {u_tx_fifo.meta[*}] -to [get_clocks mclk_div2]
 
-# Receive metadata is read in core_clk only after its pointer has crossed
-set_max_delay 952 -ignore_clock_latency -from [get_cells {*rx*metadata*}] -to [get_clocks core_clk]
-# Receive metadata stands still for two synchronizer cycles before it is read
-set_false_path -hold -from [get_cells {*rx*metadata*}] -to [get_clocks core_clk]
+# Receive metadata is read in core_clk only after its line's pointer has crossed
+set_max_delay 952 -ignore_clock_latency -from [get_cells {u_rx_fifo.meta[*}] -to [get_clocks core_clk]
+# Receive metadata stands still from its write until its line is released
+set_false_path -hold -from [get_cells {u_rx_fifo.meta[*}] -to [get_clocks core_clk]
 
-# The core reset enters mclk_div2 through its synchronizer, within one mclk_div2 period
-set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {*reset*first_stage*}]
-# The core reset is asynchronous to mclk_div2, so it has no hold relation there
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*reset*first_stage*}]
+# The core reset request and its acknowledge enter mclk_div2 through synchronizers
+set into_media [get_cells {u_request_sync.first_stage* u_acknowledge_sync.first_stage*}]
+set_max_delay 2500 -ignore_clock_latency -to $into_media
+# A synchronizer's first stage samples asynchronously, so it has no hold relation
+set_false_path -hold -to $into_media
 
-# The mclk_div2 FIFO reset enters core_clk through its synchronizer, within one core_clk period
-set_max_delay 952 -ignore_clock_latency -from [get_clocks mclk_div2] -to [get_cells {*reset*first_stage*}]
-# The FIFO reset is asynchronous to core_clk, so it has no hold relation there
-set_false_path -hold -from [get_clocks mclk_div2] -to [get_cells {*reset*first_stage*}]
+# The media hold and the media reset enter core_clk through synchronizers, for
+# assertion as well as release
+set into_core [get_cells {u_media_hold_sync.first_stage* u_media_reset_sync_core.first_stage*}]
+set_max_delay 952 -ignore_clock_latency -to $into_core
+# A synchronizer's first stage samples asynchronously, so it has no hold relation
+set_false_path -hold -to $into_core

@@ -6,7 +6,9 @@
 # Clocks
 # ============================================================================
 
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The top muxes scan_clk onto core_clk, so in shift both pins carry the one
+# scan clock. The partition muxes it onto mclk and mclk_div2 itself.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
 
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8   [get_clocks scan_clk]
@@ -33,8 +35,8 @@ source /opt/signoff/sdc.tcl
 
 # The top's 2.0 ns at its scan ports plus 0.2 ns across the top. Functional
 # ports meet the top's boundary registers, which scan_clk clocks as well, and
-# take the same budget. The stopped functional clocks reach only deselected
-# mux inputs, and are given the same delay so that no input is left open.
+# take the same budget. The stopped mclk reaches only deselected mux inputs,
+# and is given the same delay so that no input is left open.
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
     if {[get_name $port] ni {scan_mode scan_en core_rst_n mclk_rst_n}} {
