@@ -40,6 +40,7 @@ retry_two_lines_no_reset_SET    := $(call model_set,LINES,2) $(call model_set,RE
 
 MODEL_FAIL := no_bypass_override no_rekey_in_flight no_pipeline_spare_wait \
               no_pipeline_free_after_e4 no_freed_slot_kept short_release_delay \
+              no_reserve_skip \
               no_read_before_write no_remap_entry_kept no_spare_wait \
               no_free_after_e4 no_reset_drain no_spare_reload
 
@@ -55,6 +56,8 @@ no_freed_slot_kept_SOURCE        := $(PIPELINE_MODEL)
 no_freed_slot_kept_SET           := $(call model_set,KEEP_FREED_SLOT,false)
 short_release_delay_SOURCE       := $(PIPELINE_MODEL)
 short_release_delay_SET          := $(call model_set,RELEASE_DELAY,1)
+no_reserve_skip_SOURCE           := $(PIPELINE_MODEL)
+no_reserve_skip_SET              := $(call model_set,RESERVE_SKIPS_STORE,false)
 no_read_before_write_SOURCE      := $(PROTOCOL_MODEL)
 no_read_before_write_SET         := $(call model_set,READ_BEFORE_WRITE,false)
 no_remap_entry_kept_SOURCE       := $(PROTOCOL_MODEL)

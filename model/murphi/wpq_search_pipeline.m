@@ -22,6 +22,7 @@ const
   WAIT_LIVE_SPARE  : true;
   FREE_AFTER_E4    : true;
   KEEP_FREED_SLOT  : true;
+  RESERVE_SKIPS_STORE : true;
 
   LINE             : 0;
   BAD              : WRITES + 1;
@@ -52,8 +53,9 @@ type
     write : boolean;
     key   : Address;
     id    : WriteId;
-    slot  : Slot;
-    match : Vector;
+    slot    : Slot;
+    reserve : Entry;
+    match   : Vector;
   end;
 
   HitStage : record
@@ -67,6 +69,8 @@ type
     key        : Address;
     slot       : Slot;
     superseded : boolean;
+    successor  : Entry;
+    waiting    : boolean;
     id         : WriteId;
   end;
 
@@ -216,10 +220,11 @@ begin
   return REMAPS;
 end;
 
-function free_entry() : 0..ENTRIES;
+-- priority encoder over free entries, without the entry stored at this edge
+function free_entry(stored : 0..ENTRIES) : 0..ENTRIES;
 begin
   for i : Entry do
-    if !entries[i].valid then return i; end;
+    if !entries[i].valid & (i != stored | !RESERVE_SKIPS_STORE) then return i; end;
   end;
   return ENTRIES;
 end;
@@ -249,7 +254,7 @@ var r : 0..REMAPS;
 begin
   if event = 0 then return true; end;
   e := event_entry(event);
-  if !entries[e].valid | !oldest_of_key(e) then return false; end;
+  if !entries[e].valid | entries[e].waiting then return false; end;
   if completes(event) then return true; end;
   if next_spare > SPARES then return false; end;
   r := reissue_of(e);
@@ -282,6 +287,9 @@ var reporting  : 0..REMAPS;
 var draining   : 0..REMAPS;
 var saved      : Slot;
 var bypass     : boolean;
+var freeing    : 0..ENTRIES;
+var before     : 0..ENTRIES;
+var candidates : 0..ENTRIES;
 begin
   -- E8 SRAM read of a forwarded hit
   if e7.valid then
@@ -311,10 +319,20 @@ begin
   end;
 
   -- E5 compare with the bypass of the entry being written
+  -- entry reserved at E5 is written at E6
   allocate := ENTRIES;
+  before := ENTRIES;
   if e5.valid & e5.write then
-    allocate := free_entry();
-    assert allocate < ENTRIES "write credit guarantees a free entry";
+    allocate := e5.reserve;
+    assert !entries[allocate].valid "reserved entry is still free when the write is stored";
+    candidates := 0;
+    for i : Entry do
+      if e5.match[i] then
+        candidates := candidates + 1;
+        before := i;
+      end;
+    end;
+    assert candidates <= 1 "a write has at most one predecessor";
   end;
   clear_select(new_e5);
   if e4.valid then
@@ -324,6 +342,8 @@ begin
     new_e5.id := e4.id;
     if e4.write then
       new_e5.slot := e4.slot;
+      new_e5.reserve := free_entry(allocate);
+      assert new_e5.reserve < ENTRIES "write credit guarantees a free entry";
     end;
     for i : Entry do
       new_e5.match[i] := entries[i].valid & entries[i].key = e4.key & !entries[i].superseded;
@@ -379,12 +399,17 @@ begin
     end;
   end;
 
-  -- E6 allocation and superseded flags
-  if allocate < ENTRIES then
-    for i : Entry do
-      if e5.match[i] & entries[i].valid then
-        entries[i].superseded := true;
-      end;
+  -- E6 link to the predecessor, unless it is freed at this edge
+  freeing := ENTRIES;
+  if event != 0 & completes(event) then
+    freeing := event_entry(event);
+  end;
+  if before < ENTRIES then
+    if !entries[before].valid | before = freeing then
+      before := ENTRIES;
+    else
+      entries[before].superseded := true;
+      entries[before].successor := allocate;
     end;
   end;
 
@@ -401,6 +426,9 @@ begin
       end;
       saved := entries[e].slot;
       slots[saved].countdown := RELEASE_DELAY;
+      if entries[e].superseded then
+        entries[entries[e].successor].waiting := false;
+      end;
       clear_entry(entries[e]);
       if KEEP_FREED_SLOT then
         entries[e].slot := saved;
@@ -443,6 +471,8 @@ begin
     entries[allocate].key := e5.key;
     entries[allocate].slot := e5.slot;
     entries[allocate].superseded := false;
+    undefine entries[allocate].successor;
+    entries[allocate].waiting := before < ENTRIES;
     entries[allocate].id := e5.id;
   end;
 
@@ -557,6 +587,21 @@ invariant "queued writes and keys in flight follow the line"
   end
   & (e4.valid -> e4.key = target())
   & (e5.valid -> e5.key = target());
+
+invariant "flags link the queued writes of a key in acceptance order"
+  forall i : Entry do
+    entries[i].valid ->
+      ((entries[i].waiting = !oldest_of_key(i))
+       & (entries[i].superseded = exists j : Entry do
+            entries[j].valid & entries[j].key = entries[i].key & entries[j].id > entries[i].id end)
+       & (entries[i].superseded ->
+            (entries[entries[i].successor].valid
+             & entries[entries[i].successor].key = entries[i].key
+             & !exists j : Entry do
+                 entries[j].valid & entries[j].key = entries[i].key
+                 & entries[j].id > entries[i].id & entries[j].id < entries[entries[i].successor].id
+               end)))
+  end;
 
 invariant "a line never holds two remap entries"
   forall i : RemapIndex do
