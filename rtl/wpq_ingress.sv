@@ -45,7 +45,6 @@ module wpq_ingress
   output logic [CHANNELS-1:0]                               search_write,
   output logic [CHANNELS-1:0][CHANNEL_LINE_BITS-1:0]        search_line,
   output logic [CHANNELS-1:0][SLOT_BITS-1:0]                search_slot,
-  output logic [CHANNELS-1:0][SEQ_BITS-1:0]                 search_seq,
   output logic [CHANNELS-1:0][ID_BITS-1:0]                  search_id,
   output logic [CHANNELS-1:0][RSP_BITS-1:0]                 search_tag,
 
@@ -66,6 +65,7 @@ module wpq_ingress
   // cycle while the head waits on credits.
 
   logic                              host_accept;
+  logic                              buffer_open;
   logic                              expect_first;
   logic [1:0]                        buffer_count;
   logic [1:0]                        buffer_count_next;
@@ -73,7 +73,9 @@ module wpq_ingress
   logic                              read_pointer;
   logic                              head_pop;
 
-  assign host_accept = host_req_valid && host_req_ready;
+  // The reset synchronizer asserts at once, so ready falls with the reset
+  assign host_req_ready = buffer_open && reset_n;
+  assign host_accept    = host_req_valid && host_req_ready;
 
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     logic                           entry_clock;
@@ -107,10 +109,10 @@ module wpq_ingress
       write_pointer  <= 1'b0;
       read_pointer   <= 1'b0;
       expect_first   <= 1'b1;
-      host_req_ready <= 1'b0;
+      buffer_open    <= 1'b0;
     end else begin
       buffer_count   <= buffer_count_next;
-      host_req_ready <= (buffer_count_next != 2'd2);
+      buffer_open    <= (buffer_count_next != 2'd2);
       if (host_accept) begin
         write_pointer <= !write_pointer;
         expect_first  <= host_req_last;
@@ -275,9 +277,7 @@ module wpq_ingress
   logic [CHANNEL_LINE_BITS-1:0]      ingress_line;
   logic [ID_BITS-1:0]                ingress_id;
   logic [SLOT_BITS-1:0]              ingress_slot;
-  logic [SEQ_BITS-1:0]               ingress_seq;
   logic [RSP_BITS-1:0]               ingress_tag;
-  logic [SEQ_BITS-1:0]               write_sequence;
 
   wpq_clock_gate u_header_gate (
     .clock       (clock),
@@ -291,7 +291,6 @@ module wpq_ingress
     ingress_line    <= head_line[LINE_BITS-1:2];
     ingress_id      <= head_id;
     ingress_slot    <= slot;
-    ingress_seq     <= write_sequence;
     ingress_tag     <= response_tag;
   end
 
@@ -300,14 +299,10 @@ module wpq_ingress
       ingress_valid  <= 1'b0;
       ingress_read   <= 1'b0;
       ingress_second <= 1'b0;
-      write_sequence <= '0;
     end else begin
       ingress_valid  <= head_pop;
       ingress_read   <= head_is_read;
       ingress_second <= head_is_second;
-      if (head_pop && head_is_write) begin
-        write_sequence <= write_sequence + SEQ_BITS'(1);
-      end
     end
   end
 
@@ -335,7 +330,6 @@ module wpq_ingress
     logic                           write;
     logic [CHANNEL_LINE_BITS-1:0]   line;
     logic [SLOT_BITS-1:0]           slot_number;
-    logic [SEQ_BITS-1:0]            seq;
     logic [ID_BITS-1:0]             id;
     logic [RSP_BITS-1:0]            tag;
 
@@ -352,7 +346,6 @@ module wpq_ingress
       write       <= !ingress_read;
       line        <= ingress_line;
       slot_number <= ingress_slot;
-      seq         <= ingress_seq;
       id          <= ingress_id;
       tag         <= ingress_tag;
     end
@@ -360,7 +353,6 @@ module wpq_ingress
     assign search_write[channel] = write;
     assign search_line[channel]  = line;
     assign search_slot[channel]  = slot_number;
-    assign search_seq[channel]   = seq;
     assign search_id[channel]    = id;
     assign search_tag[channel]   = tag;
 

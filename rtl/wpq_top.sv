@@ -183,7 +183,6 @@ module wpq_top
   logic [CHANNELS-1:0]                           search_write;
   logic [CHANNELS-1:0][CHANNEL_LINE_BITS-1:0]    search_line;
   logic [CHANNELS-1:0][SLOT_BITS-1:0]            search_slot;
-  logic [CHANNELS-1:0][SEQ_BITS-1:0]             search_seq;
   logic [CHANNELS-1:0][ID_BITS-1:0]              search_id;
   logic [CHANNELS-1:0][RSP_BITS-1:0]             search_tag;
   logic [CHANNELS-1:0]                           hit_valid;
@@ -285,7 +284,6 @@ module wpq_top
     .search_write      (search_write),
     .search_line       (search_line),
     .search_slot       (search_slot),
-    .search_seq        (search_seq),
     .search_id         (search_id),
     .search_tag        (search_tag),
     .write_accepted    (write_accepted),
@@ -548,7 +546,6 @@ module wpq_top
     .search_write             (search_write[0]),
     .search_line              (search_line[0]),
     .search_slot              (search_slot[0]),
-    .search_seq               (search_seq[0]),
     .search_id                (search_id[0]),
     .search_tag               (search_tag[0]),
     .hit_valid                (hit_valid[0]),
@@ -623,7 +620,6 @@ module wpq_top
     .search_write             (search_write[1]),
     .search_line              (search_line[1]),
     .search_slot              (search_slot[1]),
-    .search_seq               (search_seq[1]),
     .search_id                (search_id[1]),
     .search_tag               (search_tag[1]),
     .hit_valid                (hit_valid[1]),
@@ -698,7 +694,6 @@ module wpq_top
     .search_write             (search_write[2]),
     .search_line              (search_line[2]),
     .search_slot              (search_slot[2]),
-    .search_seq               (search_seq[2]),
     .search_id                (search_id[2]),
     .search_tag               (search_tag[2]),
     .hit_valid                (hit_valid[2]),
@@ -773,7 +768,6 @@ module wpq_top
     .search_write             (search_write[3]),
     .search_line              (search_line[3]),
     .search_slot              (search_slot[3]),
-    .search_seq               (search_seq[3]),
     .search_id                (search_id[3]),
     .search_tag               (search_tag[3]),
     .hit_valid                (hit_valid[3]),
