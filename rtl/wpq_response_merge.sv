@@ -176,11 +176,12 @@ module wpq_response_merge
   // ==========================================================================
   // Media read data
   // ==========================================================================
-  // Each channel keeps two beats of two words behind its capture register.
+  // Each channel keeps one line of four words behind its capture register.
   // A word arrives three cycles after the ready that allowed it, so ready is
-  // raised only while the store is empty: the four words that can then be in
-  // flight fit in it.
+  // raised only while the store has room for that word and for every word
+  // that the three previous ready cycles may still bring.
 
+  logic [CHANNELS-1:0]                        media_line;
   logic [CHANNELS-1:0]                        media_available;
   logic [CHANNELS-1:0]                        media_pop;
   logic [CHANNELS-1:0][HOST_DATA_BITS-1:0]    media_data;
@@ -198,6 +199,8 @@ module wpq_response_merge
     logic                           read_beat;
     logic [2:0]                     words;
     logic [2:0]                     words_next;
+    logic [2:0]                     in_flight;
+    logic [1:0]                     ready_before;
     logic [1:0]                     beat_full;
     logic [1:0]                     beat_last;
     logic [1:0]                     beat_error;
@@ -246,6 +249,7 @@ module wpq_response_merge
     end
 
     assign words_next = words + 3'(word_valid) - (media_pop[channel] ? 3'd2 : 3'd0);
+    assign in_flight  = 3'(rdata_ready[channel]) + 3'(ready_before[0]) + 3'(ready_before[1]);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -253,10 +257,12 @@ module wpq_response_merge
         read_beat            <= 1'b0;
         words                <= '0;
         beat_full            <= '0;
+        ready_before         <= '0;
         rdata_ready[channel] <= 1'b0;
       end else begin
         words                <= words_next;
-        rdata_ready[channel] <= (words_next == 3'd0);
+        ready_before         <= {ready_before[0], rdata_ready[channel]};
+        rdata_ready[channel] <= ((words_next + in_flight) < 3'd4);
         if (word_valid) begin
           write_position <= write_position + 2'd1;
         end
@@ -273,10 +279,13 @@ module wpq_response_merge
       end
     end
 
+    // A line starts only with all four words present, so that its error
+    // flag covers every word before the first beat leaves
+    assign media_line[channel]      = &beat_full;
     assign media_available[channel] = beat_full[read_beat];
     assign media_id[channel]        = beat_id[read_beat];
     assign media_last[channel]      = beat_last[read_beat];
-    assign media_error[channel]     = beat_error[read_beat];
+    assign media_error[channel]     = |beat_error;
     assign media_data[channel]      = read_beat ? {gen_half[3].data, gen_half[2].data}
                                                 : {gen_half[1].data, gen_half[0].data};
 
@@ -294,14 +303,14 @@ module wpq_response_merge
   // ==========================================================================
   // Response selection
   // ==========================================================================
-  // Both beats of a line leave back to back from one source. Forwarded lines
-  // go first unless a media line has waited behind the previous one.
+  // Both beats of a line leave back to back from one source. Between lines,
+  // forwarded lines go first and media lines take turns between channels.
 
+  logic                                   response_valid;
   logic                                   can_load;
   logic                                   line_active;
   logic                                   line_forward;
   logic [1:0]                             line_channel;
-  logic                                   last_forward;
   logic [1:0]                             media_round_robin;
   logic [1:0]                             media_choice;
   logic [1:0]                             media_select;
@@ -319,7 +328,7 @@ module wpq_response_merge
   always_comb begin
     media_choice = media_round_robin;
     for (int step = CHANNELS - 1; step >= 0; step--) begin
-      if (media_available[2'(media_round_robin + 2'(step))]) begin
+      if (media_line[2'(media_round_robin + 2'(step))]) begin
         media_choice = 2'(media_round_robin + 2'(step));
       end
     end
@@ -331,13 +340,13 @@ module wpq_response_merge
       media_select   = line_channel;
       select_valid   = line_forward || media_available[line_channel];
     end else begin
-      select_forward = order_valid && !((|media_available) && last_forward);
+      select_forward = order_valid;
       media_select   = media_choice;
-      select_valid   = order_valid || (|media_available);
+      select_valid   = order_valid || (|media_line);
     end
   end
 
-  assign can_load    = !host_rsp_valid || host_rsp_ready;
+  assign can_load    = !response_valid || host_rsp_ready;
   assign load_output = can_load && select_valid;
   assign order_pop   = load_output && select_forward && line_active;
 
@@ -356,7 +365,7 @@ module wpq_response_merge
       data_next  = media_data[media_select];
       id_next    = media_id[media_select];
       last_next  = media_last[media_select];
-      error_next = media_error[media_select];
+      error_next = line_active ? host_rsp_error : media_error[media_select];
     end
   end
 
@@ -378,29 +387,28 @@ module wpq_response_merge
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      host_rsp_valid    <= 1'b0;
+      response_valid    <= 1'b0;
       line_active       <= 1'b0;
       line_forward      <= 1'b0;
       line_channel      <= '0;
-      last_forward      <= 1'b0;
       media_round_robin <= '0;
     end else begin
       if (can_load) begin
-        host_rsp_valid <= select_valid;
+        response_valid <= select_valid;
       end
       if (load_output) begin
         line_active  <= !last_next;
         line_forward <= select_forward;
         line_channel <= media_select;
-        if (!line_active) begin
-          last_forward <= select_forward;
-        end
         if (!line_active && !select_forward) begin
           media_round_robin <= media_choice + 2'd1;
         end
       end
     end
   end
+
+  // The reset synchronizer asserts at once, so no beat leaves during a reset
+  assign host_rsp_valid = response_valid && reset_n;
 
   // ==========================================================================
   // Response credits
@@ -412,7 +420,7 @@ module wpq_response_merge
 
   always_comb begin
     hit_release = '0;
-    if (host_rsp_valid && host_rsp_ready && host_rsp_last && output_forward) begin
+    if (response_valid && host_rsp_ready && host_rsp_last && output_forward) begin
       hit_release[output_tag] = 1'b1;
     end
   end
