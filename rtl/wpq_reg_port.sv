@@ -32,6 +32,7 @@ module wpq_reg_port (
 
   state_t          state;
   logic            acknowledge_sync;
+  logic            acknowledge;
   logic [1:0]      settle;
 
   // ==========================================================================
@@ -61,7 +62,7 @@ module wpq_reg_port (
       state        <= IDLE;
       settle       <= 2'd3;
       port_request <= 1'b0;
-      reg_ack      <= 1'b0;
+      acknowledge  <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -74,8 +75,8 @@ module wpq_reg_port (
         end
         REQUEST: begin
           if (acknowledge_sync) begin
-            reg_ack <= 1'b1;
-            state   <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+            state       <= ACKNOWLEDGE;
           end
         end
         ACKNOWLEDGE: begin
@@ -86,13 +87,16 @@ module wpq_reg_port (
         end
         default: begin
           if (!acknowledge_sync) begin
-            reg_ack <= 1'b0;
-            state   <= IDLE;
+            acknowledge <= 1'b0;
+            state       <= IDLE;
           end
         end
       endcase
     end
   end
+
+  // The reset synchronizer asserts at once, so reg_ack falls with cfg_rst_n
+  assign reg_ack = acknowledge && reset_n;
 
   // ==========================================================================
   // Held request and read data
