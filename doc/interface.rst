@@ -762,11 +762,6 @@ from its dispatch register (E2), and the partition registers them at E3.
      - in
      - 9
      - Write: slot holding the line data
-   * - search_seq
-     - in
-     - 16
-     - Write: sequence number. Not used inside the partition, whose order per
-       line comes from the search pipeline
    * - search_id
      - in
      - 8

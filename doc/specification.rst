@@ -47,7 +47,7 @@ channel. The units of each level are listed below, one module per file.
      - Top netlist, clock muxes, reset synchronizers
    * - top
      - wpq_ingress
-     - Host request port, sequence numbers, channel selection, dispatch credits
+     - Host request port, channel selection, dispatch credits
    * - top
      - wpq_slot_alloc
      - Free list of the 512 line slots
@@ -114,9 +114,9 @@ the table below.
    * - LINE_BITS, CHANNEL_LINE_BITS
      - 34, 32
      - Host line address, channel line address
-   * - ID_BITS, SEQ_BITS, TAG_BITS
-     - 8, 16, 8
-     - Host request id, write sequence number, media command tag
+   * - ID_BITS, TAG_BITS
+     - 8, 8
+     - Host request id, media command tag
 
 3 Clocks, resets and modes
 ==========================
@@ -235,7 +235,8 @@ A reset of core_rst_n alone has these effects.
 - The spare allocators are unloaded. A failed write that needs a spare waits
   until the host has written SPARE_NEXT of its channel (Section 7.6).
 - The mclk_div2 side of each FIFO finishes the line that it is sending, then
-  applies the reset (Section 3.4).
+  applies the reset (Section 3.4). A channel's core logic leaves reset only
+  after that, so a core reset completes in a channel only while its mclk runs.
 - Each channel counts the commands outstanding at its PHY in its mclk_div2
   logic, which a core reset does not clear. After a core reset the channel sends no
   new command until every command sent before the reset has been answered. It
@@ -340,8 +341,8 @@ phase is visible at the boundary.
 --------------
 
 A write is two beats on ``host_req_`` and is accepted at the edge that transfers
-its second beat. At the ingress register (E1) the write takes a sequence number,
-a slot from wpq_slot_alloc and a write credit of its channel. Its beats fill
+its second beat. At the ingress register (E1) the write takes a slot from
+wpq_slot_alloc and a write credit of its channel. Its beats fill
 an entry of the two-line write buffer of wpq_line_store, beat 0 for slices 0
 and 1 and beat 1 for slices 2 and 3, and the complete line is written to the
 four slices of the slot's bank in one access. The dispatch register (E2) sends the
@@ -402,6 +403,13 @@ bypass of the pipeline. A bypass match overrides every array match in the same
 compare, because that write is younger than every entry in the array and the
 superseded flag of its predecessor is set at the same edge. Each entry keeps that superseded flag, so the youngest match is
 the single unsuperseded one and no sequence comparison is needed.
+
+The writes of one line form a chain. When a write is stored at E6, its
+predecessor (the array match or the bypass) gets a successor link to it and
+the superseded flag, and the new entry waits for the predecessor. Stores happen
+in acceptance order, because the search pipeline never reorders, so the link
+order is the write sequence of the line. It takes the place of a sequence
+number, and no sequence number crosses the partition boundary.
 
 A read that misses takes a read tracker entry at E6 and reports the miss on
 ``hit_`` (hit_hit = 0). Its media data returns on ``rdata_`` and merges into ``host_rsp_``.
@@ -865,9 +873,9 @@ The pin counts are checked against the edges in the table below.
      - Pins
      - Fit
    * - Partition north
-     - 576
-     - 267 inputs, 288 outputs and 21 clock, reset and scan pins. At every
-       third M5 track (0.144 um) they take 83 um of 114 um.
+     - 560
+     - 251 inputs, 288 outputs and 21 clock, reset and scan pins. At every
+       third M5 track (0.144 um) they take 81 um of 114 um.
    * - Partition south
      - 207
      - 87 inputs, 118 outputs, mclk and mclk_rst_n, 30 um at the same pitch
@@ -1131,9 +1139,9 @@ The clusters are estimated below for each level.
      - Area
    * - channel
      - Boundary, core side
-     - 555 pins, about 30 ps on average from the budgets of Section 12.2
+     - 539 pins, about 30 ps on average from the budgets of Section 12.2
      - one HB4xp67 a pin
-     - 57 um2
+     - 55 um2
    * - channel
      - Boundary, PHY side
      - 87 inputs, 0 to 30 ps, outputs none
@@ -1158,7 +1166,7 @@ The clusters are estimated below for each level.
      - Total
      - 
      - 
-     - 164 um2, 1.7%
+     - 162 um2, 1.7%
    * - top
      - Boundary
      - 349 host and register inputs, 0 to 30 ps
@@ -1317,13 +1325,13 @@ The crossings are listed below.
      - 0.952 ns
      - As above
    * - channel
-     - Core reset latched into mclk_div2
+     - Core reset request and FIFO reset acknowledge into mclk_div2
      - 2.5 ns
-     - Enters through a synchronizer
+     - Level handshake, each through a synchronizer
    * - channel
-     - mclk_div2 FIFO reset into core_clk
+     - mclk_div2 FIFO reset and media hold into core_clk
      - 0.952 ns
-     - Enters through a synchronizer for assertion and release
+     - Through synchronizers, for assertion and release
    * - channel
      - core_rst_n, mclk_rst_n inputs
      - 0.952 ns, 1.25 ns
