@@ -415,6 +415,7 @@ module wpq_top
   logic [1:0]                                    remap_choice;
   logic                                          remap_load;
   logic                                          remap_clock;
+  logic                                          report_valid;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_report
     logic                                        report_clock;
@@ -450,7 +451,7 @@ module wpq_top
     end
   end
 
-  assign remap_load = (!host_remap_valid || host_remap_ready) && (|remap_pending);
+  assign remap_load = (!report_valid || host_remap_ready) && (|remap_pending);
 
   wpq_clock_gate u_remap_gate (
     .clock       (core_clock),
@@ -471,18 +472,21 @@ module wpq_top
       remap_arrived     <= '0;
       remap_pending     <= '0;
       remap_round_robin <= '0;
-      host_remap_valid  <= 1'b0;
+      report_valid      <= 1'b0;
     end else begin
       remap_arrived <= remap_valid;
       remap_pending <= (remap_pending & ~remap_taken) | remap_arrived;
       if (remap_load) begin
         remap_round_robin <= remap_choice + 2'd1;
-        host_remap_valid  <= 1'b1;
+        report_valid      <= 1'b1;
       end else if (host_remap_ready) begin
-        host_remap_valid <= 1'b0;
+        report_valid <= 1'b0;
       end
     end
   end
+
+  // The reset synchronizer asserts at once, so no report leaves during a reset
+  assign host_remap_valid = report_valid && core_reset_n;
 
   // ==========================================================================
   // Remap acknowledge
