@@ -379,8 +379,6 @@ module wpq_response_merge
   always_ff @(posedge output_clock) begin
     host_rsp_data  <= data_next;
     host_rsp_id    <= id_next;
-    host_rsp_last  <= last_next;
-    host_rsp_error <= error_next;
     output_forward <= select_forward;
     output_tag     <= head_tag;
   end
@@ -392,14 +390,18 @@ module wpq_response_merge
       line_forward      <= 1'b0;
       line_channel      <= '0;
       media_round_robin <= '0;
+      host_rsp_last     <= 1'b0;
+      host_rsp_error    <= 1'b0;
     end else begin
       if (can_load) begin
         response_valid <= select_valid;
       end
       if (load_output) begin
-        line_active  <= !last_next;
-        line_forward <= select_forward;
-        line_channel <= media_select;
+        host_rsp_last  <= last_next;
+        host_rsp_error <= error_next;
+        line_active    <= !last_next;
+        line_forward   <= select_forward;
+        line_channel   <= media_select;
         if (!line_active && !select_forward) begin
           media_round_robin <= media_choice + 2'd1;
         end

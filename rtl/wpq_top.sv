@@ -461,24 +461,26 @@ module wpq_top
   );
 
   always_ff @(posedge remap_clock) begin
-    host_remap_channel <= remap_choice;
-    host_remap_line    <= report_line[remap_choice];
-    host_remap_spare   <= report_spare[remap_choice];
-    host_remap_error   <= report_error[remap_choice];
+    host_remap_line  <= report_line[remap_choice];
+    host_remap_spare <= report_spare[remap_choice];
   end
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       remap_arrived     <= '0;
       remap_pending     <= '0;
-      remap_round_robin <= '0;
-      report_valid      <= 1'b0;
+      remap_round_robin  <= '0;
+      report_valid       <= 1'b0;
+      host_remap_channel <= '0;
+      host_remap_error   <= 1'b0;
     end else begin
       remap_arrived <= remap_valid;
       remap_pending <= (remap_pending & ~remap_taken) | remap_arrived;
       if (remap_load) begin
-        remap_round_robin <= remap_choice + 2'd1;
-        report_valid      <= 1'b1;
+        remap_round_robin  <= remap_choice + 2'd1;
+        report_valid       <= 1'b1;
+        host_remap_channel <= remap_choice;
+        host_remap_error   <= report_error[remap_choice];
       end else if (host_remap_ready) begin
         report_valid <= 1'b0;
       end
