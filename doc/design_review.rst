@@ -40,8 +40,10 @@ the two protocol models are in model/murphi/.
        first, R returns B, written after R.
      - medium
      - A write is not issued while an older missed read of its line is
-       unissued.
-     - wpq_retry_protocol, read_write_order
+       unissued. The message model showed that a read issued and not yet
+       answered must hold the write too, since the PHY may reorder, and the
+       rule now says so.
+     - wpq_retry_protocol (case M1), read_write_order
    * - OP-4
      - The kit's SRAM model ORs new data into the old word, and its register
        file model has one clock and other pin names.

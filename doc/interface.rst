@@ -651,7 +651,8 @@ follows.
        back to back return W2.
    * - Read that misses, then a write of its line
      - The read returns media data older than the later write. The write is
-       not issued while the older missed read is unissued.
+       not issued while the older missed read is unissued or not yet answered
+       by the PHY.
    * - Two writes of one line
      - They reach the media in acceptance order, one at a time, and the media
        ends with the younger.

@@ -487,8 +487,8 @@ request that cannot take its credits holds the port until they return.
 
 wpq_issue picks the next issuable write round-robin. An entry is issuable when
 it is the oldest queued write of its line, is not in flight, is not waiting for
-a spare and has no older missed read of its line still unissued. Unissued
-missed reads take priority over writes. For a write the partition asks the top
+a spare and has no older missed read of its line that is unissued or not yet
+answered. The order between issuable reads and writes is otherwise free. For a write the partition asks the top
 for the line on ``drain_``, and the four 128-bit words that return are written into
 the tx FIFO. The line is then committed to the FIFO with its command (write,
 media address, tag) in a 16-line metadata array of flops. A read command
@@ -584,7 +584,9 @@ A channel has this state, which the reference model keeps too.
    write it returns the media data of L. For example W1(L), W2(L), R(L)
    accepted back to back return W2, which R finds through the bypass.
 3. A read that misses returns media data older than every write accepted after
-   it. A write of L is not issued while an older missed read of L is unissued.
+   it. A write of L is not issued while an older missed read of L is unissued,
+   or issued and not yet answered, because the PHY may perform commands in any
+   order.
 4. A read of a line that is being remapped is translated to the spare at E4
    and finds the queued writes there, so rule 2 holds through a remap.
 
@@ -670,16 +672,125 @@ The reference model treats these cases as follows.
 7.8 Protocol models
 -------------------
 
-The rules of Sections 7.2 to 7.5 are checked by two Murphi models in
-model/murphi/, run by make model outside CI. A message model follows one
-channel at the smallest size at which requests collide, with reads, writes,
-failures, report acceptance and resets as events, and checks data, order,
-ownership and deadlock freedom. A pipeline model follows the search pipeline
-from E3 to E6 cycle by cycle, with the match entries, the remap table and the
-only bypass that this specification states, and checks that the select stage
-sees at most one candidate and that no search loses its line in a re-key
-cycle. What the models found, and what each leaves out, is recorded below as
-the models are completed.
+The rules of Sections 7.2 to 7.5 were checked by two Murphi models in
+model/murphi/ before wpq_match_array, wpq_issue and wpq_retry_engine were
+written. make model runs them outside CI, in about two and a half minutes, and
+each model also runs once with each plan rule cleared, which must fail.
+
+The message model (wpq_retry_protocol) follows one channel as events. Requests
+are accepted in order and pass E4 in order, missed reads take a tracker, and
+commands pass a one-line tx FIFO to a PHY that holds two commands and answers
+them in any order. Any write may fail, and the host accepts reports as an
+event. One core reset may come at any point. A message that the receiving
+state does not expect fails an assertion. It checks rules 1 to 3, 5 and 7 to
+13, the drop of pre-reset responses and the spare reload of Section 7.6, and
+that every accepted request retires, which includes freedom from deadlock. It
+also runs without the reset, because a reset empties the queue and would hide
+a deadlock.
+
+The pipeline model (wpq_search_pipeline) follows the search pipeline edge by
+edge from E3 to the E8 SRAM read, with the match entries and their
+superseded, successor and waiting fields, the entry reserved at E5, the remap
+table, the slot free list with its release delay, the SRAM and the media. It
+checks that the select sees at most one candidate, that hits and misses return
+the youngest earlier write, that every queued entry and every key at E4 and E5
+follows its line through each re-key (rules 4, 8, 10 and 12), that the chain
+flags follow acceptance order, and that no slot is owned twice.
+
+The sizes and what each model leaves out are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Model
+     - Size
+     - Left out
+   * - message
+     - 1 or 2 lines, 2 spares, 3 writes, 2 reads, 3 entries, 2 trackers, 2
+       remap entries, a PHY of 2 commands, 1 core reset
+     - Pipeline timing (E4 to E6 is one step), the bypass, slot reuse, mclk
+       resets, media read errors, the response port and credits
+   * - pipeline
+     - 1 line, 2 spares, 3 writes, 2 reads, 3 entries, 4 slots, 2 remap
+       entries
+     - The PHY, read trackers, resets, the media write order and the one write
+       in flight per line. No stall exists to leave out
+
+The models found these counterexamples to the plan as first written, and each
+is a case of the bench run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Case
+     - Failure without the rule
+     - Bench run
+   * - P1
+     - W1, W2, R of one line back to back give two candidates at E6
+       (Section 5.2, bypass override).
+     - read_write_order
+   * - P2
+     - A read or write loaded into E4 on the re-key edge keeps the failed
+       line's key (rule 8).
+     - read_write_order
+   * - P3, M2
+     - A released write that fails at S while L to S is live takes a second
+       entry, and a read of L returns the failed write (rule 12).
+     - retry_remap
+   * - P4, M3
+     - An entry freed at the report's acceptance leaves a request accepted
+       before it untranslated (rule 11).
+     - retry_remap
+   * - P5
+     - A read that matched an entry freed after E5 loses the entry's slot.
+     - read_write_order
+   * - P6
+     - A slot free again one edge after its entry lets a younger write rewrite
+       it before a hit reads it (Section 5.4).
+     - read_write_order
+   * - P7
+     - Two writes in successive cycles reserve the same entry.
+     - read_write_order
+   * - M1
+     - An issued read that the PHY performs after a younger write of its line
+       returns that write (rule 3).
+     - read_write_order
+   * - M4
+     - After a core reset a new command's response is dropped in place of an
+       old one (Section 3.5).
+     - core_reset
+   * - M5
+     - After a core reset the allocator reuses a spare that holds live data
+       (Section 7.6).
+     - core_reset
+   * - M6
+     - A reissue that fails again and asks for a second entry never commits
+       (rule 10).
+     - retry_remap
+
+The model writing settled these points, which the RTL follows.
+
+- The remap table is read at E4 as it stands before the edge. The entry of a
+  re-key is written at edge T, and the key change applies at T to every valid
+  entry of the old key, to the entry stored at T and to the keys loaded into E4
+  and E5 at T. Vectors already registered at E5 are not touched. The same holds
+  for a re-failure (S to S2) and for the drop after a re-failure (S to L).
+- After a report is accepted, the entry may be freed at the earliest at the
+  edge that loads into E4 the last request accepted before the acceptance.
+- A bypass at E5 applies to writes too. The registered vector then holds only
+  the bypass entry, which becomes the write's predecessor.
+- The entry reserved at E5 excludes the entry being stored at the same edge.
+- Freeing an entry clears only its valid flag. The slot field stays until the
+  entry is stored again, because a read that matched at E5 takes the slot at
+  E6.
+- A slot whose entry is freed at edge F is not rewritten in the SRAM before
+  F + 3, the E8 of the last hit that can name it, and at F + 3 the hit wins the
+  port. The top's two-cycle return delay and its allocation path give more.
+- On a drop after exhaustion the message model keeps the entry, translating L
+  to L, until the error report is accepted. The design frees it at the drop.
+  Both keep requests for L at L, and the difference is not checked.
 
 8 Memories
 ==========
