@@ -8,8 +8,9 @@ budgets and reported only faults that they could show. Rows OP, LE, BU and GE
 come from the first review and rows SR from a second reading of the plan. The
 plan, and so the specification, carries each fix.
 
-The findings are listed below. Bench runs are named by their +test name, and
-the two protocol models are in model/murphi/.
+The findings are listed below. Bench runs are named by their +test name. The
+two protocol models are in model/murphi/, and their counterexamples (P and M)
+are described in the specification's ordering section.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ the two protocol models are in model/murphi/.
        through the bypass, and can return A.
      - medium
      - A bypass match overrides every array match in the same compare.
-     - wpq_search_pipeline (one candidate at E6), read_write_order
+     - wpq_search_pipeline (one candidate at E6, case P1), read_write_order
    * - OP-3
      - R(L) misses behind a full FIFO and W(L,B) follows. If W is issued
        first, R returns B, written after R.
@@ -75,7 +76,8 @@ the two protocol models are in model/murphi/.
      - high
      - Queued entries of L are re-keyed to S, searches are translated at E4,
        and the entry lives until every earlier request has passed E4.
-     - wpq_retry_protocol, retry_remap
+     - wpq_retry_protocol (case M3), wpq_search_pipeline (case P4),
+       retry_remap
    * - LE-3
      - An mclk reset stops the divider, so the mclk_div2 pointers keep their
        value while the core side clears and leaves reset first.
@@ -89,8 +91,8 @@ the two protocol models are in model/murphi/.
        Repeated failures fill the table and stop the request port.
      - medium
      - A failing reissue keeps its entry and takes the next spare.
-     - wpq_retry_protocol (deadlock, one entry per line), retry_remap (PHY
-       fails the first write to every spare)
+     - wpq_retry_protocol (liveness, one entry per line, case M6),
+       retry_remap (PHY fails the first write to every spare)
    * - LE-5
      - With Gray bits bounded only to 2.5 ns, the mclk_div2 side can sample a
        pointer that combines two core_clk steps.
@@ -148,28 +150,29 @@ the two protocol models are in model/murphi/.
      - high
      - The key change of a re-key cycle also applies to the keys loaded at E4
        and E5 and to the entry being written.
-     - wpq_search_pipeline, read_write_order
+     - wpq_search_pipeline (case P2), read_write_order
    * - SR-2
      - After a core reset the allocator starts again at the first spare and
        overwrites a spare that holds live data.
      - high
      - SPARE_NEXT and SPARE_LIMIT per channel. After a core reset a failed
        write waits until the host loads SPARE_NEXT.
-     - wpq_retry_protocol, core_reset
+     - wpq_retry_protocol (case M5), core_reset
    * - SR-3
      - A released write fails at S while L to S is live. A second entry S to
        S2 leaves reads of L translated once, to S, and stale.
      - medium
      - The write waits, with younger writes held, until L to S is freed, then
        takes S to S2.
-     - wpq_retry_protocol, wpq_search_pipeline, retry_remap
+     - wpq_retry_protocol (case M2), wpq_search_pipeline (case P3),
+       retry_remap
    * - SR-4
      - After a core reset a new write reuses the tag of an old write still at
        the PHY, and the old completion is taken as the new one.
      - high
      - No new command goes to the PHY until every command from before the
        reset has been answered and dropped.
-     - wpq_retry_protocol, core_reset
+     - wpq_retry_protocol (case M4), core_reset
    * - SR-5
      - A core reset clears the FIFO that holds the rest of a line being sent,
        or a late reset clears commands written after a short one.
