@@ -119,13 +119,23 @@ module wpq_slot_alloc
   // ==========================================================================
 
   logic [GROUP_SIZE-1:0]                  group_word;
+  logic [GROUP_SIZE-1:0]                  lower_free;
   logic [GROUP_SIZE-1:0]                  pick_bit;
   logic [OFFSET_BITS-1:0]                 pick_offset;
   logic                                   pick;
   logic [AHEAD_BITS:0]                    ahead_count;
 
   assign group_word = free_map[group_select*GROUP_SIZE +: GROUP_SIZE];
-  assign pick_bit   = group_word & (~group_word + GROUP_SIZE'(1));
+
+  // An OR prefix rather than an increment, so that synthesis balances it
+  always_comb begin
+    lower_free = '0;
+    for (int index = 1; index < GROUP_SIZE; index++) begin
+      lower_free[index] = lower_free[index-1] | group_word[index-1];
+    end
+  end
+
+  assign pick_bit   = group_word & ~lower_free;
   assign pick       = group_found && (|group_word) && (ahead_count != (AHEAD_BITS+1)'(AHEAD));
 
   always_comb begin
