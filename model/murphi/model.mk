@@ -109,5 +109,5 @@ endef
 $(foreach run,$(MODEL_PASS),$(eval $(call model_pass_rule,$(run))))
 $(foreach run,$(MODEL_FAIL),$(eval $(call model_fail_rule,$(run))))
 
-model: $(foreach run,$(MODEL_PASS) $(MODEL_FAIL),$(MODEL_BUILD)/$(run).pass)
+model: model-tool $(foreach run,$(MODEL_PASS) $(MODEL_FAIL),$(MODEL_BUILD)/$(run).pass)
 	@echo "model: $(words $(MODEL_PASS)) runs passed, $(words $(MODEL_FAIL)) runs without a plan rule failed as expected"
