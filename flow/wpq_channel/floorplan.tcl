@@ -56,9 +56,11 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # FIFO macros
 # ============================================================================
 
-# Transmit macros stand in the south-west corner and receive macros in the
-# south-east corner, one pair above the other, their pin edges facing the
-# media logic between them. The macros' pins are on their left edge.
+# Transmit macros stand on the south edge in the west and receive macros in
+# the east, side by side in each pair, every pin edge facing the media logic
+# in the middle. The macros' pins are on their left edge. The inner macro of
+# a pair stands a gap of rows away from the outer one, whose pins face the
+# cells in that gap, so the pair stays low enough for the southern third.
 set transmit {}
 set receive {}
 foreach inst [$block getInsts] {
@@ -81,13 +83,12 @@ set macro_width [expr {[$macro getWidth] / $units}]
 set macro_height [expr {[$macro getHeight] / $units}]
 set east_x [expr {floor(($core_urx - $macro_width) / $site_width) * $site_width}]
 
-# Each macro of a pair stands on the one below it. place_macro snaps to the
-# track grid, so the next one starts from where the last one landed.
-foreach {names x orientation} [list [lsort $transmit] $core_llx MY [lsort $receive] $east_x R0] {
-    set y $core_lly
+set step [expr {round(($macro_width + $macro_gap) / $site_width) * $site_width}]
+foreach {names x direction orientation} [list [lsort $transmit] $core_llx 1 MY \
+                                              [lsort $receive] $east_x -1 R0] {
     foreach name $names {
-        place_macro -macro_name $name -orientation $orientation -location [list $x $y]
-        set y [expr {[[[$block findInst $name] getBBox] yMax] / $units}]
+        place_macro -macro_name $name -orientation $orientation -location [list $x $core_lly]
+        set x [expr {$x + $direction * $step}]
     }
 }
 foreach inst [$block getInsts] {

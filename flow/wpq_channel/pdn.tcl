@@ -26,8 +26,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 1.0
-# The offset keeps every M6 strap clear of the stacked macros' edges, at 0,
-# 28 and 56 um above the core's lower edge, where an M5 strap of the macro
+# The offset keeps every M6 strap clear of the macros' lower and upper edges,
+# at 0 and 28 um above the core's lower edge, where an M5 strap of the macro
 # grid would end under it without room for a via.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 3.4
 

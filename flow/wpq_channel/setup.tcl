@@ -20,6 +20,7 @@ set core_margin        1.08
 set macro_master       fakeregfile_64x64
 set macro_halo         1.08
 set macro_pin_keepout  3.0
+set macro_gap          16.0
 
 set tap_master         TAPCELL_ASAP7_75t_R
 set tap_distance       25
