@@ -1,0 +1,269 @@
+# ============================================================================
+# checks.mk : scan, reset, threshold, hold, clock and flat timing checks
+# ============================================================================
+
+CHECK_DIR       ?= build/verify
+CHECK_THREADS   ?= 4
+CHECK_TIMEOUT   ?= 900
+CHECK_CORNER    ?= SS
+CHECK_LEVELS    := wpq_channel wpq_top
+CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+# Layouts may hold cells of any threshold voltage, so every one is read
+CHECK_VT        := R L SL
+CHECK_LIB_DIR   := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_KIT_LEFS  := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,$(CHECK_VT),$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+check_libs       = $(foreach vt,$(CHECK_VT), \
+                     $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                     $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                     $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                     $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                     $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+                   $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+
+wpq_channel_CHECK_LEFS = $(CHECK_KIT_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef
+wpq_top_CHECK_LEFS     = $(CHECK_KIT_LEFS) $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(PARTITION_LEF)
+wpq_channel_CHAINS     = 8
+wpq_top_CHAINS         = 36
+
+# Cell models are read in place. They exist in RVT only, so netlists are
+# simulated with every cell renamed to its RVT twin of the same function.
+CHECK_CELL_MODELS  = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+                     $(CHECK_PLATFORM)/verilog/stdcell/empty.v
+CHECK_MACRO_MODELS = tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_64x64.sv
+rvt_names          = sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g'
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# Latest layout of a level, routed before placed
+latest_layout = $(firstword $(wildcard $(foreach stage,final route cts place,build/$(1)/$(stage)/$(1).def)))
+
+# Latest stage of a level with extracted parasitics
+latest_parasitics = $(firstword $(wildcard $(foreach stage,final route,build/$(1)/$(stage)/$(1).spef)))
+
+check_rtl = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(1))
+wpq_channel_CHECK_RTL = $(call check_rtl,designs/wpq_channel.json)
+wpq_top_CHECK_RTL     = $(call check_rtl,design.json)
+
+# $(call judge,LOG,NAME,STATUS): prints the verdict lines of a log and passes
+# only on a zero exit status with a closing line that counts no failure
+judge = grep -E '^(PASS|FAIL) |^     |^$(2)[a-z_]*: ' $(1); \
+        grep -Eq '^$(2)[a-z_]*: [0-9]+ passed' $(1) || { tail -n 5 $(1); echo "$(2): no verdict, exit status $(3)"; }; \
+        test $(3) -eq 0 && grep -Eq '^$(2)[a-z_]*: [0-9]+ passed, 0 failed$$' $(1)
+
+# $(call expect_failure,LOG,PATTERN): a self-test passes when the check
+# failed for the reason it was given
+expect_failure = if grep -Eq '^[a-z_]+: [0-9]+ passed, 0 failed$$' $(1); then \
+                     echo "self-test: the check passed on a bad input"; exit 1; fi; \
+                 grep -Eq '$(2)' $(1) || { echo "self-test: no '$(2)' in $(1)"; exit 1; }; \
+                 echo "self-test: failed as it should ('$(2)')"
+
+# ============================================================================
+# Four-state reset simulation on RTL
+# ============================================================================
+
+# $(call reset_run,LEVEL,RTL,DIR,PREFIX): PREFIX "-" lets a self-test go on
+define reset_run
+	@mkdir -p $(3)
+	$(4)@missing="$(filter-out $(wildcard $(2)),$(2))"; \
+	if [ -n "$$missing" ]; then \
+	    { echo "FAIL rtl: missing $$missing"; echo "reset_x: 0 passed, 1 failed"; } | tee $(3)/reset.log; exit 1; fi; \
+	$(call four_state_run,$(CHECK_CELL_MODELS) $(2) $(CHECK_MACRO_MODELS) tests/reset_x_check.sv \
+	    tests/reset_x_$(subst wpq_,,$(1))_tb.sv,reset_x_$(subst wpq_,,$(1))_tb,$(3)/reset.log,); \
+	status=$$?; $(call judge,$(3)/reset.log,reset_x,$$status)
+endef
+
+.PHONY: reset-x-wpq_channel reset-x-wpq_top reset-x-selftest
+reset-x-wpq_channel:
+	$(call reset_run,wpq_channel,$(wpq_channel_CHECK_RTL),$(CHECK_DIR)/reset_x/wpq_channel)
+
+reset-x-wpq_top:
+	$(call reset_run,wpq_top,$(wpq_top_CHECK_RTL),$(CHECK_DIR)/reset_x/wpq_top)
+
+# Every synchronizer of the partition drives X
+reset-x-selftest:
+	$(call reset_run,wpq_channel,$(patsubst rtl/wpq_sync.sv,tests/cases/wpq_sync_x.sv,$(wpq_channel_CHECK_RTL)),$(CHECK_DIR)/selftest/reset_x,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/reset_x/reset.log,X or Z in)
+
+# ============================================================================
+# Scan shift simulation on the latest layout
+# ============================================================================
+
+# $(call scan_trace,LEVEL,DEF,DIR,PARTITION_DIR): chain table and netlist
+define scan_trace
+	@mkdir -p $(3)
+	@test -n "$(2)" || { echo "FAIL layout: no layout of $(1)"; exit 1; }
+	@echo "scan chains of $(2)"
+	@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" TABLE=$(3)/chains.txt NETLIST=$(3)/layout.v \
+	    PARTITION_TABLE=$(if $(4),$(4)/chains.txt) \
+	    $(call check_session,scripts/scan_chains.tcl,$(3)/chains.log) || { tail -n 5 $(3)/chains.log; exit 1; }
+	@grep '^chain ' $(3)/chains.log
+	@$(rvt_names) $(3)/layout.v > $(3)/simulated.v
+endef
+
+# $(call scan_simulate,LEVEL,DIR,PARTITION_DIR,PREFIX): the pattern through
+# every chain, with partitions as their own layout's netlist
+define scan_simulate
+	@rm -f $(2)/shift.log
+	$(4)@$(call four_state_run,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(if $(3),$(3)/simulated.v) \
+	    $(2)/simulated.v tests/scan_shift_tb.sv,scan_shift_tb,$(2)/shift.log, \
+	    -DSCAN_LEVEL=$(1) -DSCAN_CHAINS=$($(1)_CHAINS) $(if $(filter wpq_channel,$(1)),-DSCAN_CORE_CLOCK) \
+	    +table=$(2)/chains.txt); \
+	status=$$?; $(call judge,$(2)/shift.log,scan_shift,$$status)
+endef
+
+.PHONY: scan-shift-wpq_channel scan-shift-wpq_top scan-shift-selftest
+$(CHECK_DIR)/scan/wpq_channel/chains.txt: FORCE
+	$(call scan_trace,wpq_channel,$(call latest_layout,wpq_channel),$(@D),)
+
+$(CHECK_DIR)/scan/wpq_top/chains.txt: $(CHECK_DIR)/scan/wpq_channel/chains.txt FORCE
+	$(call scan_trace,wpq_top,$(call latest_layout,wpq_top),$(@D),$(CHECK_DIR)/scan/wpq_channel)
+
+scan-shift-wpq_channel: $(CHECK_DIR)/scan/wpq_channel/chains.txt
+	$(call scan_simulate,wpq_channel,$(CHECK_DIR)/scan/wpq_channel,)
+
+scan-shift-wpq_top: $(CHECK_DIR)/scan/wpq_top/chains.txt
+	$(call scan_simulate,wpq_top,$(CHECK_DIR)/scan/wpq_top,$(CHECK_DIR)/scan/wpq_channel)
+
+# One chain link of the partition cut
+scan-shift-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/scan
+	awk -f tests/cases/cut_scan_link.awk $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/scan/wpq_channel.def
+	$(call scan_trace,wpq_channel,$(CHECK_DIR)/selftest/scan/wpq_channel.def,$(CHECK_DIR)/selftest/scan,)
+	$(call scan_simulate,wpq_channel,$(CHECK_DIR)/selftest/scan,,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/scan/shift.log,^FAIL chain)
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+# $(call slvt_run,LEVEL,DEF,DIR,PREFIX)
+define slvt_run
+	@mkdir -p $(3)
+	$(4)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" \
+	    $(call check_session,scripts/slvt_share.tcl,$(3)/slvt.log); \
+	status=$$?; $(call judge,$(3)/slvt.log,slvt_share,$$status)
+endef
+
+.PHONY: slvt-share-wpq_channel slvt-share-wpq_top slvt-share-selftest
+slvt-share-wpq_channel slvt-share-wpq_top: slvt-share-%:
+	$(call slvt_run,$*,$(call latest_layout,$*),$(CHECK_DIR)/slvt/$*)
+
+# A third of the partition's cells in SLVT
+slvt-share-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/slvt
+	awk -f tests/cases/slvt_cells.awk $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/slvt/wpq_channel.def
+	$(call slvt_run,wpq_channel,$(CHECK_DIR)/selftest/slvt/wpq_channel.def,$(CHECK_DIR)/selftest/slvt,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/slvt/slvt.log,^FAIL slvt_share)
+
+# ============================================================================
+# Hold-buffer share
+# ============================================================================
+
+# $(call hold_run,LEVEL,DEF,DIR,PREFIX)
+define hold_run
+	@mkdir -p $(3)
+	$(4)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" \
+	    $(call check_session,scripts/hold_buffers.tcl,$(3)/hold.log); \
+	status=$$?; $(call judge,$(3)/hold.log,hold_buffers,$$status)
+endef
+
+.PHONY: hold-buffers-wpq_channel hold-buffers-wpq_top hold-buffers-selftest
+hold-buffers-wpq_channel hold-buffers-wpq_top: hold-buffers-%:
+	$(call hold_run,$*,$(call latest_layout,$*),$(CHECK_DIR)/hold/$*)
+
+# Every buffer of the partition made a hold buffer, in a layout past its
+# clock tree (the folder names the stage)
+hold-buffers-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/hold/route
+	awk -f tests/cases/hold_buffers.awk $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/hold/route/wpq_channel.def
+	$(call hold_run,wpq_channel,$(CHECK_DIR)/selftest/hold/route/wpq_channel.def,$(CHECK_DIR)/selftest/hold,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/hold/hold.log,^FAIL hold_buffer_share)
+
+# ============================================================================
+# Insertion delay and skew
+# ============================================================================
+
+# $(call insertion_run,LEVEL,DEF,DIR,EXTRA_SDC,PREFIX,PARTITION_DIR): the
+# top reads the partition's figures from PARTITION_DIR
+define insertion_run
+	@mkdir -p $(3)
+	$(5)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" LIBS="$(call check_libs,$(CHECK_CORNER)) \
+	    $(if $(filter wpq_top,$(1)),$(PARTITION_VIEWS)/wpq_channel_$(CHECK_CORNER).lib)" \
+	    SDC=constraints/$(1).func.sdc EXTRA_SDC=$(4) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	    SPEF=$(patsubst %.def,%.spef,$(2)) FIGURES=$(3)/figures.txt \
+	    PARTITION_FIGURES=$(6)/figures.txt \
+	    $(call check_session,scripts/insertion_delay.tcl,$(3)/insertion.log); \
+	status=$$?; $(call judge,$(3)/insertion.log,insertion_delay,$$status)
+endef
+
+.PHONY: insertion-delay-wpq_channel insertion-delay-wpq_top insertion-delay-selftest
+insertion-delay-wpq_channel:
+	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/insertion/wpq_channel,)
+
+# The top adds the partition's own insertion, measured first, to its pins
+insertion-delay-wpq_top:
+	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/insertion/wpq_top/partition,,-)
+	$(call insertion_run,wpq_top,$(call latest_layout,wpq_top),$(CHECK_DIR)/insertion/wpq_top,,,$(CHECK_DIR)/insertion/wpq_top/partition)
+
+# Every clock 700 ps late at its source
+insertion-delay-selftest:
+	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/selftest/insertion,tests/cases/late_clock.sdc,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/insertion/insertion.log,^FAIL core_clk_insertion_budget +max [0-9][0-9][0-9])
+
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+
+PARTITION_INSTANCES := u_channel0 u_channel1 u_channel2 u_channel3
+FLAT_TOP_SPEF        = $(call latest_parasitics,wpq_top)
+FLAT_PARTITION_SPEF  = $(call latest_parasitics,wpq_channel)
+
+# $(call flat_run,MODE,DIR,EXTRA_SDC,PREFIX): both corners of one mode, each
+# level with the netlist and parasitics of its latest extracted stage
+define flat_run
+	@mkdir -p $(2)
+	$(4)@MODE=$(1) PARTITIONS="$(PARTITION_INSTANCES)" \
+	    TOP_SPEF=$(or $(FLAT_TOP_SPEF),build/wpq_top/route/wpq_top.spef) \
+	    TOP_NETLIST=$(patsubst %.spef,%.v,$(or $(FLAT_TOP_SPEF),build/wpq_top/route/wpq_top.spef)) \
+	    PARTITION_SPEF=$(or $(FLAT_PARTITION_SPEF),build/wpq_channel/route/wpq_channel.spef) \
+	    PARTITION_NETLIST=$(patsubst %.spef,%.v,$(or $(FLAT_PARTITION_SPEF),build/wpq_channel/route/wpq_channel.spef)) \
+	    SLOW_LIBS="$(call check_libs,SS)" FAST_LIBS="$(call check_libs,FF)" \
+	    SDC=constraints/wpq_top.$(1).sdc EXTRA_SDC=$(3) \
+	    $(call check_session,scripts/flat_timing.tcl,$(2)/$(1).log); \
+	status=$$?; $(call judge,$(2)/$(1).log,flat_timing_$(1),$$status)
+endef
+
+.PHONY: flat-timing flat-timing-func flat-timing-shift flat-timing-selftest
+flat-timing-func flat-timing-shift: flat-timing-%:
+	$(call flat_run,$*,$(CHECK_DIR)/flat,)
+
+# Both modes run, and the target fails if either did
+flat-timing:
+	$(call flat_run,func,$(CHECK_DIR)/flat,,-)
+	$(call flat_run,shift,$(CHECK_DIR)/flat,,-)
+	@grep -q '^flat_timing_func: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/flat/func.log
+	@grep -q '^flat_timing_shift: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/flat/shift.log
+
+# core_clk at a tenth of its period
+flat-timing-selftest:
+	$(call flat_run,func,$(CHECK_DIR)/selftest/flat,tests/cases/fast_core_clk.sdc,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/flat/func.log,^FAIL (func_slow_setup|inputs))
+
+# ============================================================================
+# Groups
+# ============================================================================
+
+.PHONY: own-checks own-selftests
+own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level) slvt-share-$(level) \
+            hold-buffers-$(level) insertion-delay-$(level)) flat-timing
+
+own-selftests: reset-x-selftest scan-shift-selftest slvt-share-selftest hold-buffers-selftest \
+               insertion-delay-selftest flat-timing-selftest
