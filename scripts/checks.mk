@@ -55,7 +55,8 @@ wpq_top_CHECK_RTL     = $(call check_rtl,design.json)
 # $(call judge,LOG,NAME,STATUS): prints the verdict lines of a log and passes
 # only on a zero exit status with a closing line that counts no failure
 judge = grep -E '^(PASS|FAIL) |^     |^$(2)[a-z_]*: ' $(1); \
-        grep -Eq '^$(2)[a-z_]*: [0-9]+ passed' $(1) || { tail -n 5 $(1); echo "$(2): no verdict, exit status $(3)"; }; \
+        grep -Eq '^$(2)[a-z_]*: [0-9]+ passed' $(1) || { tail -n 5 $(1); echo "$(2): no verdict"; }; \
+        test $(3) -eq 0 || { grep -A1 '^ERROR' $(1) | head -n 6; echo "$(2): exit status $(3)"; }; \
         test $(3) -eq 0 && grep -Eq '^$(2)[a-z_]*: [0-9]+ passed, 0 failed$$' $(1)
 
 # $(call expect_failure,LOG,PATTERN): a self-test passes when the check
@@ -87,10 +88,10 @@ reset-x-wpq_channel:
 reset-x-wpq_top:
 	$(call reset_run,wpq_top,$(wpq_top_CHECK_RTL),$(CHECK_DIR)/reset_x/wpq_top)
 
-# Every synchronizer of the partition drives X
+# The partition's mclk and mclk_div2 muxes drive X
 reset-x-selftest:
-	$(call reset_run,wpq_channel,$(patsubst rtl/wpq_sync.sv,tests/cases/wpq_sync_x.sv,$(wpq_channel_CHECK_RTL)),$(CHECK_DIR)/selftest/reset_x,-)
-	@$(call expect_failure,$(CHECK_DIR)/selftest/reset_x/reset.log,X or Z in)
+	$(call reset_run,wpq_channel,$(patsubst rtl/wpq_clock_mux.sv,tests/cases/wpq_clock_mux_x.sv,$(wpq_channel_CHECK_RTL)),$(CHECK_DIR)/selftest/reset_x,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/reset_x/reset.log,phy_tx_valid X or Z in)
 
 # ============================================================================
 # Scan shift simulation on the latest layout
