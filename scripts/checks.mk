@@ -54,7 +54,7 @@ wpq_top_CHECK_RTL     = $(call check_rtl,design.json)
 
 # $(call judge,LOG,NAME,STATUS): prints the verdict lines of a log and passes
 # only on a zero exit status with a closing line that counts no failure
-judge = grep -E '^(PASS|FAIL) |^     |^$(2)[a-z_]*: ' $(1); \
+judge = grep -E '^(PASS|FAIL) |^     [a-z]|^$(2)[a-z_]*: ' $(1); \
         grep -Eq '^$(2)[a-z_]*: [0-9]+ passed' $(1) || { tail -n 5 $(1); echo "$(2): no verdict"; }; \
         test $(3) -eq 0 || { grep -A1 '^ERROR' $(1) | head -n 6; echo "$(2): exit status $(3)"; }; \
         test $(3) -eq 0 && grep -Eq '^$(2)[a-z_]*: [0-9]+ passed, 0 failed$$' $(1)
@@ -253,7 +253,8 @@ flat-timing:
 	@grep -q '^flat_timing_func: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/flat/func.log
 	@grep -q '^flat_timing_shift: [0-9]* passed, 0 failed$$' $(CHECK_DIR)/flat/shift.log
 
-# core_clk at a tenth of its period
+# core_clk at a tenth of its period. Until both levels have parasitics the
+# check stops at its inputs, which is then the failure expected.
 flat-timing-selftest:
 	$(call flat_run,func,$(CHECK_DIR)/selftest/flat,tests/cases/fast_core_clk.sdc,-)
 	@$(call expect_failure,$(CHECK_DIR)/selftest/flat/func.log,^FAIL (func_slow_setup|inputs))
@@ -262,7 +263,9 @@ flat-timing-selftest:
 # Groups
 # ============================================================================
 
-.PHONY: own-checks own-selftests
+.PHONY: own-checks own-selftests FORCE
+FORCE:
+
 own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level) slvt-share-$(level) \
             hold-buffers-$(level) insertion-delay-$(level)) flat-timing
 
