@@ -12,11 +12,12 @@ foreach channel {0 1 2 3} {
     create_clock -name mclk$channel -period 1250 [get_ports mclk$channel]
 }
 
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -hold  8  [get_clocks core_clk]
-set_clock_uncertainty -setup 35 [get_clocks mclk*]
-set_clock_uncertainty -hold  8  [get_clocks mclk*]
-set_clock_uncertainty -hold  8  [get_clocks cfg_clk]
+set_clock_uncertainty -setup 30  [get_clocks core_clk]
+set_clock_uncertainty -hold  8   [get_clocks core_clk]
+set_clock_uncertainty -setup 35  [get_clocks mclk*]
+set_clock_uncertainty -hold  8   [get_clocks mclk*]
+set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
+set_clock_uncertainty -hold  8   [get_clocks cfg_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -106,7 +107,8 @@ foreach channel {0 1 2 3} {
 # Scan ports
 # ----------------------------------------------------------------------------
 # scan_en is held low, so a chain's ports only reach or leave functional
-# registers. Each is timed on the clock of its own chain with no outside budget.
+# registers. Each is timed on the clock of its own chain, with a small budget
+# outside.
 proc chain_ports {direction first last} {
     set names {}
     for {set chain $first} {$chain <= $last} {incr chain} {
@@ -115,20 +117,22 @@ proc chain_ports {direction first last} {
     return [get_ports $names]
 }
 
-foreach channel {0 1 2 3} {
-    set first         [expr {8 * $channel}]
-    set media_outside [at_mean_arrival mclk$channel]
-
-    set_input_delay  {*}$core_outside  0 [chain_ports in  $first [expr {$first + 5}]]
-    set_output_delay {*}$core_outside  0 [chain_ports out $first [expr {$first + 5}]]
-    set_input_delay  {*}$media_outside 0 [chain_ports in  [expr {$first + 6}] [expr {$first + 7}]]
-    set_output_delay {*}$media_outside 0 [chain_ports out [expr {$first + 6}] [expr {$first + 7}]]
+proc chain_delays {outside first last} {
+    set inputs  [chain_ports in  $first $last]
+    set outputs [chain_ports out $first $last]
+    set_input_delay  {*}$outside -max 100 $inputs
+    set_input_delay  {*}$outside -min 0   $inputs
+    set_output_delay {*}$outside -max 100 $outputs
+    set_output_delay {*}$outside -min 0   $outputs
 }
 
-set_input_delay  {*}$core_outside 0 [chain_ports in  32 34]
-set_output_delay {*}$core_outside 0 [chain_ports out 32 34]
-set_input_delay  {*}$cfg_outside  0 [chain_ports in  35 35]
-set_output_delay {*}$cfg_outside  0 [chain_ports out 35 35]
+foreach channel {0 1 2 3} {
+    set first [expr {8 * $channel}]
+    chain_delays $core_outside                  $first              [expr {$first + 5}]
+    chain_delays [at_mean_arrival mclk$channel] [expr {$first + 6}] [expr {$first + 7}]
+}
+chain_delays $core_outside 32 34
+chain_delays $cfg_outside  35 35
 
 # ----------------------------------------------------------------------------
 # Reset inputs

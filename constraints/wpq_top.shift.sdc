@@ -7,7 +7,15 @@
 # ----------------------------------------------------------------------------
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# Each partition clocks its media registers from scan_clk here, but its view
+# knows them only by its mclk pin. mclkN therefore takes scan_clk's waveform,
+# so that those registers are timed as the scan_clk registers they are.
+foreach channel {0 1 2 3} {
+    create_clock -name mclk$channel -period 10000 [get_ports mclk$channel]
+}
+
+set_clock_uncertainty -setup 100 [all_clocks]
+set_clock_uncertainty -hold  8   [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
