@@ -122,6 +122,8 @@ module wpq_response_merge
   logic [RSP_BITS-1:0]                    order_write;
   logic [RSP_BITS-1:0]                    order_read;
   logic [ORDER_BITS-1:0]                  order_count;
+  logic [ORDER_BITS-1:0]                  order_count_kept;
+  logic [ORDER_BITS-1:0]                  order_count_popped;
   logic                                   order_valid;
   logic                                   order_pop;
   logic [RSP_BITS-1:0]                    head_tag;
@@ -152,13 +154,16 @@ module wpq_response_merge
     end
   end
 
+  assign order_count_kept   = order_count + ORDER_BITS'(fill_valid);
+  assign order_count_popped = order_count_kept - ORDER_BITS'(1);
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       order_write <= '0;
       order_read  <= '0;
       order_count <= '0;
     end else begin
-      order_count <= order_count + ORDER_BITS'(fill_valid) - ORDER_BITS'(order_pop);
+      order_count <= order_pop ? order_count_popped : order_count_kept;
       if (fill_valid) begin
         order_write <= order_write + RSP_BITS'(1);
       end
@@ -198,8 +203,11 @@ module wpq_response_merge
     logic [1:0]                     write_position;
     logic                           read_beat;
     logic [2:0]                     words;
-    logic [2:0]                     words_next;
+    logic [2:0]                     words_kept;
+    logic [2:0]                     words_popped;
     logic [2:0]                     in_flight;
+    logic                           ready_kept;
+    logic                           ready_popped;
     logic [1:0]                     ready_before;
     logic [1:0]                     beat_full;
     logic [1:0]                     beat_last;
@@ -248,8 +256,12 @@ module wpq_response_merge
       end
     end
 
-    assign words_next = words + 3'(word_valid) - (media_pop[channel] ? 3'd2 : 3'd0);
-    assign in_flight  = 3'(rdata_ready[channel]) + 3'(ready_before[0]) + 3'(ready_before[1]);
+    // Both outcomes of a pop are formed ahead, so host_rsp_ready only selects
+    assign words_kept   = words + 3'(word_valid);
+    assign words_popped = words_kept - 3'd2;
+    assign in_flight    = 3'(rdata_ready[channel]) + 3'(ready_before[0]) + 3'(ready_before[1]);
+    assign ready_kept   = ((words_kept + in_flight) < 3'd4);
+    assign ready_popped = ((words_popped + in_flight) < 3'd4);
 
     always_ff @(posedge clock) begin
       if (!reset_n) begin
@@ -260,9 +272,9 @@ module wpq_response_merge
         ready_before         <= '0;
         rdata_ready[channel] <= 1'b0;
       end else begin
-        words                <= words_next;
+        words                <= media_pop[channel] ? words_popped : words_kept;
+        rdata_ready[channel] <= media_pop[channel] ? ready_popped : ready_kept;
         ready_before         <= {ready_before[0], rdata_ready[channel]};
-        rdata_ready[channel] <= ((words_next + in_flight) < 3'd4);
         if (word_valid) begin
           write_position <= write_position + 2'd1;
         end
