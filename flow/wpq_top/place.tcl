@@ -42,6 +42,13 @@ place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+
+set lengths [stitch_scan_chains $scan_chains]
+puts "scan chains: $lengths"
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -61,6 +68,14 @@ repair_timing -setup
 
 detailed_placement
 improve_placement
+
+# Legalizing moves repair buffers, which left a few long nets over their slew
+# limit and one credit return from the far partition 66 ps short. One more
+# round of repair mends both.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
 check_placement
 
 estimate_parasitics -placement

@@ -69,6 +69,13 @@ set scan_flop_map {
 # Synchronizer stages stay plain, so that no chain starts or ends on them
 set scan_skip          {*first_stage* *second_stage*}
 
+# The top's own chains: three in core_clk and one in cfg_clk. The partitions'
+# chains run straight from scan_in and scan_out[31:0] to their pins.
+set scan_chains {
+    core_clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}}
+    cfg_clk  {{scan_in[35] scan_out[35]}}
+}
+
 # ============================================================================
 # Placement
 # ============================================================================
