@@ -60,7 +60,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -100,20 +100,32 @@
     "top": "wpq_tb",
     "files": [
       "model/wpq_ref_model.sv",
+      "tb/wpq_tb_pkg.sv",
+      "tb/wpq_scoreboard.sv",
+      "tb/wpq_handshake_check.sv",
+      "tb/wpq_host_driver.sv",
+      "tb/wpq_response_monitor.sv",
+      "tb/wpq_remap_monitor.sv",
+      "tb/wpq_reg_driver.sv",
+      "tb/wpq_phy_model.sv",
       "tb/wpq_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=drain",
+      "+test=hit_latency"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wpq_ref_model.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "wpq_channel"
   ],
   "platform": "asap7",
   "flow": {

@@ -33,7 +33,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -52,23 +52,6 @@
   "bench": {
     "top": "wpq_tb",
     "files": [
-      "rtl/wpq_pkg.sv",
-      "rtl/wpq_sram_256x128.sv",
-      "rtl/wpq_regfile_64x64.sv",
-      "rtl/wpq_clock_gate.sv",
-      "rtl/wpq_clock_mux.sv",
-      "rtl/wpq_clock_divider.sv",
-      "rtl/wpq_sync.sv",
-      "rtl/wpq_reset_sync.sv",
-      "rtl/wpq_secded_enc.sv",
-      "rtl/wpq_secded_dec.sv",
-      "rtl/wpq_async_fifo.sv",
-      "rtl/wpq_gearbox_tx.sv",
-      "rtl/wpq_gearbox_rx.sv",
-      "rtl/wpq_match_array.sv",
-      "rtl/wpq_retry_engine.sv",
-      "rtl/wpq_issue.sv",
-      "rtl/wpq_channel.sv",
       "rtl/wpq_ingress.sv",
       "rtl/wpq_slot_alloc.sv",
       "rtl/wpq_line_store.sv",
@@ -77,6 +60,14 @@
       "rtl/wpq_regs.sv",
       "rtl/wpq_top.sv",
       "model/wpq_ref_model.sv",
+      "tb/wpq_tb_pkg.sv",
+      "tb/wpq_scoreboard.sv",
+      "tb/wpq_handshake_check.sv",
+      "tb/wpq_host_driver.sv",
+      "tb/wpq_response_monitor.sv",
+      "tb/wpq_remap_monitor.sv",
+      "tb/wpq_reg_driver.sv",
+      "tb/wpq_phy_model.sv",
       "tb/wpq_tb.sv"
     ],
     "inc": [],
@@ -84,8 +75,11 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=drain",
+      "+test=hit_latency"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wpq_ref_model.sv",
