@@ -83,3 +83,13 @@ set scan_chains {
 set place_density      0.65
 set port_buffer        BUFx2_ASAP7_75t_R
 set routing_layers     M2-M7
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set clock_layers       M4-M7
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew     60

@@ -1,5 +1,5 @@
 # ============================================================================
-# wpq_top.mk : top level stages, synthesis to placement
+# wpq_top.mk : top level stages, synthesis to clock trees
 # ============================================================================
 
 TOP_DIR            := build/wpq_top
@@ -28,11 +28,12 @@ $(TOP_DIR)/%: export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(TOP_MACRO
 $(TOP_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
 $(TOP_DIR)/%: THREADS                = $(TOP_THREADS)
 
-.PHONY: wpq_top-synth wpq_top-floorplan wpq_top-pdn wpq_top-place
+.PHONY: wpq_top-synth wpq_top-floorplan wpq_top-pdn wpq_top-place wpq_top-cts
 wpq_top-synth:     $(TOP_NETLIST)
 wpq_top-floorplan: $(TOP_DIR)/floorplan/wpq_top.odb
 wpq_top-pdn:       $(TOP_DIR)/pdn/wpq_top.odb
 wpq_top-place:     $(TOP_DIR)/place/wpq_top.odb $(TOP_DIR)/place/wpq_top.png
+wpq_top-cts:       $(TOP_DIR)/cts/wpq_top.odb
 
 # ============================================================================
 # Stages
@@ -59,6 +60,13 @@ $(TOP_DIR)/keys/place.key: $(TOP_DIR)/pdn/wpq_top.odb FORCE
 $(TOP_DIR)/place/wpq_top.odb $(TOP_DIR)/place/wpq_top.def &: $(TOP_DIR)/keys/place.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(TOP_FLOW)/place.tcl,$(@D)/place.log)
+
+$(TOP_DIR)/keys/cts.key: $(TOP_DIR)/place/wpq_top.odb FORCE
+	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/cts.tcl,$(KIT_VT))
+
+$(TOP_DIR)/cts/wpq_top.odb $(TOP_DIR)/cts/wpq_top.def &: $(TOP_DIR)/keys/cts.key
+	@mkdir -p $(@D)
+	$(call layout_step,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
 
 # ============================================================================
 # Pictures
