@@ -11,10 +11,11 @@ set clocks {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3}
 # ============================================================================
 
 # Utilization counts the partitions at their full outline, the SRAMs and the
-# cells over the core. Scan, the clock tree and repair add about a fifth to the
-# synthesized cells, which is taken in up front.
+# cells over the core. Taps, scan, repair, the clock tree and hold buffers
+# grow the synthesized cells by about 45% (36% was measured after placement),
+# which is taken in up front, so that the routed top stays at 62%.
 set core_utilization   0.62
-set cell_growth        1.2
+set cell_growth        1.45
 
 # Die, core and macro origins sit on a grid that holds whole rows and sites
 # and the M4 tracks, so that macros placed on it are on track.
