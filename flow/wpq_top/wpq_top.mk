@@ -10,7 +10,8 @@ TOP_NETLIST        := $(TOP_DIR)/synth/wpq_top.v
 TOP_MACROS         := fakeram_256x128
 TOP_THREADS        ?= 4
 
-# Abstract of the hardened partition, as the channel flow writes it
+# Abstract of the hardened partition, as the channel flow writes it. Synthesis
+# takes its Liberty view where it exists already; the layout stages need both.
 PARTITION_VIEWS    ?= build/wpq_channel/views
 PARTITION_LEF      := $(PARTITION_VIEWS)/wpq_channel.lef
 PARTITION_LIB_SLOW := $(PARTITION_VIEWS)/wpq_channel_SS.lib
@@ -39,7 +40,7 @@ wpq_top-cts:       $(TOP_DIR)/cts/wpq_top.odb
 # Stages
 # ============================================================================
 
-$(TOP_DIR)/keys/floorplan.key: $(TOP_NETLIST) FORCE
+$(TOP_DIR)/keys/floorplan.key: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) FORCE
 	$(call content_key,$(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIB_SLOW) $(TOP_SDC) $(TOP_SETUP) \
 	    $(TOP_FLOW)/floorplan.tcl,$(KIT_VT))
 
