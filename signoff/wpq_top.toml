@@ -49,3 +49,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Ports outside the specification's budgets
+# ============================================================================
+
+# In func mode the chain ports are timed on their chain's clock with 100 ps outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Every port in shift mode (scan ports 2.0 ns as derived in the specification),
+# and the electrical side of every port
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
