@@ -52,22 +52,19 @@ proc is_fill {master} {
 }
 
 # clock_slack clock
-#   Worst and total negative setup slack, in ps, over the data pins of the
-#   registers and macros that the clock captures.
+#   Worst and total negative setup slack, in ps, of the paths that the clock
+#   captures, at registers, macros and output ports alike.
 proc clock_slack {clock} {
-    set worst 1e30
-    set total 0.0
-    foreach pin [all_registers -clock $clock -data_pins] {
-        set slack [get_property $pin slack_max]
-        if {$slack > 1e20} {
-            continue
-        }
-        set worst [expr {min($worst, $slack)}]
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-        }
+    set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack]
+    if {![llength $worst]} {
+        return {1e30 0.0}
     }
-    return [list $worst $total]
+    set total 0.0
+    foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total]
 }
 
 # report_stage stage clocks
