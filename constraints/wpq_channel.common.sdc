@@ -22,7 +22,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Timing views are written without a driving cell, which would otherwise be
 # counted into every arc of the view.
 if {![info exists ::timing_view] || !$::timing_view} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 set_load 5.0 [all_outputs]

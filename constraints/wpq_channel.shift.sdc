@@ -56,7 +56,11 @@ set_output_delay {*}$scan_outside -min 0    [all_outputs]
 
 set_input_delay {*}$scan_outside 0 [get_ports {core_rst_n mclk_rst_n}]
 
-# Both resets are asynchronous and enter only through their reset synchronizers
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n mclk_rst_n}]
+# core_rst_n is asynchronous and enters only through its reset synchronizer,
+# bounded as in func since it runs on the same wires
+set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
+# mclk_rst_n is asynchronous and enters only through its reset synchronizer,
+# bounded as in func since it runs on the same wires
+set_max_delay 1250 -ignore_clock_latency -from [get_ports mclk_rst_n]
 # Both resets are asynchronous, so their removal is not held to scan_clk
 set_false_path -hold -from [get_ports {core_rst_n mclk_rst_n}]
