@@ -11,6 +11,10 @@ package wpq_ref_model_pkg;
   // ==========================================================================
 
   localparam int          CHANNELS    = 4;
+
+  // Longest time a write completion can spend inside a channel between the
+  // PHY and the core side (gearbox, rx FIFO, synchronizers)
+  localparam realtime     REPEAT_WINDOW = 100.0;
   localparam logic [31:0] ID_VALUE    = 32'h5750_0100;
 
   localparam logic [1:0]  KIND_WRITE_DONE = 2'd0;
@@ -107,6 +111,8 @@ package wpq_ref_model_pkg;
     logic [31:0]  last_address;
     bit           last_failed;
     bit           cancelled;
+    realtime      completed_time;
+    bit           repeat_allowed;
   endclass
 
   // A logical line is what the host sees as one line. A remap gives it a
@@ -171,6 +177,10 @@ package wpq_ref_model_pkg;
     bit               spare_used[logic [33:0]];
     int               spares_taken[CHANNELS];
 
+    // what the host knows of the spares, kept through a core reset
+    logic [31:0]      host_spare_next[CHANNELS];
+    logic [31:0]      host_spare_limit[CHANNELS];
+
     // counters of the register file since the last core reset
     int unsigned      writes_accepted;
     int unsigned      reads_accepted;
@@ -183,6 +193,11 @@ package wpq_ref_model_pkg;
 
     // remap reports that the media outcome makes due, per channel
     wpq_remap_report  due_reports[CHANNELS][$];
+    bit               exhaustion_due[CHANNELS];
+
+    // mclk resets seen, for completions that a reset cut off inside the channel
+    int               mclk_resets_seen[CHANNELS];
+    realtime          mclk_reset_time[CHANNELS];
 
     function new();
       epoch          = 0;
@@ -193,6 +208,11 @@ package wpq_ref_model_pkg;
         spare_limit[channel]  = '0;
         spare_loaded[channel] = 0;
         spares_taken[channel] = 0;
+        exhaustion_due[channel] = 0;
+        mclk_resets_seen[channel] = 0;
+        mclk_reset_time[channel]  = 0;
+        host_spare_next[channel]  = '0;
+        host_spare_limit[channel] = '0;
       end
     endfunction
 
@@ -253,15 +273,31 @@ package wpq_ref_model_pkg;
     // ------------------------------------------------------------------------
 
     // SPARE_NEXT written by the host: a new spare region starts there
-    function void spare_load(int channel, logic [31:0] next, logic [31:0] limit);
+    function string spare_load(int channel, logic [31:0] next, logic [31:0] limit);
+      string message;
+      message = "";
+      if (exhaustion_due[channel] && spare_loaded[channel] && !spares_exhausted(channel)) begin
+        message = $sformatf("channel %0d reported exhausted spares, yet spare %h..%h was never used", channel, spare_next(channel), spare_limit[channel]);
+      end
+      exhaustion_due[channel] = 0;
       spare_base[channel]   = next;
       spare_limit[channel]  = limit;
       spare_loaded[channel] = 1;
       spares_taken[channel] = 0;
+      return message;
     endfunction
 
     function logic [31:0] spare_next(int channel);
       return spare_base[channel] + spares_taken[channel];
+    endfunction
+
+    // Next spare the host would load: one past every spare it has seen
+    function logic [31:0] host_next(int channel);
+      return spare_loaded[channel] ? spare_next(channel) : host_spare_next[channel];
+    endfunction
+
+    function logic [31:0] host_limit(int channel);
+      return spare_loaded[channel] ? spare_limit[channel] : host_spare_limit[channel];
     endfunction
 
     function bit spares_exhausted(int channel);
@@ -312,6 +348,7 @@ package wpq_ref_model_pkg;
       record.in_flight    = 0;
       record.last_failed  = 0;
       record.cancelled    = 0;
+      record.repeat_allowed = 0;
       writes[record.serial] = record;
       line                = lines[record.logical];
       line.pending.push_back(record.serial);
@@ -408,7 +445,8 @@ package wpq_ref_model_pkg;
 
     // A media read answered: the outcome belongs to the oldest outstanding
     // read of a host address that maps to this media address.
-    function void media_read_answered(int channel, logic [31:0] address, line_data_t data, media_outcome_t outcome);
+    // A read sent before a core reset is answered and dropped by the channel.
+    function void media_read_answered(int channel, logic [31:0] address, line_data_t data, media_outcome_t outcome, bit dropped);
       int             best;
       realtime        best_time;
       wpq_read_record record;
@@ -421,6 +459,9 @@ package wpq_ref_model_pkg;
             best_time = record.accepted;
           end
         end
+      end
+      if (dropped) begin
+        return;
       end
       if (outcome == MEDIA_CORRECTED) begin
         ecc_corrected[channel]++;
@@ -451,11 +492,19 @@ package wpq_ref_model_pkg;
       if (record.channel != channel) begin
         return $sformatf("write serial %0d of line %h reached channel %0d", serial, record.host_line, channel);
       end
+      // A completion still inside the channel when mclkN_rst_n falls is lost
+      // with the channel's state, so the write is issued once more.
+      if (record.state == WRITE_DONE && mclk_resets_seen[channel] > 0 && mclk_reset_time[channel] > record.completed_time
+          && mclk_reset_time[channel] - record.completed_time < REPEAT_WINDOW && address == record.last_address) begin
+        record.repeat_allowed = 1;
+        record.in_flight      = 1;
+        return "";
+      end
       if (record.state != WRITE_QUEUED) begin
-        return $sformatf("write serial %0d of line %h issued again after it was %s", serial, record.host_line, record.state.name());
+        return $sformatf("write serial %0d of line %h issued again to %h after it was %s at %0.3f ns", serial, record.host_line, address, record.state.name(), record.completed_time);
       end
       if (line.in_flight >= 0 && line.in_flight != serial) begin
-        return $sformatf("write serial %0d of line %h issued while serial %0d of the same line is in flight", serial, record.host_line, line.in_flight);
+        return $sformatf("write serial %0d of line %h issued to %h while serial %0d of the same line is in flight at %h", serial, record.host_line, address, line.in_flight, writes[line.in_flight].last_address);
       end
       if (record.in_flight) begin
         return $sformatf("write serial %0d of line %h issued twice without an answer", serial, record.host_line);
@@ -490,7 +539,7 @@ package wpq_ref_model_pkg;
         spares_taken[channel]++;
         line.media_address = address;
         record.last_failed = 0;
-      end else if (address != line.media_address && !(address == line.chain_start)) begin
+      end else if (address != line.media_address && !(address == line.chain_start && spares_exhausted(channel))) begin
         return $sformatf("write serial %0d of line %h sent to %h, expected %h", serial, record.host_line, address, line.media_address);
       end
 
@@ -533,7 +582,13 @@ package wpq_ref_model_pkg;
       end
 
       record.last_failed = 0;
+      if (record.repeat_allowed) begin
+        record.repeat_allowed = 0;
+        media[key(channel, address)] = data;
+        return "";
+      end
       record.completions++;
+      record.completed_time = $realtime;
       media[key(channel, address)] = data;
       if (record.completions > 1) begin
         return $sformatf("write serial %0d of line %h reached the media %0d times", serial, record.host_line, record.completions);
@@ -606,8 +661,9 @@ package wpq_ref_model_pkg;
       if (found < 0) begin
         return $sformatf("remap error report channel %0d line %h matches no failed write", channel, failed_line);
       end
+      // a spare taken just before may not have reached the PHY yet
       if (!spares_exhausted(channel)) begin
-        return $sformatf("remap error report channel %0d line %h while spare %h..%h is left", channel, failed_line, spare_next(channel), spare_limit[channel]);
+        exhaustion_due[channel] = 1;
       end
       line = lines[found];
       line.chain_active  = 0;
@@ -619,7 +675,6 @@ package wpq_ref_model_pkg;
           break;
         end
       end
-      remaps[channel]++;
       return "";
     endfunction
 
@@ -675,13 +730,22 @@ package wpq_ref_model_pkg;
       end
       for (int channel = 0; channel < CHANNELS; channel++) begin
         due_reports[channel].delete();
+        if (spare_loaded[channel]) begin
+          host_spare_next[channel]  = spare_next(channel);
+          host_spare_limit[channel] = spare_limit[channel];
+        end
         spare_loaded[channel] = 0;
+        spare_base[channel]   = '0;
+        spare_limit[channel]  = '0;
+        spares_taken[channel] = 0;
       end
       clear_counters();
     endfunction
 
     // mclkN_rst_n: outstanding reads of channel N may be answered with error
     function void mclk_reset(int channel);
+      mclk_resets_seen[channel]++;
+      mclk_reset_time[channel] = $realtime;
       foreach (reads[id]) begin
         if (reads[id].channel == channel) begin
           reads[id].error_allowed = 1;
@@ -711,6 +775,9 @@ package wpq_ref_model_pkg;
         end
       end
       for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (exhaustion_due[channel] && spare_loaded[channel] && !spares_exhausted(channel)) begin
+          return $sformatf("channel %0d reported exhausted spares, yet spare %h..%h was never used", channel, spare_next(channel), spare_limit[channel]);
+        end
         if (due_reports[channel].size() > 0) begin
           return $sformatf("channel %0d remap of line %h to %h committed at the media and never reported", channel, due_reports[channel][0].line, due_reports[channel][0].spare);
         end

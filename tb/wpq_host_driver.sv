@@ -13,7 +13,9 @@ module wpq_host_driver (
   output logic [33:0]  host_req_line,
   output logic [7:0]   host_req_id,
   output logic [255:0] host_req_data,
-  output logic         host_req_last
+  output logic         host_req_last,
+  input  logic         host_remap_valid,
+  input  logic         host_remap_ready
 );
 
   import wpq_ref_model_pkg::*;
@@ -24,6 +26,7 @@ module wpq_host_driver (
     host_line_t line;
     line_data_t data;
     int         gap;
+    bit         after_remap;
   } request_t;
 
   request_t    queue[$];
@@ -73,21 +76,23 @@ module wpq_host_driver (
   // Requests from the tests
   // ==========================================================================
 
-  function automatic void write_line(host_line_t line, line_data_t data, int gap = 0);
+  function automatic void write_line(host_line_t line, line_data_t data, int gap = 0, bit after_remap = 0);
     request_t request;
-    request.write = 1;
-    request.line  = line;
-    request.data  = data;
-    request.gap   = gap;
+    request.write       = 1;
+    request.line        = line;
+    request.data        = data;
+    request.gap         = gap;
+    request.after_remap = after_remap;
     queue.push_back(request);
   endfunction
 
-  function automatic void read_line(host_line_t line, int gap = 0);
+  function automatic void read_line(host_line_t line, int gap = 0, bit after_remap = 0);
     request_t request;
-    request.write = 0;
-    request.line  = line;
-    request.data  = '0;
-    request.gap   = gap;
+    request.write       = 0;
+    request.line        = line;
+    request.data        = '0;
+    request.gap         = gap;
+    request.after_remap = after_remap;
     queue.push_back(request);
   endfunction
 
@@ -174,7 +179,15 @@ module wpq_host_driver (
       end
     end
 
-    if (!busy && queue.size() > 0) begin
+    // a request marked after_remap is offered in the cycle after a remap
+    // report is accepted
+    if (!busy && queue.size() > 0 && queue[0].after_remap) begin
+      if (host_remap_valid === 1'b1 && host_remap_ready === 1'b1) begin
+        queue[0].after_remap = 0;
+      end
+    end
+
+    if (!busy && queue.size() > 0 && !queue[0].after_remap) begin
       if (queue[0].gap > 0) begin
         queue[0].gap--;
       end else begin

@@ -72,8 +72,19 @@ module wpq_phy_model (
 
   string       name;
 
+  // ready as sampled at the last two edges, for the credit rule of the tx lanes
+  logic [1:0]  command_ready_seen;
+  logic [1:0]  data_ready_seen;
+
+  // transfers presented on the rx lanes for the next edge
+  int          presented_response;
+  bit          presented_beat;
+
+  bit trace;
+
   initial begin
-    name = "";
+    name  = "";
+    trace = $test$plusargs("trace");
     clear_state();
   end
 
@@ -90,6 +101,10 @@ module wpq_phy_model (
     rx_beat_index  = 0;
     lines_received = 0;
     reads_received = 0;
+    command_ready_seen = 2'b00;
+    data_ready_seen    = 2'b00;
+    presented_response = -1;
+    presented_beat     = 0;
   endfunction
 
   function automatic int latency(int low, int high);
@@ -122,9 +137,9 @@ module wpq_phy_model (
     end
 
     // no new command while commands from before a core reset are outstanding
-    if (core_resets > 0 && $realtime > core_reset_release_time) begin
+    if (core_resets > 0 && $realtime > core_reset_boundary()) begin
       foreach (commands[other]) begin
-        if (commands[other].accepted < core_reset_release_time) begin
+        if (commands[other].accepted < core_reset_boundary()) begin
           scoreboard.fail(name, $sformatf("%s command to %h issued after the core reset while a %s command to %h from before it is outstanding", tx_cmd_write ? "write" : "read", tx_cmd_addr, commands[other].write ? "write" : "read", commands[other].address));
           break;
         end
@@ -141,6 +156,9 @@ module wpq_phy_model (
     command.due      = 0;
     handle           = next_handle;
     next_handle++;
+    if (trace) begin
+      $display("%0.3f ns trace %s command %s tag %0d address %h", $realtime, name, tx_cmd_write ? "write" : "read", tx_cmd_tag, tx_cmd_addr);
+    end
 
     if (tx_cmd_write) begin
       commands[handle] = command;
@@ -214,6 +232,9 @@ module wpq_phy_model (
       end
       tx_lines.push_back(line);
       line_times.push_back($realtime);
+      if (trace) begin
+        $display("%0.3f ns trace %s line of serial %0d", $realtime, name, write_serial(line));
+      end
       tx_beat_count = 0;
       lines_received++;
       match_lines();
@@ -251,7 +272,7 @@ module wpq_phy_model (
     index = 0;
     while (index < scheduled.size()) begin
       if (commands[scheduled[index]].due <= cycle) begin
-        responses.push_back(scheduled[index]);
+        queue_response(scheduled[index]);
         scheduled.delete(index);
       end else begin
         index++;
@@ -259,22 +280,44 @@ module wpq_phy_model (
     end
   endfunction
 
-  function automatic void response_taken();
-    int       handle;
+  // A read line goes onto the rx data lane as its response is queued, so its
+  // beats may come before or after the response itself.
+  function automatic void queue_response(int handle);
+    responses.push_back(handle);
+    if (!commands[handle].write && commands[handle].outcome != MEDIA_FAILED) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        rx_beats.push_back(commands[handle].beats[beat]);
+      end
+    end
+  endfunction
+
+  function automatic void response_taken(int handle);
     command_t command;
-    handle  = responses.pop_front();
+    bit       dropped;
     command = commands[handle];
     commands.delete(handle);
+    dropped = command.accepted < core_reset_boundary();
+    if (trace) begin
+      $display("%0.3f ns trace %s response kind %0d tag %0d address %h", $realtime, name, response_kind(command), command.tag, command.address);
+    end
     if (command.write) begin
       scoreboard.media_write_answered(channel, command.address, command.data, command.failed);
     end else begin
-      scoreboard.media_read_answered(channel, command.address, command.data, command.outcome);
-      if (command.outcome != MEDIA_FAILED) begin
-        for (int beat = 0; beat < 8; beat++) begin
-          rx_beats.push_back(command.beats[beat]);
-        end
-      end
+      scoreboard.media_read_answered(channel, command.address, command.data, command.outcome, dropped);
     end
+  endfunction
+
+  // Commands sent up to this time count as sent before the last core reset.
+  // The mclk_div2 side learns of the reset through a synchronizer and may
+  // still send what was committed before it.
+  function automatic realtime core_reset_boundary();
+    if (core_resets == 0) begin
+      return 0.0;
+    end
+    if (core_reset_release_time > core_reset_assert_time + 20.0) begin
+      return core_reset_release_time;
+    end
+    return core_reset_assert_time + 20.0;
   endfunction
 
   function automatic logic [1:0] response_kind(command_t command);
@@ -307,6 +350,10 @@ module wpq_phy_model (
       if (commands.num() > 0 || tx_beat_count > 0 || tx_lines.size() > 0) begin
         cancel_all();
       end
+      command_ready_seen = 2'b00;
+      data_ready_seen    = 2'b00;
+      presented_response = -1;
+      presented_beat     = 0;
       tx_cmd_ready <= 1'b0;
       tx_ready     <= 1'b0;
       rx_rsp_valid <= 1'b0;
@@ -319,36 +366,54 @@ module wpq_phy_model (
       cycle++;
       name = $sformatf("phy%0d", channel);
 
-      // transfers of the edge
-      if (tx_cmd_valid === 1'b1 && tx_cmd_ready) begin
+      // tx lanes: every valid beat is taken, and the channel may send only
+      // while ready was 1 at one of the two edges before
+      if (tx_cmd_valid === 1'b1) begin
+        if (command_ready_seen == 2'b00) begin
+          scoreboard.fail(name, "command sent two edges after tx_cmd_ready fell");
+        end
         accept_command();
+      end else if (tx_cmd_valid !== 1'b0) begin
+        scoreboard.fail(name, $sformatf("tx_cmd_valid is %b", tx_cmd_valid));
       end
-      if (tx_valid === 1'b1 && tx_ready) begin
+      if (tx_valid === 1'b1) begin
+        if (data_ready_seen == 2'b00) begin
+          scoreboard.fail(name, "tx beat sent two edges after tx_ready fell");
+        end
         accept_beat();
+      end else if (tx_valid !== 1'b0) begin
+        scoreboard.fail(name, $sformatf("tx_valid is %b", tx_valid));
       end
-      if (rx_rsp_valid && rx_rsp_ready === 1'b1) begin
-        response_taken();
+      command_ready_seen = {command_ready_seen[0], tx_cmd_ready};
+      data_ready_seen    = {data_ready_seen[0], tx_ready};
+
+      // rx lanes: what was presented is taken at this edge
+      if (presented_response >= 0) begin
+        response_taken(presented_response);
+        presented_response = -1;
       end
-      if (rx_valid && rx_ready === 1'b1) begin
-        void'(rx_beats.pop_front());
+      if (presented_beat) begin
         rx_beat_index++;
+        presented_beat = 0;
       end
       release_due();
 
-      // next cycle
+      // next cycle: a transfer is presented only after ready was seen 1
       tx_cmd_ready <= $urandom_range(99) < phy_config[channel].command_ready_percent;
       tx_ready     <= $urandom_range(99) < phy_config[channel].data_ready_percent;
-      if (responses.size() > 0) begin
+      if (rx_rsp_ready === 1'b1 && responses.size() > 0 && $urandom_range(99) < phy_config[channel].response_percent) begin
+        presented_response = responses.pop_front();
         rx_rsp_valid <= 1'b1;
-        rx_rsp_kind  <= response_kind(commands[responses[0]]);
-        rx_rsp_tag   <= commands[responses[0]].tag;
+        rx_rsp_kind  <= response_kind(commands[presented_response]);
+        rx_rsp_tag   <= commands[presented_response].tag;
       end else begin
         rx_rsp_valid <= 1'b0;
       end
-      if (rx_beats.size() > 0) begin
+      if (rx_ready === 1'b1 && rx_beats.size() > 0 && $urandom_range(99) < phy_config[channel].response_percent) begin
+        presented_beat = 1;
         rx_valid <= 1'b1;
         rx_first <= rx_beat_index % 2 == 0;
-        rx_data  <= rx_beats[0];
+        rx_data  <= rx_beats.pop_front();
       end else begin
         rx_valid <= 1'b0;
       end
@@ -371,8 +436,19 @@ module wpq_phy_model (
     end
   endfunction
 
+  function automatic int outstanding(bit write);
+    int count;
+    count = 0;
+    foreach (commands[handle]) begin
+      if (commands[handle].write == write) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic int busy();
-    return commands.num() + rx_beats.size() + tx_lines.size() + tx_beat_count;
+    return commands.num() + rx_beats.size() + tx_lines.size() + tx_beat_count + presented_beat;
   endfunction
 
 endmodule

@@ -33,6 +33,14 @@ module wpq_reg_driver (
     reg_wdata      = '0;
   end
 
+  // The core domain has been out of reset for the last span ns
+  function automatic bit core_quiet_since(realtime span);
+    if (wpq_tb_pkg::core_reset_active) begin
+      return 0;
+    end
+    return wpq_tb_pkg::core_resets == 0 || $realtime - wpq_tb_pkg::core_reset_release_time > span;
+  endfunction
+
   // One access. A cfg reset during it abandons the access and sets aborted.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
     longint waited;
@@ -47,11 +55,15 @@ module wpq_reg_driver (
     reg_addr  <= address;
     reg_wdata <= data;
 
-    // ack rises
+    // ack rises within 8 cycles of the first edge that samples req, unless a
+    // core reset holds the access
     waited = 0;
     do begin
       @(posedge cfg_clk);
       waited++;
+      if (waited == 10 && core_quiet_since(100.0 * 8)) begin
+        scoreboard.fail("reg", $sformatf("no acknowledge within 8 cfg_clk cycles for %s of %h", write ? "write" : "read", address));
+      end
       if (!cfg_rst_n) begin
         aborted = 1;
         reg_req <= 1'b0;
@@ -67,11 +79,14 @@ module wpq_reg_driver (
     reg_req <= 1'b0;
     accesses++;
 
-    // ack falls
+    // ack falls within 8 cycles of the first edge that samples req low
     waited = 0;
     do begin
       @(posedge cfg_clk);
       waited++;
+      if (waited == 10 && core_quiet_since(100.0 * 8)) begin
+        scoreboard.fail("reg", $sformatf("acknowledge of %h still high 8 cfg_clk cycles after req fell", address));
+      end
       if (!cfg_rst_n) begin
         return;
       end

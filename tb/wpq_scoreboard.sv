@@ -111,9 +111,9 @@ package wpq_scoreboard_pkg;
       check($sformatf("phy%0d", channel), model.media_write_answered(channel, address, data, failed));
     endfunction
 
-    function void media_read_answered(int channel, logic [31:0] address, line_data_t data, media_outcome_t outcome);
+    function void media_read_answered(int channel, logic [31:0] address, line_data_t data, media_outcome_t outcome, bit dropped);
       media_reads++;
-      model.media_read_answered(channel, address, data, outcome);
+      model.media_read_answered(channel, address, data, outcome, dropped);
     endfunction
 
     function void media_cancelled(int channel, logic [31:0] address, line_data_t data);

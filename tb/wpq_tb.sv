@@ -262,7 +262,9 @@ module wpq_tb;
     .host_req_line  (host_req_line),
     .host_req_id    (host_req_id),
     .host_req_data  (host_req_data),
-    .host_req_last  (host_req_last)
+    .host_req_last    (host_req_last),
+    .host_remap_valid (host_remap_valid),
+    .host_remap_ready (host_remap_ready)
   );
 
   wpq_response_monitor response (
@@ -419,36 +421,8 @@ module wpq_tb;
     .payload ({host_remap_channel, host_remap_line, host_remap_error ? 32'd0 : host_remap_spare, host_remap_error})
   );
 
-  for (genvar channel = 0; channel < 4; channel++) begin : gen_phy_checks
-    wpq_handshake_check #(.WIDTH(1 + 8 + 32), .NAME("phy_tx_cmd"), .INDEX(channel)) check_tx_cmd (
-      .clock   (mclk[channel]),
-      .reset_n (mclk_rst_n[channel]),
-      .valid   (phy_tx_cmd_valid[channel]),
-      .ready   (phy_tx_cmd_ready[channel]),
-      .payload ({phy_tx_cmd_write[channel], phy_tx_cmd_tag[channel], phy_tx_cmd_addr[channel]})
-    );
-    wpq_handshake_check #(.WIDTH(1 + 72), .NAME("phy_tx"), .INDEX(channel)) check_tx (
-      .clock   (mclk[channel]),
-      .reset_n (mclk_rst_n[channel]),
-      .valid   (phy_tx_valid[channel]),
-      .ready   (phy_tx_ready[channel]),
-      .payload ({phy_tx_first[channel], phy_tx_data[channel]})
-    );
-    wpq_handshake_check #(.WIDTH(2 + 8), .NAME("phy_rx_rsp"), .INDEX(channel)) check_rx_rsp (
-      .clock   (mclk[channel]),
-      .reset_n (mclk_rst_n[channel]),
-      .valid   (phy_rx_rsp_valid[channel]),
-      .ready   (phy_rx_rsp_ready[channel]),
-      .payload ({phy_rx_rsp_kind[channel], phy_rx_rsp_tag[channel]})
-    );
-    wpq_handshake_check #(.WIDTH(1 + 72), .NAME("phy_rx"), .INDEX(channel)) check_rx (
-      .clock   (mclk[channel]),
-      .reset_n (mclk_rst_n[channel]),
-      .valid   (phy_rx_valid[channel]),
-      .ready   (phy_rx_ready[channel]),
-      .payload ({phy_rx_first[channel], phy_rx_data[channel]})
-    );
-  end
+  // The PHY lanes move a transfer at every edge with valid high, whatever
+  // ready is; the PHY models check their credit rule.
 
   // ==========================================================================
   // Ports in reset
@@ -467,6 +441,25 @@ module wpq_tb;
     started          = 0;
     for (int channel = 0; channel < 4; channel++) begin
       mclk_reset_edges[channel] = 0;
+    end
+  end
+
+  int core_release_edges;
+  initial begin
+    core_release_edges = -1;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_release_edges = 0;
+    end else if (core_release_edges >= 0) begin
+      core_release_edges++;
+      if (host_req_ready === 1'b1) begin
+        core_release_edges = -1;
+      end else if (core_release_edges > 32) begin
+        scoreboard.fail("host_req", "host_req_ready still low 32 cycles after core reset");
+        core_release_edges = -1;
+      end
     end
   end
 
@@ -513,16 +506,40 @@ module wpq_tb;
   end
 
   // ==========================================================================
+  // Port trace
+  // ==========================================================================
+
+  bit   trace;
+  logic trace_ready;
+  logic trace_reset;
+  initial begin
+    trace       = $test$plusargs("trace");
+    trace_ready = 1'bx;
+    trace_reset = 1'bx;
+  end
+
+  always @(posedge core_clk) begin
+    if (trace && (trace_ready !== host_req_ready || trace_reset !== core_rst_n)) begin
+      $display("%0.3f ns trace host_req_ready %b core_rst_n %b", $realtime, host_req_ready, core_rst_n);
+    end
+    trace_ready = host_req_ready;
+    trace_reset = core_rst_n;
+  end
+
+  // ==========================================================================
   // Reset sequences
   // ==========================================================================
 
   task automatic core_reset_pulse(realtime width);
     core_rst_n = 1'b0;
+    core_reset_active = 1;
     core_resets++;
     core_reset_assert_time = $realtime;
     scoreboard.model.core_reset();
+    scratch_value = '0;
     #(width);
     core_rst_n = 1'b1;
+    core_reset_active = 0;
     core_reset_release_time = $realtime;
   endtask
 
@@ -543,6 +560,7 @@ module wpq_tb;
   // Power-on: every domain in reset, released one by one
   task automatic power_on();
     core_resets             = 0;
+    core_reset_active       = 0;
     core_reset_assert_time  = 0;
     core_reset_release_time = 0;
     for (int channel = 0; channel < 4; channel++) begin
@@ -568,6 +586,7 @@ module wpq_tb;
   // ==========================================================================
 
   int unsigned data_serial;
+  int unsigned fresh_cursor;
   logic [31:0] scratch_value;
   int          match_entries;
   int          remap_entries;
@@ -589,21 +608,28 @@ module wpq_tb;
     return data;
   endfunction
 
-  task automatic write_line(int channel, logic [31:0] address, int gap = 0);
-    host.write_line(line_of(channel, address), next_data(), gap);
+  task automatic write_line(int channel, logic [31:0] address, int gap = 0, bit after_remap = 0);
+    host.write_line(line_of(channel, address), next_data(), gap, after_remap);
   endtask
 
-  task automatic read_line(int channel, logic [31:0] address, int gap = 0);
-    host.read_line(line_of(channel, address), gap);
+  task automatic read_line(int channel, logic [31:0] address, int gap = 0, bit after_remap = 0);
+    host.read_line(line_of(channel, address), gap, after_remap);
   endtask
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_host_idle();
+  task automatic wait_host_idle(realtime limit = 50000.0);
+    realtime start;
+    start = $realtime;
     while (!host.idle()) begin
       @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        scoreboard.fail("host_req", $sformatf("request not accepted after %0.0f ns, %0d queued, host_req_ready %b", limit, host.queue.size(), host_req_ready));
+        host.flush();
+        return;
+      end
     end
   endtask
 
@@ -674,7 +700,7 @@ module wpq_tb;
   task automatic load_spares(int channel, logic [31:0] next, logic [31:0] limit);
     write_register(channel_register(channel, 6'h04), limit);
     write_register(channel_register(channel, 6'h00), next);
-    scoreboard.model.spare_load(channel, next, limit);
+    scoreboard.check("spares", scoreboard.model.spare_load(channel, next, limit));
     phy_config[channel].spare_low  = next;
     phy_config[channel].spare_high = limit;
   endtask
@@ -688,7 +714,7 @@ module wpq_tb;
     remap_entries    = value[15:8];
     read_trackers    = value[23:16];
     response_credits = value[31:24];
-    if (match_entries < 32 || match_entries > 160 || remap_entries != 16 || read_trackers != 16 || response_credits != 8) begin
+    if (match_entries < 32 || match_entries > 160 || remap_entries != 16 || read_trackers != 16 || response_credits != 8 || value[7:0] == 8'd0) begin
       scoreboard.fail("reg", $sformatf("PARAMS %h: match entries %0d, remap entries %0d, read trackers %0d, response credits %0d", value, match_entries, remap_entries, read_trackers, response_credits));
     end
     for (int channel = 0; channel < 4; channel++) begin
@@ -806,6 +832,12 @@ module wpq_tb;
     end
     wait_drained(20000.0);
 
+    if ($test$plusargs("verbose")) begin
+      foreach (phy0.line_times[index]) begin
+        $display("line %0d at %0.3f ns", index, phy0.line_times[index]);
+      end
+    end
+
     // the first lines leave before the queue has filled
     first = 8;
     last  = phy0.line_times.size() - 1;
@@ -859,6 +891,733 @@ module wpq_tb;
     check_counters();
   endtask
 
+  // ------------------------------------------------------------------------
+  // Waits used by the directed tests
+  // ------------------------------------------------------------------------
+
+  task automatic wait_remap_valid(realtime limit);
+    realtime start;
+    start = $realtime;
+    while (host_remap_valid !== 1'b1) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        scoreboard.fail("remap", $sformatf("no remap report within %0.0f ns", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_answered(realtime limit);
+    realtime start;
+    start = $realtime;
+    wait_host_idle();
+    while (scoreboard.model.outstanding_reads() > 0) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        scoreboard.fail("host_rsp", $sformatf("%0d reads unanswered after %0.0f ns", scoreboard.model.outstanding_reads(), limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int phy_outstanding(int channel, bit write);
+    case (channel)
+      0:       return phy0.outstanding(write);
+      1:       return phy1.outstanding(write);
+      2:       return phy2.outstanding(write);
+      default: return phy3.outstanding(write);
+    endcase
+  endfunction
+
+  task automatic wait_phy_outstanding(int channel, int reads, int writes, realtime limit);
+    realtime start;
+    start = $realtime;
+    while (phy_outstanding(channel, 0) < reads || phy_outstanding(channel, 1) < writes) begin
+      @(posedge core_clk);
+      if ($realtime - start > limit) begin
+        scoreboard.note($sformatf("PHY %0d holds %0d reads and %0d writes, wanted %0d and %0d", channel, phy_outstanding(channel, 0), phy_outstanding(channel, 1), reads, writes));
+        return;
+      end
+    end
+  endtask
+
+  // Where the host now addresses a line that it first wrote at address
+  function automatic logic [31:0] host_address_of(int channel, logic [31:0] address);
+    return scoreboard.model.lines[scoreboard.model.logical_line(channel, address)].host_address;
+  endfunction
+
+  // A line that was never written holds known media data
+  function automatic logic [31:0] fresh_address();
+    fresh_cursor++;
+    return 32'h0020_0000 + fresh_cursor;
+  endfunction
+
+  task automatic set_latencies(int read_min, int read_max, int write_min, int write_max);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].read_latency_min  = read_min;
+      phy_config[channel].read_latency_max  = read_max;
+      phy_config[channel].write_latency_min = write_min;
+      phy_config[channel].write_latency_max = write_max;
+    end
+  endtask
+
+  task automatic set_phy_ready(int command_percent, int data_percent);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].command_ready_percent = command_percent;
+      phy_config[channel].data_ready_percent    = data_percent;
+    end
+  endtask
+
+  // Random reads and writes over a few lines per channel, so that requests
+  // meet on one line often
+  task automatic random_traffic(int count, int lines, int read_percent, logic [31:0] base);
+    int          channel;
+    logic [31:0] address;
+    for (int index = 0; index < count; index++) begin
+      channel = $urandom_range(3);
+      address = base + $urandom_range(lines - 1);
+      if ($urandom_range(99) < read_percent) begin
+        read_line(channel, address, $urandom_range(3) == 0 ? $urandom_range(4) : 0);
+      end else begin
+        write_line(channel, address, $urandom_range(3) == 0 ? $urandom_range(4) : 0);
+      end
+    end
+  endtask
+
+  // Spares after a core reset: past every spare the host has seen, with a
+  // margin for spares taken by reissues that the reset cut off
+  task automatic reload_spares();
+    logic [31:0] next;
+    for (int channel = 0; channel < 4; channel++) begin
+      next = scoreboard.model.host_next(channel) + 4;
+      load_spares(channel, next, scoreboard.model.host_limit(channel));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // ordering: bypass (OP-2), missed read ahead of a later write (OP-3), mix
+  // ------------------------------------------------------------------------
+
+  task automatic test_read_write_order();
+    logic [31:0] address;
+    logic [31:0] line_a;
+
+    // W1, W2, R of one line at every spacing up to seven cycles
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = 32'h0000_3000 + gap * 4 + channel;
+        write_line(channel, address);
+        write_line(channel, address, gap);
+        read_line(channel, address, gap);
+      end
+    end
+    wait_drained(20000.0);
+
+    // W1 queued well before W2, R
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 1;
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      write_line(channel, 32'h0000_3100);
+    end
+    core_cycles(30);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_line(channel, 32'h0000_3100);
+      read_line(channel, 32'h0000_3100);
+    end
+    wait_reads_answered(5000.0);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 0;
+    end
+    wait_drained(20000.0);
+
+    // OP-3: A at the media, channel 0 blocked so that its tx FIFO fills,
+    // then R(L) misses and W(L,B) follows. R must return A.
+    line_a = 32'h0000_3200;
+    write_line(0, line_a);
+    wait_drained(20000.0);
+    phy_config[0].command_ready_percent = 0;
+    phy_config[0].data_ready_percent    = 0;
+    for (int index = 0; index < 24; index++) begin
+      write_line(0, 32'h0000_3300 + index);
+    end
+    wait_host_idle();
+    core_cycles(200);
+    read_line(0, line_a);
+    write_line(0, line_a);
+    read_line(0, line_a);
+    wait_host_idle();
+    core_cycles(200);
+    phy_config[0].command_ready_percent = 100;
+    phy_config[0].data_ready_percent    = 100;
+    wait_drained(20000.0);
+
+    // case 1: requests of a line in the pipeline while its failed write is
+    // re-keyed
+    retry_rekey_in_flight();
+
+    // mixed traffic with backpressure everywhere
+    set_latencies(4, 200, 2, 60);
+    set_phy_ready(70, 80);
+    response.ready_percent = 70;
+    random_traffic(800, 6, 45, 32'h0000_3400);
+    wait_drained(100000.0);
+    response.ready_percent = 100;
+    set_phy_ready(100, 100);
+    set_latencies(6, 30, 2, 12);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // backpressure: back-to-back hits (OP-1)
+  // ------------------------------------------------------------------------
+
+  task automatic test_response_backpressure();
+    logic [31:0] miss_address;
+
+    // 32 lines queued, kept there by a long write latency
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].write_latency_min = 3000;
+      phy_config[channel].write_latency_max = 3000;
+      phy_config[channel].read_latency_min  = 20;
+      phy_config[channel].read_latency_max  = 20;
+    end
+    for (int index = 0; index < 32; index++) begin
+      write_line(index % 4, 32'h0000_8000 + index / 4);
+    end
+    wait_host_idle();
+    core_cycles(40);
+
+    // 32 back-to-back hits, host_rsp_ready high
+    for (int index = 0; index < 32; index++) begin
+      read_line(index % 4, 32'h0000_8000 + index / 4);
+    end
+    wait_reads_answered(5000.0);
+
+    // the same with host_rsp_ready low for 40 cycles
+    response.hold_low = 1;
+    for (int index = 0; index < 32; index++) begin
+      read_line((index + 1) % 4, 32'h0000_8000 + index / 4);
+    end
+    core_cycles(40);
+    response.hold_low = 0;
+    wait_reads_answered(5000.0);
+
+    // a hit that lands on a media read's second beat: the gap is swept
+    for (int gap = 0; gap < 48; gap++) begin
+      miss_address = fresh_address();
+      read_line(gap % 4, miss_address);
+      read_line((gap + 1) % 4, 32'h0000_8000 + gap % 8, gap);
+      read_line((gap + 2) % 4, 32'h0000_8000 + (gap + 3) % 8, 1);
+      wait_reads_answered(5000.0);
+    end
+
+    // random ready while hits and misses mix
+    response.ready_percent = 40;
+    for (int index = 0; index < 64; index++) begin
+      if (index % 3 == 0) begin
+        read_line(index % 4, fresh_address());
+      end else begin
+        read_line(index % 4, 32'h0000_8000 + index % 8);
+      end
+    end
+    wait_reads_answered(10000.0);
+    response.ready_percent = 100;
+
+    set_latencies(6, 30, 2, 12);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].write_latency_min = 2;
+    end
+    wait_drained(20000.0);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core_reset: core reset alone in mid-traffic (LE-1, cases 4 and 5)
+  // ------------------------------------------------------------------------
+
+  task automatic core_reset_round(realtime width, bit mid_line);
+    logic [31:0] known;
+    logic [31:0] cut;
+    realtime     start;
+
+    // a line whose data is on the media before the reset
+    known = fresh_address();
+    write_line(0, known);
+    wait_drained(20000.0);
+
+    // 16 reads and 16 writes outstanding at PHY 0, traffic elsewhere
+    set_latencies(150, 200, 150, 200);
+    cut = fresh_address();
+    for (int index = 0; index < 16; index++) begin
+      read_line(0, fresh_address());
+      write_line(0, 32'h0000_6000 + index);
+    end
+    write_line(0, cut);
+    random_traffic(60, 8, 40, 32'h0000_6100);
+    wait_phy_outstanding(0, 12, 12, 3000.0);
+
+    // cut a line on phyN_tx_ when asked
+    if (mid_line) begin
+      phy_config[0].data_ready_percent = 50;
+      random_traffic(40, 8, 0, 32'h0000_6200);
+      start = $realtime;
+      while (phy_tx_valid[0] !== 1'b1 && $realtime - start < 3000.0) begin
+        @(posedge mclk[0]);
+      end
+      #(0.3);
+    end
+
+    host.flush();
+    core_reset_pulse(width);
+
+    // an access in the first cycle after the reset ends
+    read_line(0, known);
+    read_line(0, cut);
+    write_line(0, known);
+    read_line(0, known);
+    random_traffic(60, 8, 40, 32'h0000_6300);
+    phy_config[0].data_ready_percent = 100;
+    reload_spares();
+    set_latencies(6, 30, 2, 12);
+    wait_drained(40000.0);
+  endtask
+
+  task automatic test_core_reset();
+    core_reset_round(20.0, 0);
+    core_reset_round(real'($test$plusargs("short_reset") ? 0.6 : 3.1), 1);
+    core_reset_round(95.3, 1);
+    check_counters();
+    remap_after_core_reset();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // mclk_reset: each mclk reset alone in mid-traffic (LE-1, LE-3, case 6)
+  // ------------------------------------------------------------------------
+
+  task automatic mclk_reset_round(int channel, realtime width, bit overlap_core);
+    logic [31:0] known;
+
+    known = fresh_address();
+    write_line(channel, known);
+    wait_drained(20000.0);
+
+    // 16 reads and 16 writes outstanding at the PHY, both FIFOs backed up
+    set_latencies(120, 200, 40, 120);
+    for (int index = 0; index < 16; index++) begin
+      read_line(channel, fresh_address());
+      write_line(channel, 32'h0000_7000 + index);
+    end
+    random_traffic(60, 8, 40, 32'h0000_7100);
+    wait_phy_outstanding(channel, 12, 10, 3000.0);
+    phy_config[channel].data_ready_percent = 30;
+    response.ready_percent = 20;
+    core_cycles(50);
+
+    host.flush();
+    if (overlap_core) begin
+      fork
+        mclk_reset_pulse(channel, width);
+        begin
+          #(width / 3.0);
+          core_reset_pulse(width);
+        end
+      join
+    end else begin
+      fork
+        mclk_reset_pulse(channel, width);
+        begin
+          // an access while the channel is in reset
+          core_cycles(3);
+          read_line(channel, known);
+        end
+      join
+    end
+
+    // an access in the first cycle after the reset ends
+    read_line(channel, known);
+    write_line(channel, known);
+    read_line(channel, known);
+    random_traffic(40, 8, 40, 32'h0000_7200);
+    phy_config[channel].data_ready_percent = 100;
+    response.ready_percent = 100;
+    if (overlap_core) begin
+      reload_spares();
+    end
+    set_latencies(6, 30, 2, 12);
+    wait_drained(40000.0);
+  endtask
+
+  // The release phase moves by 50 ps from round to round
+  task automatic test_mclk_reset();
+    for (int round = 0; round < 8; round++) begin
+      mclk_reset_round(round % 4, 23.0 + 0.05 * round, 0);
+    end
+    mclk_reset_round(2, 41.7, 1);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // cfg_reset: register port reset alone, and the register map
+  // ------------------------------------------------------------------------
+
+  task automatic cfg_reset_during(int phase);
+    logic [31:0] value;
+    fork
+      registers.read_register(12'h000, value);
+      begin
+        case (phase)
+          0: wait (reg_req === 1'b1 && reg_ack === 1'b0);
+          1: wait (reg_ack === 1'b1);
+          default: begin
+            wait (reg_ack === 1'b1);
+            wait (reg_req === 1'b0);
+          end
+        endcase
+        #(1.7);
+        cfg_reset_pulse(25.0);
+      end
+    join
+
+    // an access in the first cycle after the reset ends
+    check_register(12'h000, "ID after cfg reset");
+    check_register(12'h008, "SCRATCH after cfg reset");
+  endtask
+
+  task automatic test_register_port();
+    logic [31:0] value;
+
+    // register map
+    write_register(12'h008, 32'hA5C3_0F96);
+    check_register(12'h008, "SCRATCH");
+    write_register(12'h008, 32'h5A3C_F069);
+    check_register(12'h008, "SCRATCH");
+    write_register(12'h000, 32'hFFFF_FFFF);
+    check_register(12'h000, "ID after a write");
+    for (int index = 0; index < 4; index++) begin
+      read_register(12'h00C + 12'h4 * index * 12'h40, value);
+    end
+    write_register(12'h020, 32'h1234_5678);
+    read_register(12'h020, value);
+    if (value !== 32'h0) begin
+      scoreboard.fail("reg", $sformatf("unmapped 020 reads %h after a write", value));
+    end
+    read_register(12'h3FC, value);
+    if (value !== 32'h0) begin
+      scoreboard.fail("reg", $sformatf("unmapped 3FC reads %h", value));
+    end
+    check_register(12'h104, "SPARE_LIMIT0");
+
+    // resets at each phase of the handshake, with host traffic running
+    for (int phase = 0; phase < 3; phase++) begin
+      random_traffic(150, 8, 40, 32'h0000_5000);
+      cfg_reset_during(phase);
+    end
+    wait_drained(40000.0);
+    check_counters();
+
+    // a write and a read pending while the core domain is in reset are
+    // performed after it
+    fork
+      write_register(12'h008, 32'h0F1E_2D3C);
+      begin
+        wait (reg_req === 1'b1);
+        #(3.1);
+        core_reset_pulse(40.0);
+      end
+    join
+    scratch_value = 32'h0F1E_2D3C;
+    check_register(12'h008, "SCRATCH written across a core reset");
+    fork
+      check_register(12'h010, "WRITES_ACCEPTED read across a core reset");
+      begin
+        wait (reg_req === 1'b1);
+        #(2.3);
+        core_reset_pulse(30.0);
+      end
+    join
+    reload_spares();
+    random_traffic(100, 8, 40, 32'h0000_5100);
+    wait_drained(40000.0);
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // retry: remap, held report, re-failure, rule 12, re-key in flight
+  // ------------------------------------------------------------------------
+
+  // LE-2: W1 fails, W2 held, the report is held while the host reads L and
+  // S, then S is read and written in the cycle after the report is accepted
+  task automatic retry_held_report();
+    logic [31:0] line;
+    logic [31:0] spare;
+    line  = 32'h0000_9000;
+    spare = scoreboard.model.spare_next(0);
+    phy_config[0].fail_once[line] = 1;
+    remap.hold = 1;
+    write_line(0, line);
+    write_line(0, line);
+    wait_remap_valid(20000.0);
+    if (host_remap_spare !== spare || host_remap_line !== line || host_remap_channel !== 2'd0) begin
+      scoreboard.fail("retry", $sformatf("report channel %0d line %h spare %h, expected 0, %h, %h", host_remap_channel, host_remap_line, host_remap_spare, line, spare));
+    end
+    phy_config[0].hold_responses = 1;
+    read_line(0, line);
+    read_line(0, spare);
+    write_line(0, line);
+    read_line(0, line);
+    read_line(0, spare);
+    wait_host_idle();
+    core_cycles(20);
+    read_line(0, spare, 0, 1);
+    write_line(0, spare);
+    read_line(0, spare);
+    remap.hold = 0;
+    wait_host_idle();
+    core_cycles(50);
+    phy_config[0].hold_responses = 0;
+    wait_drained(20000.0);
+  endtask
+
+  // Re-failure: the reissue fails at two spares and lands on the third
+  task automatic retry_refailure();
+    logic [31:0] line;
+    line = 32'h0000_9100;
+    phy_config[1].fail_once[line]        = 1;
+    phy_config[1].fail_first_spare_write = 1;
+    phy_config[1].spare_failures_left    = 2;
+    remap.hold = 1;
+    write_line(1, line);
+    write_line(1, line);
+    read_line(1, line);
+    core_cycles(100);
+    read_line(1, line);
+    wait_host_idle();
+    remap.hold = 0;
+    wait_drained(20000.0);
+    phy_config[1].fail_first_spare_write = 0;
+  endtask
+
+  // LE-4: the first write to every spare fails. Each chain runs through the
+  // spares until they are exhausted and the write is dropped.
+  task automatic retry_every_spare_fails();
+    logic [31:0] lines[3];
+    load_spares(2, scoreboard.model.spare_next(2), scoreboard.model.spare_next(2) + 7);
+    phy_config[2].fail_first_spare_write = 1;
+    phy_config[2].spare_failures_left    = -1;
+    for (int index = 0; index < 3; index++) begin
+      lines[index] = 32'h0000_9200 + index;
+      phy_config[2].fail_once[lines[index]] = 1;
+      write_line(2, lines[index]);
+      write_line(2, lines[index]);
+    end
+    for (int index = 0; index < 3; index++) begin
+      read_line(2, lines[index]);
+    end
+    wait_drained(40000.0);
+    for (int index = 0; index < 3; index++) begin
+      read_line(2, lines[index]);
+    end
+    wait_drained(20000.0);
+    phy_config[2].fail_first_spare_write = 0;
+    load_spares(2, scoreboard.model.spare_next(2) + 32'h100, scoreboard.model.spare_next(2) + 32'h140);
+  endtask
+
+  // Case 3: the released write fails at S while L to S is still live
+  task automatic retry_second_failure();
+    logic [31:0] line;
+    logic [31:0] spare;
+    line  = 32'h0000_9300;
+    spare = scoreboard.model.spare_next(3);
+    phy_config[3].fail_once[line]          = 1;
+    phy_config[3].fail_write_number[spare] = 2;
+    remap.hold = 1;
+    write_line(3, line);
+    write_line(3, line);
+    write_line(3, line);
+    wait_remap_valid(20000.0);
+    core_cycles(400);
+    read_line(3, line);
+    read_line(3, spare);
+    wait_reads_answered(5000.0);
+    remap.hold = 0;
+    wait_drained(20000.0);
+    read_line(3, host_address_of(3, line));
+    write_line(3, host_address_of(3, line));
+    read_line(3, host_address_of(3, line));
+    wait_drained(20000.0);
+  endtask
+
+  // Case 1: requests of the line stream through the pipeline while the
+  // failed write is re-keyed
+  task automatic retry_rekey_in_flight();
+    logic [31:0] line;
+    line = 32'h0000_9400;
+    phy_config[0].fail_once[line]   = 1;
+    phy_config[0].write_latency_min = 20;
+    phy_config[0].write_latency_max = 20;
+    remap.hold = 1;
+    write_line(0, line);
+    for (int index = 0; index < 150; index++) begin
+      case ($urandom_range(3))
+        0:       write_line(0, line);
+        1:       read_line(0, line);
+        2:       read_line(0, line, $urandom_range(2));
+        default: write_line(1 + $urandom_range(2), 32'h0000_9480 + $urandom_range(3));
+      endcase
+    end
+    wait_host_idle();
+    remap.hold = 0;
+    wait_drained(40000.0);
+    set_latencies(6, 30, 2, 12);
+  endtask
+
+  task automatic test_retry_remap();
+    retry_held_report();
+    retry_refailure();
+    retry_every_spare_fails();
+    retry_second_failure();
+    remap_table_full();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // remap_limits: full remap table, exhausted spares (GE-1), case 2
+  // ------------------------------------------------------------------------
+
+  task automatic remap_table_full();
+    logic [31:0] line;
+    remap.hold = 1;
+    for (int index = 0; index < 20; index++) begin
+      line = 32'h0000_A000 + index;
+      phy_config[1].fail_once[line] = 1;
+      write_line(1, line);
+    end
+    for (int index = 0; index < 20; index++) begin
+      write_line(1, 32'h0000_A000 + index);
+    end
+    wait_remap_valid(20000.0);
+    core_cycles(1500);
+    for (int index = 0; index < 20; index++) begin
+      read_line(1, 32'h0000_A000 + index);
+    end
+    wait_reads_answered(5000.0);
+    remap.hold = 0;
+    wait_drained(40000.0);
+    for (int index = 0; index < 20; index++) begin
+      read_line(1, host_address_of(1, 32'h0000_A000 + index));
+    end
+    wait_drained(20000.0);
+  endtask
+
+  // GE-1: no spare at all, a write fails while a younger one is queued
+  task automatic remap_no_spares();
+    logic [31:0] line;
+    logic [31:0] alone;
+    logic [31:0] next;
+    next  = scoreboard.model.spare_next(2);
+    line  = 32'h0000_A100;
+    alone = 32'h0000_A101;
+    load_spares(2, next, next);
+    phy_config[2].fail_once[line]  = 1;
+    phy_config[2].fail_once[alone] = 1;
+    write_line(2, line);
+    write_line(2, line);
+    write_line(2, alone);
+    read_line(2, line);
+    wait_drained(20000.0);
+    read_line(2, line);
+    read_line(2, alone);
+    wait_drained(20000.0);
+    load_spares(2, next + 32'h10, next + 32'h50);
+  endtask
+
+  // Exhaustion inside a chain: the reissue fails at the only spare
+  task automatic remap_chain_exhausted();
+    logic [31:0] line;
+    logic [31:0] next;
+    next = scoreboard.model.spare_next(3) + 32'h20;
+    line = 32'h0000_A200;
+    load_spares(3, next, next + 1);
+    phy_config[3].fail_once[line] = 1;
+    phy_config[3].fail_once[next] = 1;
+    write_line(3, line);
+    write_line(3, line);
+    wait_drained(20000.0);
+    read_line(3, line);
+    wait_drained(20000.0);
+    load_spares(3, next + 32'h10, next + 32'h50);
+  endtask
+
+  // Case 2: after a core reset a failed write waits for SPARE_NEXT
+  task automatic remap_after_core_reset();
+    logic [31:0] line;
+    logic [31:0] value;
+    line = 32'h0000_A300;
+    core_reset_pulse(15.0);
+    core_cycles(20);
+    read_register(channel_register(0, 6'h08), value);
+    if (value[0] !== 1'b0) begin
+      scoreboard.fail("reg", $sformatf("CHANNEL_STATUS0 %h: spares loaded after a core reset", value));
+    end
+    for (int channel = 1; channel < 4; channel++) begin
+      load_spares(channel, scoreboard.model.host_next(channel) + 4, scoreboard.model.host_limit(channel));
+    end
+    phy_config[0].fail_once[line] = 1;
+    write_line(0, line);
+    write_line(0, line);
+    read_line(0, line);
+    wait_host_idle();
+    core_cycles(2500);
+    if (host_remap_valid === 1'b1) begin
+      scoreboard.fail("remap", "report before SPARE_NEXT was loaded after a core reset");
+    end
+    read_line(0, line);
+    load_spares(0, scoreboard.model.host_next(0) + 4, scoreboard.model.host_limit(0));
+    wait_drained(20000.0);
+  endtask
+
+  task automatic test_spare_exhausted();
+    remap_no_spares();
+    remap_chain_exhausted();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // ecc: single and double errors, failed media reads
+  // ------------------------------------------------------------------------
+
+  task automatic ecc_read(int channel, logic [31:0] address, read_inject_t inject, int beat);
+    phy_config[channel].read_inject_beat = beat;
+    phy_config[channel].read_inject[address].push_back(inject);
+    read_line(channel, address);
+    wait_reads_answered(5000.0);
+  endtask
+
+  task automatic test_media_errors();
+    logic [31:0] address;
+    for (int index = 0; index < 8; index++) begin
+      write_line(index % 4, 32'h0000_B000 + index);
+    end
+    wait_drained(20000.0);
+    for (int beat = 0; beat < 8; beat++) begin
+      address = 32'h0000_B000 + beat;
+      ecc_read(beat % 4, address, INJECT_SINGLE, beat);
+      ecc_read(beat % 4, address, INJECT_CHECK_BIT, 7 - beat);
+      ecc_read(beat % 4, address, INJECT_DOUBLE, beat);
+      ecc_read(beat % 4, address, INJECT_READ_FAIL, 0);
+      ecc_read(beat % 4, address, INJECT_NONE, 0);
+    end
+    for (int index = 0; index < 4; index++) begin
+      address = fresh_address();
+      ecc_read(index, address, INJECT_SINGLE, 7);
+      ecc_read(index, address, INJECT_DOUBLE, 0);
+    end
+    wait_drained(20000.0);
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -871,6 +1630,7 @@ module wpq_tb;
       phy_config[channel] = new();
     end
     data_serial   = 0;
+    fresh_cursor  = 0;
     scratch_value = 0;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
@@ -884,6 +1644,14 @@ module wpq_tb;
       "workload":    test_workload();
       "drain":       test_drain();
       "hit_latency": test_hit_latency();
+      "read_write_order":      test_read_write_order();
+      "response_backpressure": test_response_backpressure();
+      "retry_remap":           test_retry_remap();
+      "spare_exhausted":       test_spare_exhausted();
+      "core_reset":            test_core_reset();
+      "mclk_reset":            test_mclk_reset();
+      "register_port":         test_register_port();
+      "media_errors":          test_media_errors();
       default:       scoreboard.fail("bench", $sformatf("unknown test %s", test));
     endcase
 

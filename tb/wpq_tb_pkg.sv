@@ -54,6 +54,7 @@ package wpq_tb_pkg;
 
   // Counts of reset assertions, read by the PHY models and monitors
   int      core_resets;
+  bit      core_reset_active;
   realtime core_reset_assert_time;
   realtime core_reset_release_time;
   int      mclk_resets[4];
@@ -80,9 +81,11 @@ package wpq_tb_pkg;
     int           write_latency_min;
     int           write_latency_max;
 
-    // ready of the tx lanes in percent of mclk cycles
+    // ready of the tx lanes, and use of the rx lanes when the channel is
+    // ready, in percent of mclk cycles
     int           command_ready_percent;
     int           data_ready_percent;
+    int           response_percent;
 
     // responses wait while this is set
     bit           hold_responses;
@@ -90,7 +93,10 @@ package wpq_tb_pkg;
     // write failures
     bit           fail_once[logic [31:0]];
     bit           fail_always[logic [31:0]];
+    int           fail_write_number[logic [31:0]];
+    int           writes_seen[logic [31:0]];
     bit           fail_first_spare_write;
+    int           spare_failures_left;
     bit           fail_every_spare_write;
     logic [31:0]  spare_low;
     logic [31:0]  spare_high;
@@ -107,8 +113,10 @@ package wpq_tb_pkg;
       write_latency_max     = 12;
       command_ready_percent = 100;
       data_ready_percent    = 100;
+      response_percent      = 100;
       hold_responses        = 0;
       fail_first_spare_write = 0;
+      spare_failures_left   = -1;
       fail_every_spare_write = 0;
       spare_low             = '1;
       spare_high            = '1;
@@ -118,7 +126,11 @@ package wpq_tb_pkg;
     // Decides the outcome of a write as its last beat arrives
     function bit write_fails(logic [31:0] address);
       bit in_spares;
+      writes_seen[address] = writes_seen.exists(address) ? writes_seen[address] + 1 : 1;
       if (fail_always.exists(address)) begin
+        return 1;
+      end
+      if (fail_write_number.exists(address) && fail_write_number[address] == writes_seen[address]) begin
         return 1;
       end
       if (fail_once.exists(address)) begin
@@ -129,8 +141,11 @@ package wpq_tb_pkg;
       if (in_spares && fail_every_spare_write) begin
         return 1;
       end
-      if (in_spares && fail_first_spare_write && !spare_written.exists(address)) begin
+      if (in_spares && fail_first_spare_write && !spare_written.exists(address) && spare_failures_left != 0) begin
         spare_written[address] = 1;
+        if (spare_failures_left > 0) begin
+          spare_failures_left--;
+        end
         return 1;
       end
       return 0;
