@@ -66,6 +66,8 @@ module wpq_phy_model (
   line_data_t  tx_lines[$];
 
   int unsigned lines_received;
+  int unsigned answers;
+  logic [31:0] last_answer_address;
   realtime     line_times[$];
   int unsigned reads_received;
   int unsigned rx_beat_index;
@@ -101,6 +103,8 @@ module wpq_phy_model (
     rx_beat_index  = 0;
     lines_received = 0;
     reads_received = 0;
+    answers        = 0;
+    last_answer_address = '0;
     command_ready_seen = 2'b00;
     data_ready_seen    = 2'b00;
     presented_response = -1;
@@ -166,14 +170,14 @@ module wpq_phy_model (
       match_lines();
     end else begin
       reads_received++;
-      prepare_read(command);
       command.due = cycle + latency(config_handle.read_latency_min, config_handle.read_latency_max);
       commands[handle] = command;
       scheduled.push_back(handle);
     end
   endfunction
 
-  // Read data is taken from the media when the command is accepted
+  // A read is performed when it is answered, so a write of its line that is
+  // answered earlier is seen. The PHY may perform commands in any order.
   function automatic void prepare_read(ref command_t command);
     line_data_t   data;
     logic [63:0]  word;
@@ -264,14 +268,20 @@ module wpq_phy_model (
   // Response lanes
   // ==========================================================================
 
+  // While responses are held, release_count of them may still go, oldest
+  // command first
   function automatic void release_due();
     int index;
     if (phy_config[channel].hold_responses) begin
-      return;
+      while (phy_config[channel].release_count > 0 && scheduled.size() > 0) begin
+        phy_config[channel].release_count--;
+        queue_response(scheduled[0]);
+        scheduled.delete(0);
+      end
     end
     index = 0;
     while (index < scheduled.size()) begin
-      if (commands[scheduled[index]].due <= cycle) begin
+      if (commands[scheduled[index]].due <= cycle && !(phy_config[channel].hold_responses && (commands[scheduled[index]].write || phy_config[channel].hold_reads))) begin
         queue_response(scheduled[index]);
         scheduled.delete(index);
       end else begin
@@ -283,6 +293,12 @@ module wpq_phy_model (
   // A read line goes onto the rx data lane as its response is queued, so its
   // beats may come before or after the response itself.
   function automatic void queue_response(int handle);
+    command_t command;
+    if (!commands[handle].write) begin
+      command = commands[handle];
+      prepare_read(command);
+      commands[handle] = command;
+    end
     responses.push_back(handle);
     if (!commands[handle].write && commands[handle].outcome != MEDIA_FAILED) begin
       for (int beat = 0; beat < 8; beat++) begin
@@ -297,6 +313,8 @@ module wpq_phy_model (
     command = commands[handle];
     commands.delete(handle);
     dropped = command.accepted < core_reset_boundary();
+    answers++;
+    last_answer_address = command.address;
     if (trace) begin
       $display("%0.3f ns trace %s response kind %0d tag %0d address %h", $realtime, name, response_kind(command), command.tag, command.address);
     end

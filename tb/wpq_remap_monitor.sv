@@ -12,7 +12,11 @@ module wpq_remap_monitor (
   input  logic [1:0]   host_remap_channel,
   input  logic [31:0]  host_remap_line,
   input  logic [31:0]  host_remap_spare,
-  input  logic         host_remap_error
+  input  logic         host_remap_error,
+  input  logic         host_req_valid,
+  input  logic         host_req_ready,
+  input  logic         host_req_last,
+  input  logic [33:0]  host_req_line
 );
 
   import wpq_scoreboard_pkg::*;
@@ -26,8 +30,14 @@ module wpq_remap_monitor (
     realtime     accepted;
   } report_t;
 
-  // ready policy: accept at once unless held
+  // ready policy: accept at once unless held. When armed, a held report is
+  // accepted delay cycles after a request for trigger_line is accepted, so
+  // that the request is still in the search pipeline.
   bit          hold;
+  bit          armed;
+  logic [33:0] trigger_line;
+  int          delay;
+  int          countdown;
   bit          pending;
   report_t     current;
   report_t     accepted[$];
@@ -35,6 +45,10 @@ module wpq_remap_monitor (
 
   initial begin
     hold             = 0;
+    armed            = 0;
+    trigger_line     = '0;
+    delay            = 0;
+    countdown        = -1;
     pending          = 0;
     reset_seen       = 0;
     accepted.delete();
@@ -66,6 +80,17 @@ module wpq_remap_monitor (
       accepted.push_back(current);
       scoreboard.remap_accepted(current.channel, current.line, current.spare, current.error);
       pending = 0;
+    end
+
+    if (armed && host_req_valid === 1'b1 && host_req_ready === 1'b1 && host_req_last === 1'b1 && host_req_line === trigger_line) begin
+      armed     = 0;
+      countdown = delay;
+    end
+    if (countdown == 0) begin
+      hold      = 0;
+      countdown = -1;
+    end else if (countdown > 0) begin
+      countdown--;
     end
 
     host_remap_ready <= !hold;

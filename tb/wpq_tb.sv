@@ -286,7 +286,11 @@ module wpq_tb;
     .host_remap_channel (host_remap_channel),
     .host_remap_line    (host_remap_line),
     .host_remap_spare   (host_remap_spare),
-    .host_remap_error   (host_remap_error)
+    .host_remap_error   (host_remap_error),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_last      (host_req_last),
+    .host_req_line      (host_req_line)
   );
 
   wpq_reg_driver registers (
@@ -1013,6 +1017,18 @@ module wpq_tb;
     end
     wait_drained(20000.0);
 
+    // P1: W1, W2, W3 back to back, then R
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        address = 32'h0000_3080 + gap * 4 + channel;
+        write_line(channel, address);
+        write_line(channel, address);
+        write_line(channel, address, gap);
+        read_line(channel, address, gap);
+      end
+    end
+    wait_drained(20000.0);
+
     // W1 queued well before W2, R
     for (int channel = 0; channel < 4; channel++) begin
       phy_config[channel].hold_responses = 1;
@@ -1052,9 +1068,30 @@ module wpq_tb;
     phy_config[0].data_ready_percent    = 100;
     wait_drained(20000.0);
 
-    // case 1: requests of a line in the pipeline while its failed write is
-    // re-keyed
-    retry_rekey_in_flight();
+    // M1: a missed read still at the PHY when a younger write of its line
+    // could be issued. The PHY performs commands in any order.
+    phy_config[2].read_latency_min  = 200;
+    phy_config[2].read_latency_max  = 200;
+    phy_config[2].write_latency_min = 2;
+    phy_config[2].write_latency_max = 2;
+    for (int index = 0; index < 4; index++) begin
+      address = fresh_address();
+      read_line(2, address);
+      write_line(2, address, index);
+      read_line(2, address);
+    end
+    wait_drained(20000.0);
+    set_latencies(6, 30, 2, 12);
+
+    // case 1 (P2): requests of a line in the pipeline while its failed write
+    // is re-keyed, with the re-key edge falling at other offsets each time
+    for (int round = 0; round < 3; round++) begin
+      retry_rekey_in_flight(32'h0000_9400 + round * 32'h10);
+    end
+
+    // P5, P6: an entry completes while a read of it is between compare and
+    // select, and its slot is taken again at once
+    slot_reuse_at_select();
 
     // mixed traffic with backpressure everywhere
     set_latencies(4, 200, 2, 60);
@@ -1185,10 +1222,10 @@ module wpq_tb;
 
   task automatic test_core_reset();
     core_reset_round(20.0, 0);
-    core_reset_round(real'($test$plusargs("short_reset") ? 0.6 : 3.1), 1);
-    core_reset_round(95.3, 1);
-    check_counters();
+    core_reset_round(3.1, 1);
     remap_after_core_reset();
+    check_counters();
+    core_reset_round(95.3, 1);
     check_counters();
   endtask
 
@@ -1451,15 +1488,13 @@ module wpq_tb;
 
   // Case 1: requests of the line stream through the pipeline while the
   // failed write is re-keyed
-  task automatic retry_rekey_in_flight();
-    logic [31:0] line;
-    line = 32'h0000_9400;
+  task automatic retry_rekey_in_flight(logic [31:0] line);
     phy_config[0].fail_once[line]   = 1;
     phy_config[0].write_latency_min = 20;
     phy_config[0].write_latency_max = 20;
     remap.hold = 1;
     write_line(0, line);
-    for (int index = 0; index < 150; index++) begin
+    for (int index = 0; index < 100; index++) begin
       case ($urandom_range(3))
         0:       write_line(0, line);
         1:       read_line(0, line);
@@ -1473,8 +1508,87 @@ module wpq_tb;
     set_latencies(6, 30, 2, 12);
   endtask
 
+
+  // All slots held by writes whose answers wait at the PHYs. One answer of
+  // channel 0 is let go at a time, a read of that line follows after k
+  // cycles, and a new write takes the freed slot.
+  task automatic slot_reuse_at_select();
+    int          per_channel;
+    int unsigned answers;
+    logic [31:0] line;
+    realtime     start;
+
+    per_channel = match_entries < 128 ? match_entries : 128;
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 1;
+      phy_config[channel].hold_reads     = 0;
+    end
+    for (int index = 0; index < per_channel; index++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        write_line(channel, 32'h0000_C000 + index);
+      end
+    end
+    wait_host_idle();
+    start = $realtime;
+    while (phy0.outstanding(1) < per_channel && $realtime - start < 10000.0) begin
+      @(posedge core_clk);
+    end
+
+    for (int offset = 0; offset < 40; offset++) begin
+      answers = phy0.answers;
+      phy_config[0].release_count = 1;
+      start = $realtime;
+      while (phy0.answers == answers && $realtime - start < 2000.0) begin
+        @(posedge core_clk);
+      end
+      line = phy0.last_answer_address;
+      core_cycles(offset);
+      read_line(0, line);
+      write_line(0, 32'h0000_C800 + offset);
+      wait_host_idle();
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 0;
+      phy_config[channel].hold_reads     = 1;
+    end
+    wait_drained(40000.0);
+  endtask
+
+  // P4, M3: a request for L is accepted a few cycles before the report, so it
+  // is still in the search pipeline when the host moves to S
+  task automatic retry_request_before_accept();
+    logic [31:0] line;
+    realtime     start;
+    for (int delay = 0; delay < 4; delay++) begin
+      line = 32'h0000_9500 + delay;
+      phy_config[1].fail_once[line] = 1;
+      remap.hold = 1;
+      write_line(1, line);
+      wait_remap_valid(20000.0);
+      remap.trigger_line = line_of(1, line);
+      remap.delay        = delay;
+      remap.armed        = 1;
+      if (delay % 2 == 0) begin
+        write_line(1, line);
+      end else begin
+        read_line(1, line);
+      end
+      start = $realtime;
+      while (remap.hold && $realtime - start < 5000.0) begin
+        @(posedge core_clk);
+      end
+      core_cycles(2);
+      read_line(1, host_address_of(1, line));
+      write_line(1, host_address_of(1, line));
+      read_line(1, host_address_of(1, line));
+      wait_drained(20000.0);
+    end
+  endtask
+
   task automatic test_retry_remap();
     retry_held_report();
+    retry_request_before_accept();
     retry_refailure();
     retry_every_spare_fails();
     retry_second_failure();
@@ -1555,6 +1669,13 @@ module wpq_tb;
     logic [31:0] line;
     logic [31:0] value;
     line = 32'h0000_A300;
+
+    // M5: a remap of channel 0 reported before the reset, so that its spare
+    // holds live data
+    phy_config[0].fail_once[32'h0000_A380] = 1;
+    write_line(0, 32'h0000_A380);
+    wait_drained(20000.0);
+
     core_reset_pulse(15.0);
     core_cycles(20);
     read_register(channel_register(0, 6'h08), value);
@@ -1574,7 +1695,10 @@ module wpq_tb;
       scoreboard.fail("remap", "report before SPARE_NEXT was loaded after a core reset");
     end
     read_line(0, line);
-    load_spares(0, scoreboard.model.host_next(0) + 4, scoreboard.model.host_limit(0));
+    load_spares(0, scoreboard.model.host_next(0), scoreboard.model.host_limit(0));
+    wait_drained(20000.0);
+    read_line(0, host_address_of(0, 32'h0000_A380));
+    read_line(0, line);
     wait_drained(20000.0);
   endtask
 

@@ -87,8 +87,10 @@ package wpq_tb_pkg;
     int           data_ready_percent;
     int           response_percent;
 
-    // responses wait while this is set
+    // responses wait while this is set, except release_count of them
     bit           hold_responses;
+    bit           hold_reads;
+    int           release_count;
 
     // write failures
     bit           fail_once[logic [31:0]];
@@ -115,6 +117,8 @@ package wpq_tb_pkg;
       data_ready_percent    = 100;
       response_percent      = 100;
       hold_responses        = 0;
+      release_count         = 0;
+      hold_reads            = 1;
       fail_first_spare_write = 0;
       spare_failures_left   = -1;
       fail_every_spare_write = 0;
