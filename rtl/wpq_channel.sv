@@ -380,6 +380,7 @@ module wpq_channel
   logic                         hit_credit;
 
   logic                         tx_line_ready;
+  logic [4:0]                   tx_lines_free;
   logic                         tx_word_valid;
   logic [1:0]                   tx_word_index;
   logic [WORD_BITS-1:0]         tx_word_data;
@@ -502,6 +503,7 @@ module wpq_channel
     .status_write_done (status_write_done),
     .status_write_fail (status_write_fail),
     .tx_line_ready     (tx_line_ready),
+    .tx_lines_free     (tx_lines_free),
     .tx_word_valid     (tx_word_valid),
     .tx_word_index     (tx_word_index),
     .tx_word_data      (tx_word_data),
@@ -565,6 +567,15 @@ module wpq_channel
   always_ff @(posedge core_clk) begin
     tx_commit_last <= tx_line_valid;
     tx_line_ready  <= !fifo_reset_core_next && !tx_line_valid && !tx_commit_last && (tx_write_used < 5'd16);
+  end
+
+  // Free lines as the core side sees them, one cycle behind a commit
+  always_ff @(posedge core_clk) begin
+    if (fifo_reset_core_next) begin
+      tx_lines_free <= 5'd0;
+    end else begin
+      tx_lines_free <= 5'd16 - tx_write_used;
+    end
   end
 
   // ==========================================================================
