@@ -404,12 +404,10 @@ module wpq_match_array
   // Assertions
   // ==========================================================================
 
-  one_candidate: assert property (@(posedge clock) disable iff (!reset_n)
-    (stage5_match & (stage5_match - 1'b1)) == '0)
-    else $error("more than one candidate at select");
-
   always_ff @(posedge clock) begin
     if (reset_n) begin
+      one_candidate: assert ((stage5_match & (stage5_match - 1'b1)) == '0)
+        else $error("more than one candidate at select");
       if (store) begin
         store_into_free: assert (!(|(store_vector & entry_valid)))
           else $error("write stored into a valid entry %0d", stage5_entry);

@@ -410,12 +410,10 @@ module wpq_retry_engine
   // Assertions
   // ==========================================================================
 
-  one_translation: assert property (@(posedge clock) disable iff (!reset_n)
-    (translate_hit & (translate_hit - 1'b1)) == '0)
-    else $error("line translated by two remap entries");
-
   always_ff @(posedge clock) begin
     if (reset_n) begin
+      one_translation: assert ((translate_hit & (translate_hit - 1'b1)) == '0)
+        else $error("line translated by two remap entries");
       for (int first = 0; first < REMAP_ENTRIES; first++) begin
         for (int second = first + 1; second < REMAP_ENTRIES; second++) begin
           if (table_valid[first] && table_valid[second]) begin
