@@ -158,7 +158,10 @@ module wpq_channel
   logic fifo_reset_core_next;
   logic fifo_reset_core;
   logic core_reset_request;
-  logic request_seen;
+  logic core_reset_done_media;
+  logic core_reset_done;
+  logic reset_pending;
+  logic reset_release;
   logic core_reset_n;
 
   wpq_sync u_media_hold_sync (
@@ -181,22 +184,39 @@ module wpq_channel
     fifo_reset_core <= fifo_reset_core_next;
   end
 
+  // The media reset clears this synchronizer, so that a request always
+  // starts from an acknowledge of 0, at power-up too.
+  wpq_sync u_done_sync (
+    .clock    (core_clk),
+    .reset_n  (media_reset_n),
+    .data_in  (core_reset_done_media),
+    .data_out (core_reset_done)
+  );
+
+  // Four-phase request and acknowledge. The handshake runs during the core
+  // reset as well as after it, so a long reset finds it complete at release.
+  // A new request waits until the last acknowledge has fallen, because the
+  // media side would otherwise take a request that never fell as the old one.
+  assign reset_release = core_reset_sync_n && core_reset_request && core_reset_done && !fifo_reset_core;
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_sync_n) begin
-      core_reset_request <= 1'b1;
-      request_seen       <= 1'b0;
-    end else begin
-      if (fifo_reset_core) begin
-        request_seen <= 1'b1;
-      end
-      if (request_seen && !fifo_reset_core) begin
-        core_reset_request <= 1'b0;
-      end
+      reset_pending <= 1'b1;
+    end else if (reset_release) begin
+      reset_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_sync_n && !core_reset_request;
+    if (reset_release) begin
+      core_reset_request <= 1'b0;
+    end else if ((reset_pending || !core_reset_sync_n) && !core_reset_done) begin
+      core_reset_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_reset_sync_n && !reset_pending;
   end
 
   // ==========================================================================
@@ -204,7 +224,7 @@ module wpq_channel
   // ==========================================================================
 
   logic       request_media;
-  logic       request_media_last;
+  logic       request_taken;
   logic       acknowledge_media;
   logic       apply_pending;
   logic       apply;
@@ -228,18 +248,22 @@ module wpq_channel
   );
 
   // A core reset waits for the tx line in progress to finish
-  assign apply = apply_pending && !line_started;
+  assign apply_pending = request_media && !request_taken;
+  assign apply         = apply_pending && !line_started;
 
+  // The acknowledge rises on the edge that ends the hold started for the
+  // request, and falls once the request has fallen. A media reset in between
+  // drops the request taken, so the hold is started again after it.
   always_ff @(posedge mclk_div2) begin
-    if (!media_reset_n) begin
-      request_media_last <= 1'b0;
-      apply_pending      <= 1'b0;
+    if (!media_reset_n || !request_media) begin
+      request_taken         <= 1'b0;
+      core_reset_done_media <= 1'b0;
     end else begin
-      request_media_last <= request_media;
-      if (request_media && !request_media_last) begin
-        apply_pending <= 1'b1;
-      end else if (apply) begin
-        apply_pending <= 1'b0;
+      if (apply) begin
+        request_taken <= 1'b1;
+      end
+      if (request_taken && media_hold && hold_cleared) begin
+        core_reset_done_media <= 1'b1;
       end
     end
   end
