@@ -857,8 +857,10 @@ module wpq_channel
     end
   end
 
+  // The head and its words are dropped on the edge at which the FIFO core
+  // side enters reset, so the core modules never see a line with media_reset.
   always_ff @(posedge core_clk) begin
-    if (fifo_reset_core || rx_line_taken) begin
+    if (fifo_reset_core_next || fifo_reset_core || rx_line_taken) begin
       rx_line_valid      <= 1'b0;
       rx_words_requested <= 3'd0;
     end else if (rx_head_load) begin
@@ -885,7 +887,7 @@ module wpq_channel
   end
 
   always_ff @(posedge core_clk) begin
-    if (fifo_reset_core) begin
+    if (fifo_reset_core_next || fifo_reset_core) begin
       rx_word_in_flight <= 1'b0;
       rx_queue_count    <= 2'd0;
       rx_word_valid     <= 1'b0;
