@@ -150,10 +150,12 @@ module wpq_gearbox_tx (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       phy_tx_cmd_valid     <= 1'b0;
+      phy_tx_cmd_write     <= 1'b0;
       command_read_pointer <= 3'd0;
     end else begin
       phy_tx_cmd_valid <= command_launch;
       if (command_launch) begin
+        phy_tx_cmd_write     <= head_command[40];
         command_read_pointer <= command_read_pointer + 3'd1;
       end
     end
@@ -161,7 +163,6 @@ module wpq_gearbox_tx (
 
   always_ff @(posedge clock) begin
     if (command_launch) begin
-      phy_tx_cmd_write <= head_command[40];
       phy_tx_cmd_tag   <= head_command[39:32];
       phy_tx_cmd_addr  <= head_command[31:0];
     end
