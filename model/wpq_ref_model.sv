@@ -65,7 +65,7 @@ package wpq_ref_model_pkg;
     end else begin
       return -1;
     end
-    if (write_pattern(serial) != data) begin
+    if (write_pattern(serial) !== data) begin
       return -1;
     end
     return serial;
@@ -418,14 +418,14 @@ package wpq_ref_model_pkg;
         if (!record.attached) begin
           return $sformatf("read id %0d line %h: line lost to a core reset, yet answered without a media read", id, record.host_line);
         end
-        if (data != record.media_data) begin
+        if (data !== record.media_data) begin
           return $sformatf("read id %0d line %h: expected media data %s, observed %s", id, record.host_line, line_text(record.media_data), line_text(data));
         end
         return "";
       end
       found = 0;
       foreach (record.allowed[index]) begin
-        if (record.allowed[index] == data) begin
+        if (record.allowed[index] === data) begin
           found = 1;
         end
       end
@@ -638,14 +638,20 @@ package wpq_ref_model_pkg;
     function string remap_seen(int channel, logic [31:0] failed_line, logic [31:0] spare, bit error);
       wpq_logical_line line;
       int              found;
+      string           order;
       if (!error) begin
+        // reports of a channel leave in the order in which the remaps commit
         for (int index = 0; index < due_reports[channel].size(); index++) begin
           if (due_reports[channel][index].line == failed_line && due_reports[channel][index].spare == spare) begin
+            order = "";
+            if (index > 0) begin
+              order = $sformatf("remap report channel %0d line %h spare %h ahead of the earlier commit of line %h", channel, failed_line, spare, due_reports[channel][0].line);
+            end
             due_reports[channel].delete(index);
             line = lines[line_of_address[key(channel, failed_line)]];
             line_of_address[key(channel, spare)] = line.index;
             remaps[channel]++;
-            return "";
+            return order;
           end
         end
         return $sformatf("remap report channel %0d line %h spare %h matches no committed reissue", channel, failed_line, spare);

@@ -45,6 +45,7 @@ module wpq_host_driver (
   int unsigned reads_accepted;
   int unsigned write_serial_last;
   realtime     last_read_time;
+  int          accepted_read_ids[$];
   int          last_read_id;
   longint      last_read_cycle;
 
@@ -171,6 +172,7 @@ module wpq_host_driver (
           scoreboard.read_accepted(current.line, host_req_id);
           reads_accepted++;
           last_read_time  = $realtime;
+          accepted_read_ids.push_back(host_req_id);
           last_read_id    = host_req_id;
           last_read_cycle = cycle;
           next_id         = (host_req_id + 1) % 256;

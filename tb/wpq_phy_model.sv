@@ -150,6 +150,11 @@ module wpq_phy_model (
       end
     end
 
+    // at most MATCH_ENTRIES writes and 16 reads outstanding
+    if (outstanding(tx_cmd_write) >= (tx_cmd_write ? match_entries_limit : 16)) begin
+      scoreboard.fail(name, $sformatf("%0d %s commands already outstanding", outstanding(tx_cmd_write), tx_cmd_write ? "write" : "read"));
+    end
+
     command.write    = tx_cmd_write;
     command.tag      = tx_cmd_tag;
     command.address  = tx_cmd_addr;

@@ -34,6 +34,7 @@ module wpq_response_monitor (
   longint      last_first_beat_cycle;
   int unsigned beats;
   int unsigned lines;
+  int          response_ids[$];
 
   initial begin
     ready_percent  = 100;
@@ -83,6 +84,7 @@ module wpq_response_monitor (
           scoreboard.fail("host_rsp", $sformatf("id %0d: error %b on the first beat, %b on the second", host_rsp_id, first_error, host_rsp_error));
         end else begin
           lines++;
+          response_ids.push_back(host_rsp_id);
           last_first_beat_cycle = first_beat_cycle[host_rsp_id];
           first_beat_cycle.delete(host_rsp_id);
           scoreboard.response(host_rsp_id, {host_rsp_data, first_data}, host_rsp_error);

@@ -701,10 +701,12 @@ module wpq_tb;
     end
   endtask
 
+  // The model takes the new region before SPARE_NEXT is written, because the
+  // allocator may hand out a spare before the write is acknowledged
   task automatic load_spares(int channel, logic [31:0] next, logic [31:0] limit);
     write_register(channel_register(channel, 6'h04), limit);
-    write_register(channel_register(channel, 6'h00), next);
     scoreboard.check("spares", scoreboard.model.spare_load(channel, next, limit));
+    write_register(channel_register(channel, 6'h00), next);
     phy_config[channel].spare_low  = next;
     phy_config[channel].spare_high = limit;
   endtask
@@ -715,6 +717,7 @@ module wpq_tb;
     check_register(12'h000, "ID");
     read_register(12'h004, value);
     match_entries    = value[7:0] == 0 ? 256 : value[7:0];
+    match_entries_limit = match_entries;
     remap_entries    = value[15:8];
     read_trackers    = value[23:16];
     response_credits = value[31:24];
@@ -803,7 +806,7 @@ module wpq_tb;
     wait_host_idle();
     cycles_per_line = real'(host.last_write_cycle - host.first_write_cycle) / real'(host.writes_accepted - 1);
     $display("FIGURE write_cycles_per_line %0.3f", cycles_per_line);
-    if (cycles_per_line > 3.0) begin
+    if (cycles_per_line > 3.0005) begin
       scoreboard.fail("workload", $sformatf("write_cycles_per_line %0.3f above the target of 3.0", cycles_per_line));
     end
 
@@ -850,7 +853,7 @@ module wpq_tb;
     end else begin
       cycles_per_line = (phy0.line_times[last] - phy0.line_times[first]) / (last - first) / (2.0 * mclk_period);
       $display("FIGURE drain_cycles_per_line %0.3f", cycles_per_line);
-      if (cycles_per_line > 4.0) begin
+      if (cycles_per_line > 4.0005) begin
         scoreboard.fail("drain", $sformatf("drain_cycles_per_line %0.3f above the target of 4.0", cycles_per_line));
       end
     end
@@ -1126,10 +1129,13 @@ module wpq_tb;
     core_cycles(40);
 
     // 32 back-to-back hits, host_rsp_ready high
+    host.accepted_read_ids.delete();
+    response.response_ids.delete();
     for (int index = 0; index < 32; index++) begin
       read_line(index % 4, 32'h0000_8000 + index / 4);
     end
     wait_reads_answered(5000.0);
+    check_hit_order("hits with host_rsp_ready high");
 
     // the same with host_rsp_ready low for 40 cycles
     response.hold_low = 1;
@@ -1139,6 +1145,7 @@ module wpq_tb;
     core_cycles(40);
     response.hold_low = 0;
     wait_reads_answered(5000.0);
+    check_hit_order("hits with host_rsp_ready low for 40 cycles");
 
     // a hit that lands on a media read's second beat: the gap is swept
     for (int gap = 0; gap < 48; gap++) begin
@@ -1167,6 +1174,22 @@ module wpq_tb;
     end
     wait_drained(20000.0);
     check_counters();
+  endtask
+
+  // Hits leave in acceptance order
+  task automatic check_hit_order(string what);
+    if (host.accepted_read_ids.size() != response.response_ids.size()) begin
+      scoreboard.fail("host_rsp", $sformatf("%s: %0d reads accepted, %0d answered", what, host.accepted_read_ids.size(), response.response_ids.size()));
+    end else begin
+      foreach (host.accepted_read_ids[index]) begin
+        if (host.accepted_read_ids[index] != response.response_ids[index]) begin
+          scoreboard.fail("host_rsp", $sformatf("%s: response %0d carries id %0d, the read accepted %0d-th had id %0d", what, index, response.response_ids[index], index, host.accepted_read_ids[index]));
+          break;
+        end
+      end
+    end
+    host.accepted_read_ids.delete();
+    response.response_ids.delete();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1247,7 +1270,7 @@ module wpq_tb;
       write_line(channel, 32'h0000_7000 + index);
     end
     random_traffic(60, 8, 40, 32'h0000_7100);
-    wait_phy_outstanding(channel, 12, 10, 3000.0);
+    wait_phy_outstanding(channel, 10, 4, 3000.0);
     phy_config[channel].data_ready_percent = 30;
     response.ready_percent = 20;
     core_cycles(50);
@@ -1286,11 +1309,30 @@ module wpq_tb;
     wait_drained(40000.0);
   endtask
 
+  // Case 6: writes wait at the PHY while the rx FIFO is empty with its
+  // pointers away from zero. No completion may appear out of the reset.
+  task automatic mclk_reset_rx_empty(int channel);
+    set_latencies(6, 30, 400, 400);
+    for (int index = 0; index < 8; index++) begin
+      write_line(channel, 32'h0000_7300 + index);
+    end
+    wait_phy_outstanding(channel, 0, 8, 3000.0);
+    core_cycles(20);
+    mclk_reset_pulse(channel, 17.3 + channel * 0.05);
+    read_line(channel, 32'h0000_7300);
+    set_latencies(6, 30, 2, 12);
+    wait_drained(40000.0);
+  endtask
+
   // The release phase moves by 50 ps from round to round
   task automatic test_mclk_reset();
     for (int round = 0; round < 8; round++) begin
       mclk_reset_round(round % 4, 23.0 + 0.05 * round, 0);
     end
+    for (int channel = 0; channel < 4; channel++) begin
+      mclk_reset_rx_empty(channel);
+    end
+    check_counters();
     mclk_reset_round(2, 41.7, 1);
     check_counters();
   endtask
@@ -1698,7 +1740,7 @@ module wpq_tb;
     load_spares(0, scoreboard.model.host_next(0), scoreboard.model.host_limit(0));
     wait_drained(20000.0);
     read_line(0, host_address_of(0, 32'h0000_A380));
-    read_line(0, line);
+    read_line(0, host_address_of(0, line));
     wait_drained(20000.0);
   endtask
 

@@ -59,6 +59,9 @@ package wpq_tb_pkg;
   realtime core_reset_release_time;
   int      mclk_resets[4];
 
+  // match entries per channel as PARAMS gives them
+  int      match_entries_limit = 160;
+
   // ==========================================================================
   // PHY options
   // ==========================================================================
