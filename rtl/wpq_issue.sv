@@ -102,12 +102,11 @@ module wpq_issue
   // Read tracker
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    TRACKER_FREE      = 3'd0,
-    TRACKER_PENDING   = 3'd1,
-    TRACKER_ISSUED    = 3'd2,
-    TRACKER_LOST      = 3'd3,
-    TRACKER_RETURNING = 3'd4
+  typedef enum logic [1:0] {
+    TRACKER_FREE    = 2'd0,
+    TRACKER_PENDING = 2'd1,
+    TRACKER_ISSUED  = 2'd2,
+    TRACKER_LOST    = 2'd3
   } tracker_state_t;
 
   tracker_state_t               tracker_state [READ_TRACKERS];
@@ -307,13 +306,14 @@ module wpq_issue
   } receive_state_t;
 
   receive_state_t          receive_state;
-  logic [TRACKER_BITS-1:0] receive_tag;
+  logic [ID_BITS-1:0]      receive_id;
   logic                    receive_error;
   logic [1:0]              receive_words;
   logic                    receive_start;
   logic                    receive_lost;
   logic                    word_sent;
-  logic                    tracker_done;
+  logic                    line_sent;
+  logic                    tracker_release;
 
   // Kind-3 lines and reads lost to a media reset are answered with four error words
   assign receive_start = receive_state == RECEIVE_IDLE && rx_line_valid && rx_line_kind[1];
@@ -325,7 +325,10 @@ module wpq_issue
   assign rx_line_pop = (receive_state == RECEIVE_IDLE && rx_line_valid && rx_line_kind != RSP_READ_DATA)
                     || (rx_word_pop && receive_words == 2'd3);
 
-  assign tracker_done = word_sent && receive_words == 2'd3;
+  assign line_sent = word_sent && receive_words == 2'd3;
+
+  // The tracker entry is released when its answer is taken, with the id kept here for the words
+  assign tracker_release = receive_start || receive_lost;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -345,7 +348,7 @@ module wpq_issue
           if (rx_word_pop) begin
             receive_words <= receive_words + 1'b1;
           end
-          if (tracker_done) begin
+          if (line_sent) begin
             receive_state <= RECEIVE_IDLE;
           end else if (media_reset) begin
             receive_state <= RECEIVE_ERROR;
@@ -355,7 +358,7 @@ module wpq_issue
           if (word_sent) begin
             receive_words <= receive_words + 1'b1;
           end
-          if (tracker_done) begin
+          if (line_sent) begin
             receive_state <= RECEIVE_IDLE;
           end
         end
@@ -368,10 +371,10 @@ module wpq_issue
 
   always_ff @(posedge clock) begin
     if (receive_start) begin
-      receive_tag   <= TRACKER_BITS'(rx_line_tag);
+      receive_id    <= tracker_id[TRACKER_BITS'(rx_line_tag)];
       receive_error <= rx_line_error || rx_line_kind == RSP_READ_FAIL;
     end else if (receive_lost) begin
-      receive_tag   <= lost_index;
+      receive_id    <= tracker_id[lost_index];
       receive_error <= 1'b1;
     end
   end
@@ -384,14 +387,14 @@ module wpq_issue
       rdata_error <= 1'b0;
     end else begin
       rdata_valid <= word_sent;
-      rdata_last  <= word_sent && receive_words == 2'd3;
+      rdata_last  <= line_sent;
       rdata_error <= word_sent && (receive_error || receive_state == RECEIVE_ERROR);
     end
   end
 
   always_ff @(posedge clock) begin
     if (word_sent) begin
-      rdata_id   <= tracker_id[receive_tag];
+      rdata_id   <= receive_id;
       rdata_data <= rx_word_pop ? rx_word_data : '0;
     end
   end
@@ -448,9 +451,6 @@ module wpq_issue
           tracker_state[entry] <= TRACKER_LOST;
         end
         if ((receive_start && rx_line_tag == TAG_BITS'(entry)) || (receive_lost && lost_index == TRACKER_BITS'(entry))) begin
-          tracker_state[entry] <= TRACKER_RETURNING;
-        end
-        if (tracker_done && receive_tag == TRACKER_BITS'(entry)) begin
           tracker_state[entry] <= TRACKER_FREE;
         end
       end
@@ -481,7 +481,7 @@ module wpq_issue
       credit_pairs <= credit_pairs - 1'b1;
       free_read    <= 2'd2;
     end else begin
-      free_read <= {1'b0, hit_credit} + {1'b0, tracker_done};
+      free_read <= {1'b0, hit_credit} + {1'b0, tracker_release};
     end
   end
 
