@@ -123,13 +123,14 @@ set_false_path -hold -from [get_cells {u_rx_fifo.meta[*}] -to [get_clocks core_c
 
 # The core reset request and its acknowledge enter mclk_div2 through synchronizers
 set into_media [get_cells {u_request_sync.first_stage* u_acknowledge_sync.first_stage*}]
-set_max_delay 2500 -ignore_clock_latency -to $into_media
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to $into_media
 # A synchronizer's first stage samples asynchronously, so it has no hold relation
-set_false_path -hold -to $into_media
+set_false_path -hold -from [get_clocks core_clk] -to $into_media
 
-# The media hold and the media reset enter core_clk through synchronizers, for
-# assertion as well as release
-set into_core [get_cells {u_media_hold_sync.first_stage* u_media_reset_sync_core.first_stage*}]
-set_max_delay 952 -ignore_clock_latency -to $into_core
-# A synchronizer's first stage samples asynchronously, so it has no hold relation
-set_false_path -hold -to $into_core
+# The media hold, the media reset and the reset-done flag enter core_clk through
+# synchronizers, for assertion as well as release. The media reset also clears
+# both stages of the reset-done synchronizer.
+set into_core [get_cells {u_media_hold_sync.first_stage* u_media_reset_sync_core.first_stage* u_done_sync.*}]
+set_max_delay 952 -ignore_clock_latency -from [get_clocks mclk_div2] -to $into_core
+# A synchronizer samples and clears asynchronously, so it has no hold relation
+set_false_path -hold -from [get_clocks mclk_div2] -to $into_core
