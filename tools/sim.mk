@@ -12,11 +12,14 @@ BENCH_DIR      ?= build/bench
 # Sources and runs, from the design description
 # ============================================================================
 
+# The kit's cell models stand behind the clock and reset wrappers only
+PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 bench_json      = python3 -c "import json,sys; b=json.load(open('design.json'))$(1); print(b)"
 BENCH_RTL      ?= $(shell $(call bench_json,['files']) | tr -d "[]',")
 BENCH_MACROS   ?= $(wildcard tb/macros/*.sv)
+BENCH_CELLS    ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 BENCH_FILES    ?= $(shell $(call bench_json,['bench']['files']) | tr -d "[]',")
-BENCH_RUNS     ?= $(shell python3 -c "import json; print(' '.join(p.replace(' ', ',').lstrip('+') for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS     ?= $(shell python3 -c "import json; print(' '.join(p.replace(' +', ',').lstrip('+') for p in json.load(open('design.json'))['bench']['plusargs']))")
 
 # +test=retry +seed=2 runs as test=retry,seed=2
 run_plusargs    = $(addprefix +,$(subst $(comma), ,$(1)))
@@ -24,7 +27,8 @@ comma          := ,
 
 $(BENCH_DIR)/files.f: design.json FORCE
 	@mkdir -p $(@D)
-	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) > $@.new
+	printf -- '-v %s\n' $(BENCH_CELLS) > $@.new
+	printf '%s\n' $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) >> $@.new
 	cmp -s $@.new $@ || mv -f $@.new $@
 	rm -f $@.new
 
@@ -47,7 +51,7 @@ bench-four-state: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/four_state/$(run).log
 
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs $(THREADS) \
 	    --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) -f $< > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
