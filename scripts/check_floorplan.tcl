@@ -370,7 +370,8 @@ if {$level eq "wpq_top"} {
 # Scan
 # ============================================================================
 
-# Every flop but the synchronizer stages and the divider is a scan flop
+# Every flop but the synchronizer stages and the divider is a scan flop;
+# stages with an asynchronous clear have no scan twin in the kit
 set plain {}
 set scan 0
 foreach inst [$block getInsts] {
@@ -379,7 +380,9 @@ foreach inst [$block getInsts] {
         incr scan
     } elseif {[string match DFF* $master] || [string match ASYNC_DFF* $master]} {
         set name [$inst getName]
-        if {![string match *first_stage* $name] && ![string match *second_stage* $name] && ![string match *phase* $name]} {
+        set synchronizer [expr {[string match *first_stage* $name] || [string match *second_stage* $name]
+                                || [string match *_sync.data_out* $name] || [string match *divider.phase* $name]}]
+        if {!$synchronizer} {
             lappend plain $name
         }
     }

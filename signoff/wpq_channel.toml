@@ -39,3 +39,50 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Port budgets, derived in the specification from the top's clock and wire plan
+# ============================================================================
+
+[[timing.port]]
+name      = "phy_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.49]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name      = "scan_in[6]"
+modes     = ["func"]
+input_ns  = [0.0, 0.49]
+
+[[timing.port]]
+name      = "scan_in[7]"
+modes     = ["func"]
+input_ns  = [0.0, 0.49]
+
+[[timing.port]]
+name      = "scan_out[6]"
+modes     = ["func"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name      = "scan_out[7]"
+modes     = ["func"]
+output_ns = [0.0, 0.49]
+
+# Core-side ports, chains 0 to 5 among them
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [-0.02, 0.19]
+output_ns = [-0.055, 0.15]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
