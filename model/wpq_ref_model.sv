@@ -40,19 +40,36 @@ package wpq_ref_model_pkg;
   // Word 0 carries the write serial under a marker nibble, so that every line
   // seen at the media names its write. Bit 9 of the serial complements the
   // whole line, so a slot reused after 512 writes gets complementary data.
+  class wpq_patterns;
+    static function line_data_t write_line(int unsigned serial);
+      line_data_t  data;
+      logic [31:0] mixed;
+      for (int word = 0; word < 16; word++) begin
+        mixed = (serial & ~32'h200) * 32'h9E37_79B1 + word * 32'h85EB_CA6B;
+        mixed = mixed ^ (mixed >> 15) ^ {word[3:0], 28'h0};
+        data[32*word +: 32] = mixed;
+      end
+      data[31:0] = {4'hC, serial[27:0]};
+      if (serial[9]) begin
+        data = ~data;
+      end
+      return data;
+    endfunction
+
+    static function line_data_t media_line(int channel, logic [31:0] address);
+      line_data_t  data;
+      logic [31:0] mixed;
+      for (int word = 0; word < 16; word++) begin
+        mixed = address * 32'hC2B2_AE35 + (channel * 16 + word) * 32'h27D4_EB2F;
+        data[32*word +: 32] = mixed ^ (mixed >> 13);
+      end
+      data[31:0] = {4'h6, channel[1:0], address[25:0]};
+      return data;
+    endfunction
+  endclass
+
   function automatic line_data_t write_pattern(int unsigned serial);
-    line_data_t  data;
-    logic [31:0] mixed;
-    for (int word = 0; word < 16; word++) begin
-      mixed = (serial & ~32'h200) * 32'h9E37_79B1 + word * 32'h85EB_CA6B;
-      mixed = mixed ^ (mixed >> 15) ^ {word[3:0], 28'h0};
-      data[32*word +: 32] = mixed;
-    end
-    data[31:0] = {4'hC, serial[27:0]};
-    if (serial[9]) begin
-      data = ~data;
-    end
-    return data;
+    return wpq_patterns::write_line(serial);
   endfunction
 
   // Serial of a line written by the bench, or -1 for any other line
@@ -73,14 +90,7 @@ package wpq_ref_model_pkg;
 
   // Content of a media line that the bench never wrote
   function automatic line_data_t media_initial(int channel, logic [31:0] address);
-    line_data_t  data;
-    logic [31:0] mixed;
-    for (int word = 0; word < 16; word++) begin
-      mixed = address * 32'hC2B2_AE35 + (channel * 16 + word) * 32'h27D4_EB2F;
-      data[32*word +: 32] = mixed ^ (mixed >> 13);
-    end
-    data[31:0] = {4'h6, channel[1:0], address[25:0]};
-    return data;
+    return wpq_patterns::media_line(channel, address);
   endfunction
 
   function automatic string line_text(line_data_t data);

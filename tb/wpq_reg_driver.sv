@@ -17,6 +17,20 @@ module wpq_reg_driver (
 
   import wpq_scoreboard_pkg::*;
 
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  // Accesses are queued and served one at a time by one process, so that a
+  // caller waits on its ticket only
+  request_t    requests[$];
+  int unsigned submitted;
+  int unsigned completed;
+  logic [31:0] results[int unsigned];
+  bit          aborted_tickets[int unsigned];
+
   int unsigned accesses;
   bit          aborted;
   longint      timeout_cycles;
@@ -31,6 +45,33 @@ module wpq_reg_driver (
     reg_write      = 1'b0;
     reg_addr       = '0;
     reg_wdata      = '0;
+    submitted      = 0;
+    completed      = 0;
+  end
+
+  function automatic int unsigned submit(bit write, logic [11:0] address, logic [31:0] data);
+    request_t request;
+    request.write   = write;
+    request.address = address;
+    request.data    = data;
+    requests.push_back(request);
+    submitted++;
+    return submitted - 1;
+  endfunction
+
+  initial begin
+    request_t    request;
+    logic [31:0] read_data;
+    forever begin
+      while (requests.size() == 0) begin
+        @(posedge cfg_clk);
+      end
+      request = requests.pop_front();
+      access(request.write, request.address, request.data, read_data);
+      results[completed]         = read_data;
+      aborted_tickets[completed] = aborted;
+      completed++;
+    end
   end
 
   // The core domain has been out of reset for the last span ns
@@ -97,13 +138,21 @@ module wpq_reg_driver (
     end while (reg_ack !== 1'b0);
   endtask
 
+  task automatic wait_ticket(input int unsigned ticket, output logic [31:0] data);
+    while (completed <= ticket) begin
+      @(posedge cfg_clk);
+    end
+    data = results[ticket];
+    results.delete(ticket);
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
-    access(1, address, data, unused);
+    wait_ticket(submit(1, address, data), unused);
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
-    access(0, address, '0, data);
+    wait_ticket(submit(0, address, '0), data);
   endtask
 
   // rdata is valid while ack is high

@@ -75,6 +75,9 @@ module wpq_tb;
   logic cfg_rst_n;
   logic mclk_rst_n[4];
 
+  // SCRATCH as the host last wrote it; a core reset clears it
+  logic [31:0] scratch_value;
+
   initial begin
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
@@ -590,8 +593,8 @@ module wpq_tb;
   // ==========================================================================
 
   int unsigned data_serial;
+  int          channel_count;
   int unsigned fresh_cursor;
-  logic [31:0] scratch_value;
   int          match_entries;
   int          remap_entries;
   int          read_trackers;
@@ -641,24 +644,50 @@ module wpq_tb;
     return phy0.busy() + phy1.busy() + phy2.busy() + phy3.busy() > 0;
   endfunction
 
-  // Waits until every request is answered and every write has completed
+  // Waits until every request is answered and every write has completed.
+  // One process does the waiting, so each caller holds only a handshake.
+  realtime drain_limit;
+  bit      drain_request;
+  bit      drain_done;
+
   task automatic wait_drained(realtime limit);
-    realtime     start;
-    int unsigned lost;
-    start = $realtime;
-    wait_host_idle();
-    forever begin
-      @(posedge core_clk);
-      if (scoreboard.model.outstanding_reads() == 0 && !phys_busy() && pending_writes() == 0 && scoreboard.model.due_report_count() == 0) begin
-        break;
-      end
-      if ($realtime - start > limit) begin
-        scoreboard.fail("drain", $sformatf("not drained after %0.0f ns: %0d reads outstanding, %0d writes pending, phy busy %0d", limit, scoreboard.model.outstanding_reads(), pending_writes(), phys_busy()));
-        break;
-      end
-    end
+    drain_limit   = limit;
+    drain_done    = 0;
+    drain_request = 1;
+    wait (drain_done);
     core_cycles(40);
   endtask
+
+  initial begin
+    realtime start;
+    drain_request = 0;
+    drain_done    = 0;
+    drain_limit   = 0;
+    forever begin
+      wait (drain_request);
+      drain_request = 0;
+      start = $realtime;
+      while (!host.idle()) begin
+        @(posedge core_clk);
+        if ($realtime - start > drain_limit) begin
+          scoreboard.fail("host_req", $sformatf("request not accepted after %0.0f ns, %0d queued, host_req_ready %b", drain_limit, host.queue.size(), host_req_ready));
+          host.flush();
+          break;
+        end
+      end
+      forever begin
+        @(posedge core_clk);
+        if (scoreboard.model.outstanding_reads() == 0 && !phys_busy() && pending_writes() == 0 && scoreboard.model.due_report_count() == 0) begin
+          break;
+        end
+        if ($realtime - start > drain_limit) begin
+          scoreboard.fail("drain", $sformatf("not drained after %0.0f ns: %0d reads outstanding, %0d writes pending, phy busy %0d", drain_limit, scoreboard.model.outstanding_reads(), pending_writes(), phys_busy()));
+          break;
+        end
+      end
+      drain_done = 1;
+    end
+  end
 
   function automatic int pending_writes();
     int count;
@@ -729,22 +758,32 @@ module wpq_tb;
     end
   endtask
 
-  // Counters and status after a clean drain
+  // Counters and status after a clean drain. The loops run over variables
+  // so that the simulator keeps one copy of the register access.
   task automatic check_counters();
     logic [31:0] value;
+    logic [11:0] address;
+    int          channel;
+    int          index;
+    logic [5:0]  offsets[7];
+    string       names[7];
+    offsets = '{6'h00, 6'h04, 6'h0C, 6'h10, 6'h14, 6'h18, 6'h1C};
+    names   = '{"SPARE_NEXT", "SPARE_LIMIT", "WRITES_DONE", "WRITE_FAILS", "ECC_CORRECTED", "ECC_UNCORRECTABLE", "REMAPS"};
     check_register(12'h010, "WRITES_ACCEPTED");
     check_register(12'h014, "READS_ACCEPTED");
-    for (int channel = 0; channel < 4; channel++) begin
-      check_register(channel_register(channel, 6'h00), $sformatf("SPARE_NEXT%0d", channel));
-      check_register(channel_register(channel, 6'h0C), $sformatf("WRITES_DONE%0d", channel));
-      check_register(channel_register(channel, 6'h10), $sformatf("WRITE_FAILS%0d", channel));
-      check_register(channel_register(channel, 6'h14), $sformatf("ECC_CORRECTED%0d", channel));
-      check_register(channel_register(channel, 6'h18), $sformatf("ECC_UNCORRECTABLE%0d", channel));
-      check_register(channel_register(channel, 6'h1C), $sformatf("REMAPS%0d", channel));
+    channel = 0;
+    while (channel < channel_count) begin
+      index = 0;
+      while (index < 7) begin
+        address = channel_register(channel, offsets[index]);
+        check_register(address, $sformatf("%s%0d", names[index], channel));
+        index++;
+      end
       read_register(channel_register(channel, 6'h08), value);
       if (value[15:8] != 0 || value[0] != 1'b1 || value[1] != scoreboard.model.spares_exhausted(channel)) begin
         scoreboard.fail("reg", $sformatf("CHANNEL_STATUS%0d %h after drain: queue level %0d, loaded %b, exhausted %b (expected 0, 1, %b)", channel, value, value[15:8], value[0], value[1], scoreboard.model.spares_exhausted(channel)));
       end
+      channel++;
     end
   endtask
 
@@ -1796,6 +1835,7 @@ module wpq_tb;
       phy_config[channel] = new();
     end
     data_serial   = 0;
+    channel_count = 4;
     fresh_cursor  = 0;
     scratch_value = 0;
     if (!$value$plusargs("test=%s", test)) begin

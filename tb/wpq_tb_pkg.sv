@@ -12,30 +12,32 @@ package wpq_tb_pkg;
 
   // Hsiao code: the 56 columns of weight three in ascending order, then the
   // first eight of weight five. Check bit k is the parity of the data bits
-  // whose column has bit k set.
-  function automatic logic [7:0] secded_column(int bit_index);
-    int count;
-    count = 0;
+  // whose column has bit k set, so mask k holds those bits. The masks are
+  // formed once at elaboration.
+  function automatic logic [7:0][63:0] secded_masks();
+    logic [7:0][63:0] masks;
+    int               bit_index;
+    masks     = '0;
+    bit_index = 0;
     for (int weight = 3; weight <= 5; weight += 2) begin
       for (int value = 1; value < 256; value++) begin
-        if ($countones(value) == weight) begin
-          if (count == bit_index) begin
-            return value[7:0];
+        if ($countones(value) == weight && bit_index < 64) begin
+          for (int check = 0; check < 8; check++) begin
+            masks[check][bit_index] = value[check];
           end
-          count++;
+          bit_index++;
         end
       end
     end
-    return 8'h00;
+    return masks;
   endfunction
+
+  localparam logic [7:0][63:0] SECDED_MASKS = secded_masks();
 
   function automatic logic [7:0] secded_check(logic [63:0] data);
     logic [7:0] check;
-    check = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      if (data[bit_index]) begin
-        check = check ^ secded_column(bit_index);
-      end
+    for (int index = 0; index < 8; index++) begin
+      check[index] = ^(data & SECDED_MASKS[index]);
     end
     return check;
   endfunction
