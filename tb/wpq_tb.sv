@@ -627,7 +627,7 @@ module wpq_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
-  task automatic wait_host_idle(realtime limit = 50000.0);
+  task automatic wait_host_idle(realtime limit = 20000.0);
     realtime start;
     start = $realtime;
     while (!host.idle()) begin
@@ -1140,7 +1140,7 @@ module wpq_tb;
     set_phy_ready(70, 80);
     response.ready_percent = 70;
     random_traffic(800, 6, 45, 32'h0000_3400);
-    wait_drained(100000.0);
+    wait_drained(20000.0);
     response.ready_percent = 100;
     set_phy_ready(100, 100);
     set_latencies(6, 30, 2, 12);
@@ -1279,7 +1279,7 @@ module wpq_tb;
     phy_config[0].data_ready_percent = 100;
     reload_spares();
     set_latencies(6, 30, 2, 12);
-    wait_drained(40000.0);
+    wait_drained(20000.0);
   endtask
 
   task automatic test_core_reset();
@@ -1345,7 +1345,7 @@ module wpq_tb;
       reload_spares();
     end
     set_latencies(6, 30, 2, 12);
-    wait_drained(40000.0);
+    wait_drained(20000.0);
   endtask
 
   // Case 6: writes wait at the PHY while the rx FIFO is empty with its
@@ -1360,7 +1360,7 @@ module wpq_tb;
     mclk_reset_pulse(channel, 17.3 + channel * 0.05);
     read_line(channel, 32'h0000_7300);
     set_latencies(6, 30, 2, 12);
-    wait_drained(40000.0);
+    wait_drained(20000.0);
   endtask
 
   // The release phase moves by 50 ps from round to round
@@ -1432,7 +1432,7 @@ module wpq_tb;
       random_traffic(150, 8, 40, 32'h0000_5000);
       cfg_reset_during(phase);
     end
-    wait_drained(40000.0);
+    wait_drained(20000.0);
     check_counters();
 
     // a write and a read pending while the core domain is in reset are
@@ -1457,7 +1457,7 @@ module wpq_tb;
     join
     reload_spares();
     random_traffic(100, 8, 40, 32'h0000_5100);
-    wait_drained(40000.0);
+    wait_drained(20000.0);
     check_counters();
   endtask
 
@@ -1533,7 +1533,7 @@ module wpq_tb;
     for (int index = 0; index < 3; index++) begin
       read_line(2, lines[index]);
     end
-    wait_drained(40000.0);
+    wait_drained(20000.0);
     for (int index = 0; index < 3; index++) begin
       read_line(2, lines[index]);
     end
@@ -1585,7 +1585,7 @@ module wpq_tb;
     end
     wait_host_idle();
     remap.hold = 0;
-    wait_drained(40000.0);
+    wait_drained(20000.0);
     set_latencies(6, 30, 2, 12);
   endtask
 
@@ -1633,7 +1633,7 @@ module wpq_tb;
       phy_config[channel].hold_responses = 0;
       phy_config[channel].hold_reads     = 1;
     end
-    wait_drained(40000.0);
+    wait_drained(20000.0);
   endtask
 
   // P4, M3: a request for L is accepted a few cycles before the report, so it
@@ -1699,7 +1699,7 @@ module wpq_tb;
     end
     wait_reads_answered(5000.0);
     remap.hold = 0;
-    wait_drained(40000.0);
+    wait_drained(20000.0);
     for (int index = 0; index < 20; index++) begin
       read_line(1, host_address_of(1, 32'h0000_A000 + index));
     end
@@ -1861,7 +1861,7 @@ module wpq_tb;
       default:       scoreboard.fail("bench", $sformatf("unknown test %s", test));
     endcase
 
-    wait_drained(50000.0);
+    wait_drained(20000.0);
     phy0.final_check();
     phy1.final_check();
     phy2.final_check();
@@ -1886,7 +1886,7 @@ module wpq_tb;
   realtime watchdog_limit;
 
   initial begin
-    watchdog_limit = 400000.0;
+    watchdog_limit = 80000.0;
     #(watchdog_limit);
     scoreboard.fail("watchdog", $sformatf("test %s still running at %0.0f ns", test, watchdog_limit));
     $display("BENCH FAIL watchdog");
