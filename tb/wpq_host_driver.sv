@@ -49,7 +49,10 @@ module wpq_host_driver (
   int          last_read_id;
   longint      last_read_cycle;
 
+  bit trace;
+
   initial begin
+    trace = $test$plusargs("trace");
     queue.delete();
     busy              = 0;
     beat              = 0;
@@ -158,6 +161,9 @@ module wpq_host_driver (
     end
 
     if (host_req_valid && host_req_ready === 1'b1) begin
+      if (trace && host_req_last) begin
+        $display("%0.3f ns trace host_req %s line %h id %0d", $realtime, current.write ? "write" : "read", current.line, host_req_id);
+      end
       if (current.write && beat == 0) begin
         beat = 1;
       end else begin
