@@ -200,6 +200,7 @@ package wpq_ref_model_pkg;
     int unsigned      ecc_uncorrectable[CHANNELS];
     int unsigned      remaps[CHANNELS];
     bit               counters_exact;
+    int               match_entries;
 
     // remap reports that the media outcome makes due, per channel
     wpq_remap_report  due_reports[CHANNELS][$];
@@ -212,6 +213,7 @@ package wpq_ref_model_pkg;
     function new();
       epoch          = 0;
       counters_exact = 1;
+      match_entries  = 128;
       clear_counters();
       for (int channel = 0; channel < CHANNELS; channel++) begin
         spare_base[channel]   = '0;
@@ -318,6 +320,7 @@ package wpq_ref_model_pkg;
     function logic [31:0] register_value(logic [11:0] address, logic [31:0] scratch);
       int channel;
       if (address == 12'h000) return ID_VALUE;
+      if (address == 12'h004) return {8'd8, 8'd16, 8'd16, match_entries[7:0]};
       if (address == 12'h008) return scratch;
       if (!counters_exact) return 'x;
       if (address == 12'h010) return writes_accepted;

@@ -747,6 +747,7 @@ module wpq_tb;
     read_register(12'h004, value);
     match_entries    = value[7:0] == 0 ? 256 : value[7:0];
     match_entries_limit = match_entries;
+    scoreboard.model.match_entries = match_entries;
     remap_entries    = value[15:8];
     read_trackers    = value[23:16];
     response_credits = value[31:24];
@@ -1426,6 +1427,7 @@ module wpq_tb;
       scoreboard.fail("reg", $sformatf("unmapped 3FC reads %h", value));
     end
     check_register(12'h104, "SPARE_LIMIT0");
+    check_read_only();
 
     // resets at each phase of the handshake, with host traffic running
     for (int phase = 0; phase < 3; phase++) begin
@@ -1455,10 +1457,60 @@ module wpq_tb;
         core_reset_pulse(30.0);
       end
     join
+    check_reset_values();
     reload_spares();
     random_traffic(100, 8, 40, 32'h0000_5100);
     wait_drained(20000.0);
     check_counters();
+    check_read_only();
+  endtask
+
+  // Writes to read-only registers are ignored
+  task automatic check_read_only();
+    logic [11:0] addresses[$];
+    logic [31:0] value_read;
+    logic [31:0] value_again;
+    int          index;
+    addresses = '{12'h000, 12'h004, 12'h010, 12'h014, 12'h018};
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int offset = 8; offset < 32; offset += 4) begin
+        addresses.push_back(channel_register(channel, offset[5:0]));
+      end
+    end
+    index = 0;
+    while (index < addresses.size()) begin
+      read_register(addresses[index], value_read);
+      write_register(addresses[index], ~value_read);
+      read_register(addresses[index], value_again);
+      if (value_again !== value_read) begin
+        scoreboard.fail("reg", $sformatf("read-only register %h changed from %h to %h on a write", addresses[index], value_read, value_again));
+      end
+      index++;
+    end
+  endtask
+
+  // Registers after a core reset, before the host loads the spares
+  task automatic check_reset_values();
+    logic [31:0] value;
+    int          channel;
+    channel = 0;
+    while (channel < channel_count) begin
+      read_register(channel_register(channel, 6'h00), value);
+      if (value !== 32'h0) begin
+        scoreboard.fail("reg", $sformatf("SPARE_NEXT%0d %h after a core reset, expected 0", channel, value));
+      end
+      read_register(channel_register(channel, 6'h04), value);
+      if (value !== 32'h0) begin
+        scoreboard.fail("reg", $sformatf("SPARE_LIMIT%0d %h after a core reset, expected 0", channel, value));
+      end
+      read_register(channel_register(channel, 6'h08), value);
+      if (value !== 32'h0000_0002) begin
+        scoreboard.fail("reg", $sformatf("CHANNEL_STATUS%0d %h after a core reset, expected 00000002", channel, value));
+      end
+      channel++;
+    end
+    check_register(12'h004, "PARAMS after a core reset");
+    check_register(12'h010, "WRITES_ACCEPTED after a core reset");
   endtask
 
   // ------------------------------------------------------------------------
