@@ -24,8 +24,8 @@ module wpq_tb;
   logic    mclk[4];
 
   initial begin
-    core_period = 0.952;
-    if ($value$plusargs("period_ns=%f", core_period)) begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.952;
     end
     mclk_period   = 1.25;
     mclk_phase[0] = 0.000;
@@ -745,13 +745,13 @@ module wpq_tb;
     logic [31:0] value;
     check_register(12'h000, "ID");
     read_register(12'h004, value);
-    match_entries    = value[7:0] == 0 ? 256 : value[7:0];
-    match_entries_limit = match_entries;
-    scoreboard.model.match_entries = match_entries;
+    match_entries    = value[7:0];
     remap_entries    = value[15:8];
     read_trackers    = value[23:16];
     response_credits = value[31:24];
-    if (match_entries < 32 || match_entries > 160 || remap_entries != 16 || read_trackers != 16 || response_credits != 8 || value[7:0] == 8'd0) begin
+    match_entries_limit            = match_entries;
+    scoreboard.model.match_entries = match_entries;
+    if ($isunknown(value) || match_entries < 32 || match_entries > 160 || remap_entries != 16 || read_trackers != 16 || response_credits != 8) begin
       scoreboard.fail("reg", $sformatf("PARAMS %h: match entries %0d, remap entries %0d, read trackers %0d, response credits %0d", value, match_entries, remap_entries, read_trackers, response_credits));
     end
     for (int channel = 0; channel < 4; channel++) begin
@@ -781,7 +781,7 @@ module wpq_tb;
         index++;
       end
       read_register(channel_register(channel, 6'h08), value);
-      if (value[15:8] != 0 || value[0] != 1'b1 || value[1] != scoreboard.model.spares_exhausted(channel)) begin
+      if (value[15:8] !== 8'd0 || value[0] !== 1'b1 || value[1] !== scoreboard.model.spares_exhausted(channel)) begin
         scoreboard.fail("reg", $sformatf("CHANNEL_STATUS%0d %h after drain: queue level %0d, loaded %b, exhausted %b (expected 0, 1, %b)", channel, value, value[15:8], value[0], value[1], scoreboard.model.spares_exhausted(channel)));
       end
       channel++;
@@ -878,12 +878,6 @@ module wpq_tb;
       write_line(0, 32'h0000_2000 + index);
     end
     wait_drained(20000.0);
-
-    if ($test$plusargs("verbose")) begin
-      foreach (phy0.line_times[index]) begin
-        $display("line %0d at %0.3f ns", index, phy0.line_times[index]);
-      end
-    end
 
     // the first lines leave before the queue has filled
     first = 8;
