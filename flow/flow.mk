@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : channel partition stages, synthesis to placement
+# flow.mk : channel partition stages, synthesis to views
 # ============================================================================
 
 # ============================================================================
@@ -57,7 +57,13 @@ CHANNEL_SDC     := constraints/wpq_channel.func.sdc constraints/wpq_channel.shif
 CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
 CHANNEL_MACROS  := fakeregfile_64x64
-CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png
+CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png \
+                   $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef
+CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
+                   $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
+
+# Stage whose database the views are written from
+CHANNEL_VIEW_STAGE ?= place
 
 $(CHANNEL_LAYOUT): export DESIGN_NAME     = wpq_channel
 $(CHANNEL_LAYOUT): export RESULTS_DIR     = $(CHANNEL_DIR)
@@ -70,11 +76,15 @@ $(CHANNEL_LAYOUT): export ADDITIONAL_LEFS = $(foreach m,$(CHANNEL_MACROS),$(PLAT
 $(CHANNEL_LAYOUT): export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 $(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 
-.PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place
+# Pinned, also where a top target asks for the views, so that runs repeat
+$(CHANNEL_LAYOUT): THREADS               := 8
+
+.PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place wpq_channel-views
 wpq_channel-synth:     $(CHANNEL_NETLIST)
 wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
 wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
 wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
+wpq_channel-views:     $(CHANNEL_VIEWS)
 
 # ============================================================================
 # wpq_channel stages
@@ -100,6 +110,29 @@ $(CHANNEL_DIR)/keys/place.key: $(CHANNEL_DIR)/pdn/wpq_channel.odb FORCE
 $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.def &: $(CHANNEL_DIR)/keys/place.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/place.tcl,$(@D)/place.log)
+
+# ============================================================================
+# wpq_channel views
+# ============================================================================
+
+# Each corner's view is written in a session of its own with only that
+# corner's Liberty loaded, or every view would take the slow clock-to-output.
+# The abstract comes with the slow view.
+channel_view_libs = $(call kit_libs,$(1)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+
+$(CHANNEL_DIR)/keys/views.key: $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/wpq_channel.odb FORCE
+	$(call content_key,$< $(wildcard $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/*.spef) $(CHANNEL_SDC) \
+	    $(CHANNEL_SETUP) $(CHANNEL_FLOW)/views.tcl,$(CHANNEL_VIEW_STAGE) $(KIT_VT))
+
+$(CHANNEL_DIR)/views/wpq_channel.lef $(CHANNEL_DIR)/views/wpq_channel_SS.lib &: $(CHANNEL_DIR)/keys/views.key
+	@mkdir -p $(@D)
+	LIB_FILES='$(call channel_view_libs,SS)' VIEW_STAGE=$(CHANNEL_VIEW_STAGE) VIEW_CORNER=SS \
+	    $(call layout_step,$(CHANNEL_FLOW)/views.tcl,$(@D)/views_SS.log)
+
+$(CHANNEL_DIR)/views/wpq_channel_%.lib: $(CHANNEL_DIR)/keys/views.key
+	@mkdir -p $(@D)
+	LIB_FILES='$(call channel_view_libs,$*)' VIEW_STAGE=$(CHANNEL_VIEW_STAGE) VIEW_CORNER=$* \
+	    $(call layout_step,$(CHANNEL_FLOW)/views.tcl,$(@D)/views_$*.log)
 
 # ============================================================================
 # Pictures
