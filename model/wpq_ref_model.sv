@@ -134,7 +134,6 @@ package wpq_ref_model_pkg;
     logic [31:0]  media_address;
     logic [31:0]  chain_start;
     bit           chain_active;
-    bit           chain_reported;
     bit           unknown;
     bit           has_value;
     bit           value_undefined;
@@ -199,7 +198,6 @@ package wpq_ref_model_pkg;
     int unsigned      ecc_corrected[CHANNELS];
     int unsigned      ecc_uncorrectable[CHANNELS];
     int unsigned      remaps[CHANNELS];
-    bit               counters_exact;
     int               match_entries;
 
     // remap reports that the media outcome makes due, per channel
@@ -212,7 +210,6 @@ package wpq_ref_model_pkg;
 
     function new();
       epoch          = 0;
-      counters_exact = 1;
       match_entries  = 128;
       clear_counters();
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -322,7 +319,6 @@ package wpq_ref_model_pkg;
       if (address == 12'h000) return ID_VALUE;
       if (address == 12'h004) return {8'd8, 8'd16, 8'd16, match_entries[7:0]};
       if (address == 12'h008) return scratch;
-      if (!counters_exact) return 'x;
       if (address == 12'h010) return writes_accepted;
       if (address == 12'h014) return reads_accepted;
       if (address >= 12'h100 && address < 12'h200) begin
@@ -588,7 +584,6 @@ package wpq_ref_model_pkg;
         write_fails[channel]++;
         if (!line.chain_active) begin
           line.chain_active   = 1;
-          line.chain_reported = 0;
           line.chain_start    = address;
         end
         return "";

@@ -43,13 +43,11 @@ module wpq_host_driver (
   longint      last_write_cycle;
   int unsigned writes_accepted;
   int unsigned reads_accepted;
-  int unsigned write_serial_last;
-  realtime     last_read_time;
   int          accepted_read_ids[$];
   int          last_read_id;
   longint      last_read_cycle;
 
-  bit trace;
+  bit          trace;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -64,8 +62,6 @@ module wpq_host_driver (
     last_write_cycle  = -1;
     writes_accepted   = 0;
     reads_accepted    = 0;
-    write_serial_last = 0;
-    last_read_time    = 0;
     last_read_id      = -1;
     last_read_cycle   = -1;
     host_req_valid    = 1'b0;
@@ -168,7 +164,7 @@ module wpq_host_driver (
         beat = 1;
       end else begin
         if (current.write) begin
-          write_serial_last = scoreboard.write_accepted(current.line, current.data);
+          void'(scoreboard.write_accepted(current.line, current.data));
           writes_accepted++;
           if (first_write_cycle < 0) begin
             first_write_cycle = cycle;
@@ -177,7 +173,6 @@ module wpq_host_driver (
         end else begin
           scoreboard.read_accepted(current.line, host_req_id);
           reads_accepted++;
-          last_read_time  = $realtime;
           accepted_read_ids.push_back(host_req_id);
           last_read_id    = host_req_id;
           last_read_cycle = cycle;

@@ -65,11 +65,9 @@ module wpq_phy_model (
   int          tx_beat_count;
   line_data_t  tx_lines[$];
 
-  int unsigned lines_received;
   int unsigned answers;
   logic [31:0] last_answer_address;
   realtime     line_times[$];
-  int unsigned reads_received;
   int unsigned rx_beat_index;
 
   string       name;
@@ -82,7 +80,7 @@ module wpq_phy_model (
   int          presented_response;
   bit          presented_beat;
 
-  bit trace;
+  bit          trace;
 
   initial begin
     name  = "";
@@ -101,8 +99,6 @@ module wpq_phy_model (
     tx_beat_count  = 0;
     cycle          = 0;
     rx_beat_index  = 0;
-    lines_received = 0;
-    reads_received = 0;
     answers        = 0;
     last_answer_address = '0;
     command_ready_seen = 2'b00;
@@ -174,7 +170,6 @@ module wpq_phy_model (
       awaiting_data.push_back(handle);
       match_lines();
     end else begin
-      reads_received++;
       command.due = cycle + latency(config_handle.read_latency_min, config_handle.read_latency_max);
       commands[handle] = command;
       scheduled.push_back(handle);
@@ -245,7 +240,6 @@ module wpq_phy_model (
         $display("%0.3f ns trace %s line of serial %0d", $realtime, name, write_serial(line));
       end
       tx_beat_count = 0;
-      lines_received++;
       match_lines();
     end
   endfunction

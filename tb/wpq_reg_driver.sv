@@ -29,16 +29,11 @@ module wpq_reg_driver (
   int unsigned submitted;
   int unsigned completed;
   logic [31:0] results[int unsigned];
-  bit          aborted_tickets[int unsigned];
 
-  int unsigned accesses;
-  bit          aborted;
   longint      timeout_cycles;
   logic [31:0] ack_data;
 
   initial begin
-    accesses       = 0;
-    aborted        = 0;
     timeout_cycles = 4000;
     ack_data       = '0;
     reg_req        = 1'b0;
@@ -69,7 +64,6 @@ module wpq_reg_driver (
       request = requests.pop_front();
       access(request.write, request.address, request.data, read_data);
       results[completed]         = read_data;
-      aborted_tickets[completed] = aborted;
       completed++;
     end
   end
@@ -82,10 +76,9 @@ module wpq_reg_driver (
     return wpq_tb_pkg::core_resets == 0 || $realtime - wpq_tb_pkg::core_reset_release_time > span;
   endfunction
 
-  // One access. A cfg reset during it abandons the access and sets aborted.
+  // One access. A cfg reset during it abandons the access.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
     longint waited;
-    aborted   = 0;
     read_data = 'x;
     @(posedge cfg_clk);
     while (!cfg_rst_n) begin
@@ -106,7 +99,6 @@ module wpq_reg_driver (
         scoreboard.fail("reg", $sformatf("no acknowledge within 8 cfg_clk cycles for %s of %h", write ? "write" : "read", address));
       end
       if (!cfg_rst_n) begin
-        aborted = 1;
         reg_req <= 1'b0;
         return;
       end
@@ -118,7 +110,6 @@ module wpq_reg_driver (
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
     reg_req <= 1'b0;
-    accesses++;
 
     // ack falls within 8 cycles of the first edge that samples req low
     waited = 0;

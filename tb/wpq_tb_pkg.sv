@@ -99,12 +99,10 @@ package wpq_tb_pkg;
 
     // write failures
     bit           fail_once[logic [31:0]];
-    bit           fail_always[logic [31:0]];
     int           fail_write_number[logic [31:0]];
     int           writes_seen[logic [31:0]];
     bit           fail_first_spare_write;
     int           spare_failures_left;
-    bit           fail_every_spare_write;
     logic [31:0]  spare_low;
     logic [31:0]  spare_high;
     bit           spare_written[logic [31:0]];
@@ -126,7 +124,6 @@ package wpq_tb_pkg;
       hold_reads            = 1;
       fail_first_spare_write = 0;
       spare_failures_left   = -1;
-      fail_every_spare_write = 0;
       spare_low             = '1;
       spare_high            = '1;
       read_inject_beat      = 0;
@@ -136,9 +133,6 @@ package wpq_tb_pkg;
     function bit write_fails(logic [31:0] address);
       bit in_spares;
       writes_seen[address] = writes_seen.exists(address) ? writes_seen[address] + 1 : 1;
-      if (fail_always.exists(address)) begin
-        return 1;
-      end
       if (fail_write_number.exists(address) && fail_write_number[address] == writes_seen[address]) begin
         return 1;
       end
@@ -147,9 +141,6 @@ package wpq_tb_pkg;
         return 1;
       end
       in_spares = address >= spare_low && address < spare_high;
-      if (in_spares && fail_every_spare_write) begin
-        return 1;
-      end
       if (in_spares && fail_first_spare_write && !spare_written.exists(address) && spare_failures_left != 0) begin
         spare_written[address] = 1;
         if (spare_failures_left > 0) begin
