@@ -1148,6 +1148,8 @@ module wpq_tb;
 
   task automatic test_response_backpressure();
     logic [31:0] miss_address;
+    logic [31:0] hits_before;
+    logic [31:0] hits_after;
 
     // 32 lines queued, kept there by a long write latency
     for (int channel = 0; channel < 4; channel++) begin
@@ -1161,6 +1163,8 @@ module wpq_tb;
     end
     wait_host_idle();
     core_cycles(40);
+    check_queue_levels(8);
+    read_register(12'h018, hits_before);
 
     // 32 back-to-back hits, host_rsp_ready high
     host.accepted_read_ids.delete();
@@ -1180,6 +1184,10 @@ module wpq_tb;
     response.hold_low = 0;
     wait_reads_answered(5000.0);
     check_hit_order("hits with host_rsp_ready low for 40 cycles");
+    read_register(12'h018, hits_after);
+    if (hits_after !== hits_before + 64) begin
+      scoreboard.fail("reg", $sformatf("READ_HITS went from %0d to %0d over 64 hits", hits_before, hits_after));
+    end
 
     // a hit that lands on a media read's second beat: the gap is swept
     for (int gap = 0; gap < 48; gap++) begin
@@ -1208,6 +1216,20 @@ module wpq_tb;
     end
     wait_drained(20000.0);
     check_counters();
+  endtask
+
+  // Queued writes of every channel as CHANNEL_STATUS gives them
+  task automatic check_queue_levels(int expected);
+    logic [31:0] value;
+    int          channel;
+    channel = 0;
+    while (channel < channel_count) begin
+      read_register(channel_register(channel, 6'h08), value);
+      if (value[15:8] !== expected[7:0]) begin
+        scoreboard.fail("reg", $sformatf("CHANNEL_STATUS%0d %h: queue level %0d, expected %0d", channel, value, value[15:8], expected));
+      end
+      channel++;
+    end
   endtask
 
   // Hits leave in acceptance order
@@ -1660,6 +1682,7 @@ module wpq_tb;
     while (phy0.outstanding(1) < per_channel && $realtime - start < 10000.0) begin
       @(posedge core_clk);
     end
+    check_queue_levels(per_channel);
 
     for (int offset = 0; offset < 40; offset++) begin
       answers = phy0.answers;
