@@ -1263,7 +1263,7 @@ module wpq_tb;
     wait_drained(20000.0);
 
     // 16 reads and 16 writes outstanding at PHY 0, traffic elsewhere
-    set_latencies(150, 200, 150, 200);
+    set_latencies(180, 200, 260, 280);
     cut = fresh_address();
     for (int index = 0; index < 16; index++) begin
       read_line(0, fresh_address());
@@ -1271,7 +1271,7 @@ module wpq_tb;
     end
     write_line(0, cut);
     random_traffic(60, 8, 40, 32'h0000_6100);
-    wait_phy_outstanding(0, 12, 12, 3000.0);
+    wait_phy_outstanding(0, 16, 16, 3000.0);
 
     // cut a line on phyN_tx_ when asked
     if (mid_line) begin
@@ -1320,13 +1320,13 @@ module wpq_tb;
     wait_drained(20000.0);
 
     // 16 reads and 16 writes outstanding at the PHY, both FIFOs backed up
-    set_latencies(120, 200, 40, 120);
+    set_latencies(180, 200, 260, 280);
     for (int index = 0; index < 16; index++) begin
       read_line(channel, fresh_address());
       write_line(channel, 32'h0000_7000 + index);
     end
     random_traffic(60, 8, 40, 32'h0000_7100);
-    wait_phy_outstanding(channel, 10, 4, 3000.0);
+    wait_phy_outstanding(channel, 16, 16, 3000.0);
     phy_config[channel].data_ready_percent = 30;
     response.ready_percent = 20;
     core_cycles(50);
