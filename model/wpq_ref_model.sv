@@ -121,7 +121,7 @@ package wpq_ref_model_pkg;
     logic [31:0]  last_address;
     bit           last_failed;
     bit           cancelled;
-    realtime      completed_time;
+    realtime      answered_time;
     bit           repeat_allowed;
   endclass
 
@@ -503,14 +503,13 @@ package wpq_ref_model_pkg;
       end
       // A completion still inside the channel when mclkN_rst_n falls is lost
       // with the channel's state, so the write is issued once more.
-      if (record.state == WRITE_DONE && mclk_resets_seen[channel] > 0 && mclk_reset_time[channel] > record.completed_time
-          && mclk_reset_time[channel] - record.completed_time < REPEAT_WINDOW && address == record.last_address) begin
+      if (record.state == WRITE_DONE && address == record.last_address && answer_cut_by_mclk_reset(channel, record)) begin
         record.repeat_allowed = 1;
         record.in_flight      = 1;
         return "";
       end
       if (record.state != WRITE_QUEUED) begin
-        return $sformatf("write serial %0d of line %h issued again to %h after it was %s at %0.3f ns", serial, record.host_line, address, record.state.name(), record.completed_time);
+        return $sformatf("write serial %0d of line %h issued again to %h after it was %s at %0.3f ns", serial, record.host_line, address, record.state.name(), record.answered_time);
       end
       if (line.in_flight >= 0 && line.in_flight != serial) begin
         return $sformatf("write serial %0d of line %h issued to %h while serial %0d of the same line is in flight at %h", serial, record.host_line, address, line.in_flight, writes[line.in_flight].last_address);
@@ -534,6 +533,16 @@ package wpq_ref_model_pkg;
           return $sformatf("write serial %0d of line %h reissued after an mclk reset to %h, first sent to %h", serial, record.host_line, address, record.last_address);
         end
         record.cancelled = 0;
+      end else if (record.last_failed && address == record.last_address && answer_cut_by_mclk_reset(channel, record)) begin
+        // the channel never saw the failure, so nothing of it stands
+        record.last_failed = 0;
+        record.failures--;
+        if (record.epoch == epoch) begin
+          write_fails[channel]--;
+        end
+        if (line.chain_active && line.chain_start == address && record.failures == 0) begin
+          line.chain_active = 0;
+        end
       end else if (record.last_failed) begin
         if (address == record.last_address) begin
           return $sformatf("write serial %0d of line %h reissued to the address %h where it failed", serial, record.host_line, address);
@@ -558,6 +567,13 @@ package wpq_ref_model_pkg;
       return "";
     endfunction
 
+    // The last answer of the write reached the PHY pins shortly before an
+    // mclk reset of its channel, which may have lost it inside the channel
+    function bit answer_cut_by_mclk_reset(int channel, wpq_write_record record);
+      return mclk_resets_seen[channel] > 0 && mclk_reset_time[channel] > record.answered_time
+             && mclk_reset_time[channel] - record.answered_time < REPEAT_WINDOW;
+    endfunction
+
     // The PHY answered a write (accepted on the response lane)
     function string media_write_answered(int channel, logic [31:0] address, line_data_t data, bit failed);
       int              serial;
@@ -577,7 +593,8 @@ package wpq_ref_model_pkg;
 
       if (failed) begin
         record.failures++;
-        record.last_failed = 1;
+        record.last_failed    = 1;
+        record.answered_time = $realtime;
         if (record.epoch != epoch) begin
           return "";
         end
@@ -590,13 +607,16 @@ package wpq_ref_model_pkg;
       end
 
       record.last_failed = 0;
+      record.answered_time = $realtime;
       if (record.repeat_allowed) begin
         record.repeat_allowed = 0;
         media[key(channel, address)] = data;
+        if (record.epoch == epoch) begin
+          writes_done[channel]++;
+        end
         return "";
       end
       record.completions++;
-      record.completed_time = $realtime;
       media[key(channel, address)] = data;
       if (record.completions > 1) begin
         return $sformatf("write serial %0d of line %h reached the media %0d times", serial, record.host_line, record.completions);
