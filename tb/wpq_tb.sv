@@ -1312,7 +1312,10 @@ module wpq_tb;
   // mclk_reset: each mclk reset alone in mid-traffic (LE-1, LE-3, case 6)
   // ------------------------------------------------------------------------
 
-  task automatic mclk_reset_round(int channel, realtime width, bit overlap_core);
+  // Each round writes lines of its own, so that a line remapped in one round
+  // is not addressed again. With failures on, some writes fail at their first
+  // media write and some at their second, which is the one after the reset.
+  task automatic mclk_reset_round(int channel, realtime width, bit overlap_core, bit failures, logic [31:0] base);
     logic [31:0] known;
 
     known = fresh_address();
@@ -1322,8 +1325,14 @@ module wpq_tb;
     // 16 reads and 16 writes outstanding at the PHY, both FIFOs backed up
     set_latencies(180, 200, 260, 280);
     for (int index = 0; index < 16; index++) begin
+      if (failures && index % 4 == 0) begin
+        phy_config[channel].fail_once[base + index] = 1;
+      end
+      if (failures && index % 4 == 2) begin
+        phy_config[channel].fail_write_number[base + index] = 2;
+      end
       read_line(channel, fresh_address());
-      write_line(channel, 32'h0000_7000 + index);
+      write_line(channel, base + index);
     end
     random_traffic(60, 8, 40, 32'h0000_7100);
     wait_phy_outstanding(channel, 16, 16, 3000.0);
@@ -1383,13 +1392,13 @@ module wpq_tb;
   // The release phase moves by 50 ps from round to round
   task automatic test_mclk_reset();
     for (int round = 0; round < 8; round++) begin
-      mclk_reset_round(round % 4, 23.0 + 0.05 * round, 0);
+      mclk_reset_round(round % 4, 23.0 + 0.05 * round, 0, round >= 4, 32'h0000_7000 + round * 32'h20);
     end
     for (int channel = 0; channel < 4; channel++) begin
       mclk_reset_rx_empty(channel);
     end
     check_counters();
-    mclk_reset_round(2, 41.7, 1);
+    mclk_reset_round(2, 41.7, 1, 0, 32'h0000_7400);
     check_counters();
   endtask
 
