@@ -79,11 +79,13 @@ $(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 # Pinned, also where a top target asks for the views, so that runs repeat
 $(CHANNEL_LAYOUT): THREADS               := 8
 
-.PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place wpq_channel-views
+.PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place wpq_channel-cts \
+        wpq_channel-views
 wpq_channel-synth:     $(CHANNEL_NETLIST)
 wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
 wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
 wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
+wpq_channel-cts:       $(CHANNEL_DIR)/cts/wpq_channel.odb
 wpq_channel-views:     $(CHANNEL_VIEWS)
 
 # ============================================================================
@@ -110,6 +112,13 @@ $(CHANNEL_DIR)/keys/place.key: $(CHANNEL_DIR)/pdn/wpq_channel.odb FORCE
 $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.def &: $(CHANNEL_DIR)/keys/place.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/place.tcl,$(@D)/place.log)
+
+$(CHANNEL_DIR)/keys/cts.key: $(CHANNEL_DIR)/place/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/cts.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/cts/wpq_channel.odb $(CHANNEL_DIR)/cts/wpq_channel.def &: $(CHANNEL_DIR)/keys/cts.key
+	@mkdir -p $(@D)
+	$(call layout_step,$(CHANNEL_FLOW)/cts.tcl,$(@D)/cts.log)
 
 # ============================================================================
 # wpq_channel views

@@ -6,13 +6,25 @@
 #   Reads the technology, cell and macro LEFs and the Liberty files that the
 #   make rules name in TECH_LEF, SC_LEF, ADDITIONAL_LEFS and LIB_FILES, the
 #   platform's wire values, and bars the cells of DONT_USE_CELLS from repair.
+#   Where FAST_LIB_FILES is set and not empty, the session gets two corners,
+#   slow (LIB_FILES) and fast (FAST_LIB_FILES).
 proc read_kit {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         read_lef $lef
     }
-    foreach liberty $::env(LIB_FILES) {
-        read_liberty $liberty
+    if {[info exists ::env(FAST_LIB_FILES)] && [llength $::env(FAST_LIB_FILES)]} {
+        define_corners slow fast
+        foreach liberty $::env(LIB_FILES) {
+            read_liberty -corner slow $liberty
+        }
+        foreach liberty $::env(FAST_LIB_FILES) {
+            read_liberty -corner fast $liberty
+        }
+    } else {
+        foreach liberty $::env(LIB_FILES) {
+            read_liberty $liberty
+        }
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
@@ -254,4 +266,126 @@ proc stitch_scan_chains {chains {band 2.7}} {
         }
     }
     return $lengths
+}
+
+# is_repeater master
+#   True for buffers and inverters: one signal input and one signal output.
+proc is_repeater {master} {
+    set inputs 0
+    set outputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        switch [$term getIoType] {
+            INPUT  { incr inputs }
+            OUTPUT { incr outputs }
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
+}
+
+# detach_clock_pins master pins
+#   Disconnects the named clock pins of every instance of master from their
+#   nets, so that the tree builder leaves them out. Returns a list of pairs
+#   of the pin (dbITerm) and the net it was on, for hang_above_leaves.
+proc detach_clock_pins {master pins} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        foreach name $pins {
+            set pin [$inst findITerm $name]
+            set net [$pin getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            $pin disconnect
+            lappend detached [list $pin $net]
+        }
+    }
+    return $detached
+}
+
+# tree_leaves net
+#   Repeaters of the clock tree below net whose output drives at least one
+#   cell other than a repeater, found by walking down through repeaters.
+proc tree_leaves {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {![is_repeater [$inst getMaster]]} {
+                continue
+            }
+            set output ""
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal]} {
+                    set output [$out getNet]
+                }
+            }
+            if {$output eq "" || $output eq "NULL"} {
+                continue
+            }
+            set drives_sink 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && ![is_repeater [[$load getInst] getMaster]]} {
+                    set drives_sink 1
+                }
+            }
+            if {$drives_sink} {
+                lappend leaves $inst
+            }
+            lappend pending $output
+        }
+    }
+    return $leaves
+}
+
+# hang_above_leaves detached
+#   Connects each pin of detached (pairs from detach_clock_pins) to the input
+#   net of the nearest leaf repeater of the tree that its old net now roots,
+#   so that the pin is clocked one stage ahead of the registers near it.
+#   Returns the pins and leaves chosen.
+proc hang_above_leaves {detached} {
+    set chosen {}
+    set leaves_of {}
+    foreach pair $detached {
+        lassign $pair pin root
+        set key [$root getName]
+        if {![dict exists $leaves_of $key]} {
+            dict set leaves_of $key [tree_leaves $root]
+        }
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best 1e30
+        foreach leaf [dict get $leaves_of $key] {
+            lassign [$leaf getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        if {$nearest eq ""} {
+            $pin connect $root
+            lappend chosen "[[$pin getInst] getName]/[[$pin getMTerm] getName] $key"
+            continue
+        }
+        foreach term [$nearest getITerms] {
+            if {[$term isInputSignal]} {
+                $pin connect [$term getNet]
+            }
+        }
+        lappend chosen "[[$pin getInst] getName]/[[$pin getMTerm] getName] [$nearest getName]"
+    }
+    return $chosen
 }

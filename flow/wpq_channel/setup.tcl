@@ -65,3 +65,16 @@ set scan_chains {
 
 set place_density      0.60
 set routing_layers     M2-M6
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+set clock_layers       M4-M6
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx24_ASAP7_75t_L
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew     60
+set macro_clock_pins   {wclk rclk}
+set divider_buffer     u_divider.u_clock_buffer
+set divider_cells      {INVx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,0 +1,78 @@
+# ============================================================================
+# cts.tcl : clock trees, FIFO clock pins above the leaves, setup repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage place
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# Clock nets are routed on M5, which has a third of the resistance that the
+# platform's clock wire value assumes.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# The divided clock passes the divider register, its inverter and buffer and
+# the scan mux before its own tree, and the mclk tree is delayed to match it.
+# The inverter and buffer are sized up, and the register's output and the
+# mclk port net are kept out of the tree, where a buffer only adds delay.
+set block [ord::get_db_block]
+set buffer [$block findInst $divider_buffer]
+set inverter [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+set divider_output [[[$inverter findITerm A] getNet] getName]
+replace_cell [$inverter getName] [lindex $divider_cells 0]
+replace_cell [$buffer getName] [lindex $divider_cells 1]
+set_cts_config -skip_nets [list $divider_output [[[$block findBTerm mclk] getNet] getName]]
+
+# The FIFO macros' clock pins leave their nets while the trees are built, or
+# the tree builder gives them a macro tree of their own, clocked well before
+# the registers that drive their inputs.
+set detached [detach_clock_pins $macro_master $macro_clock_pins]
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew
+
+# ============================================================================
+# FIFO macro clock pins
+# ============================================================================
+
+# Each pin joins the input net of the nearest leaf buffer of its own clock,
+# one stage above the registers, so that the macro is clocked 30 to 50 ps
+# ahead of the registers that drive it. That covers most of its 50 ps hold.
+foreach line [hang_above_leaves $detached] {
+    puts "clock pin above leaf: $line"
+}
+
+# ============================================================================
+# Repair with the built trees
+# ============================================================================
+
+# Port budgets now count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set reports [file join $::env(RESULTS_DIR) cts]
+file mkdir $reports
+estimate_parasitics -placement
+report_clock_latency > [file join $reports latency.txt]
+report_clock_skew > [file join $reports skew.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > [file join $reports timing.txt]
+
+save_stage cts -def
+report_stage cts $clocks
