@@ -9,7 +9,7 @@ package wpq_pkg;
   // ==========================================================================
 
   // Sizing parameter: match entries per channel, accepted range 32 to 160
-  localparam int MATCH_ENTRIES     = 128;
+  localparam int MATCH_ENTRIES     = 79;
   localparam int ENTRY_BITS        = 8;
 
   localparam int SLOTS             = 512;
