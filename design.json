@@ -116,7 +116,15 @@
     "plusargs": [
       "+test=workload",
       "+test=drain",
-      "+test=hit_latency"
+      "+test=hit_latency",
+      "+test=read_write_order",
+      "+test=response_backpressure",
+      "+test=retry_remap",
+      "+test=spare_exhausted",
+      "+test=core_reset",
+      "+test=mclk_reset",
+      "+test=register_port",
+      "+test=media_errors"
     ],
     "timescale": "1ns/1ps"
   },
