@@ -16,13 +16,14 @@ uncertainties. The core is sized from the synthesized cell area with a growth al
    ============================================ ============================== ==============================
    Synthesized cells                            75,780 (14,081 registers)      75,983 (14,076 registers)
    Core                                         135.16 x 162.27 um             135.16 x 162.27 um
-   Scan flops, chains                           14,050, 6 x 1,873 + 1,281 + 1,534  14,043
+   Scan flops                                   14,050                         14,043
    Placed instances                             86,409                         86,540
    Utilization                                  60.2%                          60.4%
    WNS / TNS core_clk                           +71.8 / 0 ps                   +62.7 / 0 ps
    WNS mclk / mclk_div2                         +444.1 / +317.5 ps             +466.6 / +368.2 ps
    ============================================ ============================== ==============================
 
+The chains of C1 hold 1,873 flops each on core_clk, 1,281 on mclk_div2 and 1,534 on mclk.
 Both runs meet the placed setup target (no worse than -48 ps on core_clk). The count is 33% over the
 65,000 instances that the plan estimates, so the sizing parameter was set from runs C3 to C6.
 

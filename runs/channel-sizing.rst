@@ -23,5 +23,5 @@ as run C2.
 
 A match entry costs about 470 placed instances. At 79 entries the partition lies 95 instances under the
 estimate, against 287 over it at 80, so MATCH_ENTRIES is 79 from commit 2d8f948 on. The 512 slots at the top are
-unchanged, so only the queue capacity per channel moves. Setup slack at placement does not depend on the size in
-this range, because the compare tree grows by one level only above 128 entries.
+unchanged, so only the queue capacity per channel moves. Setup slack at placement varies by
+12 ps across the range, with no trend in the size.
