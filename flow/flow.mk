@@ -62,6 +62,9 @@ CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.pn
 CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
                    $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
 
+# One corner's cell and macro Liberty; the macros have a typical view only
+channel_view_libs = $(call kit_libs,$(1)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+
 # Stage whose database the views are written from
 CHANNEL_VIEW_STAGE ?= place
 
@@ -75,17 +78,20 @@ $(CHANNEL_LAYOUT): export SC_LEF         := $(SC_LEF)
 $(CHANNEL_LAYOUT): export ADDITIONAL_LEFS = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 $(CHANNEL_LAYOUT): export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 $(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(CHANNEL_LAYOUT): export MODE_SDC        = func constraints/wpq_channel.func.sdc \
+                                            shift constraints/wpq_channel.shift.sdc
 
 # Pinned, also where a top target asks for the views, so that runs repeat
 $(CHANNEL_LAYOUT): THREADS               := 8
 
 .PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place wpq_channel-cts \
-        wpq_channel-views
+        wpq_channel-hold wpq_channel-views
 wpq_channel-synth:     $(CHANNEL_NETLIST)
 wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
 wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
 wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
 wpq_channel-cts:       $(CHANNEL_DIR)/cts/wpq_channel.odb
+wpq_channel-hold:      $(CHANNEL_DIR)/hold/wpq_channel.odb
 wpq_channel-views:     $(CHANNEL_VIEWS)
 
 # ============================================================================
@@ -120,6 +126,14 @@ $(CHANNEL_DIR)/cts/wpq_channel.odb $(CHANNEL_DIR)/cts/wpq_channel.def &: $(CHANN
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/cts.tcl,$(@D)/cts.log)
 
+# Hold is repaired with both corners loaded
+$(CHANNEL_DIR)/keys/hold.key: $(CHANNEL_DIR)/cts/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/hold.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/hold/wpq_channel.odb $(CHANNEL_DIR)/hold/wpq_channel.def &: $(CHANNEL_DIR)/keys/hold.key
+	@mkdir -p $(@D)
+	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/hold.tcl,$(@D)/hold.log)
+
 # ============================================================================
 # wpq_channel views
 # ============================================================================
@@ -127,7 +141,6 @@ $(CHANNEL_DIR)/cts/wpq_channel.odb $(CHANNEL_DIR)/cts/wpq_channel.def &: $(CHANN
 # Each corner's view is written in a session of its own with only that
 # corner's Liberty loaded, or every view would take the slow clock-to-output.
 # The abstract comes with the slow view.
-channel_view_libs = $(call kit_libs,$(1)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
 $(CHANNEL_DIR)/keys/views.key: $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/wpq_channel.odb FORCE
 	$(call content_key,$< $(wildcard $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/*.spef) $(CHANNEL_SDC) \

@@ -6,28 +6,30 @@
 #   Reads the technology, cell and macro LEFs and the Liberty files that the
 #   make rules name in TECH_LEF, SC_LEF, ADDITIONAL_LEFS and LIB_FILES, the
 #   platform's wire values, and bars the cells of DONT_USE_CELLS from repair.
-#   Where FAST_LIB_FILES is set and not empty, the session gets two corners,
-#   slow (LIB_FILES) and fast (FAST_LIB_FILES).
+#   FAST_LIB_FILES, where set, is read as well, for open_scenes.
 proc read_kit {} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
         read_lef $lef
     }
-    if {[info exists ::env(FAST_LIB_FILES)] && [llength $::env(FAST_LIB_FILES)]} {
-        define_corners slow fast
-        foreach liberty $::env(LIB_FILES) {
-            read_liberty -corner slow $liberty
-        }
-        foreach liberty $::env(FAST_LIB_FILES) {
-            read_liberty -corner fast $liberty
-        }
-    } else {
-        foreach liberty $::env(LIB_FILES) {
+    set read {}
+    foreach liberty [concat $::env(LIB_FILES) [kit_fast_libs]] {
+        if {$liberty ni $read} {
             read_liberty $liberty
+            lappend read $liberty
         }
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# kit_fast_libs
+#   The Liberty files of the fast corner, or none where FAST_LIB_FILES is unset.
+proc kit_fast_libs {} {
+    if {[info exists ::env(FAST_LIB_FILES)]} {
+        return $::env(FAST_LIB_FILES)
+    }
+    return {}
 }
 
 # stage_file stage suffix
@@ -44,6 +46,37 @@ proc open_stage {stage} {
     read_kit
     read_db [stage_file $stage odb]
     read_sdc $::env(SDC_FILE)
+}
+
+# open_scenes stage
+#   Reads the kit and the database that a stage wrote, and times it in every
+#   mode of MODE_SDC (pairs of a mode and its SDC file, the first being the
+#   main mode) at the slow and the fast corner, as scenes named MODE_slow and
+#   MODE_fast. The scenes are defined ahead of the constraints, so that port
+#   delays that count from the mean clock arrival see their own mode.
+proc open_scenes {stage} {
+    read_kit
+    read_db [stage_file $stage odb]
+    foreach {mode sdc} $::env(MODE_SDC) {
+        set_mode $mode
+    }
+    set ::scene_modes {}
+    foreach {mode sdc} $::env(MODE_SDC) {
+        define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
+        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+        dict set ::scene_modes ${mode}_slow $mode
+        dict set ::scene_modes ${mode}_fast $mode
+    }
+    foreach {mode sdc} $::env(MODE_SDC) {
+        read_sdc -mode $mode $sdc
+    }
+    set_mode [lindex $::env(MODE_SDC) 0]
+}
+
+# scene_names
+#   Scenes that open_scenes defined, in order.
+proc scene_names {} {
+    return [dict keys $::scene_modes]
 }
 
 # save_stage stage ?-def?
@@ -63,31 +96,38 @@ proc is_fill {master} {
     return [expr {[string match FILLER* $name] || [string match DECAP* $name]}]
 }
 
-# clock_slack clock
-#   Worst and total negative setup slack, in ps, of the paths that the clock
-#   captures, at registers, macros and output ports alike.
-proc clock_slack {clock} {
-    set worst [find_timing_paths -path_group $clock -group_path_count 1 -sort_by_slack]
+# clock_slack clock ?delay? ?scene?
+#   Worst and total negative slack, in ps, of the paths that the clock
+#   captures, at registers, macros and output ports alike: setup (max) or
+#   hold (min), in one scene or the worst of all.
+proc clock_slack {clock {delay max} {scene ""}} {
+    set where [expr {$scene eq "" ? {} : [list -scenes $scene]}]
+    set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1 \
+                   -sort_by_slack {*}$where]
     if {![llength $worst]} {
         return {1e30 0.0}
     }
     set total 0.0
-    foreach path [find_timing_paths -path_group $clock -group_path_count 1000000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0 {*}$where] {
         set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
     }
     return [list [sta::time_sta_ui [[lindex $worst 0] slack]] $total]
 }
 
-# report_stage stage clocks
+# report_stage stage clocks ?scenes?
 #   Writes setup WNS and TNS of each clock, the instance count without filler
 #   and decap, cell and macro area and the core utilization to
-#   STAGE/figures.txt, and prints them.
-proc report_stage {stage clocks} {
+#   STAGE/figures.txt, and prints them. With scenes (from open_scenes), setup
+#   and hold of each clock in each scene of its mode, the hold cells (HB
+#   masters, or repeaters that repair named hold*) and their area.
+proc report_stage {stage clocks {scenes {}}} {
     set block [ord::get_db_block]
     set count 0
     set cell_area 0.0
     set macro_area 0.0
+    set hold_count 0
+    set hold_area 0.0
     set units [expr {double([$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -101,16 +141,32 @@ proc report_stage {stage clocks} {
         } else {
             set cell_area [expr {$cell_area + $area}]
         }
+        if {[string match HB* [$master getName]]
+            || ([is_repeater $master] && [string match hold* [$inst getName]])} {
+            incr hold_count
+            set hold_area [expr {$hold_area + $area}]
+        }
     }
     set core [$block getCoreArea]
     set core_area [expr {[$core dx] * [$core dy] / $units / $units}]
 
     set lines {}
     lappend lines [format "%-22s %s" stage $stage]
-    foreach clock $clocks {
-        lassign [clock_slack $clock] worst total
-        lappend lines [format "%-22s %.1f ps" "wns_$clock" $worst]
-        lappend lines [format "%-22s %.1f ps" "tns_$clock" $total]
+    if {![llength $scenes]} {
+        foreach clock $clocks {
+            lassign [clock_slack $clock] worst total
+            lappend lines [format "%-22s %.1f ps" "wns_$clock" $worst]
+            lappend lines [format "%-22s %.1f ps" "tns_$clock" $total]
+        }
+    }
+    foreach scene $scenes {
+        set_mode [dict get $::scene_modes $scene]
+        foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+            foreach {delay name} {max setup min hold} {
+                lassign [clock_slack $clock $delay $scene] worst total
+                lappend lines [format "%-34s %9.1f ps %9.1f ps" "${name}_${scene}_$clock" $worst $total]
+            }
+        }
     }
     lappend lines [format "%-22s %d" instances $count]
     lappend lines [format "%-22s %.1f um2" cell_area $cell_area]
@@ -118,6 +174,12 @@ proc report_stage {stage clocks} {
     lappend lines [format "%-22s %.1f um2" core_area $core_area]
     lappend lines [format "%-22s %.1f %%" utilization \
         [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+    lappend lines [format "%-22s %d" hold_cells $hold_count]
+    lappend lines [format "%-22s %.1f um2 (%.2f %%)" hold_area $hold_area \
+        [expr {100.0 * $hold_area / $cell_area}]]
+    if {[llength $scenes]} {
+        set_mode [dict get $::scene_modes [lindex $scenes 0]]
+    }
 
     set path [file join $::env(RESULTS_DIR) $stage figures.txt]
     set channel [open $path w]

@@ -78,3 +78,12 @@ set clock_max_skew     60
 set macro_clock_pins   {wclk rclk}
 set divider_buffer     u_divider.u_clock_buffer
 set divider_cells      {INVx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Delay cells that the *xp* pattern bars, freed for hold repair alone
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                        HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin        10
