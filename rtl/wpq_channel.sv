@@ -184,11 +184,9 @@ module wpq_channel
     fifo_reset_core <= fifo_reset_core_next;
   end
 
-  // The media reset clears this synchronizer, so that a request always
-  // starts from an acknowledge of 0, at power-up too.
   wpq_sync u_done_sync (
     .clock    (core_clk),
-    .reset_n  (media_reset_n),
+    .reset_n  (1'b1),
     .data_in  (core_reset_done_media),
     .data_out (core_reset_done)
   );
