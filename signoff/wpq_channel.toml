@@ -30,6 +30,11 @@ sdc  = ["constraints/wpq_channel.shift.sdc"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# The partition is judged by the top's bench, which also builds the line store
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
 # ============================================================================
 # Scan
 # ============================================================================
