@@ -225,7 +225,7 @@ module wpq_phy_model (
     if (tx_first != (tx_beat_count % 2 == 0)) begin
       scoreboard.fail(name, $sformatf("tx beat %0d of a line has first = %b", tx_beat_count, tx_first));
     end
-    if (secded_syndrome(tx_data) != 8'h00) begin
+    if (secded_syndrome(tx_data) !== 8'h00) begin
       scoreboard.fail(name, $sformatf("tx beat %0d has check bits %h, data %h needs %h", tx_beat_count, tx_data[71:64], tx_data[63:0], secded_check(tx_data[63:0])));
     end
     tx_line[tx_beat_count] = tx_data;

@@ -923,7 +923,7 @@ module wpq_tb;
       scoreboard.fail("hit_latency", $sformatf("hit_latency_cycles %0d above the limit of 11", latency));
     end
     read_register(12'h018, hits_after);
-    if (hits_after != hits_before + 1) begin
+    if (hits_after !== hits_before + 1) begin
       scoreboard.fail("hit_latency", $sformatf("READ_HITS went from %0d to %0d over one hit", hits_before, hits_after));
     end
     phy_config[1].write_latency_min = 2;
