@@ -175,6 +175,7 @@ module wpq_retry_engine
   logic [REMAP_BITS-1:0]        action_index;
   logic                         report_outstanding;
   logic                         drop_report;
+  logic [REMAP_BITS:0]          commit_count;
 
   logic [REMAP_ENTRIES-1:0]     owner_hit;
   logic [REMAP_ENTRIES-1:0]     conflict_hit;
@@ -207,7 +208,7 @@ module wpq_retry_engine
     end else if (table_full) begin
       act_wait = 1'b1;
     end
-    if (act_drop && report_outstanding) begin
+    if (act_drop && (report_outstanding || commit_count != '0)) begin
       act_wait = 1'b1;
     end
   end
@@ -308,19 +309,46 @@ module wpq_retry_engine
   // Table updates
   // ==========================================================================
 
-  logic [REMAP_ENTRIES-1:0] commit_ready;
+  logic [REMAP_ENTRIES-1:0] commit_hit;
+  logic                     commit_push;
   logic                     commit_send;
   logic [REMAP_BITS-1:0]    commit_index;
+  logic [REMAP_BITS-1:0]    commit_queue [REMAP_ENTRIES];
+  logic [REMAP_BITS-1:0]    commit_write;
+  logic [REMAP_BITS-1:0]    commit_read;
 
   always_comb begin
     for (int entry = 0; entry < REMAP_ENTRIES; entry++) begin
-      commit_ready[entry] = table_valid[entry] && table_state[entry] == COMMIT;
+      commit_hit[entry] = complete_valid && table_valid[entry] && table_state[entry] == REISSUE && table_owner[entry] == complete_index;
     end
   end
 
-  // A drop's error report goes first
-  assign commit_send  = |commit_ready && !report_outstanding && !drop_report;
-  assign commit_index = lowest_remap(commit_ready);
+  // Reports leave in commit order, so committed entries wait in a queue
+  assign commit_push  = |commit_hit;
+  assign commit_send  = commit_count != '0 && !report_outstanding && !drop_report;
+  assign commit_index = commit_queue[commit_read];
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      commit_write <= '0;
+      commit_read  <= '0;
+      commit_count <= '0;
+    end else begin
+      if (commit_push) begin
+        commit_write <= commit_write + 1'b1;
+      end
+      if (commit_send) begin
+        commit_read <= commit_read + 1'b1;
+      end
+      commit_count <= commit_count + {{REMAP_BITS{1'b0}}, commit_push} - {{REMAP_BITS{1'b0}}, commit_send};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (commit_push) begin
+      commit_queue[commit_write] <= lowest_remap(commit_hit);
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -353,7 +381,7 @@ module wpq_retry_engine
       end
 
       // The reissue completed: the remap commits
-      if (complete_valid && table_valid[entry] && table_state[entry] == REISSUE && table_owner[entry] == complete_index) begin
+      if (commit_hit[entry]) begin
         table_state[entry] <= COMMIT;
       end
       if (commit_send && commit_index == REMAP_BITS'(entry)) begin
