@@ -152,6 +152,7 @@ package wpq_ref_model_pkg;
     bit           any_data;
     bit           error_allowed;
     bit           attached;
+    bit           shared;
     line_data_t   media_data;
     bit           media_error;
     int           epoch;
@@ -385,6 +386,7 @@ package wpq_ref_model_pkg;
       record.accepted      = now;
       record.error_allowed = 0;
       record.attached      = 0;
+      record.shared        = 0;
       line                 = lines[record.logical];
       record.any_data      = line.value_undefined;
       if (line.unknown) begin
@@ -424,7 +426,7 @@ package wpq_ref_model_pkg;
         return "";
       end
       if (record.expect_media) begin
-        if (!record.attached) begin
+        if (!record.attached && !record.shared) begin
           return $sformatf("read id %0d line %h: line lost to a core reset, yet answered without a media read", id, record.host_line);
         end
         if (data !== record.media_data) begin
@@ -453,8 +455,10 @@ package wpq_ref_model_pkg;
     // ------------------------------------------------------------------------
 
     // A media read answered: the outcome belongs to the oldest outstanding
-    // read of a host address that maps to this media address.
-    // A read sent before a core reset is answered and dropped by the channel.
+    // read of a host address that maps to this media address. Reads of a line
+    // lost to a core reset all see the same media data until a younger write
+    // of the line completes, which waits for them, so each of them may take
+    // the data of any such answer.
     function void media_read_answered(int channel, logic [31:0] address, line_data_t data, media_outcome_t outcome, bit dropped);
       int             best;
       realtime        best_time;
@@ -478,11 +482,21 @@ package wpq_ref_model_pkg;
       if (outcome == MEDIA_UNCORRECTABLE) begin
         ecc_uncorrectable[channel]++;
       end
+      if (outcome == MEDIA_CLEAN || outcome == MEDIA_CORRECTED) begin
+        foreach (reads[id]) begin
+          record = reads[id];
+          if (id != best && record.channel == channel && record.expect_media && !record.attached && lines[record.logical].media_address == address) begin
+            record.media_data = data;
+            record.shared     = 1;
+          end
+        end
+      end
       if (best < 0) begin
         return;
       end
       record             = reads[best];
       record.attached    = 1;
+      record.shared      = 0;
       record.media_data  = data;
       record.media_error = outcome == MEDIA_UNCORRECTABLE || outcome == MEDIA_FAILED;
     endfunction
@@ -547,15 +561,18 @@ package wpq_ref_model_pkg;
         if (address == record.last_address) begin
           return $sformatf("write serial %0d of line %h reissued to the address %h where it failed", serial, record.host_line, address);
         end
-        if (!in_spare_region(channel, address)) begin
+        // a reissue sent before a core reset may reach the PHY after it
+        if (record.epoch == epoch && !in_spare_region(channel, address)) begin
           return $sformatf("write serial %0d of line %h reissued to %h outside the spare region %h..%h", serial, record.host_line, address, spare_base[channel], spare_limit[channel]);
         end
         if (spare_used.exists(key(channel, address))) begin
           return $sformatf("write serial %0d of line %h reissued to spare %h, which is already taken", serial, record.host_line, address);
         end
         spare_used[key(channel, address)] = 1;
-        spares_taken[channel]++;
-        line.media_address = address;
+        if (record.epoch == epoch) begin
+          spares_taken[channel]++;
+          line.media_address = address;
+        end
         record.last_failed = 0;
       end else if (address != line.media_address && !(address == line.chain_start && spares_exhausted(channel))) begin
         return $sformatf("write serial %0d of line %h sent to %h, expected %h", serial, record.host_line, address, line.media_address);

@@ -35,7 +35,6 @@ module wpq_host_driver (
   int          beat;
   int          current_id;
   int          next_id;
-  int          reset_seen;
 
   // acceptance record for the throughput and latency figures
   longint      cycle;
@@ -56,7 +55,6 @@ module wpq_host_driver (
     beat              = 0;
     current_id        = -1;
     next_id           = 0;
-    reset_seen        = 0;
     cycle             = 0;
     first_write_cycle = -1;
     last_write_cycle  = -1;
@@ -147,16 +145,13 @@ module wpq_host_driver (
   always @(posedge core_clk) begin
     cycle++;
 
-    // a core reset abandons a write cut between its beats
-    if (reset_seen != wpq_tb_pkg::core_resets) begin
-      reset_seen = wpq_tb_pkg::core_resets;
-      if (busy && current.write && beat == 1) begin
-        busy = 0;
-        host_req_valid <= 1'b0;
+    // Nothing transfers while the core domain is in reset. A write cut
+    // between its beats starts again from beat 0 after the reset.
+    if (!core_rst_n) begin
+      if (busy && current.write) begin
+        beat = 0;
       end
-    end
-
-    if (host_req_valid && host_req_ready === 1'b1) begin
+    end else if (host_req_valid && host_req_ready === 1'b1) begin
       if (trace && host_req_last) begin
         $display("%0.3f ns trace host_req %s line %h id %0d", $realtime, current.write ? "write" : "read", current.line, host_req_id);
       end

@@ -41,7 +41,6 @@ module wpq_remap_monitor (
   bit          pending;
   report_t     current;
   report_t     accepted[$];
-  int          reset_seen;
 
   initial begin
     hold             = 0;
@@ -50,19 +49,18 @@ module wpq_remap_monitor (
     delay            = 0;
     countdown        = -1;
     pending          = 0;
-    reset_seen       = 0;
     accepted.delete();
     host_remap_ready = 1'b0;
   end
 
   always @(posedge core_clk) begin
-    if (reset_seen != wpq_tb_pkg::core_resets) begin
-      reset_seen = wpq_tb_pkg::core_resets;
-      pending    = 0;
+    // a report cut by a core reset is gone
+    if (!core_rst_n) begin
+      pending = 0;
     end
 
     // a new report is checked in its first cycle of valid
-    if (host_remap_valid === 1'b1 && !pending) begin
+    if (core_rst_n && host_remap_valid === 1'b1 && !pending) begin
       if ($isunknown({host_remap_channel, host_remap_line, host_remap_error}) || (!host_remap_error && $isunknown(host_remap_spare))) begin
         scoreboard.fail("host_remap", $sformatf("report with unknown bits: channel %h line %h spare %h error %b", host_remap_channel, host_remap_line, host_remap_spare, host_remap_error));
       end
@@ -75,7 +73,7 @@ module wpq_remap_monitor (
       scoreboard.remap_seen(current.channel, current.line, current.spare, current.error);
     end
 
-    if (host_remap_valid === 1'b1 && host_remap_ready) begin
+    if (core_rst_n && host_remap_valid === 1'b1 && host_remap_ready) begin
       current.accepted = $realtime;
       accepted.push_back(current);
       scoreboard.remap_accepted(current.channel, current.line, current.spare, current.error);

@@ -26,7 +26,6 @@ module wpq_response_monitor (
   logic [7:0]  first_id;
   logic        first_error;
   logic [255:0] first_data;
-  int          reset_seen;
 
   // first-beat record for the latency figure
   longint      cycle;
@@ -43,7 +42,6 @@ module wpq_response_monitor (
     first_id       = '0;
     first_error    = 1'b0;
     first_data     = '0;
-    reset_seen     = 0;
     cycle          = 0;
     last_first_beat_cycle = 0;
     beats          = 0;
@@ -53,16 +51,17 @@ module wpq_response_monitor (
 
   always @(posedge core_clk) begin
     cycle++;
-    if (reset_seen != wpq_tb_pkg::core_resets) begin
-      reset_seen = wpq_tb_pkg::core_resets;
+    // a response cut by a core reset is gone
+    if (!core_rst_n) begin
       have_first = 0;
+      first_beat_cycle.delete();
     end
 
-    if (host_rsp_valid === 1'b1 && !first_beat_cycle.exists(host_rsp_id)) begin
+    if (core_rst_n && host_rsp_valid === 1'b1 && !first_beat_cycle.exists(host_rsp_id)) begin
       first_beat_cycle[host_rsp_id] = cycle;
     end
 
-    if (host_rsp_valid === 1'b1 && host_rsp_ready) begin
+    if (core_rst_n && host_rsp_valid === 1'b1 && host_rsp_ready) begin
       beats++;
       if ($isunknown({host_rsp_id, host_rsp_last, host_rsp_error})) begin
         scoreboard.fail("host_rsp", $sformatf("beat with unknown control bits: id %h last %b error %b", host_rsp_id, host_rsp_last, host_rsp_error));

@@ -537,7 +537,9 @@ module wpq_tb;
   // Reset sequences
   // ==========================================================================
 
+  // Resets fall a little after a core_clk edge, never on one
   task automatic core_reset_pulse(realtime width);
+    #(0.137);
     core_rst_n = 1'b0;
     core_reset_active = 1;
     core_resets++;
@@ -551,6 +553,7 @@ module wpq_tb;
   endtask
 
   task automatic mclk_reset_pulse(int channel, realtime width);
+    #(0.137);
     mclk_rst_n[channel] = 1'b0;
     mclk_resets[channel]++;
     scoreboard.model.mclk_reset(channel);
@@ -1901,6 +1904,71 @@ module wpq_tb;
     check_counters();
   endtask
 
+
+  // ------------------------------------------------------------------------
+  // random_mix: every feature at once, with random backpressure and events
+  // ------------------------------------------------------------------------
+
+  // Lines that fail are written in a pair and never addressed again, so that
+  // the host rule on remapped lines holds whatever the timing.
+  task automatic test_random_mix();
+    int          channel;
+    int          event_kind;
+    logic [31:0] address;
+    for (int round = 0; round < 6; round++) begin
+      for (channel = 0; channel < 4; channel++) begin
+        phy_config[channel].read_latency_min      = 4;
+        phy_config[channel].read_latency_max      = 4 + $urandom_range(196);
+        phy_config[channel].write_latency_min     = 2;
+        phy_config[channel].write_latency_max     = 2 + $urandom_range(98);
+        phy_config[channel].command_ready_percent = 60 + $urandom_range(40);
+        phy_config[channel].data_ready_percent    = 60 + $urandom_range(40);
+        phy_config[channel].response_percent      = 70 + $urandom_range(30);
+        phy_config[channel].read_inject_beat      = $urandom_range(7);
+      end
+      response.ready_percent = 50 + $urandom_range(50);
+
+      random_traffic(150, 12, 40, 32'h0000_D000);
+      for (int index = 0; index < 3; index++) begin
+        channel = $urandom_range(3);
+        address = 32'h0000_E000 + round * 32'h10 + index;
+        phy_config[channel].fail_once[address] = 1;
+        write_line(channel, address);
+        write_line(channel, address, $urandom_range(3));
+      end
+      for (int index = 0; index < 4; index++) begin
+        channel = $urandom_range(3);
+        address = fresh_address();
+        phy_config[channel].read_inject[address].push_back(read_inject_t'(1 + $urandom_range(3)));
+        read_line(channel, address, $urandom_range(6));
+      end
+      random_traffic(150, 12, 40, 32'h0000_D000);
+
+      // one event in mid-traffic
+      event_kind = round % 3;
+      core_cycles(200 + $urandom_range(600));
+      if (trace) begin
+        $display("%0.3f ns trace random_mix round %0d event %0d", $realtime, round, event_kind);
+      end
+      if (event_kind == 1) begin
+        mclk_reset_pulse($urandom_range(3), 5.0 + $urandom_range(40));
+      end else if (event_kind == 2) begin
+        core_reset_pulse(2.0 + $urandom_range(60));
+        reload_spares();
+      end
+      wait_drained(20000.0);
+    end
+    response.ready_percent = 100;
+    set_phy_ready(100, 100);
+    set_latencies(6, 30, 2, 12);
+    for (channel = 0; channel < 4; channel++) begin
+      phy_config[channel].response_percent = 100;
+    end
+    random_traffic(100, 12, 40, 32'h0000_D000);
+    wait_drained(20000.0);
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -1936,6 +2004,7 @@ module wpq_tb;
       "mclk_reset":            test_mclk_reset();
       "register_port":         test_register_port();
       "media_errors":          test_media_errors();
+      "random_mix":            test_random_mix();
       default:       scoreboard.fail("bench", $sformatf("unknown test %s", test));
     endcase
 
