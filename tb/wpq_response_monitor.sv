@@ -35,7 +35,10 @@ module wpq_response_monitor (
   int unsigned lines;
   int          response_ids[$];
 
+  bit          trace;
+
   initial begin
+    trace          = $test$plusargs("trace");
     ready_percent  = 100;
     hold_low       = 0;
     have_first     = 0;
@@ -84,6 +87,9 @@ module wpq_response_monitor (
         end else begin
           lines++;
           response_ids.push_back(host_rsp_id);
+          if (trace) begin
+            $display("%0.3f ns trace host_rsp id %0d error %b", $realtime, host_rsp_id, host_rsp_error);
+          end
           last_first_beat_cycle = first_beat_cycle[host_rsp_id];
           first_beat_cycle.delete(host_rsp_id);
           scoreboard.response(host_rsp_id, {host_rsp_data, first_data}, host_rsp_error);
