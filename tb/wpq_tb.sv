@@ -603,6 +603,10 @@ module wpq_tb;
   int          read_trackers;
   int          response_credits;
 
+  // serials of the slot reuse case, apart from the running data serial and
+  // with bit 9 clear
+  localparam int unsigned SLOT_SERIAL_BASE = 32'h0010_0000;
+
   // spare region of each channel, far above every line the tests use
   localparam logic [31:0] SPARE_BASE  = 32'h4000_0000;
   localparam logic [31:0] SPARE_COUNT = 32'd64;
@@ -1672,10 +1676,14 @@ module wpq_tb;
 
   // All slots held by writes whose answers wait at the PHYs. One answer of
   // channel 0 is let go at a time, a read of that line follows after k
-  // cycles, and a new write takes the freed slot.
+  // cycles, and a new write takes the freed slot. The new write carries the
+  // complement of the freed line's data (all but the serial's bit 9), so a
+  // slot reused with merged or stale data shows.
   task automatic slot_reuse_at_select();
     int          per_channel;
     int unsigned answers;
+    int unsigned serial;
+    int unsigned serial_of[logic [31:0]];
     logic [31:0] line;
     realtime     start;
 
@@ -1686,7 +1694,11 @@ module wpq_tb;
     end
     for (int index = 0; index < per_channel; index++) begin
       for (int channel = 0; channel < 4; channel++) begin
-        write_line(channel, 32'h0000_C000 + index);
+        serial = SLOT_SERIAL_BASE + index * 4 + channel;
+        if (channel == 0) begin
+          serial_of[32'h0000_C000 + index] = serial;
+        end
+        host.write_line(line_of(channel, 32'h0000_C000 + index), write_pattern(serial));
       end
     end
     wait_host_idle();
@@ -1706,7 +1718,11 @@ module wpq_tb;
       line = phy0.last_answer_address;
       core_cycles(offset);
       read_line(0, line);
-      write_line(0, 32'h0000_C800 + offset);
+      if (serial_of.exists(line)) begin
+        host.write_line(line_of(0, 32'h0000_C800 + offset), write_pattern(serial_of[line] ^ 32'h200));
+      end else begin
+        write_line(0, 32'h0000_C800 + offset);
+      end
       wait_host_idle();
     end
 
