@@ -112,21 +112,21 @@ package wpq_tb_pkg;
     int           read_inject_beat;
 
     function new();
-      read_latency_min      = 6;
-      read_latency_max      = 30;
-      write_latency_min     = 2;
-      write_latency_max     = 12;
-      command_ready_percent = 100;
-      data_ready_percent    = 100;
-      response_percent      = 100;
-      hold_responses        = 0;
-      release_count         = 0;
-      hold_reads            = 1;
+      read_latency_min       = 6;
+      read_latency_max       = 30;
+      write_latency_min      = 2;
+      write_latency_max      = 12;
+      command_ready_percent  = 100;
+      data_ready_percent     = 100;
+      response_percent       = 100;
+      hold_responses         = 0;
+      release_count          = 0;
+      hold_reads             = 1;
       fail_first_spare_write = 0;
-      spare_failures_left   = -1;
-      spare_low             = '1;
-      spare_high            = '1;
-      read_inject_beat      = 0;
+      spare_failures_left    = -1;
+      spare_low              = '1;
+      spare_high             = '1;
+      read_inject_beat       = 0;
     endfunction
 
     // Decides the outcome of a write as its last beat arrives
