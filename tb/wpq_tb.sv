@@ -1043,7 +1043,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // ordering: bypass (OP-2), missed read ahead of a later write (OP-3), mix
+  // read_write_order: bypass (OP-2), missed read ahead of a later write (OP-3), mix
   // ------------------------------------------------------------------------
 
   task automatic test_read_write_order();
@@ -1150,7 +1150,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // backpressure: back-to-back hits (OP-1)
+  // response_backpressure: back-to-back hits (OP-1)
   // ------------------------------------------------------------------------
 
   task automatic test_response_backpressure();
@@ -1410,7 +1410,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // cfg_reset: register port reset alone, and the register map
+  // register_port: the register map and a cfg reset alone
   // ------------------------------------------------------------------------
 
   task automatic cfg_reset_during(int phase);
@@ -1546,7 +1546,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // retry: remap, held report, re-failure, rule 12, re-key in flight
+  // retry_remap: remap, held report, re-failure, rule 12, full table
   // ------------------------------------------------------------------------
 
   // LE-2: W1 fails, W2 held, the report is held while the host reads L and
@@ -1775,7 +1775,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // remap_limits: full remap table, exhausted spares (GE-1), case 2
+  // spare_exhausted: no spare left (GE-1), and spare reload after a core reset
   // ------------------------------------------------------------------------
 
   task automatic remap_table_full();
@@ -1887,7 +1887,7 @@ module wpq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // ecc: single and double errors, failed media reads
+  // media_errors: single and double errors, failed media reads
   // ------------------------------------------------------------------------
 
   task automatic ecc_read(int channel, logic [31:0] address, read_inject_t inject, int beat);
