@@ -1225,6 +1225,29 @@ module wpq_tb;
     check_counters();
   endtask
 
+  // Every write credit is back: each channel takes MATCH_ENTRIES writes while
+  // their answers wait at the PHYs, and its queue level reaches that count.
+  // A credit lost across a reset shows as a port that stops early.
+  task automatic check_full_credits(logic [31:0] base);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 1;
+      phy_config[channel].hold_reads     = 0;
+    end
+    for (int index = 0; index < match_entries; index++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        write_line(channel, base + index);
+      end
+    end
+    wait_host_idle(5000.0);
+    core_cycles(20);
+    check_queue_levels(match_entries);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 0;
+      phy_config[channel].hold_reads     = 1;
+    end
+    wait_drained(20000.0);
+  endtask
+
   // Queued writes of every channel as CHANNEL_STATUS gives them
   task automatic check_queue_levels(int expected);
     logic [31:0] value;
@@ -1306,6 +1329,23 @@ module wpq_tb;
     wait_drained(20000.0);
   endtask
 
+  // Writes that complete while a partition still hands out its credits after
+  // a core reset: nothing is outstanding at the PHYs, so the writes go at once
+  task automatic core_reset_early_completions();
+    set_latencies(2, 4, 2, 2);
+    for (int delay = 0; delay < 40; delay += 8) begin
+      wait_drained(20000.0);
+      core_reset_pulse(5.3);
+      core_cycles(delay);
+      for (int index = 0; index < 8; index++) begin
+        write_line(index % 4, 32'h0000_6A00 + delay * 8 + index);
+      end
+      reload_spares();
+    end
+    wait_drained(20000.0);
+    set_latencies(6, 30, 2, 12);
+  endtask
+
   task automatic test_core_reset();
     core_reset_round(20.0, 0);
     core_reset_round(3.1, 1);
@@ -1313,6 +1353,8 @@ module wpq_tb;
     check_counters();
     core_reset_round(95.3, 1);
     check_counters();
+    core_reset_early_completions();
+    check_full_credits(32'h0000_6800);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1407,6 +1449,7 @@ module wpq_tb;
     check_counters();
     mclk_reset_round(2, 41.7, 1, 0, 32'h0000_7400);
     check_counters();
+    check_full_credits(32'h0000_7800);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1495,6 +1538,7 @@ module wpq_tb;
     wait_drained(20000.0);
     check_counters();
     check_read_only();
+    check_full_credits(32'h0000_5800);
   endtask
 
   // Writes to read-only registers are ignored
