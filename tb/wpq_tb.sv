@@ -1205,6 +1205,16 @@ module wpq_tb;
       wait_reads_answered(5000.0);
     end
 
+    // host_rsp_ready low for 2,000 cycles while 48 misses return, so media
+    // lines back up through the top's skid buffers into the channels
+    response.hold_low = 1;
+    for (int index = 0; index < 48; index++) begin
+      read_line(index % 4, fresh_address());
+    end
+    core_cycles(2000);
+    response.hold_low = 0;
+    wait_reads_answered(10000.0);
+
     // random ready while hits and misses mix
     response.ready_percent = 40;
     for (int index = 0; index < 64; index++) begin
