@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk : channel partition stages, synthesis to views
+# flow.mk : channel partition stages, synthesis to GDS and views
 # ============================================================================
 
 # ============================================================================
@@ -66,7 +66,7 @@ CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
 channel_view_libs = $(call kit_libs,$(1)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
 # Stage whose database the views are written from
-CHANNEL_VIEW_STAGE ?= place
+CHANNEL_VIEW_STAGE ?= final
 
 $(CHANNEL_LAYOUT): export DESIGN_NAME     = wpq_channel
 $(CHANNEL_LAYOUT): export RESULTS_DIR     = $(CHANNEL_DIR)
@@ -85,13 +85,17 @@ $(CHANNEL_LAYOUT): export MODE_SDC        = func constraints/wpq_channel.func.sd
 $(CHANNEL_LAYOUT): THREADS               := 8
 
 .PHONY: wpq_channel-synth wpq_channel-floorplan wpq_channel-pdn wpq_channel-place wpq_channel-cts \
-        wpq_channel-hold wpq_channel-views
+        wpq_channel-hold wpq_channel-groute \
+        wpq_channel-route wpq_channel-final wpq_channel-views
 wpq_channel-synth:     $(CHANNEL_NETLIST)
 wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
 wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
 wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
 wpq_channel-cts:       $(CHANNEL_DIR)/cts/wpq_channel.odb
 wpq_channel-hold:      $(CHANNEL_DIR)/hold/wpq_channel.odb
+wpq_channel-groute:    $(CHANNEL_DIR)/groute/wpq_channel.odb
+wpq_channel-route:     $(CHANNEL_DIR)/route/wpq_channel.odb
+wpq_channel-final:     $(CHANNEL_DIR)/final/wpq_channel.odb $(CHANNEL_DIR)/final/wpq_channel.gds
 wpq_channel-views:     $(CHANNEL_VIEWS)
 
 # ============================================================================
@@ -133,6 +137,46 @@ $(CHANNEL_DIR)/keys/hold.key: $(CHANNEL_DIR)/cts/wpq_channel.odb FORCE
 $(CHANNEL_DIR)/hold/wpq_channel.odb $(CHANNEL_DIR)/hold/wpq_channel.def &: $(CHANNEL_DIR)/keys/hold.key
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/hold.tcl,$(@D)/hold.log)
+
+$(CHANNEL_DIR)/keys/groute.key: $(CHANNEL_DIR)/hold/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/groute.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/groute/wpq_channel.odb $(CHANNEL_DIR)/groute/wpq_channel.def &: $(CHANNEL_DIR)/keys/groute.key
+	@mkdir -p $(@D)
+	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/groute.tcl,$(@D)/groute.log)
+
+$(CHANNEL_DIR)/keys/route.key: $(CHANNEL_DIR)/groute/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/route.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_DIR)/route/wpq_channel.odb $(CHANNEL_DIR)/route/wpq_channel.def &: $(CHANNEL_DIR)/keys/route.key
+	@mkdir -p $(@D)
+	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/route.tcl,$(@D)/route.log)
+
+CHANNEL_FINAL   := $(foreach s,odb def v spef,$(CHANNEL_DIR)/final/wpq_channel.$(s))
+
+$(CHANNEL_DIR)/keys/final.key: $(CHANNEL_DIR)/route/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+
+$(CHANNEL_FINAL) &: $(CHANNEL_DIR)/keys/final.key
+	@mkdir -p $(@D)
+	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/final.tcl,$(@D)/final.log)
+
+# ============================================================================
+# wpq_channel GDS
+# ============================================================================
+
+# The register file macros ship no layout and stay black boxes
+CHANNEL_GDS_CELLS := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds)
+CHANNEL_GDS_EMPTY := fake.*
+
+$(CHANNEL_DIR)/keys/gds.key: $(CHANNEL_DIR)/final/wpq_channel.def FORCE
+	$(call content_key,$< flow/common/gds.py,$(CHANNEL_GDS_CELLS) $(CHANNEL_GDS_EMPTY))
+
+$(CHANNEL_DIR)/final/wpq_channel.gds: $(CHANNEL_DIR)/keys/gds.key
+	GDS_DEF=$(CHANNEL_DIR)/final/wpq_channel.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	GDS_LEFS='$(TECH_LEF) $(SC_LEF) $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)' \
+	GDS_CELLS='$(CHANNEL_GDS_CELLS)' GDS_ALLOW_EMPTY='$(CHANNEL_GDS_EMPTY)' \
+	    klayout -zz -r flow/common/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # ============================================================================
 # wpq_channel views

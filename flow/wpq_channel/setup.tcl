@@ -87,3 +87,11 @@ set divider_cells      {INVx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin        10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set routing_adjustment 0.25
+set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set route_iterations   64

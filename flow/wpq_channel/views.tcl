@@ -21,7 +21,7 @@ read_sdc $::env(SDC_FILE)
 # Parasitics
 # ============================================================================
 
-set spef [stage_file $stage $corner.spef]
+set spef [stage_file $stage spef]
 if {[file exists $spef]} {
     read_spef $spef
 } elseif {$stage in {route final}} {
