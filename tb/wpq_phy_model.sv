@@ -65,8 +65,8 @@ module wpq_phy_model (
   int          tx_beat_count;
   line_data_t  tx_lines[$];
 
-  int unsigned answers;
-  logic [31:0] last_answer_address;
+  int unsigned write_answers;
+  logic [31:0] last_write_address;
   realtime     line_times[$];
   int unsigned rx_beat_index;
 
@@ -99,8 +99,8 @@ module wpq_phy_model (
     tx_beat_count  = 0;
     cycle          = 0;
     rx_beat_index  = 0;
-    answers        = 0;
-    last_answer_address = '0;
+    write_answers      = 0;
+    last_write_address = '0;
     command_ready_seen = 2'b00;
     data_ready_seen    = 2'b00;
     presented_response = -1;
@@ -267,15 +267,20 @@ module wpq_phy_model (
   // Response lanes
   // ==========================================================================
 
-  // While responses are held, release_count of them may still go, oldest
-  // command first
+  // While responses are held, release_count writes may still be answered,
+  // oldest first
   function automatic void release_due();
     int index;
     if (phy_config[channel].hold_responses) begin
-      while (phy_config[channel].release_count > 0 && scheduled.size() > 0) begin
-        phy_config[channel].release_count--;
-        queue_response(scheduled[0]);
-        scheduled.delete(0);
+      index = 0;
+      while (phy_config[channel].release_count > 0 && index < scheduled.size()) begin
+        if (commands[scheduled[index]].write) begin
+          phy_config[channel].release_count--;
+          queue_response(scheduled[index]);
+          scheduled.delete(index);
+        end else begin
+          index++;
+        end
       end
     end
     index = 0;
@@ -312,8 +317,10 @@ module wpq_phy_model (
     command = commands[handle];
     commands.delete(handle);
     dropped = command.accepted < core_reset_boundary();
-    answers++;
-    last_answer_address = command.address;
+    if (command.write) begin
+      write_answers++;
+      last_write_address = command.address;
+    end
     if (trace) begin
       $display("%0.3f ns trace %s response kind %0d tag %0d address %h", $realtime, name, response_kind(command), command.tag, command.address);
     end

@@ -1763,13 +1763,17 @@ module wpq_tb;
     check_queue_levels(per_channel);
 
     for (int offset = 0; offset < 40; offset++) begin
-      answers = phy0.answers;
+      answers = phy0.write_answers;
       phy_config[0].release_count = 1;
       start = $realtime;
-      while (phy0.answers == answers && $realtime - start < 2000.0) begin
+      while (phy0.write_answers == answers && $realtime - start < 2000.0) begin
         @(posedge core_clk);
       end
-      line = phy0.last_answer_address;
+      if (phy0.write_answers == answers) begin
+        scoreboard.fail("slot_reuse", "no write answer of PHY 0 could be released");
+        break;
+      end
+      line = phy0.last_write_address;
       core_cycles(offset);
       read_line(0, line);
       if (serial_of.exists(line)) begin
