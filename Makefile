@@ -44,7 +44,7 @@ function-wpq_top:
 early-wpq_channel: wpq_channel-place
 	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --early build/wpq_channel/place/wpq_channel.def --out build/signoff/early-wpq_channel
 
-early-wpq_top: wpq_top-place
+early-wpq_top: wpq_top-place wpq_channel-views
 	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --early build/wpq_top/place/wpq_top.def --out build/signoff/early-wpq_top
 
 # ============================================================================
@@ -52,7 +52,7 @@ early-wpq_top: wpq_top-place
 # ============================================================================
 
 CI_CHECKS = function-wpq_channel function-wpq_top \
-            wpq_channel-place wpq_top-place \
+            flow-wpq_channel flow-wpq_top flow-selftest \
             early-wpq_channel early-wpq_top \
             floorplan-wpq_channel floorplan-wpq_top floorplan-selftest \
             wpq_channel-equivalence
@@ -87,3 +87,24 @@ floorplan-selftest: wpq_channel-place
 	    LEFS="$(CHANNEL_CHECK_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	    > build/checks/floorplan-selftest/check.log 2>&1
 	grep -q "^FAIL pin_sides .*search_valid" build/checks/floorplan-selftest/check.log
+
+# ============================================================================
+# Flow results against the pending list
+# ============================================================================
+
+# Last stage that each level reaches in CI
+CHANNEL_GATE_STAGE ?= final
+TOP_GATE_STAGE     ?= place
+
+.PHONY: flow-wpq_channel flow-wpq_top flow-selftest
+flow-wpq_channel: wpq_channel-$(CHANNEL_GATE_STAGE)
+	python3 scripts/check_flow.py wpq_channel build/wpq_channel/$(CHANNEL_GATE_STAGE)
+
+flow-wpq_top: wpq_top-$(TOP_GATE_STAGE)
+	python3 scripts/check_flow.py wpq_top build/wpq_top/$(TOP_GATE_STAGE)
+
+# The gate must fail on negative slack and an unrouted net
+flow-selftest:
+	! python3 scripts/check_flow.py wpq_channel tests/cases/flow_negative_slack /dev/null > build/checks/flow-selftest.out
+	grep -q "^FAIL setup_func_slow_core_clk" build/checks/flow-selftest.out
+	grep -q "^FAIL unrouted_nets" build/checks/flow-selftest.out
