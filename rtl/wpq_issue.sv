@@ -141,11 +141,12 @@ module wpq_issue
   // Write selection and drain requests
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    SELECT_IDLE    = 2'd0,
-    SELECT_LOAD    = 2'd1,
-    SELECT_CHECK   = 2'd2,
-    SELECT_REQUEST = 2'd3
+  typedef enum logic [2:0] {
+    SELECT_IDLE    = 3'd0,
+    SELECT_DECODE  = 3'd1,
+    SELECT_LOAD    = 3'd2,
+    SELECT_CHECK   = 3'd3,
+    SELECT_REQUEST = 3'd4
   } select_state_t;
 
   select_state_t         select_state;
@@ -186,9 +187,12 @@ module wpq_issue
       case (select_state)
         SELECT_IDLE: begin
           if (!media_reset && !(|tracker_pending) && |issuable && can_open) begin
-            select_state <= SELECT_LOAD;
+            select_state <= SELECT_DECODE;
             last_pick    <= round_robin(issuable, last_pick);
           end
+        end
+        SELECT_DECODE: begin
+          select_state <= SELECT_LOAD;
         end
         SELECT_LOAD: begin
           select_state <= SELECT_CHECK;

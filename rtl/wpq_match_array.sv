@@ -81,17 +81,19 @@ module wpq_match_array
   endfunction
 
   // Lowest set bit through an OR prefix, so that synthesis builds a tree
-  function automatic logic [ENTRY_BITS-1:0] lowest_index(input logic [MATCH_ENTRIES-1:0] vector);
+  function automatic logic [MATCH_ENTRIES-1:0] lowest_bit(input logic [MATCH_ENTRIES-1:0] vector);
     logic [MATCH_ENTRIES-1:0] below;
-    logic [MATCH_ENTRIES-1:0] first;
     below = vector << 1;
     for (int step = 1; step < MATCH_ENTRIES; step = step * 2) begin
       below = below | (below << step);
     end
-    first = vector & ~below;
-    lowest_index = '0;
+    lowest_bit = vector & ~below;
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] encode(input logic [MATCH_ENTRIES-1:0] vector);
+    encode = '0;
     for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
-      lowest_index = lowest_index | ({ENTRY_BITS{first[entry]}} & ENTRY_BITS'(entry));
+      encode = encode | ({ENTRY_BITS{vector[entry]}} & ENTRY_BITS'(entry));
     end
   endfunction
 
@@ -139,9 +141,14 @@ module wpq_match_array
   logic [ID_BITS-1:0]           stage5_id;
   logic [RSP_BITS-1:0]          stage5_tag;
   logic [ENTRY_BITS-1:0]        stage5_entry;
+  logic [MATCH_ENTRIES-1:0]     stage5_reserved;
   logic [MATCH_ENTRIES-1:0]     stage5_match;
 
   logic [ENTRY_BITS-1:0]        free_pointer;
+  logic [MATCH_ENTRIES-1:0]     free_vector_next;
+  logic [MATCH_ENTRIES-1:0]     rekey_candidate;
+  logic [MATCH_ENTRIES-1:0]     issue_read;
+  logic [MATCH_ENTRIES-1:0]     retry_read;
   logic [ENTRY_BITS:0]          credit_count;
   logic [7:0]                   queue_level;
 
@@ -156,7 +163,6 @@ module wpq_match_array
   logic [MATCH_ENTRIES-1:0] store_vector;
   logic [MATCH_ENTRIES-1:0] free_vector;
   logic [MATCH_ENTRIES-1:0] issue_vector;
-  logic [MATCH_ENTRIES-1:0] issue_read;
   logic [MATCH_ENTRIES-1:0] fail_vector;
   logic [MATCH_ENTRIES-1:0] reissue_vector;
   logic [MATCH_ENTRIES-1:0] link_vector;
@@ -178,12 +184,11 @@ module wpq_match_array
   assign free_index = complete_valid ? complete_index : retry_index;
   assign drop_ready = !complete_valid;
 
-  assign store_vector   = decode(store, stage5_entry);
+  assign store_vector   = store ? stage5_reserved : '0;
   assign free_vector    = decode(free_valid, free_index);
   assign issue_vector   = decode(issue_set, issue_index);
   assign fail_vector    = decode(fail_valid, fail_index);
   assign reissue_vector = decode(reissue_valid, retry_index);
-  assign issue_read     = decode(1'b1, issue_index);
 
   // Predecessor of the stored write, unless it is freed at this edge
   assign link_vector      = store ? (stage5_match & entry_valid & ~free_vector) : '0;
@@ -221,13 +226,21 @@ module wpq_match_array
   // Entry fields
   // ==========================================================================
 
-  // Queued keys of a failed line move to the spare at the edge the remap entry is written
+  // Queued keys of a failed line move to the spare at the edge the remap entry is written.
+  // rekey_from is valid a cycle ahead of rekey_valid, so the entries to change are found
+  // then and registered, which takes the key compare off the re-key edge.
+  always_ff @(posedge clock) begin
+    for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
+      rekey_candidate[entry] <= (entry_valid[entry] && entry_key[entry] == rekey_from) || (store_vector[entry] && stage5_key == rekey_from);
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
       if (store_vector[entry]) begin
         entry_key[entry]  <= rekeyed(stage5_key);
         entry_slot[entry] <= stage5_slot;
-      end else if (rekey_valid && entry_valid[entry] && entry_key[entry] == rekey_from) begin
+      end else if (rekey_valid && rekey_candidate[entry]) begin
         entry_key[entry] <= rekey_to;
       end
       if (link_vector[entry]) begin
@@ -297,7 +310,8 @@ module wpq_match_array
     stage5_id   <= stage4_id;
     stage5_tag  <= stage4_tag;
     if (take) begin
-      stage5_entry <= free_pointer;
+      stage5_entry    <= free_pointer;
+      stage5_reserved <= free_vector_next;
     end
   end
 
@@ -305,12 +319,19 @@ module wpq_match_array
   // Free entry reservation
   // ==========================================================================
 
-  // The entry reserved at this edge is stored one edge later, so it is masked here
+  // The next free entry is kept one-hot and binary. Entries stored or reserved at this
+  // edge are masked, and an entry freed at this edge is offered from the next one.
+  logic [MATCH_ENTRIES-1:0] free_first;
+
+  assign free_first = lowest_bit(~entry_valid & ~store_vector & ~(take ? free_vector_next : '0));
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      free_pointer <= '0;
+      free_vector_next <= MATCH_ENTRIES'(1);
+      free_pointer     <= '0;
     end else begin
-      free_pointer <= lowest_index(~entry_valid_next & ~decode(take, free_pointer));
+      free_vector_next <= free_first;
+      free_pointer     <= encode(free_first);
     end
   end
 
@@ -357,13 +378,16 @@ module wpq_match_array
     end
   end
 
-  logic [MATCH_ENTRIES-1:0] retry_vector;
+  // The read ports answer for the index of the cycle before, from a registered decode
+  always_ff @(posedge clock) begin
+    issue_read <= decode(1'b1, issue_index);
+    retry_read <= decode(1'b1, retry_index);
+  end
 
-  assign issue_key    = key_of(issue_read);
-  assign issue_slot   = slot_of(issue_read);
-  assign failed       = entry_failed;
-  assign retry_vector = decode(1'b1, retry_index);
-  assign retry_key    = key_of(retry_vector);
+  assign issue_key  = key_of(issue_read);
+  assign issue_slot = slot_of(issue_read);
+  assign failed     = entry_failed;
+  assign retry_key  = key_of(retry_read);
 
   // ==========================================================================
   // Credits and level
@@ -404,6 +428,12 @@ module wpq_match_array
   // Assertions
   // ==========================================================================
 
+  logic rekey_last;
+
+  always_ff @(posedge clock) begin
+    rekey_last <= rekey_valid;
+  end
+
   always_ff @(posedge clock) begin
     if (reset_n) begin
       one_candidate: assert ((stage5_match & (stage5_match - 1'b1)) == '0)
@@ -427,6 +457,10 @@ module wpq_match_array
       if (complete_valid) begin
         complete_of_issued: assert (|(decode(1'b1, complete_index) & entry_issued & ~entry_failed))
           else $error("completion for entry %0d that is not in flight", complete_index);
+      end
+      if (rekey_valid) begin
+        rekey_apart: assert (!rekey_last)
+          else $error("re-key on two cycles in a row");
       end
       if (reissue_valid) begin
         reissue_of_failed: assert (|(reissue_vector & entry_valid & entry_failed))

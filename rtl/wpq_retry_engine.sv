@@ -148,12 +148,13 @@ module wpq_retry_engine
   // ==========================================================================
 
   typedef enum logic [2:0] {
-    IDLE  = 3'd0,
-    READ  = 3'd1,
-    CHECK = 3'd2,
-    ACT   = 3'd3,
-    APPLY = 3'd4,
-    DROP  = 3'd5
+    IDLE   = 3'd0,
+    DECODE = 3'd1,
+    READ   = 3'd2,
+    CHECK  = 3'd3,
+    ACT    = 3'd4,
+    APPLY  = 3'd5,
+    DROP   = 3'd6
   } retry_state_t;
 
   typedef enum logic [1:0] {
@@ -224,9 +225,12 @@ module wpq_retry_engine
       case (state)
         IDLE: begin
           if (|failed) begin
-            state     <= READ;
+            state     <= DECODE;
             last_pick <= round_robin(failed, last_pick);
           end
+        end
+        DECODE: begin
+          state <= READ;
         end
         READ: begin
           state <= CHECK;
@@ -298,10 +302,13 @@ module wpq_retry_engine
     end
   end
 
+  // rekey_from is ready a cycle before rekey_valid, as the match array expects
   always_ff @(posedge clock) begin
-    if (state == ACT) begin
+    if (state == CHECK) begin
       rekey_from <= failed_key;
-      rekey_to   <= act_kind == DROP_AGAIN ? table_line[owned_index] : spare_next;
+    end
+    if (state == ACT) begin
+      rekey_to <= act_kind == DROP_AGAIN ? table_line[owned_index] : spare_next;
     end
   end
 
