@@ -18,6 +18,8 @@ include tools/top.mk
 include flow/wpq_top/wpq_top.mk
 include tools/sim.mk
 include model/murphi/model.mk
+include scripts/checks.mk
+include tools/checks.mk
 
 # ============================================================================
 # Layout
