@@ -905,36 +905,54 @@ module wpq_tb;
   // hit_latency: an uncontended read that hits
   // ------------------------------------------------------------------------
 
+  // One line per channel is held at its PHY by a long write latency, and
+  // each is read twice with the pipeline otherwise idle. The interface gives
+  // exactly 10 cycles; the figure is the longest seen.
   task automatic test_hit_latency();
     int          latency;
+    int          longest;
     int          id;
     logic [31:0] hits_before;
     logic [31:0] hits_after;
 
-    // a long write latency keeps the line queued
-    phy_config[1].write_latency_min = 400;
-    phy_config[1].write_latency_max = 400;
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].write_latency_min = 600;
+      phy_config[channel].write_latency_max = 600;
+    end
     read_register(12'h018, hits_before);
-    write_line(1, 32'h0000_0345);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_line(channel, 32'h0000_0345);
+    end
     wait_host_idle();
     core_cycles(30);
-    read_line(1, 32'h0000_0345);
-    wait_host_idle();
-    id = host.last_read_id;
-    while (scoreboard.model.reads.exists(id)) begin
-      @(posedge core_clk);
+
+    longest = 0;
+    for (int index = 0; index < 8; index++) begin
+      read_line(index % 4, 32'h0000_0345);
+      wait_host_idle();
+      id = host.last_read_id;
+      while (scoreboard.model.reads.exists(id)) begin
+        @(posedge core_clk);
+      end
+      latency = int'(response.last_first_beat_cycle - 1 - host.last_read_cycle);
+      if (latency != 10) begin
+        scoreboard.fail("hit_latency", $sformatf("read of channel %0d: first beat %0d cycles after acceptance, the interface gives 10", index % 4, latency));
+      end
+      if (latency > longest) begin
+        longest = latency;
+      end
+      core_cycles(20);
     end
-    latency = int'(response.last_first_beat_cycle - 1 - host.last_read_cycle);
-    $display("FIGURE hit_latency_cycles %0d", latency);
-    if (latency > 11) begin
-      scoreboard.fail("hit_latency", $sformatf("hit_latency_cycles %0d above the limit of 11", latency));
+    $display("FIGURE hit_latency_cycles %0d", longest);
+    if (longest > 11) begin
+      scoreboard.fail("hit_latency", $sformatf("hit_latency_cycles %0d above the limit of 11", longest));
     end
+
     read_register(12'h018, hits_after);
-    if (hits_after !== hits_before + 1) begin
-      scoreboard.fail("hit_latency", $sformatf("READ_HITS went from %0d to %0d over one hit", hits_before, hits_after));
+    if (hits_after !== hits_before + 8) begin
+      scoreboard.fail("hit_latency", $sformatf("READ_HITS went from %0d to %0d over eight hits", hits_before, hits_after));
     end
-    phy_config[1].write_latency_min = 2;
-    phy_config[1].write_latency_max = 12;
+    set_latencies(6, 30, 2, 12);
     wait_drained(20000.0);
     check_counters();
   endtask
