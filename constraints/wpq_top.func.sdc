@@ -12,6 +12,11 @@ foreach channel {0 1 2 3} {
     create_clock -name mclk$channel -period 1250 [get_ports mclk$channel]
 }
 
+# Virtual: PHY N's own clock, which times the phyN_ ports (see below)
+foreach channel {0 1 2 3} {
+    create_clock -name mclk${channel}_phy -period 1250
+}
+
 set_clock_uncertainty -setup 30  [get_clocks core_clk]
 set_clock_uncertainty -hold  8   [get_clocks core_clk]
 set_clock_uncertainty -setup 35  [get_clocks mclk*]
@@ -90,17 +95,24 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # ----------------------------------------------------------------------------
 # Media interfaces, mclk0 to mclk3
 # ----------------------------------------------------------------------------
-# The phyN_ ports wire straight to partition N, so these delays are timed
-# through the partition's own view.
-foreach channel {0 1 2 3} {
-    set media_outside [at_mean_arrival mclk$channel]
-    set phy_inputs    [get_ports -filter "direction == input"  phy${channel}_*]
-    set phy_outputs   [get_ports -filter "direction == output" phy${channel}_*]
+# The phyN_ ports wire straight to partition N, whose registers their budgets
+# count from. The mean arrival at this level cannot see registers inside a
+# partition, so the budgets count from PHY N's virtual clock instead, which
+# arrives as late as the latest media register behind the partition's mclk
+# pin. Counted from the bare port clock, every media input would miss hold
+# by the partition's whole tree.
+source [file join [file dirname [info script]] wpq_top.common.sdc]
 
-    set_input_delay  {*}$media_outside -max 450 $phy_inputs
-    set_input_delay  {*}$media_outside -min 0   $phy_inputs
-    set_output_delay {*}$media_outside -max 450 $phy_outputs
-    set_output_delay {*}$media_outside -min 0   $phy_outputs
+foreach channel {0 1 2 3} {
+    set_clock_latency [media_latency $channel] [get_clocks mclk${channel}_phy]
+
+    set phy_inputs  [get_ports -filter "direction == input"  phy${channel}_*]
+    set phy_outputs [get_ports -filter "direction == output" phy${channel}_*]
+
+    set_input_delay  -clock mclk${channel}_phy -max 450 $phy_inputs
+    set_input_delay  -clock mclk${channel}_phy -min 0   $phy_inputs
+    set_output_delay -clock mclk${channel}_phy -max 450 $phy_outputs
+    set_output_delay -clock mclk${channel}_phy -min 0   $phy_outputs
 }
 
 # ----------------------------------------------------------------------------
@@ -129,7 +141,7 @@ proc chain_delays {outside first last} {
 foreach channel {0 1 2 3} {
     set first [expr {8 * $channel}]
     chain_delays $core_outside                  $first              [expr {$first + 5}]
-    chain_delays [at_mean_arrival mclk$channel] [expr {$first + 6}] [expr {$first + 7}]
+    chain_delays [list -clock mclk${channel}_phy] [expr {$first + 6}] [expr {$first + 7}]
 }
 chain_delays $core_outside 32 34
 chain_delays $cfg_outside  35 35

@@ -14,6 +14,11 @@ foreach channel {0 1 2 3} {
     create_clock -name mclk$channel -period 10000 [get_ports mclk$channel]
 }
 
+# Virtual: the clock of partition N's media registers as its ports see it
+foreach channel {0 1 2 3} {
+    create_clock -name mclk${channel}_phy -period 10000
+}
+
 set_clock_uncertainty -setup 100 [all_clocks]
 set_clock_uncertainty -hold  8   [all_clocks]
 
@@ -51,23 +56,48 @@ set_load 5.0 [all_outputs]
 # Ports, scan_clk
 # ----------------------------------------------------------------------------
 # Every register runs on scan_clk here, so the chain ports and the functional
-# ports alike get a fifth of its period outside.
+# ports alike get a fifth of its period outside. The ports of partition N's
+# media registers (phyN_ and the last two chains of each partition) count from
+# the virtual clock of those registers, as in func mode, and the others from
+# the mean arrival at this level's registers.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] wpq_top.common.sdc]
 
 set scan_outside  [at_mean_arrival scan_clk]
 set clock_ports   [get_ports {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3 scan_clk}]
 set mode_ports    [get_ports {scan_mode scan_en}]
 set reset_ports   [get_ports *_rst_n]
-set data_inputs   [get_ports -filter "direction == input" *]
-set data_inputs   [lmap port $data_inputs {
-    if {$port in $clock_ports || $port in $mode_ports || $port in $reset_ports} continue
+
+set media_ports {}
+foreach channel {0 1 2 3} {
+    set_clock_latency [media_latency $channel] [get_clocks mclk${channel}_phy]
+
+    set first [expr {8 * $channel + 6}]
+    set inputs  [get_ports -filter "direction == input" \
+        [list phy${channel}_* "scan_in\[$first\]" "scan_in\[[expr {$first + 1}]\]"]]
+    set outputs [get_ports -filter "direction == output" \
+        [list phy${channel}_* "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]"]]
+    lappend media_ports {*}$inputs {*}$outputs
+
+    set_input_delay  -clock mclk${channel}_phy -max 2000 $inputs
+    set_input_delay  -clock mclk${channel}_phy -min 0    $inputs
+    set_output_delay -clock mclk${channel}_phy -max 2000 $outputs
+    set_output_delay -clock mclk${channel}_phy -min 0    $outputs
+}
+
+set data_inputs  [lmap port [get_ports -filter "direction == input" *] {
+    if {$port in $clock_ports || $port in $mode_ports || $port in $reset_ports || $port in $media_ports} continue
+    set port
+}]
+set data_outputs [lmap port [all_outputs] {
+    if {$port in $media_ports} continue
     set port
 }]
 
 set_input_delay  {*}$scan_outside -max 2000 $data_inputs
 set_input_delay  {*}$scan_outside -min 0    $data_inputs
-set_output_delay {*}$scan_outside -max 2000 [all_outputs]
-set_output_delay {*}$scan_outside -min 0    [all_outputs]
+set_output_delay {*}$scan_outside -max 2000 $data_outputs
+set_output_delay {*}$scan_outside -min 0    $data_outputs
 
 # ----------------------------------------------------------------------------
 # Reset inputs
