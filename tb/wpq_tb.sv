@@ -78,7 +78,15 @@ module wpq_tb;
   // SCRATCH as the host last wrote it; a core reset clears it
   logic [31:0] scratch_value;
 
+  // Every reset falls 10 ps into the run, so that the asynchronous clears act
+  // whatever state the design starts from
   initial begin
+    core_rst_n = 1'b1;
+    cfg_rst_n  = 1'b1;
+    for (int channel = 0; channel < 4; channel++) begin
+      mclk_rst_n[channel] = 1'b1;
+    end
+    #(0.01);
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     for (int channel = 0; channel < 4; channel++) begin
