@@ -432,7 +432,7 @@ proc clock_root {inst} {
 
 # Next element of a chain after a net: a scan flop's SI pin, a partition's
 # scan_in pin or a scan_out port, searched through buffers and inverters that
-# placement repair may have put on the net
+# placement and hold repair may have put on the net
 proc chain_successor {net} {
     set queue [list $net]
     set seen {}
@@ -461,7 +461,7 @@ proc chain_successor {net} {
         foreach iterm [$net getITerms] {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+            if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master] || [string match INV* $master])} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output

@@ -60,7 +60,7 @@ proc chain_successor {net} {
                 lappend found [list flop $inst $inversions]
             } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
                 lappend found [list block [list $inst $pin] $inversions]
-            } elseif {[$iterm isInputSignal] && [string match BUF* $master]} {
+            } elseif {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inversions]
             } elseif {[$iterm isInputSignal] && [string match INV* $master]} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
