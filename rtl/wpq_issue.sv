@@ -474,18 +474,24 @@ module wpq_issue
   // Read credits
   // ==========================================================================
 
-  // After reset every tracker entry is returned as a credit, two a cycle
-  logic [TRACKER_BITS-1:0] credit_pairs;
+  // After reset every tracker entry is returned as a credit, up to two a cycle
+  // behind the credits of hits and released entries
+  logic [TRACKER_BITS:0] credit_count;
+  logic [1:0]            credit_events;
+  logic [1:0]            credit_room;
+  logic [1:0]            credit_initial;
+
+  assign credit_events  = {1'b0, hit_credit} + {1'b0, tracker_release};
+  assign credit_room    = 2'd2 - credit_events;
+  assign credit_initial = credit_count < (TRACKER_BITS + 1)'(credit_room) ? credit_count[1:0] : credit_room;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      credit_pairs <= TRACKER_BITS'(READ_TRACKERS / 2);
+      credit_count <= (TRACKER_BITS + 1)'(READ_TRACKERS);
       free_read    <= '0;
-    end else if (credit_pairs != '0) begin
-      credit_pairs <= credit_pairs - 1'b1;
-      free_read    <= 2'd2;
     end else begin
-      free_read <= {1'b0, hit_credit} + {1'b0, tracker_release};
+      credit_count <= credit_count - {{(TRACKER_BITS - 1){1'b0}}, credit_initial};
+      free_read    <= credit_events + credit_initial;
     end
   end
 

@@ -393,7 +393,8 @@ module wpq_match_array
   // Credits and level
   // ==========================================================================
 
-  // After reset every entry is returned as a credit, one a cycle
+  // After reset every entry is returned as a credit, one a cycle. A freed entry takes
+  // the cycle first, so that no credit is lost when a write completes meanwhile.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       credit_count    <= (ENTRY_BITS + 1)'(MATCH_ENTRIES);
@@ -401,7 +402,7 @@ module wpq_match_array
       free_slot_valid <= 1'b0;
       free_slot       <= '0;
     end else begin
-      if (credit_count != '0) begin
+      if (credit_count != '0 && !free_valid) begin
         credit_count <= credit_count - 1'b1;
       end
       free_entry      <= credit_count != '0 || free_valid;
