@@ -76,6 +76,7 @@ set scan_chains {
     core_clk {{scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]} {scan_in[34] scan_out[34]}}
     cfg_clk  {{scan_in[35] scan_out[35]}}
 }
+set scan_band          2.7
 
 # ============================================================================
 # Placement
@@ -89,8 +90,36 @@ set routing_layers     M2-M7
 # Clock trees
 # ============================================================================
 
+set core_clock_mux     u_core_clock_mux.u_mux
+set cfg_clock_mux      u_cfg_clock_mux.u_mux
 set clock_layers       M4-M7
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew     60
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L
+set sram_clock_lead    40
+set setup_margin       10
+
+# The cfg_clk tree is delayed to the core_clk registers in shift mode
+set cfg_lag_buffer     BUFx4_ASAP7_75t_R
+set cfg_lag_tolerance  15
+set cfg_lag_limit      40
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# The delay cells are barred everywhere else, and freed for hold repair alone
+set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                        HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin        10
+set hold_share_limit   5.0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set routing_adjustment 0.25
+set route_iterations   64
+set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
