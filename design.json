@@ -124,7 +124,8 @@
       "+test=core_reset",
       "+test=mclk_reset",
       "+test=register_port",
-      "+test=media_errors"
+      "+test=media_errors",
+      "+test=random_mix"
     ],
     "timescale": "1ns/1ps"
   },
