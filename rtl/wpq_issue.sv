@@ -205,14 +205,12 @@ module wpq_issue
             select_state <= SELECT_IDLE;
           end
         end
-        SELECT_REQUEST: begin
-          if (drain_req_ack) begin
+        // SELECT_REQUEST, and the unused codes
+        default: begin
+          if (drain_req_ack || select_state != SELECT_REQUEST) begin
             select_state    <= SELECT_IDLE;
             drain_req_valid <= 1'b0;
           end
-        end
-        default: begin
-          select_state <= SELECT_IDLE;
         end
       endcase
     end
@@ -358,16 +356,14 @@ module wpq_issue
             receive_state <= RECEIVE_ERROR;
           end
         end
-        RECEIVE_ERROR: begin
+        // RECEIVE_ERROR, and the unused code
+        default: begin
           if (word_sent) begin
             receive_words <= receive_words + 1'b1;
           end
-          if (line_sent) begin
+          if (line_sent || receive_state != RECEIVE_ERROR) begin
             receive_state <= RECEIVE_IDLE;
           end
-        end
-        default: begin
-          receive_state <= RECEIVE_IDLE;
         end
       endcase
     end

@@ -250,13 +250,11 @@ module wpq_retry_engine
         APPLY: begin
           state <= IDLE;
         end
-        DROP: begin
-          if (drop_ready) begin
+        // DROP, and the unused codes
+        default: begin
+          if (drop_ready || state != DROP) begin
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
