@@ -217,7 +217,7 @@ insertion-delay-wpq_top:
 # Every clock 700 ps late at its source
 insertion-delay-selftest:
 	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/selftest/insertion,tests/cases/late_clock.sdc,-)
-	@$(call expect_failure,$(CHECK_DIR)/selftest/insertion/insertion.log,^FAIL core_clk_insertion_budget +max [0-9][0-9][0-9])
+	@$(call expect_failure,$(CHECK_DIR)/selftest/insertion/insertion.log,^FAIL mclk_insertion_limit +max [0-9][0-9][0-9])
 
 # ============================================================================
 # Flat timing across the hierarchy
