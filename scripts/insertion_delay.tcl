@@ -63,10 +63,17 @@ if {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
 # Register and macro clock pins of the level itself
 proc clock_sinks {clock} {
     set sinks {}
+    # The divider register launches mclk_div2 and has no data path in its own
+    # domain; it is clocked early on purpose, so it is left out of the skew
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            dict set sinks [get_full_name $pin] $pin
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            continue
         }
+        if {[string match *divider* [get_full_name $cell]]} {
+            continue
+        }
+        dict set sinks [get_full_name $pin] $pin
     }
     foreach inst [$::block getInsts] {
         if {![is_memory [$inst getMaster]]} {
