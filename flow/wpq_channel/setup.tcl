@@ -77,7 +77,7 @@ set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew     60
 set macro_clock_pins   {wclk rclk}
 set divider_buffer     u_divider.u_clock_buffer
-set divider_cells      {INVx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set divider_cells      {INVx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # ============================================================================
 # Hold
