@@ -135,9 +135,13 @@ module wpq_channel
   // The media side (mclk and mclk_div2 logic) uses this one reset. It is
   // released on an mclk_div2 edge, which is also an mclk edge, so both clocks
   // leave reset together, and it asserts at once with mclk_rst_n.
+  // Its clear comes straight from the pin. mclk_div2 is stopped for the whole
+  // reset, so only the clear can set these two flops, and flop models apply a
+  // clear on its falling edge, which mclk_reset_n lacks when its own flop
+  // starts at 0. The pin rises while mclk_div2 is still stopped.
   wpq_reset_sync u_media_reset_sync (
     .clock       (mclk_div2),
-    .reset_n_in  (mclk_reset_n),
+    .reset_n_in  (mclk_rst_n),
     .scan_mode   (scan_mode),
     .reset_n_out (media_reset_n)
   );
@@ -162,6 +166,7 @@ module wpq_channel
   logic core_reset_done;
   logic reset_pending;
   logic reset_release;
+  logic core_release_n;
   logic core_reset_n;
 
   wpq_sync u_media_hold_sync (
@@ -214,8 +219,12 @@ module wpq_channel
   end
 
   always_ff @(posedge core_clk) begin
-    core_reset_n <= core_reset_sync_n && !reset_pending;
+    core_release_n <= core_reset_sync_n && !reset_pending;
   end
+
+  // The synchronizer output takes the core modules into reset from the first
+  // edge, before the release register has been loaded once
+  assign core_reset_n = core_release_n && core_reset_sync_n;
 
   // ==========================================================================
   // Media-side reset control (mclk_div2)
@@ -953,7 +962,7 @@ module wpq_channel
 
   // A kind-2 line is released only after its four words were taken
   always_ff @(posedge core_clk) begin
-    if (rx_line_taken && rx_line_kind == RSP_READ_DATA) begin
+    if (core_reset_n && rx_line_taken && rx_line_kind == RSP_READ_DATA) begin
       assert (rx_words_requested == 3'd4 && !rx_word_in_flight && (rx_queue_count_next == 2'd0));
     end
   end
