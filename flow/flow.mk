@@ -58,7 +58,7 @@ CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
 CHANNEL_MACROS  := fakeregfile_64x64
 CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png \
-                   $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef
+                   $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef $(CHANNEL_DIR)/%/checks.txt
 CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
                    $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
 
@@ -90,12 +90,14 @@ $(CHANNEL_LAYOUT): THREADS               := 8
 wpq_channel-synth:     $(CHANNEL_NETLIST)
 wpq_channel-floorplan: $(CHANNEL_DIR)/floorplan/wpq_channel.odb
 wpq_channel-pdn:       $(CHANNEL_DIR)/pdn/wpq_channel.odb
-wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png
+wpq_channel-place:     $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.png \
+                       $(CHANNEL_DIR)/place/checks.txt
 wpq_channel-cts:       $(CHANNEL_DIR)/cts/wpq_channel.odb
 wpq_channel-hold:      $(CHANNEL_DIR)/hold/wpq_channel.odb
 wpq_channel-groute:    $(CHANNEL_DIR)/groute/wpq_channel.odb
 wpq_channel-route:     $(CHANNEL_DIR)/route/wpq_channel.odb
-wpq_channel-final:     $(CHANNEL_DIR)/final/wpq_channel.odb $(CHANNEL_DIR)/final/wpq_channel.gds
+wpq_channel-final:     $(CHANNEL_DIR)/final/wpq_channel.odb $(CHANNEL_DIR)/final/wpq_channel.gds \
+                       $(CHANNEL_DIR)/final/checks.txt
 wpq_channel-views:     $(CHANNEL_VIEWS)
 
 # ============================================================================
@@ -160,6 +162,20 @@ $(CHANNEL_DIR)/keys/final.key: $(CHANNEL_DIR)/route/wpq_channel.odb FORCE
 $(CHANNEL_FINAL) &: $(CHANNEL_DIR)/keys/final.key
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/final.tcl,$(@D)/final.log)
+
+# ============================================================================
+# wpq_channel gate figures
+# ============================================================================
+
+# Counts that the flow's gate reads, in both modes at both corners
+.PRECIOUS: $(CHANNEL_DIR)/keys/checks_%.key
+
+$(CHANNEL_DIR)/keys/checks_%.key: $(CHANNEL_DIR)/%/wpq_channel.odb FORCE
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/checks.tcl,$(KIT_VT))
+
+$(CHANNEL_DIR)/%/checks.txt: $(CHANNEL_DIR)/keys/checks_%.key
+	FAST_LIB_FILES='$(call channel_view_libs,FF)' CHECK_STAGE=$* \
+	    $(call layout_step,$(CHANNEL_FLOW)/checks.tcl,$(@D)/checks.log)
 
 # ============================================================================
 # wpq_channel GDS

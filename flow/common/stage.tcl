@@ -53,7 +53,9 @@ proc open_stage {stage} {
 #   mode of MODE_SDC (pairs of a mode and its SDC file, the first being the
 #   main mode) at the slow and the fast corner, as scenes named MODE_slow and
 #   MODE_fast. The scenes are defined ahead of the constraints, so that port
-#   delays that count from the mean clock arrival see their own mode.
+#   delays that count from the mean clock arrival see their own mode. The
+#   warnings of read_sdc about objects that match nothing are counted in
+#   ::unmatched_constraints.
 proc open_scenes {stage} {
     read_kit
     read_db [stage_file $stage odb]
@@ -67,10 +69,26 @@ proc open_scenes {stage} {
         dict set ::scene_modes ${mode}_slow $mode
         dict set ::scene_modes ${mode}_fast $mode
     }
+    set ::unmatched_constraints 0
     foreach {mode sdc} $::env(MODE_SDC) {
-        read_sdc -mode $mode $sdc
+        with_output_to_variable messages {read_sdc -mode $mode $sdc}
+        puts -nonewline $messages
+        incr ::unmatched_constraints [unmatched_count $messages]
     }
     set_mode [lindex $::env(MODE_SDC) 0]
+}
+
+# unmatched_count messages
+#   Warnings among the messages of read_sdc that name an object that was not
+#   found or a pattern that matched nothing.
+proc unmatched_count {messages} {
+    set count 0
+    foreach line [split $messages \n] {
+        if {[regexp -nocase {warning.*(not found|matche[sd] nothing|match nothing|no objects)} $line]} {
+            incr count
+        }
+    }
+    return $count
 }
 
 # scene_names
@@ -450,4 +468,98 @@ proc hang_above_leaves {detached} {
         lappend chosen "[[$pin getInst] getName]/[[$pin getMTerm] getName] [$nearest getName]"
     }
     return $chosen
+}
+
+# write_checks stage
+#   Writes STAGE/checks.txt for the flow's gate, after open_scenes: endpoints
+#   without a constraint in every mode, SDC objects that matched nothing,
+#   misplaced or overlapping macros, supply pins on no net, signal nets with
+#   pins and no wire, and the router's violations (0 before routing). Any
+#   figure that cannot be computed stops the session.
+proc write_checks {stage} {
+    set block [ord::get_db_block]
+
+    set unconstrained 0
+    foreach {mode sdc} $::env(MODE_SDC) {
+        set_mode $mode
+        with_output_to_variable text {check_setup -unconstrained_endpoints}
+        if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count]} {
+            incr unconstrained $count
+        }
+    }
+    set_mode [lindex $::env(MODE_SDC) 0]
+
+    set illegal 0
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bad [expr {![$inst isPlaced]
+                       || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+                       || [$box xMin] % $grid || [$box yMin] % $grid}]
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                set bad 1
+            }
+        }
+        lappend macros $inst
+        incr illegal $bad
+    }
+
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+
+    set unrouted 0
+    set routed_wires 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        } else {
+            incr routed_wires
+        }
+    }
+
+    set violations 0
+    if {$routed_wires} {
+        set report [file join $::env(RESULTS_DIR) $stage drc_check.rpt]
+        with_output_to_variable text {detailed_route -check_only -output_drc $report}
+        set found [regexp -all -inline {Number of violations = (\d+)} $text]
+        if {![llength $found]} {
+            error "write_checks: the router's check gave no count of violations"
+        }
+        set violations [lindex $found end]
+    }
+
+    set lines {}
+    foreach {name value} [list unconstrained_endpoints $unconstrained \
+                              unmatched_constraints   $::unmatched_constraints \
+                              illegal_macros          $illegal \
+                              unconnected_supply_pins $unconnected \
+                              unrouted_nets           $unrouted \
+                              router_violations       $violations] {
+        lappend lines [format "%-24s %d" $name $value]
+    }
+    set channel [open [file join $::env(RESULTS_DIR) $stage checks.txt] w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
 }
