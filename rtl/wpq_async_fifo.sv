@@ -162,38 +162,66 @@ module wpq_async_fifo #(
   // Assertions
   // ==========================================================================
 
+  // Each side is checked once it has been held in reset on four edges in a
+  // row. From a random start the reset registers and synchronizers ahead of
+  // these resets hold any value for their first three edges. The counters
+  // exist for the checks alone and start at 0 in simulation.
+  logic [2:0] write_reset_edges = 3'd0;
+  logic [2:0] read_reset_edges  = 3'd0;
+  logic       write_checked;
+  logic       read_checked;
+
+  assign write_checked = (write_reset_edges == 3'd4);
+  assign read_checked  = (read_reset_edges == 3'd4);
+
+  always_ff @(posedge write_clock) begin
+    if (!write_checked) begin
+      write_reset_edges <= write_reset_n ? 3'd0 : write_reset_edges + 3'd1;
+    end
+  end
+
+  always_ff @(posedge read_clock) begin
+    if (!read_checked) begin
+      read_reset_edges <= read_reset_n ? 3'd0 : read_reset_edges + 3'd1;
+    end
+  end
+
   // Each Gray pointer steps by one bit, and each synchronized copy moves by
   // at most one bit per cycle, which needs source steps further apart than
   // the destination period
   always_ff @(posedge write_clock) begin
-    assert ($countones(write_gray ^ $past(write_gray)) <= 1 || $past(write_clear) || write_clear);
+    if (write_checked) begin
+      assert ($countones(write_gray ^ $past(write_gray)) <= 1 || $past(write_clear) || write_clear);
+    end
   end
 
   always_ff @(posedge read_clock) begin
-    assert ($countones(read_gray ^ $past(read_gray)) <= 1 || $past(read_clear) || read_clear);
+    if (read_checked) begin
+      assert ($countones(read_gray ^ $past(read_gray)) <= 1 || $past(read_clear) || read_clear);
+    end
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_reset_n && $past(read_reset_n)) begin
+    if (read_checked && read_reset_n && $past(read_reset_n)) begin
       assert ($countones(write_gray_synced ^ $past(write_gray_synced)) <= 1);
     end
   end
 
   always_ff @(posedge write_clock) begin
-    if (write_reset_n && $past(write_reset_n)) begin
+    if (write_checked && write_reset_n && $past(write_reset_n)) begin
       assert ($countones(read_gray_synced ^ $past(read_gray_synced)) <= 1);
     end
   end
 
   // No overflow and no underflow
   always_ff @(posedge write_clock) begin
-    if (write_commit_taken) begin
+    if (write_checked && write_commit_taken) begin
       assert (write_used < 5'd16);
     end
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_release_taken) begin
+    if (read_checked && read_release_taken) begin
       assert (read_available != 5'd0);
     end
   end
@@ -202,16 +230,16 @@ module wpq_async_fifo #(
   // the other side in reset for all of them, so neither side reads or writes
   // against a side in reset beyond the synchronizer latency.
   always_ff @(posedge read_clock) begin
-    if (read_reset_n && $past(read_reset_n, 1) && $past(read_reset_n, 2) && $past(read_reset_n, 3)
-        && $past(read_reset_n, 4)) begin
+    if (read_checked && read_reset_n && $past(read_reset_n, 1) && $past(read_reset_n, 2)
+        && $past(read_reset_n, 3) && $past(read_reset_n, 4)) begin
       assert (write_reset_n || $past(write_reset_n, 1) || $past(write_reset_n, 2) || $past(write_reset_n, 3)
               || $past(write_reset_n, 4));
     end
   end
 
   always_ff @(posedge write_clock) begin
-    if (write_reset_n && $past(write_reset_n, 1) && $past(write_reset_n, 2) && $past(write_reset_n, 3)
-        && $past(write_reset_n, 4)) begin
+    if (write_checked && write_reset_n && $past(write_reset_n, 1) && $past(write_reset_n, 2)
+        && $past(write_reset_n, 3) && $past(write_reset_n, 4)) begin
       assert (read_reset_n || $past(read_reset_n, 1) || $past(read_reset_n, 2) || $past(read_reset_n, 3)
               || $past(read_reset_n, 4));
     end
@@ -219,13 +247,13 @@ module wpq_async_fifo #(
 
   // Pointers clear only while their own side is in reset
   always_ff @(posedge write_clock) begin
-    if (write_clear) begin
+    if (write_checked && write_clear) begin
       assert (!write_reset_n);
     end
   end
 
   always_ff @(posedge read_clock) begin
-    if (read_clear) begin
+    if (read_checked && read_clear) begin
       assert (!read_reset_n);
     end
   end
