@@ -107,6 +107,6 @@ flow-wpq_top: wpq_top-$(TOP_GATE_STAGE)
 
 # The gate must fail on negative slack and an unrouted net
 flow-selftest:
-	! python3 scripts/check_flow.py wpq_channel tests/cases/flow_negative_slack /dev/null > build/checks/flow-selftest.out
+	! python3 scripts/check_flow.py wpq_channel tests/cases/flow_negative_slack/final /dev/null > build/checks/flow-selftest.out
 	grep -q "^FAIL setup_func_slow_core_clk" build/checks/flow-selftest.out
 	grep -q "^FAIL unrouted_nets" build/checks/flow-selftest.out

@@ -8,7 +8,9 @@
 Reads STAGE_DIR/figures.txt and STAGE_DIR/checks.txt of one level. Every
 negative slack and every non-zero count fails unless signoff/pending lists it
 under the key LEVEL_flow_ITEM, and a row of that form under which nothing
-fails is itself a failure. Prints one line per item and a closing count.
+fails is itself a failure. Unrouted nets and router violations are judged
+only on a routed stage (route or final). Prints one line per item and a
+closing count.
 """
 
 import re
@@ -28,7 +30,12 @@ COUNTS = [
     "router_violations",
 ]
 
-SLACK_LINE = re.compile(r"^((?:setup|hold)_\S+)\s+(-?[0-9.]+) ps\s+(-?[0-9.]+) ps$")
+SLACK_LINE = re.compile(r"^((?:setup|hold)_(?:func|shift)_\S+)\s+(-?[0-9.]+) ps\s+(-?[0-9.]+) ps$")
+SLACK_NAME = re.compile(r"^(?:setup|hold)_(?:func|shift)_")
+
+# Counts that only a routed stage can show
+ROUTED_ONLY = ("unrouted_nets", "router_violations")
+ROUTED_STAGES = ("route", "final")
 WNS_LINE = re.compile(r"^(wns_\S+)\s+(-?[0-9.]+) ps$")
 COUNT_LINE = re.compile(r"^(\S+)\s+(-?[0-9]+)$")
 
@@ -54,7 +61,7 @@ def read_figures(path, problems):
     slacks = {}
     for line in path.read_text().splitlines():
         text = line.strip()
-        if text.startswith(("setup_", "hold_")):
+        if SLACK_NAME.match(text):
             match = SLACK_LINE.match(text)
             if not match:
                 problems.append(f"unparsed line in {path}: {text}")
@@ -134,8 +141,12 @@ def main(argv):
             failed += 1
         else:
             passed += 1
+    routed = stage.name in ROUTED_STAGES
     for name in COUNTS:
         if name not in counts or counts[name] < 0:
+            continue
+        if name in ROUTED_ONLY and not routed:
+            print(f"N/A  {name:40s} {counts[name]} (stage {stage.name} is not routed)")
             continue
         ok = counts[name] == 0
         if not ok:
