@@ -28,3 +28,10 @@ build/wpq_top/synth/wpq_top.v: build/wpq_top/keys/synth.key
 	    > $(@D)/synthesis.log 2>&1 || { tail -20 $(@D)/synthesis.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synthesis.log | tee $(@D)/cell_count.txt
 	mv -f $@.new $@
+
+# ============================================================================
+# Layout settings
+# ============================================================================
+
+# The top's placement sources this file, whose settings the later stages keep
+build/wpq_top/%: export LAYOUT_HOOK = tools/top_hook.tcl
