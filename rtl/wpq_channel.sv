@@ -135,16 +135,29 @@ module wpq_channel
   // The media side (mclk and mclk_div2 logic) uses this one reset. It is
   // released on an mclk_div2 edge, which is also an mclk edge, so both clocks
   // leave reset together, and it asserts at once with mclk_rst_n.
-  // Its clear comes straight from the pin. mclk_div2 is stopped for the whole
-  // reset, so only the clear can set these two flops, and flop models apply a
-  // clear on its falling edge, which mclk_reset_n lacks when its own flop
-  // starts at 0. The pin rises while mclk_div2 is still stopped.
+  // mclk_div2 is stopped for the whole reset, so only a clear can set these
+  // synchronizers, and flop models apply a clear on its falling edge. One is
+  // cleared by mclk_reset_n, which has no falling edge when its flop starts
+  // at 0, and one by the pin, which has none when a run starts with it low.
+  // Both release on the same two mclk_div2 edges.
+  logic media_reset_mclk_n;
+  logic media_reset_pin_n;
+
   wpq_reset_sync u_media_reset_sync (
+    .clock       (mclk_div2),
+    .reset_n_in  (mclk_reset_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (media_reset_mclk_n)
+  );
+
+  wpq_reset_sync u_media_pin_reset_sync (
     .clock       (mclk_div2),
     .reset_n_in  (mclk_rst_n),
     .scan_mode   (scan_mode),
-    .reset_n_out (media_reset_n)
+    .reset_n_out (media_reset_pin_n)
   );
+
+  assign media_reset_n = media_reset_mclk_n && media_reset_pin_n;
 
   // ==========================================================================
   // Core reset handshake with the media side
