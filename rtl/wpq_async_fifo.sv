@@ -162,27 +162,34 @@ module wpq_async_fifo #(
   // Assertions
   // ==========================================================================
 
-  // Each side is checked once it has been held in reset on four edges in a
-  // row. From a random start the reset registers and synchronizers ahead of
-  // these resets hold any value for their first three edges. The counters
-  // exist for the checks alone and start at 0 in simulation.
-  logic [2:0] write_reset_edges = 3'd0;
-  logic [2:0] read_reset_edges  = 3'd0;
-  logic       write_checked;
-  logic       read_checked;
-
-  assign write_checked = (write_reset_edges == 3'd4);
-  assign read_checked  = (read_reset_edges == 3'd4);
+  // Each side is checked once its clear has acted after four edges in reset
+  // in a row. From a random start the registers and synchronizers ahead of
+  // these resets hold any value for their first three edges. The counters and
+  // flags serve the checks alone and start at 0 in simulation.
+  logic [1:0] write_reset_edges = 2'd0;
+  logic [1:0] read_reset_edges  = 2'd0;
+  logic       write_checked     = 1'b0;
+  logic       read_checked      = 1'b0;
 
   always_ff @(posedge write_clock) begin
-    if (!write_checked) begin
-      write_reset_edges <= write_reset_n ? 3'd0 : write_reset_edges + 3'd1;
+    if (write_reset_n) begin
+      write_reset_edges <= 2'd0;
+    end else if (write_reset_edges != 2'd3) begin
+      write_reset_edges <= write_reset_edges + 2'd1;
+    end
+    if (!write_reset_n && write_clear && (write_reset_edges == 2'd3)) begin
+      write_checked <= 1'b1;
     end
   end
 
   always_ff @(posedge read_clock) begin
-    if (!read_checked) begin
-      read_reset_edges <= read_reset_n ? 3'd0 : read_reset_edges + 3'd1;
+    if (read_reset_n) begin
+      read_reset_edges <= 2'd0;
+    end else if (read_reset_edges != 2'd3) begin
+      read_reset_edges <= read_reset_edges + 2'd1;
+    end
+    if (!read_reset_n && read_clear && (read_reset_edges == 2'd3)) begin
+      read_checked <= 1'b1;
     end
   end
 
