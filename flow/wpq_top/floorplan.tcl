@@ -156,8 +156,9 @@ foreach inst [concat $partitions $srams] {
 # Rows, taps and keep-outs
 # ============================================================================
 
-# Rows in the channels and end gaps would be too short for a tap, so they are
-# cut away, and hard blockages keep the placer out of those gaps as well.
+# Rows in the channels and narrow end gaps would be too short for a tap, so
+# they are cut away, and hard blockages keep the placer out of those gaps as
+# well. End gaps wide enough keep their rows and taps.
 cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width $row_min_width
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -171,6 +172,9 @@ for {set index 0} {$index < 3} {incr index} {
 lappend gaps [list [expr {$row_llx + $row_span}] $core_urx]
 foreach gap $gaps {
     lassign $gap x1 x2
+    if {$x2 - $x1 - 2 * $macro_halo >= $row_min_width} {
+        continue
+    }
     odb::dbBlockage_create $block [dbu $x1] [dbu [expr {$row_lly - $macro_halo}]] \
         [dbu $x2] [dbu [expr {$row_ury + $macro_halo}]]
 }

@@ -11,6 +11,12 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 
 set_routing_layers -signal $routing_layers
 
+# Settings of the layout tool that the make rules name, if any, which the
+# database keeps for the later stages
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # ============================================================================
 # North pins
 # ============================================================================

@@ -28,10 +28,13 @@ set partition_pin_grid 0.432
 set channel_max        12.0
 set strip_height       10.8
 
+# The SRAMs bar M2 and M4 over the band, so every wire between its halves
+# passes above or below it, or on M6 over it. 25 um on each side took the
+# global route's excess at placement from 17,700 tracks to 6,500.
 set sram_master        fakeram_256x128
 set pair_channel       30.24
 set pair_gap           19.872
-set band_gap_min       6.48
+set band_gap_min       25.0
 set band_lower_share   0.6
 
 set macro_halo         2.0
@@ -82,7 +85,9 @@ set scan_band          2.7
 # Placement
 # ============================================================================
 
-set place_density      0.65
+# Spread wider than timing alone needs, which took the excess from 6,500
+# tracks to 1,300 under the middle of the SRAM band
+set place_density      0.45
 set port_buffer        BUFx2_ASAP7_75t_R
 set routing_layers     M2-M7
 

@@ -69,7 +69,7 @@ $(TOP_DIR)/pdn/wpq_top.odb $(TOP_DIR)/pdn/power_sources.toml &: $(TOP_DIR)/keys/
 	$(call layout_step,$(TOP_FLOW)/pdn.tcl,$(@D)/pdn.log)
 
 $(TOP_DIR)/keys/place.key: $(TOP_DIR)/pdn/wpq_top.odb FORCE
-	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl,$(KIT_VT))
+	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/place.tcl $(LAYOUT_HOOK),$(KIT_VT))
 
 $(TOP_DIR)/place/wpq_top.odb $(TOP_DIR)/place/wpq_top.def &: $(TOP_DIR)/keys/place.key
 	@mkdir -p $(@D)
@@ -124,7 +124,7 @@ $(TOP_DIR)/keys/gds.key: $(TOP_DIR)/final/wpq_top.def $(PARTITION_GDS) FORCE
 $(TOP_DIR)/final/wpq_top.gds: $(TOP_DIR)/keys/gds.key
 	GDS_DEF=$(TOP_DIR)/final/wpq_top.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	GDS_LEFS='$(TECH_LEF) $(SC_LEF) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_LEF)' \
-	GDS_LAYOUTS='$(TOP_GDS_CELLS) $(PARTITION_GDS)' \
+	GDS_CELLS='$(TOP_GDS_CELLS)' GDS_BLOCKS='$(PARTITION_GDS)' \
 	    klayout -zz -r $(TOP_FLOW)/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # ============================================================================

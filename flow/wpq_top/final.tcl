@@ -1,0 +1,51 @@
+# ============================================================================
+# final.tcl : fill, final database, netlist and extracted timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set ::clock_tree_built 1
+open_corners route
+
+set reports [file join $::env(RESULTS_DIR) final]
+file mkdir $reports
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ============================================================================
+# Database, DEF and netlist
+# ============================================================================
+
+# Written ahead of extraction, which drops the router's patches
+save_stage final -def
+write_verilog [stage_file final v]
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef [stage_file final spef]
+read_spef [stage_file final spef]
+
+# ============================================================================
+# Results
+# ============================================================================
+
+detailed_route -check_only -output_drc [file join $reports drc.rpt]
+
+each_scene {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+        > [file join $reports timing_$scene.txt]
+    report_clock_skew -scenes $scene > [file join $reports skew_$scene.txt]
+}
+
+report_stage final $clocks [scene_names]
+clock_figures final func_slow

@@ -1,0 +1,52 @@
+# ============================================================================
+# groute.tcl : global route and repair on routed estimates
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set ::clock_tree_built 1
+open_corners hold
+
+set reports [file join $::env(RESULTS_DIR) groute]
+file mkdir $reports
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+global_route -verbose -congestion_report_file [file join $reports congestion.rpt]
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -global_routing
+report_stage groute $clocks [scene_names]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
+
+# ============================================================================
+# Results
+# ============================================================================
+
+estimate_parasitics -global_routing
+each_scene {
+    report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+        > [file join $reports timing_$scene.txt]
+}
+
+save_stage groute -def
+report_stage groute $clocks [scene_names]
+clock_figures groute func_slow
