@@ -91,3 +91,47 @@ input_ns  = [0.0, 2.2]
 output_ns = [0.0, 2.2]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
+reason = "Gray-coded line pointers of the two-clock FIFOs, one bit changing per step, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_reset_request", "core_reset_done_media", "media_hold", "fifo_reset_core"]
+reason = "level handshake of the core reset with the media side and the FIFO core-side reset, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx_fifo.meta"]
+reason = "tx command metadata, read by the media side only after the synchronized write pointer shows its line"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.meta"]
+reason = "rx line metadata, read by the core side only after the synchronized write pointer shows its line"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "partition core reset input into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["mclk_rst_n"]
+to     = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.second_stage", "u_media_reset_sync.first_stage", "u_media_reset_sync.second_stage"]
+reason = "partition mclk reset input into the mclk and mclk_div2 reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_media_reset_sync.second_stage"]
+reason = "media-side reset into the FIFO core side, synchronized into core_clk for assertion and release"
