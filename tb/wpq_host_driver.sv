@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module wpq_host_driver (
-  input  logic         core_clk,
+  input  logic         core_sample,
   input  logic         core_rst_n,
   output logic         host_req_valid,
   input  logic         host_req_ready,
@@ -18,6 +18,7 @@ module wpq_host_driver (
   input  logic         host_remap_ready
 );
 
+  import wpq_tb_pkg::*;
   import wpq_ref_model_pkg::*;
   import wpq_scoreboard_pkg::*;
 
@@ -119,30 +120,31 @@ module wpq_host_driver (
   // The id is chosen once and held until the read is accepted
   task automatic present();
     if (current.write) begin
-      host_req_valid <= 1'b1;
-      host_req_write <= 1'b1;
-      host_req_line  <= current.line;
-      host_req_id    <= '0;
-      host_req_data  <= beat == 0 ? current.data[255:0] : current.data[511:256];
-      host_req_last  <= beat == 1;
+      host_req_valid = 1'b1;
+      host_req_write = 1'b1;
+      host_req_line  = current.line;
+      host_req_id    = '0;
+      host_req_data  = beat == 0 ? current.data[255:0] : current.data[511:256];
+      host_req_last  = beat == 1;
     end else begin
       if (current_id < 0) begin
         current_id = free_id();
       end
       if (current_id < 0) begin
-        host_req_valid <= 1'b0;
+        host_req_valid = 1'b0;
         return;
       end
-      host_req_valid <= 1'b1;
-      host_req_write <= 1'b0;
-      host_req_line  <= current.line;
-      host_req_id    <= current_id[7:0];
-      host_req_data  <= '0;
-      host_req_last  <= 1'b1;
+      host_req_valid = 1'b1;
+      host_req_write = 1'b0;
+      host_req_line  = current.line;
+      host_req_id    = current_id[7:0];
+      host_req_data  = '0;
+      host_req_last  = 1'b1;
     end
   endtask
 
-  always @(posedge core_clk) begin
+  // A beat seen with valid and ready before an edge is transferred at it
+  always @(posedge core_sample) begin
     cycle++;
 
     // Nothing transfers while the core domain is in reset. A write cut
@@ -196,11 +198,12 @@ module wpq_host_driver (
       end
     end
 
+    #(DRIVE_SKEW);
     if (busy) begin
       present();
     end else begin
-      host_req_valid <= 1'b0;
-      host_req_last  <= 1'b0;
+      host_req_valid = 1'b0;
+      host_req_last  = 1'b0;
     end
   end
 

@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module wpq_phy_model (
-  input  logic        mclk,
+  input  logic        mclk_sample,
   input  logic        mclk_rst_n,
   input  logic [1:0]  channel,
 
@@ -369,24 +369,38 @@ module wpq_phy_model (
   // Clocked behaviour
   // ==========================================================================
 
-  always @(posedge mclk or negedge mclk_rst_n) begin
-    if (!mclk_rst_n) begin
-      if (commands.num() > 0 || tx_beat_count > 0 || tx_lines.size() > 0) begin
-        cancel_all();
-      end
-      command_ready_seen = 2'b00;
-      data_ready_seen    = 2'b00;
-      presented_response = -1;
-      presented_beat     = 0;
-      tx_cmd_ready <= 1'b0;
-      tx_ready     <= 1'b0;
-      rx_rsp_valid <= 1'b0;
-      rx_rsp_kind  <= 2'd0;
-      rx_rsp_tag   <= 8'd0;
-      rx_valid     <= 1'b0;
-      rx_first     <= 1'b0;
-      rx_data      <= '0;
-    end else begin
+  // The PHY is reset with its channel's mclk domain, at once
+  always @(negedge mclk_rst_n) begin
+    if (commands.num() > 0 || tx_beat_count > 0 || tx_lines.size() > 0) begin
+      cancel_all();
+    end
+    command_ready_seen = 2'b00;
+    data_ready_seen    = 2'b00;
+    presented_response = -1;
+    presented_beat     = 0;
+    tx_cmd_ready = 1'b0;
+    tx_ready     = 1'b0;
+    rx_rsp_valid = 1'b0;
+    rx_rsp_kind  = 2'd0;
+    rx_rsp_tag   = 8'd0;
+    rx_valid     = 1'b0;
+    rx_first     = 1'b0;
+    rx_data      = '0;
+  end
+
+  // What the lanes show before an edge is transferred at it. The lanes are
+  // driven after the edge, unless a reset has come in between.
+  always @(posedge mclk_sample) begin
+    bit          next_command_ready;
+    bit          next_data_ready;
+    bit          next_response;
+    logic [1:0]  next_kind;
+    logic [7:0]  next_tag;
+    bit          next_beat;
+    bit          next_first;
+    logic [71:0] next_data;
+
+    if (mclk_rst_n) begin
       cycle++;
       name = $sformatf("phy%0d", channel);
 
@@ -423,23 +437,41 @@ module wpq_phy_model (
       release_due();
 
       // next cycle: a transfer is presented only after ready was seen 1
-      tx_cmd_ready <= $urandom_range(99) < phy_config[channel].command_ready_percent;
-      tx_ready     <= $urandom_range(99) < phy_config[channel].data_ready_percent;
+      next_command_ready = $urandom_range(99) < phy_config[channel].command_ready_percent;
+      next_data_ready    = $urandom_range(99) < phy_config[channel].data_ready_percent;
+      next_response      = 0;
+      next_kind          = 2'd0;
+      next_tag           = 8'd0;
       if (rx_rsp_ready === 1'b1 && responses.size() > 0 && $urandom_range(99) < phy_config[channel].response_percent) begin
         presented_response = responses.pop_front();
-        rx_rsp_valid <= 1'b1;
-        rx_rsp_kind  <= response_kind(commands[presented_response]);
-        rx_rsp_tag   <= commands[presented_response].tag;
-      end else begin
-        rx_rsp_valid <= 1'b0;
+        next_response      = 1;
+        next_kind          = response_kind(commands[presented_response]);
+        next_tag           = commands[presented_response].tag;
       end
+      next_beat  = 0;
+      next_first = 1'b0;
+      next_data  = '0;
       if (rx_ready === 1'b1 && rx_beats.size() > 0 && $urandom_range(99) < phy_config[channel].response_percent) begin
         presented_beat = 1;
-        rx_valid <= 1'b1;
-        rx_first <= rx_beat_index % 2 == 0;
-        rx_data  <= rx_beats.pop_front();
-      end else begin
-        rx_valid <= 1'b0;
+        next_beat      = 1;
+        next_first     = rx_beat_index % 2 == 0;
+        next_data      = rx_beats.pop_front();
+      end
+
+      #(DRIVE_SKEW);
+      if (mclk_rst_n) begin
+        tx_cmd_ready = next_command_ready;
+        tx_ready     = next_data_ready;
+        rx_rsp_valid = next_response;
+        if (next_response) begin
+          rx_rsp_kind = next_kind;
+          rx_rsp_tag  = next_tag;
+        end
+        rx_valid = next_beat;
+        if (next_beat) begin
+          rx_first = next_first;
+          rx_data  = next_data;
+        end
       end
     end
   end

@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module wpq_reg_driver (
-  input  logic        cfg_clk,
+  input  logic        cfg_sample,
   input  logic        cfg_rst_n,
   output logic        reg_req,
   output logic        reg_write,
@@ -15,6 +15,7 @@ module wpq_reg_driver (
   input  logic [31:0] reg_rdata
 );
 
+  import wpq_tb_pkg::*;
   import wpq_scoreboard_pkg::*;
 
   typedef struct {
@@ -59,7 +60,7 @@ module wpq_reg_driver (
     logic [31:0] read_data;
     forever begin
       while (requests.size() == 0) begin
-        @(posedge cfg_clk);
+        @(posedge cfg_sample);
       end
       request = requests.pop_front();
       access(request.write, request.address, request.data, read_data);
@@ -80,41 +81,45 @@ module wpq_reg_driver (
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
     longint waited;
     read_data = 'x;
-    @(posedge cfg_clk);
+    @(posedge cfg_sample);
     while (!cfg_rst_n) begin
-      @(posedge cfg_clk);
+      @(posedge cfg_sample);
     end
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
+    #(DRIVE_SKEW);
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
 
     // ack rises within 8 cycles of the first edge that samples req, unless a
     // core reset holds the access
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge cfg_sample);
       waited++;
       if (waited == 10 && core_quiet_since(100.0 * 8)) begin
         scoreboard.fail("reg", $sformatf("no acknowledge within 8 cfg_clk cycles for %s of %h", write ? "write" : "read", address));
       end
       if (!cfg_rst_n) begin
-        reg_req <= 1'b0;
+        #(DRIVE_SKEW);
+        reg_req = 1'b0;
         return;
       end
       if (waited > timeout_cycles) begin
         scoreboard.fail("reg", $sformatf("no acknowledge for %s of %h", write ? "write" : "read", address));
-        reg_req <= 1'b0;
+        #(DRIVE_SKEW);
+        reg_req = 1'b0;
         return;
       end
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
-    reg_req <= 1'b0;
+    #(DRIVE_SKEW);
+    reg_req = 1'b0;
 
     // ack falls within 8 cycles of the first edge that samples req low
     waited = 0;
     do begin
-      @(posedge cfg_clk);
+      @(posedge cfg_sample);
       waited++;
       if (waited == 10 && core_quiet_since(100.0 * 8)) begin
         scoreboard.fail("reg", $sformatf("acknowledge of %h still high 8 cfg_clk cycles after req fell", address));
@@ -131,7 +136,7 @@ module wpq_reg_driver (
 
   task automatic wait_ticket(input int unsigned ticket, output logic [31:0] data);
     while (completed <= ticket) begin
-      @(posedge cfg_clk);
+      @(posedge cfg_sample);
     end
     data = results[ticket];
     results.delete(ticket);
@@ -153,7 +158,7 @@ module wpq_reg_driver (
     ack_before   = 1'b0;
     rdata_before = '0;
   end
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_sample) begin
     if (cfg_rst_n && ack_before && reg_ack === 1'b1) begin
       assert (reg_rdata === rdata_before)
         else $error("reg: rdata changed from %h to %h while ack was high", rdata_before, reg_rdata);

@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module wpq_remap_monitor (
-  input  logic         core_clk,
+  input  logic         core_sample,
   input  logic         core_rst_n,
   input  logic         host_remap_valid,
   output logic         host_remap_ready,
@@ -19,6 +19,7 @@ module wpq_remap_monitor (
   input  logic [33:0]  host_req_line
 );
 
+  import wpq_tb_pkg::*;
   import wpq_scoreboard_pkg::*;
 
   typedef struct {
@@ -53,7 +54,7 @@ module wpq_remap_monitor (
     host_remap_ready = 1'b0;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_sample) begin
     // a report cut by a core reset is gone
     if (!core_rst_n) begin
       pending = 0;
@@ -91,7 +92,8 @@ module wpq_remap_monitor (
       countdown--;
     end
 
-    host_remap_ready <= !hold;
+    #(DRIVE_SKEW);
+    host_remap_ready = !hold;
   end
 
 endmodule

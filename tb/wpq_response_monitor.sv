@@ -5,7 +5,7 @@
 `timescale 1ns / 1ps
 
 module wpq_response_monitor (
-  input  logic         core_clk,
+  input  logic         core_sample,
   input  logic         core_rst_n,
   input  logic         host_rsp_valid,
   output logic         host_rsp_ready,
@@ -15,6 +15,7 @@ module wpq_response_monitor (
   input  logic         host_rsp_error
 );
 
+  import wpq_tb_pkg::*;
   import wpq_ref_model_pkg::*;
   import wpq_scoreboard_pkg::*;
 
@@ -52,7 +53,7 @@ module wpq_response_monitor (
     host_rsp_ready = 1'b0;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_sample) begin
     cycle++;
     // a response cut by a core reset is gone
     if (!core_rst_n) begin
@@ -97,7 +98,8 @@ module wpq_response_monitor (
       end
     end
 
-    host_rsp_ready <= !hold_low && $urandom_range(99) < ready_percent;
+    #(DRIVE_SKEW);
+    host_rsp_ready = !hold_low && $urandom_range(99) < ready_percent;
   end
 
 endmodule

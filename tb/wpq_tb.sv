@@ -23,6 +23,11 @@ module wpq_tb;
   logic    scan_clk;
   logic    mclk[4];
 
+  // Sample strobes, each a copy of its clock SAMPLE_LEAD early
+  logic    core_sample;
+  logic    cfg_sample;
+  logic    mclk_sample[4];
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.952;
@@ -43,10 +48,26 @@ module wpq_tb;
   end
 
   initial begin
+    core_sample = 1'b0;
+    #(0.2 - SAMPLE_LEAD);
+    forever begin
+      #(core_period / 2.0) core_sample = ~core_sample;
+    end
+  end
+
+  initial begin
     cfg_clk = 1'b0;
     #(1.3);
     forever begin
       #5.0 cfg_clk = ~cfg_clk;
+    end
+  end
+
+  initial begin
+    cfg_sample = 1'b0;
+    #(1.3 - SAMPLE_LEAD);
+    forever begin
+      #5.0 cfg_sample = ~cfg_sample;
     end
   end
 
@@ -63,6 +84,17 @@ module wpq_tb;
       #(0.05 + mclk_phase[channel]);
       forever begin
         #(mclk_period / 2.0) mclk[channel] = ~mclk[channel];
+      end
+    end
+
+    // The strobe's first rise comes SAMPLE_LEAD before the clock's first
+    // rising edge
+    initial begin
+      mclk_sample[channel] = 1'b0;
+      #(0.05 + mclk_phase[channel] - SAMPLE_LEAD + mclk_period / 2.0);
+      forever begin
+        mclk_sample[channel] = ~mclk_sample[channel];
+        #(mclk_period / 2.0);
       end
     end
   end
@@ -265,7 +297,7 @@ module wpq_tb;
   // ==========================================================================
 
   wpq_host_driver host (
-    .core_clk       (core_clk),
+    .core_sample    (core_sample),
     .core_rst_n     (core_rst_n),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
@@ -279,7 +311,7 @@ module wpq_tb;
   );
 
   wpq_response_monitor response (
-    .core_clk       (core_clk),
+    .core_sample    (core_sample),
     .core_rst_n     (core_rst_n),
     .host_rsp_valid (host_rsp_valid),
     .host_rsp_ready (host_rsp_ready),
@@ -290,7 +322,7 @@ module wpq_tb;
   );
 
   wpq_remap_monitor remap (
-    .core_clk           (core_clk),
+    .core_sample        (core_sample),
     .core_rst_n         (core_rst_n),
     .host_remap_valid   (host_remap_valid),
     .host_remap_ready   (host_remap_ready),
@@ -305,8 +337,8 @@ module wpq_tb;
   );
 
   wpq_reg_driver registers (
-    .cfg_clk   (cfg_clk),
-    .cfg_rst_n (cfg_rst_n),
+    .cfg_sample (cfg_sample),
+    .cfg_rst_n  (cfg_rst_n),
     .reg_req   (reg_req),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),
@@ -316,7 +348,7 @@ module wpq_tb;
   );
 
   wpq_phy_model phy0 (
-    .mclk         (mclk[0]),
+    .mclk_sample  (mclk_sample[0]),
     .mclk_rst_n   (mclk_rst_n[0]),
     .channel      (2'd0),
     .tx_cmd_valid (phy_tx_cmd_valid[0]),
@@ -339,7 +371,7 @@ module wpq_tb;
   );
 
   wpq_phy_model phy1 (
-    .mclk         (mclk[1]),
+    .mclk_sample  (mclk_sample[1]),
     .mclk_rst_n   (mclk_rst_n[1]),
     .channel      (2'd1),
     .tx_cmd_valid (phy_tx_cmd_valid[1]),
@@ -362,7 +394,7 @@ module wpq_tb;
   );
 
   wpq_phy_model phy2 (
-    .mclk         (mclk[2]),
+    .mclk_sample  (mclk_sample[2]),
     .mclk_rst_n   (mclk_rst_n[2]),
     .channel      (2'd2),
     .tx_cmd_valid (phy_tx_cmd_valid[2]),
@@ -385,7 +417,7 @@ module wpq_tb;
   );
 
   wpq_phy_model phy3 (
-    .mclk         (mclk[3]),
+    .mclk_sample  (mclk_sample[3]),
     .mclk_rst_n   (mclk_rst_n[3]),
     .channel      (2'd3),
     .tx_cmd_valid (phy_tx_cmd_valid[3]),
@@ -412,7 +444,7 @@ module wpq_tb;
   // ==========================================================================
 
   wpq_handshake_check #(.WIDTH(1 + 34 + 8 + 256 + 1), .NAME("host_req")) check_host_req (
-    .clock   (core_clk),
+    .clock   (core_sample),
     .reset_n (core_rst_n),
     .valid   (host_req_valid),
     .ready   (host_req_ready),
@@ -420,7 +452,7 @@ module wpq_tb;
   );
 
   wpq_handshake_check #(.WIDTH(8 + 256 + 1 + 1), .NAME("host_rsp")) check_host_rsp (
-    .clock   (core_clk),
+    .clock   (core_sample),
     .reset_n (core_rst_n),
     .valid   (host_rsp_valid),
     .ready   (host_rsp_ready),
@@ -429,7 +461,7 @@ module wpq_tb;
 
   // the spare field is undefined on an error report
   wpq_handshake_check #(.WIDTH(2 + 32 + 32 + 1), .NAME("host_remap")) check_host_remap (
-    .clock   (core_clk),
+    .clock   (core_sample),
     .reset_n (core_rst_n),
     .valid   (host_remap_valid),
     .ready   (host_remap_ready),
@@ -464,7 +496,7 @@ module wpq_tb;
     core_release_edges = -1;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_sample) begin
     if (!core_rst_n) begin
       core_release_edges = 0;
     end else if (core_release_edges >= 0) begin
@@ -478,7 +510,7 @@ module wpq_tb;
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_sample) begin
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     if (started && core_reset_edges > 1) begin
       assert (host_req_ready === 1'b0)
@@ -494,7 +526,7 @@ module wpq_tb;
     end
   end
 
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_sample) begin
     cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
     if (started && cfg_reset_edges > 1) begin
       assert (reg_ack === 1'b0)
@@ -507,7 +539,7 @@ module wpq_tb;
   end
 
   for (genvar channel = 0; channel < 4; channel++) begin : gen_mclk_quiet
-    always @(posedge mclk[channel]) begin
+    always @(posedge mclk_sample[channel]) begin
       mclk_reset_edges[channel] = mclk_rst_n[channel] ? 0 : mclk_reset_edges[channel] + 1;
       if (started && mclk_reset_edges[channel] > 1) begin
         assert (phy_tx_cmd_valid[channel] === 1'b0 && phy_tx_valid[channel] === 1'b0 && phy_rx_rsp_ready[channel] === 1'b0 && phy_rx_ready[channel] === 1'b0)
@@ -533,7 +565,7 @@ module wpq_tb;
     trace_reset = 1'bx;
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_sample) begin
     if (trace && (trace_ready !== host_req_ready || trace_reset !== core_rst_n)) begin
       $display("%0.3f ns trace host_req_ready %b core_rst_n %b", $realtime, host_req_ready, core_rst_n);
     end
@@ -545,16 +577,23 @@ module wpq_tb;
   // Reset sequences
   // ==========================================================================
 
-  // Resets fall a little after a core_clk edge, never on one
+  // The core reset falls and rises a little after a core_clk edge, never on
+  // one, and its width is rounded to whole core cycles
   task automatic core_reset_pulse(realtime width);
-    #(0.137);
+    int cycles;
+    cycles = int'(width / core_period);
+    if (cycles < 1) begin
+      cycles = 1;
+    end
+    @(posedge core_sample);
+    #(SAMPLE_LEAD + 0.137);
     core_rst_n = 1'b0;
     core_reset_active = 1;
     core_resets++;
     core_reset_assert_time = $realtime;
     scoreboard.model.core_reset();
     scratch_value = '0;
-    #(width);
+    #(cycles * core_period);
     core_rst_n = 1'b1;
     core_reset_active = 0;
     core_reset_release_time = $realtime;
@@ -639,14 +678,14 @@ module wpq_tb;
   endtask
 
   task automatic core_cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(posedge core_sample);
   endtask
 
   task automatic wait_host_idle(realtime limit = 20000.0);
     realtime start;
     start = $realtime;
     while (!host.idle()) begin
-      @(posedge core_clk);
+      @(posedge core_sample);
       if ($realtime - start > limit) begin
         scoreboard.fail("host_req", $sformatf("request not accepted after %0.0f ns, %0d queued, host_req_ready %b", limit, host.queue.size(), host_req_ready));
         host.flush();
@@ -683,7 +722,7 @@ module wpq_tb;
       drain_request = 0;
       start = $realtime;
       while (!host.idle()) begin
-        @(posedge core_clk);
+        @(posedge core_sample);
         if ($realtime - start > drain_limit) begin
           scoreboard.fail("host_req", $sformatf("request not accepted after %0.0f ns, %0d queued, host_req_ready %b", drain_limit, host.queue.size(), host_req_ready));
           host.flush();
@@ -691,7 +730,7 @@ module wpq_tb;
         end
       end
       forever begin
-        @(posedge core_clk);
+        @(posedge core_sample);
         if (scoreboard.model.outstanding_reads() == 0 && !phys_busy() && pending_writes() == 0 && scoreboard.model.due_report_count() == 0) begin
           break;
         end
@@ -940,7 +979,7 @@ module wpq_tb;
       wait_host_idle();
       id = host.last_read_id;
       while (scoreboard.model.reads.exists(id)) begin
-        @(posedge core_clk);
+        @(posedge core_sample);
       end
       latency = int'(response.last_first_beat_cycle - 1 - host.last_read_cycle);
       if (latency != 10) begin
@@ -973,7 +1012,7 @@ module wpq_tb;
     realtime start;
     start = $realtime;
     while (host_remap_valid !== 1'b1) begin
-      @(posedge core_clk);
+      @(posedge core_sample);
       if ($realtime - start > limit) begin
         scoreboard.fail("remap", $sformatf("no remap report within %0.0f ns", limit));
         return;
@@ -986,7 +1025,7 @@ module wpq_tb;
     start = $realtime;
     wait_host_idle();
     while (scoreboard.model.outstanding_reads() > 0) begin
-      @(posedge core_clk);
+      @(posedge core_sample);
       if ($realtime - start > limit) begin
         scoreboard.fail("host_rsp", $sformatf("%0d reads unanswered after %0.0f ns", scoreboard.model.outstanding_reads(), limit));
         return;
@@ -1007,7 +1046,7 @@ module wpq_tb;
     realtime start;
     start = $realtime;
     while (phy_outstanding(channel, 0) < reads || phy_outstanding(channel, 1) < writes) begin
-      @(posedge core_clk);
+      @(posedge core_sample);
       if ($realtime - start > limit) begin
         scoreboard.note($sformatf("PHY %0d holds %0d reads and %0d writes, wanted %0d and %0d", channel, phy_outstanding(channel, 0), phy_outstanding(channel, 1), reads, writes));
         return;
@@ -1345,7 +1384,7 @@ module wpq_tb;
       random_traffic(40, 8, 0, 32'h0000_6200);
       start = $realtime;
       while (phy_tx_valid[0] !== 1'b1 && $realtime - start < 3000.0) begin
-        @(posedge mclk[0]);
+        @(posedge mclk_sample[0]);
       end
       #(0.3);
     end
@@ -1784,7 +1823,7 @@ module wpq_tb;
     wait_host_idle();
     start = $realtime;
     while (phy0.outstanding(1) < per_channel && $realtime - start < 10000.0) begin
-      @(posedge core_clk);
+      @(posedge core_sample);
     end
     check_queue_levels(per_channel);
 
@@ -1793,7 +1832,7 @@ module wpq_tb;
       phy_config[0].release_count = 1;
       start = $realtime;
       while (phy0.write_answers == answers && $realtime - start < 2000.0) begin
-        @(posedge core_clk);
+        @(posedge core_sample);
       end
       if (phy0.write_answers == answers) begin
         scoreboard.fail("slot_reuse", "no write answer of PHY 0 could be released");
@@ -1838,7 +1877,7 @@ module wpq_tb;
       end
       start = $realtime;
       while (remap.hold && $realtime - start < 5000.0) begin
-        @(posedge core_clk);
+        @(posedge core_sample);
       end
       core_cycles(2);
       read_line(1, host_address_of(1, line));

@@ -51,6 +51,18 @@ package wpq_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Bench timing
+  // ==========================================================================
+
+  // Every component samples the design's outputs SAMPLE_LEAD before a rising
+  // edge and changes the design's inputs DRIVE_DELAY after it. Nothing the
+  // bench does then falls on an edge, so no transfer depends on the order in
+  // which a simulator evaluates the clock path and the flops behind it.
+  localparam real SAMPLE_LEAD = 0.1;
+  localparam real DRIVE_DELAY = 0.1;
+  localparam real DRIVE_SKEW  = SAMPLE_LEAD + DRIVE_DELAY;
+
+  // ==========================================================================
   // Clock-domain events shared by the bench components
   // ==========================================================================
 
