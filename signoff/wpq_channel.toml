@@ -127,11 +127,12 @@ reason = "partition core reset input into its synchronizer"
 scheme = "reset"
 modes  = ["func"]
 from   = ["mclk_rst_n"]
-to     = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.second_stage", "u_media_reset_sync.first_stage", "u_media_reset_sync.second_stage"]
+to     = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.second_stage", "u_media_reset_sync.first_stage", "u_media_reset_sync.second_stage",
+          "u_media_pin_reset_sync.first_stage", "u_media_pin_reset_sync.second_stage"]
 reason = "partition mclk reset input into the mclk and mclk_div2 reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_media_reset_sync.second_stage"]
+from   = ["u_media_reset_sync.second_stage", "u_media_pin_reset_sync.second_stage"]
 reason = "media-side reset into the FIFO core side, synchronized into core_clk for assertion and release"
