@@ -19,15 +19,26 @@ estimate_parasitics -placement
 
 # The divided clock passes the divider register, its inverter and buffer and
 # the scan mux before its own tree, and the mclk tree is delayed to match it.
-# The inverter and buffer are sized up, and the register's output and the
-# mclk port net are kept out of the tree, where a buffer only adds delay.
+# These cells and the scan muxes take the low threshold voltage and the
+# inverter and buffer a larger size, and the register's output and the mclk
+# port net are kept out of the tree, where a buffer only adds delay.
 set block [ord::get_db_block]
 set buffer [$block findInst $divider_buffer]
 set inverter [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
 set divider_output [[[$inverter findITerm A] getNet] getName]
+set register [[[$block findNet $divider_output] getFirstOutput] getInst]
 replace_cell [$inverter getName] [lindex $divider_cells 0]
 replace_cell [$buffer getName] [lindex $divider_cells 1]
+replace_cell [$register getName] $divider_register
+foreach mux $clock_muxes {
+    replace_cell $mux $clock_mux_cell
+}
 set_cts_config -skip_nets [list $divider_output [[[$block findBTerm mclk] getNet] getName]]
+
+# The scan muxes and the divider's cells stay single and at their size. The
+# tree builder otherwise copies a mux once per branch, down to its weakest
+# size, and the copies behind long wires reach the registers 600 ps late.
+set_dont_touch [concat $clock_muxes [$inverter getName] [$buffer getName]]
 
 # The FIFO macros' clock pins leave their nets while the trees are built, or
 # the tree builder gives them a macro tree of their own, clocked well before

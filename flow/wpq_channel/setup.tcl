@@ -77,7 +77,10 @@ set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew     60
 set macro_clock_pins   {wclk rclk}
 set divider_buffer     u_divider.u_clock_buffer
+set clock_muxes        {u_mclk_mux.u_mux u_mclk_div2_mux.u_mux}
 set divider_cells      {INVx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set divider_register   DFFASRHQNx1_ASAP7_75t_L
+set clock_mux_cell     AO22x2_ASAP7_75t_L
 
 # ============================================================================
 # Hold
