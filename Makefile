@@ -26,7 +26,7 @@ include tools/checks.mk
 # ============================================================================
 
 .PHONY: all place
-all: place
+all: wpq_channel-final wpq_channel-views wpq_top-final wpq_top-gds
 place: wpq_channel-place wpq_top-place
 
 # ============================================================================
@@ -110,3 +110,36 @@ flow-selftest:
 	! python3 scripts/check_flow.py wpq_channel tests/cases/flow_negative_slack/final /dev/null > build/checks/flow-selftest.out
 	grep -q "^FAIL setup_func_slow_core_clk" build/checks/flow-selftest.out
 	grep -q "^FAIL unrouted_nets" build/checks/flow-selftest.out
+
+# ============================================================================
+# Sign-off and hand-off
+# ============================================================================
+
+# Partition first: the top's levels check needs the partition's passing run
+.PHONY: signoff signoff-wpq_channel signoff-wpq_top
+signoff:
+	scripts/run_checks.sh signoff-wpq_channel signoff-wpq_top own-checks
+
+signoff-wpq_channel: wpq_channel-final wpq_channel-views
+	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/wpq_channel
+
+signoff-wpq_top: wpq_top-final wpq_top-gds
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wpq_top
+
+# Views for chip integration, gathered in one folder
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: wpq_channel-final wpq_channel-views wpq_top-final wpq_top-gds wpq_top-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/wpq_channel $(HANDOFF_DIR)/wpq_top
+	cp build/wpq_channel/final/wpq_channel.gds build/wpq_channel/final/wpq_channel.v \
+	    build/wpq_channel/final/wpq_channel.spef build/wpq_channel/views/wpq_channel.lef \
+	    build/wpq_channel/views/wpq_channel_SS.lib build/wpq_channel/views/wpq_channel_TT.lib \
+	    build/wpq_channel/views/wpq_channel_FF.lib constraints/wpq_channel.func.sdc \
+	    constraints/wpq_channel.shift.sdc constraints/wpq_channel.common.sdc $(HANDOFF_DIR)/wpq_channel/
+	cp build/wpq_top/final/wpq_top.gds build/wpq_top/final/wpq_top.v build/wpq_top/final/wpq_top.spef \
+	    build/wpq_top/views/wpq_top.lef build/wpq_top/views/wpq_top_SS.lib build/wpq_top/views/wpq_top_TT.lib \
+	    build/wpq_top/views/wpq_top_FF.lib constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc \
+	    $(HANDOFF_DIR)/wpq_top/
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
