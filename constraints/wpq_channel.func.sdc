@@ -95,7 +95,7 @@ set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous, so its removal is not held to core_clk
 set_false_path -hold -from [get_ports core_rst_n]
 
-# mclk_rst_n is asynchronous and enters only through its reset synchronizer
+# mclk_rst_n is asynchronous and enters only through reset synchronizers
 set_max_delay 1250 -ignore_clock_latency -from [get_ports mclk_rst_n]
 # mclk_rst_n is asynchronous, so its removal is not held to mclk
 set_false_path -hold -from [get_ports mclk_rst_n]
@@ -128,9 +128,8 @@ set_max_delay 2500 -ignore_clock_latency -from [get_clocks core_clk] -to $into_m
 set_false_path -hold -from [get_clocks core_clk] -to $into_media
 
 # The media hold, the media reset and the reset-done flag enter core_clk through
-# synchronizers, for assertion as well as release. The media reset also clears
-# both stages of the reset-done synchronizer.
-set into_core [get_cells {u_media_hold_sync.first_stage* u_media_reset_sync_core.first_stage* u_done_sync.*}]
+# synchronizers, for assertion as well as release
+set into_core [get_cells {u_media_hold_sync.first_stage* u_media_reset_sync_core.first_stage* u_done_sync.first_stage*}]
 set_max_delay 952 -ignore_clock_latency -from [get_clocks mclk_div2] -to $into_core
-# A synchronizer samples and clears asynchronously, so it has no hold relation
+# A synchronizer's first stage samples asynchronously, so it has no hold relation
 set_false_path -hold -from [get_clocks mclk_div2] -to $into_core
