@@ -3,27 +3,35 @@
 // ============================================================================
 
 module wpq_async_fifo #(
-  parameter int META_BITS = 8
+  parameter int META_BITS     = 8,
+  parameter int COMMAND_LINES = 0,
+  parameter int COMMAND_BITS  = 1
 ) (
-  input  logic                 write_clock,
-  input  logic                 write_reset_n,
-  input  logic                 write_clear,
-  input  logic                 write_word_enable,
-  input  logic [1:0]           write_word_index,
-  input  logic [127:0]         write_word_data,
-  input  logic                 write_commit,
-  input  logic [META_BITS-1:0] write_meta,
-  output logic [4:0]           write_used,
+  input  logic                    write_clock,
+  input  logic                    write_reset_n,
+  input  logic                    write_clear,
+  input  logic                    write_word_enable,
+  input  logic [1:0]              write_word_index,
+  input  logic [127:0]            write_word_data,
+  input  logic                    write_commit,
+  input  logic [META_BITS-1:0]    write_meta,
+  output logic [4:0]              write_used,
+  input  logic                    write_command,
+  input  logic [COMMAND_BITS-1:0] write_command_meta,
+  output logic [4:0]              write_command_used,
 
-  input  logic                 read_clock,
-  input  logic                 read_reset_n,
-  input  logic                 read_clear,
-  output logic [4:0]           read_available,
-  output logic [META_BITS-1:0] read_meta,
-  input  logic                 read_word_enable,
-  input  logic [1:0]           read_word_index,
-  output logic [127:0]         read_word_data,
-  input  logic                 read_release
+  input  logic                    read_clock,
+  input  logic                    read_reset_n,
+  input  logic                    read_clear,
+  output logic [4:0]              read_available,
+  output logic [META_BITS-1:0]    read_meta,
+  input  logic                    read_word_enable,
+  input  logic [1:0]              read_word_index,
+  output logic [127:0]            read_word_data,
+  input  logic                    read_release,
+  output logic                    read_command_valid,
+  output logic [COMMAND_BITS-1:0] read_command_meta,
+  input  logic                    read_command_release
 );
 
   // ==========================================================================
@@ -263,6 +271,130 @@ module wpq_async_fifo #(
     if (read_checked && read_clear) begin
       assert (!read_reset_n);
     end
+  end
+
+  // ==========================================================================
+  // Command queue: metadata only, with its own pair of pointers
+  // ==========================================================================
+
+  // Commands that carry no words pass the lines queued ahead of them here.
+  // Its pointers cross and clear under the same rules as the line pointers.
+  localparam int COMMAND_INDEX_BITS = (COMMAND_LINES > 1) ? $clog2(COMMAND_LINES) : 1;
+  localparam int COMMAND_POINTER    = COMMAND_INDEX_BITS + 1;
+
+  if (COMMAND_LINES > 0) begin : command_queue
+
+    logic [COMMAND_POINTER-1:0] write_binary;
+    logic [COMMAND_POINTER-1:0] write_gray;
+    logic [COMMAND_POINTER-1:0] write_binary_next;
+    logic [COMMAND_POINTER-1:0] write_gray_synced;
+    logic [COMMAND_POINTER-1:0] read_binary;
+    logic [COMMAND_POINTER-1:0] read_gray;
+    logic [COMMAND_POINTER-1:0] read_binary_next;
+    logic [COMMAND_POINTER-1:0] read_gray_synced;
+    logic                       write_taken;
+    logic                       read_taken;
+    logic [COMMAND_BITS-1:0]    meta [COMMAND_LINES];
+
+    function automatic logic [COMMAND_POINTER-1:0] command_gray(input logic [COMMAND_POINTER-1:0] binary);
+      command_gray = binary ^ (binary >> 1);
+    endfunction
+
+    function automatic logic [COMMAND_POINTER-1:0] command_binary(input logic [COMMAND_POINTER-1:0] gray);
+      command_binary[COMMAND_POINTER-1] = gray[COMMAND_POINTER-1];
+      for (int position = COMMAND_POINTER - 2; position >= 0; position--) begin
+        command_binary[position] = command_binary[position + 1] ^ gray[position];
+      end
+    endfunction
+
+    // Write side
+    assign write_taken       = write_reset_n && write_command;
+    assign write_binary_next = write_binary + 1'b1;
+
+    always_ff @(posedge write_clock) begin
+      if (write_clear) begin
+        write_binary <= '0;
+        write_gray   <= '0;
+      end else if (write_taken) begin
+        write_binary <= write_binary_next;
+        write_gray   <= command_gray(write_binary_next);
+      end
+    end
+
+    always_ff @(posedge write_clock) begin
+      if (write_taken) begin
+        meta[write_binary[COMMAND_INDEX_BITS-1:0]] <= write_command_meta;
+      end
+    end
+
+    wpq_sync #(
+      .WIDTH (COMMAND_POINTER)
+    ) u_read_gray_sync (
+      .clock    (write_clock),
+      .reset_n  (1'b1),
+      .data_in  (read_gray),
+      .data_out (read_gray_synced)
+    );
+
+    assign write_command_used = 5'(write_binary - command_binary(read_gray_synced));
+
+    // Read side
+    assign read_taken       = read_reset_n && read_command_release;
+    assign read_binary_next = read_binary + 1'b1;
+
+    always_ff @(posedge read_clock) begin
+      if (read_clear) begin
+        read_binary <= '0;
+        read_gray   <= '0;
+      end else if (read_taken) begin
+        read_binary <= read_binary_next;
+        read_gray   <= command_gray(read_binary_next);
+      end
+    end
+
+    wpq_sync #(
+      .WIDTH (COMMAND_POINTER)
+    ) u_write_gray_sync (
+      .clock    (read_clock),
+      .reset_n  (1'b1),
+      .data_in  (write_gray),
+      .data_out (write_gray_synced)
+    );
+
+    assign read_command_valid = write_gray_synced != read_gray;
+    assign read_command_meta  = meta[read_binary[COMMAND_INDEX_BITS-1:0]];
+
+    // Checks, enabled with those of the line pointers
+    always_ff @(posedge write_clock) begin
+      if (write_checked) begin
+        assert ($countones(write_gray ^ $past(write_gray)) <= 1 || $past(write_clear) || write_clear);
+      end
+      if (write_checked && write_reset_n && $past(write_reset_n)) begin
+        assert ($countones(read_gray_synced ^ $past(read_gray_synced)) <= 1);
+      end
+      if (write_checked && write_taken) begin
+        assert (write_command_used < 5'(COMMAND_LINES));
+      end
+    end
+
+    always_ff @(posedge read_clock) begin
+      if (read_checked) begin
+        assert ($countones(read_gray ^ $past(read_gray)) <= 1 || $past(read_clear) || read_clear);
+      end
+      if (read_checked && read_reset_n && $past(read_reset_n)) begin
+        assert ($countones(write_gray_synced ^ $past(write_gray_synced)) <= 1);
+      end
+      if (read_checked && read_taken) begin
+        assert (read_command_valid);
+      end
+    end
+
+  end else begin : no_command_queue
+
+    assign write_command_used = 5'd0;
+    assign read_command_valid = 1'b0;
+    assign read_command_meta  = '0;
+
   end
 
 endmodule

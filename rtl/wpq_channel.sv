@@ -429,9 +429,12 @@ module wpq_channel
   logic [1:0]                   tx_word_index;
   logic [WORD_BITS-1:0]         tx_word_data;
   logic                         tx_line_valid;
-  logic                         tx_line_write;
   logic [CHANNEL_LINE_BITS-1:0] tx_line_addr;
   logic [TAG_BITS-1:0]          tx_line_tag;
+  logic                         read_command_ready;
+  logic                         read_command_valid;
+  logic [CHANNEL_LINE_BITS-1:0] read_command_addr;
+  logic [TRACKER_BITS-1:0]      read_command_tag;
   logic                         rx_line_valid;
   logic [1:0]                   rx_line_kind;
   logic [TAG_BITS-1:0]          rx_line_tag;
@@ -516,90 +519,111 @@ module wpq_channel
   );
 
   wpq_issue u_issue (
-    .clock             (core_clk),
-    .reset_n           (core_reset_n),
-    .media_reset       (fifo_reset_core),
-    .issuable          (issuable),
-    .issue_index       (issue_index),
-    .issue_set         (issue_set),
-    .issue_key         (issue_key),
-    .issue_slot        (issue_slot),
-    .complete_valid    (complete_valid),
-    .complete_index    (complete_index),
-    .fail_valid        (fail_valid),
-    .fail_index        (fail_index),
-    .miss_valid        (miss_valid),
-    .miss_line         (miss_line),
-    .miss_id           (miss_id),
-    .hit_credit        (hit_credit),
-    .drain_req_valid   (drain_req_valid),
-    .drain_req_slot    (drain_req_slot),
-    .drain_req_ack     (drain_req_ack_pin),
-    .drain_data_valid  (drain_data_valid_pin),
-    .drain_data        (drain_data_pin),
-    .rdata_valid       (rdata_valid),
-    .rdata_id          (rdata_id),
-    .rdata_data        (rdata_data),
-    .rdata_last        (rdata_last),
-    .rdata_error       (rdata_error),
-    .rdata_ready       (rdata_ready_pin),
-    .free_read         (free_read),
-    .status_write_done (status_write_done),
-    .status_write_fail (status_write_fail),
-    .tx_line_ready     (tx_line_ready),
-    .tx_lines_free     (tx_lines_free),
-    .tx_word_valid     (tx_word_valid),
-    .tx_word_index     (tx_word_index),
-    .tx_word_data      (tx_word_data),
-    .tx_line_valid     (tx_line_valid),
-    .tx_line_write     (tx_line_write),
-    .tx_line_addr      (tx_line_addr),
-    .tx_line_tag       (tx_line_tag),
-    .rx_line_valid     (rx_line_valid),
-    .rx_line_kind      (rx_line_kind),
-    .rx_line_tag       (rx_line_tag),
-    .rx_line_error     (rx_line_error),
-    .rx_line_pop       (rx_line_pop),
-    .rx_word_valid     (rx_word_valid),
-    .rx_word_data      (rx_word_data),
-    .rx_word_pop       (rx_word_pop)
+    .clock              (core_clk),
+    .reset_n            (core_reset_n),
+    .media_reset        (fifo_reset_core),
+    .issuable           (issuable),
+    .issue_index        (issue_index),
+    .issue_set          (issue_set),
+    .issue_key          (issue_key),
+    .issue_slot         (issue_slot),
+    .complete_valid     (complete_valid),
+    .complete_index     (complete_index),
+    .fail_valid         (fail_valid),
+    .fail_index         (fail_index),
+    .miss_valid         (miss_valid),
+    .miss_line          (miss_line),
+    .miss_id            (miss_id),
+    .hit_credit         (hit_credit),
+    .drain_req_valid    (drain_req_valid),
+    .drain_req_slot     (drain_req_slot),
+    .drain_req_ack      (drain_req_ack_pin),
+    .drain_data_valid   (drain_data_valid_pin),
+    .drain_data         (drain_data_pin),
+    .rdata_valid        (rdata_valid),
+    .rdata_id           (rdata_id),
+    .rdata_data         (rdata_data),
+    .rdata_last         (rdata_last),
+    .rdata_error        (rdata_error),
+    .rdata_ready        (rdata_ready_pin),
+    .free_read          (free_read),
+    .status_write_done  (status_write_done),
+    .status_write_fail  (status_write_fail),
+    .tx_line_ready      (tx_line_ready),
+    .tx_lines_free      (tx_lines_free),
+    .tx_word_valid      (tx_word_valid),
+    .tx_word_index      (tx_word_index),
+    .tx_word_data       (tx_word_data),
+    .tx_line_valid      (tx_line_valid),
+    .tx_line_addr       (tx_line_addr),
+    .tx_line_tag        (tx_line_tag),
+    .read_command_ready (read_command_ready),
+    .read_command_valid (read_command_valid),
+    .read_command_addr  (read_command_addr),
+    .read_command_tag   (read_command_tag),
+    .rx_line_valid      (rx_line_valid),
+    .rx_line_kind       (rx_line_kind),
+    .rx_line_tag        (rx_line_tag),
+    .rx_line_error      (rx_line_error),
+    .rx_line_pop        (rx_line_pop),
+    .rx_word_valid      (rx_word_valid),
+    .rx_word_data       (rx_word_data),
+    .rx_word_pop        (rx_word_pop)
   );
 
   // ==========================================================================
   // tx FIFO: core side writes, mclk_div2 side reads
   // ==========================================================================
 
-  localparam int TX_META_BITS = 1 + TAG_BITS + CHANNEL_LINE_BITS;
+  // Write lines and read commands cross in separate queues, so a read
+  // command reaches the PHY without waiting behind queued write lines.
+  // A missed read has no write of its line queued or in flight, so only
+  // commands of other lines are passed.
+  localparam int TX_META_BITS      = TAG_BITS + CHANNEL_LINE_BITS;
+  localparam int READ_COMMANDS     = 8;
+  localparam int READ_COMMAND_BITS = TRACKER_BITS + CHANNEL_LINE_BITS;
 
-  logic [4:0]              tx_write_used;
-  logic [4:0]              tx_read_available;
-  logic [TX_META_BITS-1:0] tx_read_meta;
-  logic                    tx_word_read;
-  logic [1:0]              tx_word_read_index;
-  logic [WORD_BITS-1:0]    tx_read_data;
-  logic                    tx_release;
+  logic [4:0]                   tx_write_used;
+  logic [4:0]                   tx_read_available;
+  logic [TX_META_BITS-1:0]      tx_read_meta;
+  logic                         tx_word_read;
+  logic [1:0]                   tx_word_read_index;
+  logic [WORD_BITS-1:0]         tx_read_data;
+  logic                         tx_release;
+  logic [4:0]                   read_command_used;
+  logic                         read_command_waiting;
+  logic [READ_COMMAND_BITS-1:0] read_command_meta;
+  logic                         read_command_push;
 
   wpq_async_fifo #(
-    .META_BITS (TX_META_BITS)
+    .META_BITS     (TX_META_BITS),
+    .COMMAND_LINES (READ_COMMANDS),
+    .COMMAND_BITS  (READ_COMMAND_BITS)
   ) u_tx_fifo (
-    .write_clock       (core_clk),
-    .write_reset_n     (!fifo_reset_core),
-    .write_clear       (fifo_reset_core),
-    .write_word_enable (tx_word_valid),
-    .write_word_index  (tx_word_index),
-    .write_word_data   (tx_word_data),
-    .write_commit      (tx_line_valid),
-    .write_meta        ({tx_line_write, tx_line_tag, tx_line_addr}),
-    .write_used        (tx_write_used),
-    .read_clock        (mclk_div2),
-    .read_reset_n      (!media_hold),
-    .read_clear        (hold_clear),
-    .read_available    (tx_read_available),
-    .read_meta         (tx_read_meta),
-    .read_word_enable  (tx_word_read),
-    .read_word_index   (tx_word_read_index),
-    .read_word_data    (tx_read_data),
-    .read_release      (tx_release)
+    .write_clock          (core_clk),
+    .write_reset_n        (!fifo_reset_core),
+    .write_clear          (fifo_reset_core),
+    .write_word_enable    (tx_word_valid),
+    .write_word_index     (tx_word_index),
+    .write_word_data      (tx_word_data),
+    .write_commit         (tx_line_valid),
+    .write_meta           ({tx_line_tag, tx_line_addr}),
+    .write_used           (tx_write_used),
+    .write_command        (read_command_valid),
+    .write_command_meta   ({read_command_tag, read_command_addr}),
+    .write_command_used   (read_command_used),
+    .read_clock           (mclk_div2),
+    .read_reset_n         (!media_hold),
+    .read_clear           (hold_clear),
+    .read_available       (tx_read_available),
+    .read_meta            (tx_read_meta),
+    .read_word_enable     (tx_word_read),
+    .read_word_index      (tx_word_read_index),
+    .read_word_data       (tx_read_data),
+    .read_release         (tx_release),
+    .read_command_valid   (read_command_waiting),
+    .read_command_meta    (read_command_meta),
+    .read_command_release (read_command_push)
   );
 
   // Core-side pointer steps are kept three core_clk cycles apart (2.86 ns),
@@ -607,10 +631,18 @@ module wpq_channel
   // pointer sees at most one Gray step. The ready flag also counts a commit
   // of this cycle and goes low on the same edge as the FIFO core-side reset.
   logic tx_commit_last;
+  logic read_command_last;
 
   always_ff @(posedge core_clk) begin
     tx_commit_last <= tx_line_valid;
     tx_line_ready  <= !fifo_reset_core_next && !tx_line_valid && !tx_commit_last && (tx_write_used < 5'd16);
+  end
+
+  // Read commands keep the same spacing on their own pointer
+  always_ff @(posedge core_clk) begin
+    read_command_last  <= read_command_valid;
+    read_command_ready <= !fifo_reset_core_next && !read_command_valid && !read_command_last
+                          && (read_command_used < 5'(READ_COMMANDS));
   end
 
   // Free lines as the core side sees them, one cycle behind a commit
@@ -626,7 +658,7 @@ module wpq_channel
   // tx line reader (mclk_div2)
   // ==========================================================================
 
-  logic         tx_line_write_command;
+  logic         write_command_push;
   logic         tx_word_in_flight;
   logic [2:0]   pair_free;
   logic [2:0]   command_free;
@@ -635,14 +667,17 @@ module wpq_channel
   logic [71:0]  tx_codeword_low;
   logic [71:0]  tx_codeword_high;
 
-  assign tx_line_write_command = tx_read_meta[TX_META_BITS-1];
-  assign line_workable         = !media_hold && (tx_read_available != 5'd0);
-  assign pair_space            = (pair_free > {2'd0, tx_word_in_flight});
+  assign line_workable = !media_hold && (tx_read_available != 5'd0);
+  assign pair_space    = (pair_free > {2'd0, tx_word_in_flight});
 
-  // A line starts only once committed, so its four words are all present
-  assign command_push = line_workable && !line_started && !apply_pending && !draining && (command_free != 3'd0);
-  assign tx_word_read = line_workable && tx_line_write_command && (line_started || command_push) && pair_space;
-  assign tx_release   = (command_push && !tx_line_write_command) || (tx_word_read && (tx_word_read_index == 2'd3));
+  // A line starts only once committed, so its four words are all present.
+  // A read command takes the command slot in any cycle that starts no line.
+  assign write_command_push = line_workable && !line_started && !apply_pending && !draining && (command_free != 3'd0);
+  assign read_command_push  = !media_hold && read_command_waiting && !write_command_push && !apply_pending && !draining
+                              && (command_free != 3'd0);
+  assign command_push       = write_command_push || read_command_push;
+  assign tx_word_read       = line_workable && (line_started || write_command_push) && pair_space;
+  assign tx_release         = tx_word_read && (tx_word_read_index == 2'd3);
 
   always_ff @(posedge mclk_div2) begin
     if (!media_reset_n || media_hold) begin
@@ -650,7 +685,7 @@ module wpq_channel
       tx_word_read_index <= 2'd0;
       tx_word_in_flight  <= 1'b0;
     end else begin
-      line_started      <= (line_started || command_push) && !tx_release;
+      line_started      <= (line_started || write_command_push) && !tx_release;
       tx_word_in_flight <= tx_word_read;
       if (tx_word_read) begin
         tx_word_read_index <= tx_word_read_index + 2'd1;
@@ -668,6 +703,14 @@ module wpq_channel
     .codeword (tx_codeword_high)
   );
 
+  logic [TAG_BITS-1:0]          command_tag;
+  logic [CHANNEL_LINE_BITS-1:0] command_addr;
+
+  assign command_tag  = write_command_push ? tx_read_meta[TX_META_BITS-1 -: TAG_BITS]
+                                           : TAG_BITS'(read_command_meta[READ_COMMAND_BITS-1 -: TRACKER_BITS]);
+  assign command_addr = write_command_push ? tx_read_meta[CHANNEL_LINE_BITS-1:0]
+                                           : read_command_meta[CHANNEL_LINE_BITS-1:0];
+
   wpq_gearbox_tx u_gearbox_tx (
     .clock            (mclk_muxed),
     .divided_clock    (mclk_div2),
@@ -676,9 +719,9 @@ module wpq_channel
     .pair_data        ({tx_codeword_high, tx_codeword_low}),
     .pair_free        (pair_free),
     .command_push     (command_push),
-    .command_write    (tx_line_write_command),
-    .command_tag      (tx_read_meta[TX_META_BITS-2 -: TAG_BITS]),
-    .command_addr     (tx_read_meta[CHANNEL_LINE_BITS-1:0]),
+    .command_write    (write_command_push),
+    .command_tag      (command_tag),
+    .command_addr     (command_addr),
     .command_free     (command_free),
     .phy_tx_valid     (phy_tx_valid),
     .phy_tx_ready     (phy_tx_ready),
@@ -822,24 +865,30 @@ module wpq_channel
   wpq_async_fifo #(
     .META_BITS (RX_META_BITS)
   ) u_rx_fifo (
-    .write_clock       (mclk_div2),
-    .write_reset_n     (!media_hold),
-    .write_clear       (hold_clear),
-    .write_word_enable (word_take && !rx_discard),
-    .write_word_index  (rx_word_write_index),
-    .write_word_data   (decoded_data),
-    .write_commit      (rx_commit),
-    .write_meta        (rx_write_meta),
-    .write_used        (rx_write_used),
-    .read_clock        (core_clk),
-    .read_reset_n      (!fifo_reset_core),
-    .read_clear        (fifo_reset_core),
-    .read_available    (rx_read_available),
-    .read_meta         (rx_read_meta),
-    .read_word_enable  (rx_word_read),
-    .read_word_index   (rx_word_read_index),
-    .read_word_data    (rx_read_data),
-    .read_release      (rx_release)
+    .write_clock          (mclk_div2),
+    .write_reset_n        (!media_hold),
+    .write_clear          (hold_clear),
+    .write_word_enable    (word_take && !rx_discard),
+    .write_word_index     (rx_word_write_index),
+    .write_word_data      (decoded_data),
+    .write_commit         (rx_commit),
+    .write_meta           (rx_write_meta),
+    .write_used           (rx_write_used),
+    .write_command        (1'b0),
+    .write_command_meta   (1'b0),
+    .write_command_used   (),
+    .read_clock           (core_clk),
+    .read_reset_n         (!fifo_reset_core),
+    .read_clear           (fifo_reset_core),
+    .read_available       (rx_read_available),
+    .read_meta            (rx_read_meta),
+    .read_word_enable     (rx_word_read),
+    .read_word_index      (rx_word_read_index),
+    .read_word_data       (rx_read_data),
+    .read_release         (rx_release),
+    .read_command_valid   (),
+    .read_command_meta    (),
+    .read_command_release (1'b0)
   );
 
   // ==========================================================================

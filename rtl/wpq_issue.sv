@@ -47,9 +47,13 @@ module wpq_issue
   output logic [1:0]                   tx_word_index,
   output logic [WORD_BITS-1:0]         tx_word_data,
   output logic                         tx_line_valid,
-  output logic                         tx_line_write,
   output logic [CHANNEL_LINE_BITS-1:0] tx_line_addr,
   output logic [TAG_BITS-1:0]          tx_line_tag,
+
+  input  logic                         read_command_ready,
+  output logic                         read_command_valid,
+  output logic [CHANNEL_LINE_BITS-1:0] read_command_addr,
+  output logic [TRACKER_BITS-1:0]      read_command_tag,
 
   input  logic                         rx_line_valid,
   input  logic [1:0]                   rx_line_kind,
@@ -152,7 +156,6 @@ module wpq_issue
   select_state_t         select_state;
   logic [ENTRY_BITS-1:0] last_pick;
   logic [SLOT_BITS-1:0]  selected_slot;
-  logic                  read_commit;
   logic                  write_commit;
   logic                  can_open;
   logic                  line_opened;
@@ -172,9 +175,6 @@ module wpq_issue
   // A second line is opened only with room for both, counting a commit that the free count may not show yet
   assign can_open = (!head_valid && !next_valid && tx_line_ready) || (head_valid && !next_valid && tx_lines_free >= 5'd3);
 
-  // Reads go out only between write lines, since a commit publishes the open line
-  assign read_commit = select_state == SELECT_IDLE && !media_reset && |tracker_pending && !head_valid && !next_valid && tx_line_ready;
-
   assign line_opened = select_state == SELECT_CHECK && !media_reset && !(|tracker_conflict);
   assign issue_set   = line_opened;
 
@@ -186,7 +186,7 @@ module wpq_issue
     end else begin
       case (select_state)
         SELECT_IDLE: begin
-          if (!media_reset && !(|tracker_pending) && |issuable && can_open) begin
+          if (!media_reset && |issuable && can_open) begin
             select_state <= SELECT_DECODE;
             last_pick    <= round_robin(issuable, last_pick);
           end
@@ -240,10 +240,19 @@ module wpq_issue
   assign line_closed  = drain_data_valid && head_valid && head_words == 2'd3;
   assign write_commit = line_closed && !head_aborted && !media_reset && tx_line_ready;
 
-  assign tx_line_valid = write_commit || read_commit;
-  assign tx_line_write = write_commit;
-  assign tx_line_addr  = write_commit ? head_addr : tracker_line[read_index];
-  assign tx_line_tag   = write_commit ? TAG_BITS'(head_tag) : TAG_BITS'(read_index);
+  assign tx_line_valid = write_commit;
+  assign tx_line_addr  = head_addr;
+  assign tx_line_tag   = TAG_BITS'(head_tag);
+
+  // ==========================================================================
+  // Read commands
+  // ==========================================================================
+
+  // Read commands have a queue of their own and go out as soon as it has
+  // room, whatever the write lines are doing
+  assign read_command_valid = !media_reset && |tracker_pending && read_command_ready;
+  assign read_command_addr  = tracker_line[read_index];
+  assign read_command_tag   = read_index;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -442,7 +451,7 @@ module wpq_issue
         if (miss_valid && allocate_index == TRACKER_BITS'(entry)) begin
           tracker_state[entry] <= TRACKER_PENDING;
         end
-        if (read_commit && read_index == TRACKER_BITS'(entry)) begin
+        if (read_command_valid && read_index == TRACKER_BITS'(entry)) begin
           tracker_state[entry] <= TRACKER_ISSUED;
         end
 
