@@ -93,7 +93,8 @@
   "spec": "doc/specification.rst",
   "model": "model/wpq_ref_model.sv",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {

@@ -127,7 +127,7 @@ reason = "partition core reset input into its synchronizer"
 scheme = "reset"
 modes  = ["func"]
 from   = ["mclk_rst_n"]
-to     = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.second_stage", "u_media_reset_sync.first_stage", "u_media_reset_sync.second_stage",
+to     = ["u_mclk_reset_sync.first_stage", "u_mclk_reset_sync.second_stage",
           "u_media_pin_reset_sync.first_stage", "u_media_pin_reset_sync.second_stage"]
 reason = "partition mclk reset input into the mclk and mclk_div2 reset synchronizers"
 
