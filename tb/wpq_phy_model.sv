@@ -66,6 +66,7 @@ module wpq_phy_model (
   line_data_t  tx_lines[$];
 
   int unsigned write_answers;
+  int unsigned spare_writes_done;
   logic [31:0] last_write_address;
   realtime     line_times[$];
   int unsigned rx_beat_index;
@@ -83,8 +84,9 @@ module wpq_phy_model (
   bit          trace;
 
   initial begin
-    name  = "";
-    trace = $test$plusargs("trace");
+    name              = "";
+    trace             = $test$plusargs("trace");
+    spare_writes_done = 0;
     clear_state();
   end
 
@@ -320,6 +322,9 @@ module wpq_phy_model (
     if (command.write) begin
       write_answers++;
       last_write_address = command.address;
+      if (!command.failed && command.address >= phy_config[channel].spare_low && command.address < phy_config[channel].spare_high) begin
+        spare_writes_done++;
+      end
     end
     if (trace) begin
       $display("%0.3f ns trace %s response kind %0d tag %0d address %h", $realtime, name, response_kind(command), command.tag, command.address);

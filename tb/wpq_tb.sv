@@ -1156,25 +1156,29 @@ module wpq_tb;
     end
     wait_drained(20000.0);
 
-    // OP-3: A at the media, channel 0 blocked so that its tx FIFO fills,
-    // then R(L) misses and W(L,B) follows. R must return A.
+    // OP-3: A at the media, every PHY blocked so that each tx FIFO fills
+    // past its 16 lines, then R(L) misses and W(L,B) follows. R must return A.
     line_a = 32'h0000_3200;
-    write_line(0, line_a);
+    for (int channel = 0; channel < 4; channel++) begin
+      write_line(channel, line_a);
+    end
     wait_drained(20000.0);
-    phy_config[0].command_ready_percent = 0;
-    phy_config[0].data_ready_percent    = 0;
+    set_phy_ready(0, 0);
     for (int index = 0; index < 24; index++) begin
-      write_line(0, 32'h0000_3300 + index);
+      for (int channel = 0; channel < 4; channel++) begin
+        write_line(channel, 32'h0000_3300 + index);
+      end
     end
     wait_host_idle();
     core_cycles(200);
-    read_line(0, line_a);
-    write_line(0, line_a);
-    read_line(0, line_a);
+    for (int channel = 0; channel < 4; channel++) begin
+      read_line(channel, line_a);
+      write_line(channel, line_a);
+      read_line(channel, line_a);
+    end
     wait_host_idle();
     core_cycles(200);
-    phy_config[0].command_ready_percent = 100;
-    phy_config[0].data_ready_percent    = 100;
+    set_phy_ready(100, 100);
     wait_drained(20000.0);
 
     // M1: a missed read still at the PHY when a younger write of its line
@@ -1770,6 +1774,33 @@ module wpq_tb;
     wait_drained(20000.0);
   endtask
 
+  // Every match entry of every channel holds a write that fails once. The
+  // writes wait at the PHYs until the queues are full, so each entry takes
+  // its own failure, reissue and report.
+  task automatic retry_every_entry_fails();
+    logic [31:0] next;
+    for (int channel = 0; channel < 4; channel++) begin
+      next = scoreboard.model.spare_next(channel);
+      load_spares(channel, next, next + 2 * match_entries);
+      phy_config[channel].hold_responses = 1;
+      phy_config[channel].hold_reads     = 0;
+    end
+    for (int index = 0; index < match_entries; index++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        phy_config[channel].fail_once[32'h0000_F000 + index] = 1;
+        write_line(channel, 32'h0000_F000 + index);
+      end
+    end
+    wait_host_idle(5000.0);
+    core_cycles(20);
+    check_queue_levels(match_entries);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].hold_responses = 0;
+      phy_config[channel].hold_reads     = 1;
+    end
+    wait_drained(20000.0);
+  endtask
+
   // Case 1: requests of the line stream through the pipeline while the
   // failed write is re-keyed
   task automatic retry_rekey_in_flight(logic [31:0] line);
@@ -1893,6 +1924,7 @@ module wpq_tb;
     retry_refailure();
     retry_every_spare_fails();
     retry_second_failure();
+    retry_every_entry_fails();
     remap_table_full();
     check_counters();
   endtask
@@ -1901,27 +1933,69 @@ module wpq_tb;
   // spare_exhausted: no spare left (GE-1), and spare reload after a core reset
   // ------------------------------------------------------------------------
 
+  // Lines of the full-table case. Together with the spares they set and
+  // clear every bit of the reported line and spare.
+  function automatic logic [31:0] table_full_line(int index);
+    if (index < 10) begin
+      return 32'hFFFF_A000 + index;
+    end
+    return 32'h0000_5FF0 + index - 10;
+  endfunction
+
+  function automatic int unsigned spare_writes_done(int channel);
+    case (channel)
+      0:       return phy0.spare_writes_done;
+      1:       return phy1.spare_writes_done;
+      2:       return phy2.spare_writes_done;
+      default: return phy3.spare_writes_done;
+    endcase
+  endfunction
+
+  // Full remap table on every channel: 20 lines fail once with their reports
+  // held. Each remap entry is taken, its reissue completes at the spare and
+  // releases the line's second write to it, and four failures wait.
   task automatic remap_table_full();
     logic [31:0] line;
+    int unsigned done_before[4];
+    int unsigned reissues;
+    for (int channel = 0; channel < 4; channel++) begin
+      load_spares(channel, 32'hBCFF_FF80, 32'hBCFF_FFC0);
+      done_before[channel] = spare_writes_done(channel);
+    end
+
     remap.hold = 1;
     for (int index = 0; index < 20; index++) begin
-      line = 32'h0000_A000 + index;
-      phy_config[1].fail_once[line] = 1;
-      write_line(1, line);
+      for (int channel = 0; channel < 4; channel++) begin
+        line = table_full_line(index);
+        phy_config[channel].fail_once[line] = 1;
+        write_line(channel, line);
+      end
     end
     for (int index = 0; index < 20; index++) begin
-      write_line(1, 32'h0000_A000 + index);
+      for (int channel = 0; channel < 4; channel++) begin
+        write_line(channel, table_full_line(index));
+      end
     end
     wait_remap_valid(20000.0);
     core_cycles(1500);
+    for (int channel = 0; channel < 4; channel++) begin
+      reissues = spare_writes_done(channel) - done_before[channel];
+      if (reissues != 2 * remap_entries) begin
+        scoreboard.fail("retry", $sformatf("channel %0d: %0d writes completed at spares with every report held, expected two for each of the %0d remap entries", channel, reissues, remap_entries));
+      end
+    end
     for (int index = 0; index < 20; index++) begin
-      read_line(1, 32'h0000_A000 + index);
+      for (int channel = 0; channel < 4; channel++) begin
+        read_line(channel, table_full_line(index));
+      end
     end
     wait_reads_answered(5000.0);
     remap.hold = 0;
     wait_drained(20000.0);
     for (int index = 0; index < 20; index++) begin
-      read_line(1, host_address_of(1, 32'h0000_A000 + index));
+      for (int channel = 0; channel < 4; channel++) begin
+        read_line(channel, host_address_of(channel, table_full_line(index)));
+      end
     end
     wait_drained(20000.0);
   endtask
@@ -1945,6 +2019,9 @@ module wpq_tb;
     read_line(2, line);
     read_line(2, alone);
     wait_drained(20000.0);
+
+    // only channel 2 shows exhausted spares
+    check_counters();
     load_spares(2, next + 32'h10, next + 32'h50);
   endtask
 
@@ -1962,6 +2039,7 @@ module wpq_tb;
     wait_drained(20000.0);
     read_line(3, line);
     wait_drained(20000.0);
+    check_counters();
     load_spares(3, next + 32'h10, next + 32'h50);
   endtask
 
