@@ -1774,6 +1774,61 @@ module wpq_tb;
     wait_drained(20000.0);
   endtask
 
+  // Lines of the near-miss case: line k of a round differs from the round's
+  // last line (k = 15) in bit k, then with the other polarity in bit k + 16
+  function automatic logic [31:0] near_miss_line(int round, int index);
+    logic [31:0] base;
+    base = round == 0 ? 32'hC5A0_0000 : 32'hFFFF_C3A5;
+    if (index >= 15) begin
+      return base;
+    end
+    return base ^ (32'd1 << (index + 16 * round));
+  endfunction
+
+  // Rule 7 with near misses: on every channel 16 lines fail one after another
+  // with their reports held, so line k takes remap entry k. No line conflicts
+  // with a live entry and the table has room, so each must be reissued to a
+  // spare before the next fails.
+  task automatic retry_near_misses();
+    logic [31:0] line;
+    logic [31:0] next;
+    int unsigned done_before[4];
+    bit          all_done;
+    realtime     start;
+    for (int round = 0; round < 2; round++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        next = scoreboard.model.spare_next(channel);
+        load_spares(channel, next, next + 32'h20);
+      end
+      remap.hold = 1;
+      for (int index = 0; index < 16; index++) begin
+        line = near_miss_line(round, index);
+        for (int channel = 0; channel < 4; channel++) begin
+          done_before[channel] = spare_writes_done(channel);
+          phy_config[channel].fail_once[line] = 1;
+          write_line(channel, line);
+        end
+        start = $realtime;
+        do begin
+          @(posedge core_sample);
+          all_done = 1;
+          for (int channel = 0; channel < 4; channel++) begin
+            if (spare_writes_done(channel) == done_before[channel]) begin
+              all_done = 0;
+            end
+          end
+        end while (!all_done && $realtime - start < 2000.0);
+        for (int channel = 0; channel < 4; channel++) begin
+          if (spare_writes_done(channel) == done_before[channel]) begin
+            scoreboard.fail("retry", $sformatf("channel %0d: line %h failed beside %0d live remaps of near lines and was not reissued within 2000 ns", channel, line, index));
+          end
+        end
+      end
+      remap.hold = 0;
+      wait_drained(20000.0);
+    end
+  endtask
+
   // Every match entry of every channel holds a write that fails once. The
   // writes wait at the PHYs until the queues are full, so each entry takes
   // its own failure, reissue and report.
@@ -1924,6 +1979,7 @@ module wpq_tb;
     retry_refailure();
     retry_every_spare_fails();
     retry_second_failure();
+    retry_near_misses();
     retry_every_entry_fails();
     remap_table_full();
     check_counters();
