@@ -106,20 +106,25 @@ set_false_path -hold -from [get_ports mclk_rst_n]
 
 # Gray pointer bits must arrive within one core_clk period of each other, so
 # that a sample never combines two pointer steps. This holds in both directions.
-set pointer_samplers [get_cells {u_tx_fifo.u_*_gray_sync.first_stage* u_rx_fifo.u_*_gray_sync.first_stage*}]
+# The line queues and the command queues inside both FIFOs are matched alike.
+set pointer_samplers [get_cells {u_tx_fifo.*u_*_gray_sync.first_stage* u_rx_fifo.*u_*_gray_sync.first_stage*}]
 set_max_delay 952 -ignore_clock_latency -to $pointer_samplers
 # A synchronizer's first stage samples asynchronously, so it has no hold relation
 set_false_path -hold -to $pointer_samplers
 
-# Transmit metadata is read in mclk_div2 only after its line's pointer has crossed
-set_max_delay 2500 -ignore_clock_latency -from [get_cells {u_tx_fifo.meta[*}] -to [get_clocks mclk_div2]
-# Transmit metadata stands still from its write until its line is released
-set_false_path -hold -from [get_cells {u_tx_fifo.meta[*}] -to [get_clocks mclk_div2]
+# Transmit line and command metadata is read in mclk_div2 only after its
+# queue's pointer has crossed
+set transmit_metadata [get_cells {u_tx_fifo.*meta[*}]
+set_max_delay 2500 -ignore_clock_latency -from $transmit_metadata -to [get_clocks mclk_div2]
+# Transmit metadata stands still from its write until its entry is released
+set_false_path -hold -from $transmit_metadata -to [get_clocks mclk_div2]
 
-# Receive metadata is read in core_clk only after its line's pointer has crossed
-set_max_delay 952 -ignore_clock_latency -from [get_cells {u_rx_fifo.meta[*}] -to [get_clocks core_clk]
-# Receive metadata stands still from its write until its line is released
-set_false_path -hold -from [get_cells {u_rx_fifo.meta[*}] -to [get_clocks core_clk]
+# Receive line and answer metadata is read in core_clk only after its queue's
+# pointer has crossed
+set receive_metadata [get_cells {u_rx_fifo.*meta[*}]
+set_max_delay 952 -ignore_clock_latency -from $receive_metadata -to [get_clocks core_clk]
+# Receive metadata stands still from its write until its entry is released
+set_false_path -hold -from $receive_metadata -to [get_clocks core_clk]
 
 # The core reset request and its acknowledge enter mclk_div2 through synchronizers
 set into_media [get_cells {u_request_sync.first_stage* u_acknowledge_sync.first_stage*}]
