@@ -25,7 +25,7 @@ set_clock_uncertainty -setup 100 [get_clocks cfg_clk]
 set_clock_uncertainty -hold  8   [get_clocks cfg_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3}]
 }
 
 # ----------------------------------------------------------------------------

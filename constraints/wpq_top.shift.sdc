@@ -23,7 +23,7 @@ set_clock_uncertainty -setup 100 [all_clocks]
 set_clock_uncertainty -hold  8   [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {scan_clk mclk0 mclk1 mclk2 mclk3}]
 }
 
 # ----------------------------------------------------------------------------
