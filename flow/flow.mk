@@ -58,7 +58,8 @@ CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
 CHANNEL_MACROS  := fakeregfile_64x64
 CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png \
-                   $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef $(CHANNEL_DIR)/%/checks.txt
+                   $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef $(CHANNEL_DIR)/%/checks.txt \
+                   $(CHANNEL_DIR)/final/%
 CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
                    $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
 
