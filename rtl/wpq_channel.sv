@@ -316,24 +316,18 @@ module wpq_channel
   // Commands outstanding at the PHY (mclk_div2, kept through a core reset)
   // ==========================================================================
 
-  // A command counts from the start of its tx line until its response has
-  // left the rx path. After a core reset every response is dropped and no
-  // line starts until the count is zero, so no late response meets a reused tag.
+  // A command counts from its push until its response has left the rx
+  // path, a read with its last word. After a core reset every response is
+  // dropped and no command goes out until the count is zero, so no late
+  // response meets a reused tag.
   logic       command_push;
-  logic       response_done;
+  logic       write_answer_done;
+  logic       read_answer_done;
   logic [8:0] outstanding;
   logic [8:0] outstanding_next;
   logic       draining;
 
-  always_comb begin
-    outstanding_next = outstanding;
-    if (command_push && !response_done) begin
-      outstanding_next = outstanding + 9'd1;
-    end
-    if (response_done && !command_push) begin
-      outstanding_next = outstanding - 9'd1;
-    end
-  end
+  assign outstanding_next = outstanding + {8'd0, command_push} - {8'd0, write_answer_done} - {8'd0, read_answer_done};
 
   always_ff @(posedge mclk_div2) begin
     if (!media_reset_n) begin
@@ -518,6 +512,11 @@ module wpq_channel
     .status_remap        (status_remap)
   );
 
+  logic                         write_answer_valid;
+  logic                         write_answer_fail;
+  logic [TAG_BITS-1:0]          write_answer_tag;
+  logic                         write_answer_pop;
+
   wpq_issue u_issue (
     .clock              (core_clk),
     .reset_n            (core_reset_n),
@@ -561,6 +560,10 @@ module wpq_channel
     .read_command_valid (read_command_valid),
     .read_command_addr  (read_command_addr),
     .read_command_tag   (read_command_tag),
+    .write_answer_valid (write_answer_valid),
+    .write_answer_fail  (write_answer_fail),
+    .write_answer_tag   (write_answer_tag),
+    .write_answer_pop   (write_answer_pop),
     .rx_line_valid      (rx_line_valid),
     .rx_line_kind       (rx_line_kind),
     .rx_line_tag        (rx_line_tag),
@@ -751,6 +754,7 @@ module wpq_channel
   logic [1:0]   decoded_corrected;
   logic [1:0]   decoded_uncorrectable;
   logic         word_take;
+  logic         response_take;
 
   wpq_gearbox_rx u_gearbox_rx (
     .clock            (mclk_muxed),
@@ -770,7 +774,7 @@ module wpq_channel
     .response_valid   (response_valid),
     .response_kind    (response_kind),
     .response_tag     (response_tag),
-    .response_take    (response_done)
+    .response_take    (response_take)
   );
 
   // The decoders and the pair buffer advance together, stalled by the writer
@@ -802,16 +806,70 @@ module wpq_channel
   );
 
   // ==========================================================================
+  // rx answers (mclk_div2)
+  // ==========================================================================
+
+  // Responses leave the gearbox one a cycle. Write answers cross in their
+  // own queue, so they take no cycle from the read lines, and read answers
+  // wait here for their data in the order of the rx data lane.
+  localparam int READ_ANSWERS  = 4;
+  localparam int WRITE_ANSWERS = 8;
+
+  logic                rx_discard;
+  logic [4:0]          write_answer_used;
+  logic                write_answer_space;
+  logic                write_answer_commit;
+  logic [TAG_BITS:0]   read_answers [READ_ANSWERS];
+  logic [2:0]          read_answer_write_pointer;
+  logic [2:0]          read_answer_read_pointer;
+  logic [2:0]          read_answers_used;
+  logic                read_answer_valid;
+  logic                read_answer_failed;
+  logic [TAG_BITS-1:0] read_answer_tag;
+
+  // While the FIFO's media side is held or old responses are drained, every
+  // response and its data are consumed and dropped.
+  assign rx_discard          = media_hold || draining;
+  assign write_answer_space  = rx_discard || (write_answer_used < 5'(WRITE_ANSWERS));
+  assign response_take       = response_valid && (response_kind[1] ? (read_answers_used != 3'(READ_ANSWERS)) : write_answer_space);
+  assign write_answer_done   = response_take && !response_kind[1];
+  assign write_answer_commit = write_answer_done && !rx_discard;
+
+  // Kept through a core reset like the gearbox, so that old read data is
+  // still matched with its answer while it is dropped
+  always_ff @(posedge mclk_div2) begin
+    if (!media_reset_n) begin
+      read_answer_write_pointer <= 3'd0;
+      read_answer_read_pointer  <= 3'd0;
+    end else begin
+      if (response_take && response_kind[1]) begin
+        read_answer_write_pointer <= read_answer_write_pointer + 3'd1;
+      end
+      if (read_answer_done) begin
+        read_answer_read_pointer <= read_answer_read_pointer + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge mclk_div2) begin
+    if (response_take && response_kind[1]) begin
+      read_answers[read_answer_write_pointer[1:0]] <= {response_kind == RSP_READ_FAIL, response_tag};
+    end
+  end
+
+  assign read_answers_used  = read_answer_write_pointer - read_answer_read_pointer;
+  assign read_answer_valid  = (read_answers_used != 3'd0);
+  assign read_answer_failed = read_answers[read_answer_read_pointer[1:0]][TAG_BITS];
+  assign read_answer_tag    = read_answers[read_answer_read_pointer[1:0]][TAG_BITS-1:0];
+
+  // ==========================================================================
   // rx line writer (mclk_div2)
   // ==========================================================================
 
-  localparam int RX_META_BITS = 2 + TAG_BITS + 2;
+  localparam int RX_META_BITS = 1 + TAG_BITS + 2;
 
   logic [4:0] rx_write_used;
-  logic       rx_discard;
   logic       rx_space;
-  logic       response_has_data;
-  logic       response_meta_only;
   logic [1:0] rx_word_write_index;
   logic       line_corrected;
   logic       line_uncorrectable;
@@ -819,15 +877,10 @@ module wpq_channel
   logic       word_uncorrectable;
   logic       rx_commit;
 
-  // While the FIFO's media side is held or old responses are drained, every
-  // response and its data are consumed and dropped.
-  assign rx_discard         = media_hold || draining;
   assign rx_space           = (rx_write_used < 5'd16);
-  assign response_has_data  = (response_kind == RSP_READ_DATA);
-  assign response_meta_only = response_valid && !response_has_data && (rx_discard || rx_space);
-  assign word_take          = response_valid && response_has_data && decoded_valid && (rx_discard || rx_space);
-  assign response_done      = response_meta_only || (word_take && (rx_word_write_index == 2'd3));
-  assign rx_commit          = response_done && !rx_discard;
+  assign word_take          = read_answer_valid && !read_answer_failed && decoded_valid && (rx_discard || rx_space);
+  assign read_answer_done   = read_answer_valid && (read_answer_failed ? (rx_discard || rx_space) : (word_take && (rx_word_write_index == 2'd3)));
+  assign rx_commit          = read_answer_done && !rx_discard;
   assign word_corrected     = |decoded_corrected;
   assign word_uncorrectable = |decoded_uncorrectable;
 
@@ -836,7 +889,7 @@ module wpq_channel
       rx_word_write_index <= 2'd0;
       line_corrected      <= 1'b0;
       line_uncorrectable  <= 1'b0;
-    end else if (response_done) begin
+    end else if (read_answer_done) begin
       rx_word_write_index <= 2'd0;
       line_corrected      <= 1'b0;
       line_uncorrectable  <= 1'b0;
@@ -851,19 +904,26 @@ module wpq_channel
   // rx FIFO: mclk_div2 side writes, core side reads
   // ==========================================================================
 
-  logic [4:0]              rx_read_available;
-  logic [RX_META_BITS-1:0] rx_read_meta;
-  logic                    rx_word_read;
-  logic [1:0]              rx_word_read_index;
-  logic [WORD_BITS-1:0]    rx_read_data;
-  logic                    rx_release;
-  logic [RX_META_BITS-1:0] rx_write_meta;
+  localparam int WRITE_ANSWER_BITS = 1 + TAG_BITS;
 
-  assign rx_write_meta = {response_kind, response_tag, line_corrected || (word_take && word_corrected),
+  logic [4:0]                   rx_read_available;
+  logic [RX_META_BITS-1:0]      rx_read_meta;
+  logic                         rx_word_read;
+  logic [1:0]                   rx_word_read_index;
+  logic [WORD_BITS-1:0]         rx_read_data;
+  logic                         rx_release;
+  logic [RX_META_BITS-1:0]      rx_write_meta;
+  logic                         write_answer_waiting;
+  logic [WRITE_ANSWER_BITS-1:0] write_answer_meta;
+  logic                         write_answer_release;
+
+  assign rx_write_meta = {read_answer_failed, read_answer_tag, line_corrected || (word_take && word_corrected),
                           line_uncorrectable || (word_take && word_uncorrectable)};
 
   wpq_async_fifo #(
-    .META_BITS (RX_META_BITS)
+    .META_BITS     (RX_META_BITS),
+    .COMMAND_LINES (WRITE_ANSWERS),
+    .COMMAND_BITS  (WRITE_ANSWER_BITS)
   ) u_rx_fifo (
     .write_clock          (mclk_div2),
     .write_reset_n        (!media_hold),
@@ -874,9 +934,9 @@ module wpq_channel
     .write_commit         (rx_commit),
     .write_meta           (rx_write_meta),
     .write_used           (rx_write_used),
-    .write_command        (1'b0),
-    .write_command_meta   (1'b0),
-    .write_command_used   (),
+    .write_command        (write_answer_commit),
+    .write_command_meta   ({response_kind[0], response_tag}),
+    .write_command_used   (write_answer_used),
     .read_clock           (core_clk),
     .read_reset_n         (!fifo_reset_core),
     .read_clear           (fifo_reset_core),
@@ -886,9 +946,9 @@ module wpq_channel
     .read_word_index      (rx_word_read_index),
     .read_word_data       (rx_read_data),
     .read_release         (rx_release),
-    .read_command_valid   (),
-    .read_command_meta    (),
-    .read_command_release (1'b0)
+    .read_command_valid   (write_answer_waiting),
+    .read_command_meta    (write_answer_meta),
+    .read_command_release (write_answer_release)
   );
 
   // ==========================================================================
@@ -942,8 +1002,8 @@ module wpq_channel
 
   always_ff @(posedge core_clk) begin
     if (rx_head_load) begin
-      rx_line_kind       <= rx_read_meta[RX_META_BITS-1 -: 2];
-      rx_line_tag        <= rx_read_meta[RX_META_BITS-3 -: TAG_BITS];
+      rx_line_kind       <= rx_read_meta[RX_META_BITS-1] ? RSP_READ_FAIL : RSP_READ_DATA;
+      rx_line_tag        <= rx_read_meta[RX_META_BITS-2 -: TAG_BITS];
       rx_line_corrected  <= rx_read_meta[1];
       rx_line_error      <= rx_read_meta[0];
     end
@@ -985,6 +1045,37 @@ module wpq_channel
   assign rx_word_data = rx_queue[0];
 
   // ==========================================================================
+  // Write answer head (core)
+  // ==========================================================================
+
+  // Every answer shown is taken in its cycle. The next one waits a cycle
+  // after a release, which spaces the read pointer steps three cycles apart.
+  logic write_answer_load;
+  logic write_answer_release_last;
+
+  assign write_answer_load    = !write_answer_valid && !write_answer_release_last && write_answer_waiting;
+  assign write_answer_release = write_answer_valid && write_answer_pop;
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_reset_core_next || fifo_reset_core || write_answer_release) begin
+      write_answer_valid <= 1'b0;
+    end else if (write_answer_load) begin
+      write_answer_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_answer_load) begin
+      write_answer_fail <= write_answer_meta[TAG_BITS];
+      write_answer_tag  <= write_answer_meta[TAG_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_answer_release_last <= write_answer_release;
+  end
+
+  // ==========================================================================
   // ECC event pulses, one per kind-2 line taken
   // ==========================================================================
 
@@ -1011,8 +1102,8 @@ module wpq_channel
 
   // Every response belongs to a command that was sent
   always_ff @(posedge mclk_div2) begin
-    if (media_reset_n && response_done) begin
-      assert (outstanding != 9'd0 || command_push);
+    if (media_reset_n) begin
+      assert ({1'b0, outstanding} + {9'd0, command_push} >= {9'd0, write_answer_done} + {9'd0, read_answer_done});
     end
   end
 

@@ -55,6 +55,11 @@ module wpq_issue
   output logic [CHANNEL_LINE_BITS-1:0] read_command_addr,
   output logic [TRACKER_BITS-1:0]      read_command_tag,
 
+  input  logic                         write_answer_valid,
+  input  logic                         write_answer_fail,
+  input  logic [TAG_BITS-1:0]          write_answer_tag,
+  output logic                         write_answer_pop,
+
   input  logic                         rx_line_valid,
   input  logic [1:0]                   rx_line_kind,
   input  logic [TAG_BITS-1:0]          rx_line_tag,
@@ -327,14 +332,13 @@ module wpq_issue
   logic                    tracker_release;
 
   // Kind-3 lines and reads lost to a media reset are answered with four error words
-  assign receive_start = receive_state == RECEIVE_IDLE && rx_line_valid && rx_line_kind[1];
+  assign receive_start = receive_state == RECEIVE_IDLE && rx_line_valid;
   assign receive_lost  = receive_state == RECEIVE_IDLE && !rx_line_valid && |tracker_lost;
 
   assign rx_word_pop = receive_state == RECEIVE_STREAM && rdata_ready && rx_word_valid && !media_reset;
   assign word_sent   = rx_word_pop || (receive_state == RECEIVE_ERROR && rdata_ready);
 
-  assign rx_line_pop = (receive_state == RECEIVE_IDLE && rx_line_valid && rx_line_kind != RSP_READ_DATA)
-                    || (rx_word_pop && receive_words == 2'd3);
+  assign rx_line_pop = (receive_start && rx_line_kind != RSP_READ_DATA) || (rx_word_pop && receive_words == 2'd3);
 
   assign line_sent = word_sent && receive_words == 2'd3;
 
@@ -412,9 +416,8 @@ module wpq_issue
   // Write completions
   // ==========================================================================
 
-  logic write_response;
-
-  assign write_response = receive_state == RECEIVE_IDLE && rx_line_valid && !rx_line_kind[1];
+  // Write answers come in a queue of their own, one every third cycle at most
+  assign write_answer_pop = write_answer_valid;
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -423,17 +426,17 @@ module wpq_issue
       status_write_done <= 1'b0;
       status_write_fail <= 1'b0;
     end else begin
-      complete_valid    <= write_response && rx_line_kind == RSP_WRITE_DONE;
-      fail_valid        <= write_response && rx_line_kind == RSP_WRITE_FAIL;
-      status_write_done <= write_response && rx_line_kind == RSP_WRITE_DONE;
-      status_write_fail <= write_response && rx_line_kind == RSP_WRITE_FAIL;
+      complete_valid    <= write_answer_valid && !write_answer_fail;
+      fail_valid        <= write_answer_valid && write_answer_fail;
+      status_write_done <= write_answer_valid && !write_answer_fail;
+      status_write_fail <= write_answer_valid && write_answer_fail;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (write_response) begin
-      complete_index <= ENTRY_BITS'(rx_line_tag);
-      fail_index     <= ENTRY_BITS'(rx_line_tag);
+    if (write_answer_valid) begin
+      complete_index <= ENTRY_BITS'(write_answer_tag);
+      fail_index     <= ENTRY_BITS'(write_answer_tag);
     end
   end
 
@@ -518,7 +521,7 @@ module wpq_issue
         commit_room: assert (tx_line_ready)
           else $error("tx line closed with no room to commit it");
       end
-      if (rx_line_valid && rx_line_kind[1] && receive_state == RECEIVE_IDLE) begin
+      if (receive_start) begin
         read_response_expected: assert (tracker_state[TRACKER_BITS'(rx_line_tag)] == TRACKER_ISSUED)
           else $error("read response for tracker %0d that is not in flight", rx_line_tag);
       end
