@@ -57,6 +57,7 @@ module wpq_phy_model (
   int          awaiting_data[$];
   int          scheduled[$];
   int          responses[$];
+  longint      response_times[$];
   logic [71:0] rx_beats[$];
   longint      cycle;
 
@@ -95,6 +96,7 @@ module wpq_phy_model (
     awaiting_data.delete();
     scheduled.delete();
     responses.delete();
+    response_times.delete();
     rx_beats.delete();
     tx_lines.delete();
     next_handle    = 0;
@@ -172,7 +174,7 @@ module wpq_phy_model (
       awaiting_data.push_back(handle);
       match_lines();
     end else begin
-      command.due = cycle + latency(config_handle.read_latency_min, config_handle.read_latency_max);
+      command.due = cycle + latency(config_handle.read_latency_min, config_handle.read_latency_max) + config_handle.extra_latency_of(tx_cmd_addr);
       commands[handle] = command;
       scheduled.push_back(handle);
     end
@@ -258,7 +260,7 @@ module wpq_phy_model (
       command.data     = tx_lines.pop_front();
       command.has_data = 1;
       command.failed   = config_handle.write_fails(command.address);
-      command.due      = cycle + latency(config_handle.write_latency_min, config_handle.write_latency_max);
+      command.due      = cycle + latency(config_handle.write_latency_min, config_handle.write_latency_max) + config_handle.extra_latency_of(command.address);
       commands[handle] = command;
       scheduled.push_back(handle);
       scoreboard.media_write_issued(channel, command.address, command.data);
@@ -306,10 +308,12 @@ module wpq_phy_model (
       commands[handle] = command;
     end
     responses.push_back(handle);
+    response_times.push_back(cycle);
     if (!commands[handle].write && commands[handle].outcome != MEDIA_FAILED) begin
       for (int beat = 0; beat < 8; beat++) begin
         rx_beats.push_back(commands[handle].beats[beat]);
       end
+      response_times[$] = cycle + phy_config[channel].response_lag;
     end
   endfunction
 
@@ -447,8 +451,9 @@ module wpq_phy_model (
       next_response      = 0;
       next_kind          = 2'd0;
       next_tag           = 8'd0;
-      if (rx_rsp_ready === 1'b1 && responses.size() > 0 && $urandom_range(99) < phy_config[channel].response_percent) begin
+      if (rx_rsp_ready === 1'b1 && responses.size() > 0 && response_times[0] <= cycle && $urandom_range(99) < phy_config[channel].response_percent) begin
         presented_response = responses.pop_front();
+        void'(response_times.pop_front());
         next_response      = 1;
         next_kind          = response_kind(commands[presented_response]);
         next_tag           = commands[presented_response].tag;

@@ -1913,6 +1913,14 @@ module wpq_tb;
     end
     check_queue_levels(per_channel);
 
+    // every entry of every channel is hit once
+    for (int index = 0; index < per_channel; index++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        read_line(channel, 32'h0000_C000 + index);
+      end
+    end
+    wait_reads_answered(10000.0);
+
     for (int offset = 0; offset < 40; offset++) begin
       answers = phy0.write_answers;
       phy_config[0].release_count = 1;
@@ -2099,6 +2107,41 @@ module wpq_tb;
     load_spares(3, next + 32'h10, next + 32'h50);
   endtask
 
+  // A chain dropped at exhaustion while the other remaps of its channel are
+  // still being reissued. The region has one spare per remap entry, the
+  // reissues to the first 15 are slow, and the last line's reissue fails at
+  // the last spare. The slow reissues must still commit after the drop.
+  task automatic remap_drop_beside_reissues();
+    logic [31:0] next[4];
+    logic [31:0] line;
+    for (int channel = 0; channel < 4; channel++) begin
+      next[channel] = scoreboard.model.spare_next(channel) + 32'h40;
+      load_spares(channel, next[channel], next[channel] + remap_entries);
+      for (int index = 0; index < remap_entries - 1; index++) begin
+        phy_config[channel].extra_latency[next[channel] + index] = 800;
+      end
+      phy_config[channel].fail_once[next[channel] + remap_entries - 1] = 1;
+    end
+    for (int index = 0; index < remap_entries - 1; index++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        line = 32'h0000_A400 + index;
+        phy_config[channel].fail_once[line] = 1;
+        write_line(channel, line);
+      end
+    end
+    wait_host_idle();
+    core_cycles(300);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].fail_once[32'h0000_A4F0] = 1;
+      write_line(channel, 32'h0000_A4F0);
+    end
+    wait_drained(20000.0);
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].extra_latency.delete();
+      load_spares(channel, next[channel] + 32'h40, next[channel] + 32'h80);
+    end
+  endtask
+
   // Case 2: after a core reset a failed write waits for SPARE_NEXT
   task automatic remap_after_core_reset();
     logic [31:0] line;
@@ -2140,6 +2183,7 @@ module wpq_tb;
   task automatic test_spare_exhausted();
     remap_no_spares();
     remap_chain_exhausted();
+    remap_drop_beside_reissues();
     check_counters();
   endtask
 
@@ -2172,6 +2216,21 @@ module wpq_tb;
       address = fresh_address();
       ecc_read(index, address, INJECT_SINGLE, 7);
       ecc_read(index, address, INJECT_DOUBLE, 0);
+    end
+
+    // The data beats come 40 cycles ahead of their response, so each word
+    // waits in the decoder with the next word behind it
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].response_lag = 40;
+    end
+    for (int beat = 0; beat < 8; beat++) begin
+      address = 32'h0000_B000 + beat;
+      ecc_read(beat % 4, address, INJECT_SINGLE, beat);
+      ecc_read(beat % 4, address, INJECT_DOUBLE, beat);
+      ecc_read(beat % 4, address, INJECT_CHECK_BIT, beat);
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      phy_config[channel].response_lag = 0;
     end
     wait_drained(20000.0);
     check_counters();

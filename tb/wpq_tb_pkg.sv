@@ -109,6 +109,11 @@ package wpq_tb_pkg;
     bit           hold_reads;
     int           release_count;
 
+    // a read's response follows its data beats by at least this many cycles,
+    // and a command to one of these addresses takes this much longer
+    int           response_lag;
+    int           extra_latency[logic [31:0]];
+
     // write failures
     bit           fail_once[logic [31:0]];
     int           fail_write_number[logic [31:0]];
@@ -133,6 +138,7 @@ package wpq_tb_pkg;
       response_percent       = 100;
       hold_responses         = 0;
       release_count          = 0;
+      response_lag           = 0;
       hold_reads             = 1;
       fail_first_spare_write = 0;
       spare_failures_left    = -1;
@@ -161,6 +167,10 @@ package wpq_tb_pkg;
         return 1;
       end
       return 0;
+    endfunction
+
+    function int extra_latency_of(logic [31:0] address);
+      return extra_latency.exists(address) ? extra_latency[address] : 0;
     endfunction
 
     function read_inject_t next_read_inject(logic [31:0] address);
