@@ -69,3 +69,44 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.port_request", "u_regs.port_acknowledge"]
+reason = "four-phase register port handshake, request into core_clk and acknowledge into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.port_address", "u_reg_port.port_write", "u_reg_port.port_write_data"]
+reason = "register access held in cfg_clk from the request until the acknowledge, used by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.port_read_data"]
+reason = "read data held in core_clk while the acknowledge is high, taken by cfg_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "top core reset input into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.second_stage"]
+reason = "register port reset input into its synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["core_rst_n", "mclk0_rst_n", "mclk1_rst_n", "mclk2_rst_n", "mclk3_rst_n"]
+to     = ["u_channel0.core_rst_n", "u_channel1.core_rst_n", "u_channel2.core_rst_n", "u_channel3.core_rst_n",
+          "u_channel0.mclk_rst_n", "u_channel1.mclk_rst_n", "u_channel2.mclk_rst_n", "u_channel3.mclk_rst_n"]
+reason = "raw resets passed to the partitions, which synchronize them; their crossings are judged at the partition's level"
