@@ -98,8 +98,10 @@ load_ff   = 5
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
-reason = "Gray-coded line pointers of the two-clock FIFOs, one bit changing per step, each into a two-stage synchronizer"
+from   = ["u_tx_fifo.write_gray", "u_tx_fifo.read_gray", "u_rx_fifo.write_gray", "u_rx_fifo.read_gray",
+          "u_tx_fifo.command_queue.write_gray", "u_tx_fifo.command_queue.read_gray",
+          "u_rx_fifo.command_queue.write_gray", "u_rx_fifo.command_queue.read_gray"]
+reason = "Gray-coded line and command pointers of the two-clock FIFOs, one bit changing per step, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,13 +110,13 @@ reason = "level handshake of the core reset with the media side and the FIFO cor
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_tx_fifo.meta"]
-reason = "tx command metadata, read by the media side only after the synchronized write pointer shows its line"
+from   = ["u_tx_fifo.meta", "u_tx_fifo.command_queue.meta"]
+reason = "tx line and read command metadata, read by the media side only after the synchronized write pointer shows the entry"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_rx_fifo.meta"]
-reason = "rx line metadata, read by the core side only after the synchronized write pointer shows its line"
+from   = ["u_rx_fifo.meta", "u_rx_fifo.command_queue.meta"]
+reason = "rx line and write answer metadata, read by the core side only after the synchronized write pointer shows the entry"
 
 [[crossing]]
 scheme = "reset"
