@@ -77,7 +77,8 @@ channel. The units of each level are listed below, one module per file.
      - SEC-DED (72,64) per 64 bits
    * - channel
      - wpq_async_fifo
-     - 64x128 two-clock FIFO with Gray pointers, one each way
+     - Two-clock FIFO, one each way, with a 16-line queue on two 64x64
+       register files and an 8-entry command queue, each on Gray pointers
    * - channel
      - wpq_gearbox_tx, wpq_gearbox_rx
      - 1:2 and 2:1 between mclk_div2 and mclk
@@ -97,8 +98,12 @@ the table below.
      - Value
      - Meaning
    * - MATCH_ENTRIES
-     - 128
-     - Match entries per channel, the sizing parameter (32 to 160)
+     - 79
+     - Match entries per channel, the sizing parameter (32 to 160), set from
+       the placed size (Section 9)
+   * - ENTRY_BITS
+     - 8
+     - Match entry index and write tag, wide enough for 160 entries
    * - SLOTS
      - 512
      - Line slots at the top, slot[8] is the bank and slot[7:0] the SRAM address
@@ -189,9 +194,17 @@ divider flop have an asynchronous clear. In shift mode every synchronizer output
 is forced inactive.
 
 The synchronized mclk reset clears the divider, which stops mclk_div2 until the
-reset is released. The mclk_div2 domain has its own synchronizer clocked by
-mclk_div2, so its logic is reset on the first two mclk_div2 edges after the
-release.
+reset is released. The media side, its mclk logic as well as its mclk_div2
+logic, takes one reset from two reset synchronizers clocked by mclk_div2. It is
+in reset while the output of either is low. One synchronizer is cleared by the
+output of the mclk synchronizer and the other by the mclk_rst_n pin directly.
+With mclk_div2 stopped, only these clears can assert them. In simulation a clear
+acts on its falling edge alone. The pin has no such edge when a run starts with
+it low, and the mclk synchronizer's output has none when its flop starts at 0,
+so every start state gives an edge to at least one of the two. Both release on
+the same two mclk_div2 edges after the divider starts again. The media logic is
+reset on those two edges, and its mclk and mclk_div2 flops leave reset together
+on an edge of both clocks.
 
 No port accepts a transfer while the logic behind it is in reset.
 host_req_ready is 0 while the core domain is in reset. phyN_tx_cmd_valid,
@@ -202,8 +215,9 @@ domain is in reset, and reg_ack stays 0 while the cfg domain is in reset.
 ---------------
 
 Each channel FIFO has a core_clk side and an mclk_div2 side, and each side has a
-reset of its own. The rules below keep the two sides consistent whichever
-domain is reset.
+reset of its own, which its line queue and its command queue share
+(Section 6.3). The rules below keep the two sides consistent whichever domain
+is reset.
 
 1. The mclk_div2 side is reset by the mclk_div2 domain reset, or by the core
    reset latched in mclk_div2. The latched core reset is applied only between
@@ -222,6 +236,11 @@ domain is reset.
 The core side therefore always leaves reset last, after the mclk_div2 pointers
 have been cleared on a running clock, and the two resets form no loop.
 
+Because the mclk_div2 side acknowledges the FIFO reset, a core reset completes
+in a channel only while its mclk runs and mclkN_rst_n is high. Until then the
+channel's core logic stays in reset and returns no credits, so a request for
+that channel holds the host port.
+
 3.5 Reset of one domain alone
 -----------------------------
 
@@ -236,7 +255,7 @@ A reset of core_rst_n alone has these effects.
   until the host has written SPARE_NEXT of its channel (Section 7.6).
 - The mclk_div2 side of each FIFO finishes the line that it is sending, then
   applies the reset (Section 3.4). A channel's core logic leaves reset only
-  after that, so a core reset completes in a channel only while its mclk runs.
+  after that.
 - Each channel counts the commands outstanding at its PHY in its mclk_div2
   logic, which a core reset does not clear. After a core reset the channel sends no
   new command until every command sent before the reset has been answered. It
@@ -255,9 +274,18 @@ A reset of mclkN_rst_n alone has these effects.
   command that it holds.
 - The channel's core logic is not reset. Writes of the channel that were issued
   and not completed are issued again after the reset, to their current media
-  address. Missed reads that were issued and not answered are answered with
-  host_rsp_error = 1. Reads that were not yet issued are issued after the reset
-  and return normal data.
+  address. Missed reads that were issued and whose answer had not reached the
+  core logic are answered with host_rsp_error = 1. Reads that were not yet
+  issued are issued after the reset and return normal data.
+- A write is completed only when its answer reaches the core logic. A write
+  whose kind-0 answer PHY N had already sent, but which was still in the
+  gearbox or the rx FIFO when mclkN_rst_n fell, is therefore issued again and
+  reaches the media a second time with the same data. It is the oldest queued
+  write of its line and no younger write of the line is in flight, so the
+  order of the line's writes and the media content hold. This repeat is the
+  one exception to the rule that an accepted write reaches the media exactly
+  once (Section 7.7). A kind-1 answer cut in the same way leaves no trace, and
+  the write is issued again to the same address.
 - A media read line that has started on ``rdata_`` is finished with rdata_error set
   on its remaining words, and the top sets host_rsp_error on both beats.
 - The host port stays open. Requests for channel N wait only for credits.
@@ -476,44 +504,111 @@ core reset.
        Section 5.4.
 
 The response buffer therefore never overflows. The queue holds at most
-MATCH_ENTRIES lines per channel and 512 in all. The host port is in order, so a
-request that cannot take its credits holds the port until they return.
+MATCH_ENTRIES lines per channel, 79 lines or 316 in all, so the 512 slots do not
+limit it. The host port is in order, so a request that cannot take its credits
+holds the port until they return.
 
 6 Drain and media path
 ======================
 
-6.1 Issue and tx FIFO
----------------------
+6.1 Issue
+---------
 
 wpq_issue picks the next issuable write round-robin. An entry is issuable when
-it is the oldest queued write of its line, is not in flight, is not waiting for
-a spare and has no older missed read of its line that is unissued or not yet
-answered. The order between issuable reads and writes is otherwise free. For a write the partition asks the top
-for the line on ``drain_``, and the four 128-bit words that return are written into
-the tx FIFO. The line is then committed to the FIFO with its command (write,
-media address, tag) in a 16-line metadata array of flops. A read command
-commits a line with no words. Only a committed line is visible to the
-mclk_div2 side.
+it is the oldest queued write of its line, is not in flight and is not waiting
+for a spare. When the pick is made, it is also checked against every read
+tracker entry, and a write with an older missed read of its line that is
+unissued or not yet answered is not issued (Section 7.2, rule 3). The order
+between reads and writes is otherwise free, and write picks do not wait for
+pending reads.
 
-The tx FIFO holds 64 words of 128 bits (16 lines) on two 64x64 register files
-side by side, with Gray-coded pointers.
+For a write the partition asks the top for the line on ``drain_``, and the four
+128-bit words that return are written into the line queue of the tx FIFO. The
+line is then committed with its command (media address and tag), and only a
+committed line is visible to the mclk_div2 side. The issue keeps up to two
+lines open, one taking its words and one requested behind it, so the drain
+round trip of a line overlaps the words of the line before it.
+
+A missed read takes no line. Its command (media address and tracker index)
+goes into the command queue of the tx FIFO as soon as that queue has room,
+whatever the write lines are doing.
 
 6.2 mclk_div2 and mclk side
 ---------------------------
 
-On the mclk_div2 side one word a cycle is read, encoded into two 72-bit halves
-and split by the gearbox into two mclk beats. A line takes four mclk_div2
-cycles and eight mclk beats. The command goes out on the command lane, which
-is separate from the data lane, so neither read commands nor write completions
-take data beats.
+On the mclk_div2 side a committed line starts only when its four words are
+present. Its write command goes to the command lane as the line starts, and
+one word a cycle is then read, encoded into two 72-bit halves and split by the
+gearbox into two mclk beats. A line takes four mclk_div2 cycles and eight mclk
+beats. In any mclk_div2 cycle that starts no line, the oldest read command in
+the command queue takes the command lane instead. A read command can therefore
+reach the PHY ahead of write lines that were queued before it (Section 7.2).
+The command lane is separate from the data lane, so neither read commands nor
+write answers take data beats.
 
-The rx path mirrors this. Two mclk beats form 144 bits, each 72-bit half is
+The rx path mirrors this. Responses leave the gearbox one a cycle. A write
+answer (kind 0 or 1) crosses in the command queue of the rx FIFO without
+waiting for read data. A read answer (kind 2 or 3) waits in a 4-entry queue on
+the mclk_div2 side, and its kind-2 answers are paired in order with the lines
+of the rx data lane. Two mclk beats form 144 bits, each 72-bit half is
 decoded, single errors are corrected and double errors are flagged, and the
-128-bit word crosses in the rx FIFO with the line's metadata (tag, kind, error
-flags). The core side reads a media read line out of the rx FIFO only when its
-four words are present.
+128-bit words of a kind-2 answer are written into the line queue of the rx
+FIFO. The answer is committed with the line's
+metadata (tag, failed flag and error flags), and a kind-3 answer is committed
+as a line without words. The core side reads a kind-2 line only when its four
+words are present. Read lines thus keep the full rate of the rx data lane, and
+write answers run beside them.
 
-6.3 SEC-DED code
+The 4-entry read-answer queue and the gearbox are kept through a core reset,
+so the data of an old read still meets its answer while both are dropped
+(Section 3.5).
+
+6.3 FIFO queues
+---------------
+
+Each two-clock FIFO holds a line queue and a command queue, each with its own
+pair of Gray-coded pointers and two-stage synchronizers. The queues are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 26 32
+
+   * - FIFO
+     - Queue
+     - Entries
+     - Storage
+     - Content
+   * - tx
+     - line queue
+     - 16 lines
+     - two 64x64 register files side by side, metadata in flops
+     - write line of four words, media address, match entry tag
+   * - tx
+     - command queue
+     - 8
+     - flops
+     - read command, media address, tracker index
+   * - rx
+     - line queue
+     - 16 lines
+     - two 64x64 register files side by side, metadata in flops
+     - read answer, tag, failed flag, corrected and uncorrectable flags, four
+       words for kind 2
+   * - rx
+     - command queue
+     - 8
+     - flops
+     - write answer, tag, failed flag
+
+Metadata is written in the source domain and read in the destination domain
+only after the pointer step of its entry has crossed, so it is stable when it
+is read. Core-side pointer steps of every queue are at least three core_clk
+cycles (2.86 ns) apart, longer than an mclk_div2 period, so every mclk_div2
+sample of a core-side pointer sees at most one Gray step. The pointers of both
+queues of a FIFO clear together under the rules of Section 3.4.
+
+6.4 SEC-DED code
 ----------------
 
 Each 64-bit word carries eight check bits as a Hsiao (72,64) code. Data bit i
@@ -528,7 +623,7 @@ ones. A zero syndrome is clean. A syndrome equal to h(i) corrects data bit i,
 and a syndrome of weight one marks a corrected check bit. Every other syndrome
 is uncorrectable.
 
-6.4 Media rates
+6.5 Media rates
 ---------------
 
 The rates below set the throughput that the bench measures.
@@ -589,6 +684,16 @@ A channel has this state, which the reference model keeps too.
    order.
 4. A read of a line that is being remapped is translated to the spare at E4
    and finds the queued writes there, so rule 2 holds through a remap.
+
+A read command can reach the PHY ahead of write lines queued before it
+(Section 6.2), and rules 2 and 3 still hold. A read that misses has no write
+of its line queued or in flight, because such a write stays a valid,
+unsuperseded entry until its answer reaches the core logic, and the read would
+have hit it. The read therefore passes writes of other lines only, and a
+younger write of its line waits under rule 3, which is checked at every write
+pick. The PHY may reorder commands in any case (interface specification,
+Section 5.2). The message model lets its PHY perform commands in any order, so
+it covers a read performed ahead of older write commands.
 
 7.3 Writes to the media
 -----------------------
@@ -654,15 +759,23 @@ that holds live data from being allocated twice.
 7.7 Loss and error outcomes
 ---------------------------
 
-The reference model treats these cases as follows.
+Every accepted write reaches the media, and reaches it once, except in the
+cases below. A core reset and spare exhaustion can lose writes, and an mclk
+reset can repeat one. The reference model treats these cases as follows.
 
 - Core reset. Writes not completed at the media are lost. Each line of the
   media holds the data of a prefix of its accepted writes in acceptance order,
   and a line is never torn. Reads and reports outstanding at the reset produce
   nothing.
-- mclkN reset. No write is lost. A read of channel N outstanding when
-  mclkN_rst_n falls returns either its correct data or host_rsp_error = 1. A
-  read accepted while mclkN_rst_n is low or after it returns correct data.
+- mclkN reset. No write is lost. A write whose kind-0 answer was still inside
+  the channel when mclkN_rst_n fell reaches the media a second time with the
+  same data, as the oldest write of its line (Section 3.5), so the line's order
+  and content hold. This repeat is the one case in which a write reaches the
+  media twice. The bench accepts one repeat of a write, to the same address
+  with the same data, when its first answer came less than 100 ns before
+  mclkN_rst_n fell. A read of channel N outstanding when mclkN_rst_n falls
+  returns either its correct data or host_rsp_error = 1. A read accepted while
+  mclkN_rst_n is low or after it returns correct data.
 - Spare exhaustion. A read of the dropped write's line that would return the
   dropped write's data returns either that data or undefined data, until a
   younger write of the line is accepted.
@@ -710,7 +823,8 @@ The sizes and what each model leaves out are given below.
      - 1 or 2 lines, 2 spares, 3 writes, 2 reads, 3 entries, 2 trackers, 2
        remap entries, a PHY of 2 commands, 1 core reset
      - Pipeline timing (E4 to E6 is one step), the bypass, slot reuse, mclk
-       resets, media read errors, the response port and credits
+       resets, media read errors, the response port and credits, and the
+       separate read command queue, whose passing the PHY's free order covers
    * - pipeline
      - 1 line, 2 spares, 3 writes, 2 reads, 3 entries, 4 slots, 2 remap
        entries
@@ -841,9 +955,11 @@ counted as every instance of the final database except filler and decap cells.
 At 0.145 um2 a cell, that is 9,425 um2 of cells in a partition and 3,625 um2 at
 the top.
 
-The register inventory gives about 12,000 flops in a partition, of which the
-match array holds about 7,800 (128 entries of about 61 bits). At the top it
-gives about 12,700 flops, of which the response buffer holds 4,200 and the
+The register inventory gave about 12,000 flops in a partition at 128 entries,
+of which the match array held about 7,800 (about 61 bits an entry). The first
+synthesis at 128 entries (run C1) counted 14,081 registers. At 79 entries the
+match array holds about 4,800 flops. At the top the inventory gives about
+12,700 flops, of which the response buffer holds 4,200 and the
 read-data skid buffers 2,200. As scan flops (0.36 um2) these alone take about
 4,600 um2, so the top's cell area is likely above the instance estimate. The
 top outline is therefore derived from the measured area (Section 10).
@@ -851,9 +967,13 @@ top outline is therefore derived from the measured area (Section 10).
 MATCH_ENTRIES is sized by this rule. Cells are counted at the first synthesis
 and the first placement. MATCH_ENTRIES is then set within 32 to 160 so that
 placed instances per partition come nearest 65,000, and the value is kept from
-then on. Slots stay at 512, so only the queue capacity moves, and the
-throughput holds at any value. Above 128 entries the slots, not the entries,
-bound the queue.
+then on. The first placements at 128 entries gave 86,409 and 86,540 instances
+(runs C1 and C2), a third over the estimate. The same RTL placed at 64, 79, 80
+and 96 entries (runs C3 to C6) costs about 470 instances an entry, and 79
+entries bring the partition nearest 65,000 (64,905, which is 95 under it,
+against 287 over at 80). MATCH_ENTRIES is therefore 79. Slots stay at 512, so
+only the queue capacity moves (Section 5.5), and the throughput holds at any
+value. Above 128 entries the slots, not the entries, would bound the queue.
 
 The counts are recorded in the table below.
 
@@ -866,16 +986,16 @@ The counts are recorded in the table below.
      - Measured
    * - Partition instances, synthesized
      - 54,000
-     - to be measured at the first synthesis
+     - 57,535 at 79 entries (run C6)
    * - Partition instances, placed
      - 65,000
-     - to be measured at the first placement
+     - 64,905 at 79 entries (run C6)
    * - Top instances, placed
      - 25,000
-     - to be measured at the first placement
+     - 55,649, taps included (run T4)
    * - MATCH_ENTRIES kept
      - 128
-     - set after the first placement
+     - 79 (runs C3 to C6)
    * - RTL freeze commit
      - not applicable
      - to be recorded at RTL freeze
@@ -938,16 +1058,18 @@ The measured outline is recorded in the table below.
      - Measured
    * - Partition outline
      - 114.0 x 142.0 um
-     - to be measured at the first placement
+     - 135.16 x 162.27 um core at 128 entries (runs C1 and C2), to be
+       measured at 79 entries
    * - Top outline
      - 506.8 x 253.4 um
-     - to be measured at the first placement
+     - 587.52 x 293.76 um core around partitions of 128 entries (run T4), to
+       be measured with partitions of 79 entries
    * - Partition utilization
      - 64%
-     - to be measured at the first placement
+     - 60.1% placed at 79 entries (run C6)
    * - Top utilization
      - 62%
-     - to be measured at the first placement
+     - 60.8% placed (run T4)
 
 10.2 Top
 --------
@@ -964,6 +1086,10 @@ four mirrored pairs, whose pin edges face a shared logic channel. The pairs are
 centred under the host ports. Ingress and response merge sit along the north
 edge, and the dispatch and drain logic between the SRAMs and the partitions'
 north pins.
+
+The SRAMs block M2 and M4 over the band, so a wire from one side of the band to
+the other passes above or below it, or on M6 over it. At least 25 um is kept
+free above and below the band for these wires.
 
 10.3 Partition
 --------------
@@ -1038,11 +1164,54 @@ across the hierarchy. With both levels at 530 ps, a spread of 60 ps at each
 level and means matched within 20 ps, the flat spread is at most 80 ps.
 
 Trees are built on M5 clock wiring with BUFx12-class buffers, which gave about
-300 ps at 52,000 cells on this kit. SRAM and FIFO clock pins are hung on the
-register tree one buffer stage above the leaves, so that they are clocked
-before the registers that drive them. At the slow corner a leaf stage is worth
-about 50 ps and at the fast corner about 30 ps, which is inside the 60 ps window
-and covers most of the macros' 55 ps hold (Section 13).
+300 ps at 52,000 cells on this kit. Macros are clocked ahead of the registers
+that drive them. In the partition each FIFO clock pin joins the
+input net of the nearest leaf buffer of its own clock, one stage above the
+registers. At the top each SRAM has
+a clock buffer of its own beside its clock pin, fed from the ungated tree at
+the level that clocks the macro 30 to 50 ps before its registers, because a
+pin hung straight on a tree net put 25 fF at the end of a long wire and
+clocked the macro late. At the slow corner a leaf stage is worth about 50 ps
+and at the fast corner about 30 ps, which is inside the 60 ps window and covers
+most of the macros' 55 ps hold (Section 13).
+
+In each partition the divided clock passes the divider register, an inverter,
+a buffer and the second scan mux before its own tree, and the mclk tree is
+delayed to match it. These cells and both scan muxes are kept single, at their
+size and at the low threshold voltage, because copies made by the tree builder
+behind long wires reached their registers up to 600 ps late. The divider
+register is left out of the mclk skew. At the top, buffers behind the cfg_clk
+scan mux delay the cfg_clk tree to the arrival of the core_clk registers, so
+that the register port's paths meet hold in shift, where scan_clk clocks both
+domains.
+
+The measured trees are recorded in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Target or limit
+     - Measured
+   * - core_clk, partition pin to sinks
+     - 300 ps
+     - to be measured after the first routed run
+   * - core_clk, top pin to any sink
+     - 530 ps
+     - to be measured after the first routed run
+   * - mclk, partition pin to sinks
+     - 330 ps
+     - to be measured after the first routed run
+   * - mclk_div2, partition pin to sinks
+     - 350 ps
+     - to be measured after the first routed run
+   * - Skew within a domain, each level
+     - 60 ps
+     - to be measured after the first routed run
+   * - core_clk skew across the hierarchy
+     - 120 ps
+     - to be measured after the first routed run
 
 12 Port budgets
 ===============
@@ -1270,14 +1439,15 @@ The clusters are estimated below for each level.
      - 7 um2
    * - channel
      - Scan chains
-     - 12,000 flops, one link in ten crosses leaf clusters and needs 10 to 20 ps
+     - 9,000 flops at 79 entries, one link in ten crosses leaf clusters and
+       needs 10 to 20 ps
      - one HB2xp67 a crossing link
-     - 88 um2
+     - 66 um2
    * - channel
      - Total
      - 
      - 
-     - 162 um2, 1.7%
+     - 140 um2, 1.5%
    * - top
      - Boundary
      - 349 host and register inputs, 0 to 30 ps
@@ -1323,7 +1493,7 @@ The measured shares are recorded below.
      - Estimate
      - Measured
    * - Hold-buffer share, wpq_channel, both corners and modes
-     - 1.7%
+     - 1.5%
      - to be measured after the first routed run
    * - Hold-buffer share, wpq_top, both corners and modes
      - 3.7%
@@ -1370,8 +1540,11 @@ is the drop of each rail.
 =======
 
 Chains stay in one clock domain, so no lockup latch is needed, and they are
-stitched in placement order. The chains are listed below. The partitions'
-chains run straight to the top's scan ports, 36 in all.
+stitched in placement order. At the top they are stitched again after the
+clock tree, with the flops of one leaf buffer linked in a row, so that skew
+between neighbours is left only where a chain passes from one leaf to the
+next. The chains are listed below. The partitions' chains run straight to the
+top's scan ports, 36 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1423,16 +1596,17 @@ The crossings are listed below.
      - Bound
      - Reason
    * - channel
-     - Gray pointers, core_clk to mclk_div2 and back
+     - Gray pointers of the line queue and the command queue of both FIFOs,
+       core_clk to mclk_div2 and back
      - 0.952 ns both ways
-     - A core_clk pointer steps every 952 ps, and bit skew beyond that lets a
-       sample combine two steps.
+     - Bit skew under one core_clk period keeps a sample from combining two
+       pointer steps, in either direction
    * - channel
-     - tx metadata array into mclk_div2
+     - tx line and read command metadata into mclk_div2
      - 2.5 ns
-     - Read only after its write pointer has crossed
+     - Read only after its queue's write pointer has crossed
    * - channel
-     - rx metadata array into core_clk
+     - rx line and write answer metadata into core_clk
      - 0.952 ns
      - As above
    * - channel
@@ -1440,13 +1614,19 @@ The crossings are listed below.
      - 2.5 ns
      - Level handshake, each through a synchronizer
    * - channel
-     - mclk_div2 FIFO reset and media hold into core_clk
+     - FIFO reset of the mclk_div2 side (media hold and media reset) and
+       reset-done flag into core_clk
      - 0.952 ns
      - Through synchronizers, for assertion and release
    * - channel
-     - core_rst_n, mclk_rst_n inputs
-     - 0.952 ns, 1.25 ns
-     - Asynchronous, enter through their synchronizers
+     - core_rst_n input
+     - 0.952 ns
+     - Asynchronous, enters through its synchronizer
+   * - channel
+     - mclk_rst_n input
+     - 1.25 ns
+     - Asynchronous, clears the mclk synchronizer and one of the two media
+       reset synchronizers directly
    * - top
      - Register port into core_clk
      - 0.952 ns
@@ -1462,7 +1642,9 @@ The crossings are listed below.
 
 The register files' two clocks have no arc between them, so the FIFO data
 needs no exception. The Gray pointers are bounded to 0.952 ns both ways, which
-is within one destination period and also within one source period.
+is within one destination period and also within one source period. The
+command queues are bounded exactly like the line queues, because their
+pointers and metadata cross under the same rules (Section 6.3).
 
 17 Sign-off
 ===========
