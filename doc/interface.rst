@@ -338,7 +338,10 @@ The port is in order. A request whose channel has no credit left holds the
 port until a credit returns. The queue sustains one line write every three
 core cycles with a read in each third cycle. After core_rst_n is released,
 host_req_ready rises within 32 core_clk cycles, and a request presented in the
-first cycle after the release is accepted then.
+first cycle after the release is accepted then. A channel returns its credits
+after a core reset only while its mclkN runs and mclkN_rst_n is 1, so a request
+for a channel whose media clock is stopped or held in reset holds the port
+until then.
 
 The host may reuse an id while a read with that id is outstanding. The queue
 does not check ids.
@@ -442,9 +445,9 @@ and wrap. The map is given below, with N the channel.
    * - 0x004
      - PARAMS
      - RO
-     - 0x0810_1080
+     - 0x0810_104F
      - [7:0] MATCH_ENTRIES, [15:8] REMAP_ENTRIES, [23:16] READ_TRACKERS,
-       [31:24] RSP_CREDITS. The reset value is for 128 entries
+       [31:24] RSP_CREDITS. The reset value is for 79 entries
    * - 0x008
      - SCRATCH
      - RW
@@ -506,7 +509,9 @@ and wrap. The map is given below, with N the channel.
      - REMAPS
      - RO
      - 0
-     - Remaps committed. Drops reported with host_remap_error are not counted
+     - Remap reports sent with host_remap_error = 0. A committed remap is
+       counted when its report is sent, so the count lags the commits while
+       reports wait. Drops are not counted
 
 Responses that a channel drops after a core reset (Section 5.7) are not
 counted. A line with both a corrected and an uncorrectable word counts in both
@@ -542,12 +547,14 @@ phyN_rx_rsp_ready was 1 at edge t - 1. The channel takes every valid transfer.
 ----------------
 
 Each command names a media line address, already remapped, and a tag. A write
-tag is the index of the write's match entry and a read tag the index of its
-read tracker entry. A write and a read can therefore carry the same tag value
-at once, and the pair (write or read, tag) is unique among the commands
-outstanding at a channel. At most MATCH_ENTRIES writes and 16 reads are
-outstanding. The queue never has two writes of one media line outstanding, so
-the PHY may perform and answer commands in any order.
+tag is the index of the write's match entry (0 to 78) and a read tag the index
+of its read tracker entry (0 to 15). A write and a read can therefore carry the
+same tag value at once, and the pair (write or read, tag) is unique among the
+commands outstanding at a channel. At most 79 writes and 16 reads are
+outstanding. The queue never has two writes of one media line outstanding, and
+it sends no write while an older read of its line is outstanding, so the PHY
+may perform and answer commands in any order. Read commands can come on the
+lane ahead of write commands issued before them, for other lines.
 
 5.3 tx data lane
 ----------------
@@ -595,6 +602,11 @@ While mclkN_rst_n is 0, phyN_tx_cmd_valid, phyN_tx_valid, phyN_rx_rsp_ready
 and phyN_rx_ready are 0. By integration rule mclkN_rst_n also resets PHY N,
 which then holds no command and sends no response or beat for a command given
 before the reset.
+
+A write that PHY N answered with kind 0 shortly before mclkN_rst_n fell is sent
+again after the reset, with the same address, tag and data, when its answer
+was still inside the channel. The media then receives it a second time, as the
+oldest write of its line (specification, Section 3.5).
 
 A core reset does not reset PHY N. After it, the channel sends no new command
 until every command sent before the reset has been answered. It takes those
@@ -657,7 +669,9 @@ follows.
      - They reach the media in acceptance order, one at a time, and the media
        ends with the younger.
    * - Requests to different lines or channels
-     - No order between them at the media. Responses follow Section 2.2.
+     - No order between them at the media. A read command can reach the PHY
+       ahead of writes of other lines queued before it. Responses follow
+       Section 2.2.
    * - Write that fails, later writes of its line
      - The failed write is reissued to a spare S. Later writes of the line are
        held and then issued to S in order once the reissue completes. Reads of
@@ -708,10 +722,14 @@ follows.
        new command goes to a PHY until every older one has been answered, and
        those answers are dropped.
    * - mclkN_rst_n in mid-transfer
-     - No write is lost. Issued writes of channel N are issued again after the
-       reset. A read of channel N outstanding when the reset falls returns its
-       data or host_rsp_error = 1. A read accepted during or after the reset
-       returns its data. Other channels and the host ports keep running.
+     - No write is lost. Issued writes of channel N whose answer has not
+       reached the core logic are issued again after the reset. One whose
+       kind-0 answer was already inside the channel reaches the media a second
+       time with the same data, ahead of every younger write of its line. This
+       is the one case in which a write reaches the media twice. A read of channel N
+       outstanding when the reset falls returns its data or
+       host_rsp_error = 1. A read accepted during or after the reset returns
+       its data. Other channels and the host ports keep running.
    * - cfg_rst_n in mid-access
      - The access may or may not take effect and is not acknowledged. The port
        takes the next request once the core side's acknowledge has cleared.
@@ -901,7 +919,7 @@ from its dispatch register (E2), and the partition registers them at E3.
    * - status_remap
      - out
      - 1
-     - Pulse for each committed remap
+     - Pulse for each remap report sent with remap_error = 0
 
 8.2 Core-side protocols
 -----------------------
