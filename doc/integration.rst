@@ -57,6 +57,13 @@ No order is required between the resets, and each may be asserted alone at
 any time. The clock of a domain must run while its reset is released, because
 release is synchronous.
 
+A core reset completes in channel N only while mclkN runs and mclkN_rst_n is
+high, because the channel's media side must acknowledge the reset of its
+FIFOs. Until then channel N returns no credits, and a request for it holds the
+host port, which is in order, so requests for the other channels wait behind
+it. Every mclk must therefore run, with its reset released, before traffic
+starts after a core reset.
+
 3 Reset integration rule
 ========================
 
@@ -65,6 +72,11 @@ PHY N dropping every command that it holds when its channel's media side is
 reset. The channel then issues its unfinished writes again and answers its
 outstanding reads with an error. A PHY that kept its commands through the reset
 would answer with tags that the channel has already reused.
+
+A write that PHY N answered with kind 0 just before mclkN_rst_n fell is sent
+again after the reset, with the same address, tag and data, when its answer
+was still inside the channel. PHY N and the media must accept this repeat. It
+is the oldest write of its line, so the media ends with the right data.
 
 A core reset does not require a PHY reset. The channel waits for every command
 sent before the reset to be answered and drops those answers before it sends a
@@ -116,8 +128,8 @@ scan_out[8N+7:8N] belong to partition N (six core_clk chains, then one
 mclk_div2 chain and one mclk chain), and bits 32 to 35 to the top (three
 core_clk chains and one cfg_clk chain). Shift is entered with scan_mode = 1 and
 scan_en = 1, and scan_clk then drives every flop. scan_mode also holds every
-reset synchronizer inactive. The chain lengths are to be measured after scan
-stitching in the first placement.
+reset synchronizer inactive. The chain lengths are to be measured on the final
+layout.
 
 6 Register programming
 ======================
