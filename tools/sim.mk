@@ -21,6 +21,10 @@ BENCH_CELLS    ?= $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*
 BENCH_FILES    ?= $(shell $(call bench_json,['bench']['files']) | tr -d "[]',")
 BENCH_RUNS     ?= $(shell python3 -c "import json; print(' '.join(p.replace(' +', ',').lstrip('+') for p in json.load(open('design.json'))['bench']['plusargs']))")
 
+# A run passes when its last line, the simulator's own report aside, is
+# BENCH PASS and no line says BENCH FAIL
+bench_passed    = grep -v -e '^- ' -e '^ *$$' $(1) | tail -1 | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(1)
+
 # +test=retry +seed=2 runs as test=retry,seed=2
 run_plusargs    = $(addprefix +,$(subst $(comma), ,$(1)))
 comma          := ,
@@ -36,12 +40,12 @@ $(BENCH_DIR)/files.f: design.json FORCE
 # Four-state runs
 # ============================================================================
 
-# One log per run. The run passes when its last line is BENCH PASS.
+# One log per run
 $(BENCH_DIR)/four_state/%.log: $(BENCH_DIR)/files.f FORCE
 	@mkdir -p $(@D)
 	$(SIMULATOR) sim -f $< --top $(BENCH_TOP) --timescale 1ns/1ps \
 	    $(call run_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
-	@tail -1 $@ | grep -qx "BENCH PASS" || { tail -20 $@; echo "FAIL $*"; exit 1; }
+	@$(call bench_passed,$@) || { tail -20 $@; echo "FAIL $*"; exit 1; }
 
 bench-four-state: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/four_state/$(run).log)
 
@@ -49,15 +53,22 @@ bench-four-state: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/four_state/$(run).log
 # Verilator runs, as the sign-off bench check builds them
 # ============================================================================
 
+# Uninitialised state starts as BENCH_START gives it: 0 zeros, 1 ones (as in
+# the mutant runs), 2 random from BENCH_SEED
+BENCH_START    ?= 0
+BENCH_SEED     ?= 1
+
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --build-jobs $(THREADS) \
+	    --x-initial unique --x-assign unique \
 	    --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) -f $< > $(@D)/build.log 2>&1 \
 	    || { tail -20 $(@D)/build.log; exit 1; }
 
 $(BENCH_DIR)/verilator/%.log: $(BENCH_DIR)/verilator/$(BENCH_TOP) FORCE
-	$< $(call run_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
-	@tail -1 $@ | grep -qx "BENCH PASS" || { tail -20 $@; echo "FAIL $*"; exit 1; }
+	$< +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+$(BENCH_START) \
+	    $(call run_plusargs,$*) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
+	@$(call bench_passed,$@) || { tail -20 $@; echo "FAIL $*"; exit 1; }
 
 bench-verilator: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).log)
 
