@@ -6,7 +6,9 @@ The plan was reviewed against the requirements by readers who had no part in
 writing it. They worked concrete cases through it step by step, recomputed its
 budgets and reported only faults that they could show. Rows OP, LE, BU and GE
 come from the first review and rows SR from a second reading of the plan. The
-plan, and so the specification, carries each fix.
+plan, and so the specification, carries each fix. Rows RT were found later by
+the bench and by simulation of the RTL from random start states, and the
+specification carries each change.
 
 The findings are listed below. Bench runs are named by their +test name. The
 two protocol models are in model/murphi/, and their counterexamples (P and M)
@@ -28,8 +30,9 @@ are described in the specification's ordering section.
      - 8-line response buffer. Every read takes a response credit at
        acceptance, a miss returns it at the miss report and a hit at its last
        beat.
-     - response_backpressure, and the handshake assertion that the payload
-       holds while valid is high and ready low
+     - response_backpressure, random_mix (host_rsp_ready at random), and the
+       handshake assertion that the payload holds while valid is high and
+       ready low
    * - OP-2
      - W1(L,A), W2(L,B), R(L) back to back. R sees W1 in the array and W2
        through the bypass, and can return A.
@@ -51,8 +54,10 @@ are described in the specification's ordering section.
      - medium
      - Own model for each wrapper, with Liberty pin names, two clocks and a
        replacing write.
-     - workload (over 1,024 writes, complementary data on slot reuse), gate
-       simulation of the routed wpq_channel netlist
+     - workload (over 1,024 writes, complementary data on slot reuse),
+       read_write_order (a write with the complement of the freed line's data
+       takes each freed slot), gate simulation of the routed wpq_channel
+       netlist
    * - OP-5
      - With read commands and completions on the data lane, a channel gets
        12.5 ns of PHY work in every 11.43 ns, and writes slow to one per 3.3
@@ -69,7 +74,7 @@ are described in the specification's ordering section.
        commands are counted in the mclk domain and dropped. A started line is
        finished first.
      - core_reset, mclk_reset (PHY model with long read latency that checks
-       eight beats per write)
+       eight beats per write), random_mix (resets at random in mid-traffic)
    * - LE-2
      - W1(L) is remapped to S and W2(L) is released to S. After the report the
        host reads S and misses W2, still keyed L.
@@ -85,7 +90,7 @@ are described in the specification's ordering section.
      - mclk_div2 has its own reset synchronizer, and the core side of each
        FIFO leaves reset after the mclk_div2 side.
      - mclk_reset (release phase swept), four-state reset simulation of
-       wpq_channel
+       wpq_channel, every bench run from random register contents
    * - LE-4
      - A reissue that fails at its spare takes a second entry for the line.
        Repeated failures fill the table and stop the request port.
@@ -99,7 +104,8 @@ are described in the specification's ordering section.
      - medium
      - Gray pointers bounded to 0.952 ns both ways.
      - Timing report of each Gray bus's arrival spread at both corners, and
-       sign-off timing with the bound
+       sign-off timing with the bound on the pointers of the line and command
+       queues
    * - BU-1
      - Flat 50 ps macro hold takes about five BUFx2 on each of 1,104 SRAM
        inputs, twice the top's hold-buffer budget.
@@ -127,8 +133,9 @@ are described in the specification's ordering section.
      - low
      - Size MATCH_ENTRIES on the placed count and derive outlines after the
        first placement.
-     - First synthesis and placement of wpq_channel at 128 entries against the
-       size table of the specification
+     - First synthesis and placement of wpq_channel at 128 entries (runs C1
+       and C2), placements at 64, 79, 80 and 96 entries (runs C3 to C6), which
+       set MATCH_ENTRIES to 79
    * - BU-5
      - A 250 ps partition tree target is below what a tuned tree gives on this
        kit, and a stock tree breaks 640 ps.
@@ -172,7 +179,7 @@ are described in the specification's ordering section.
      - high
      - No new command goes to the PHY until every command from before the
        reset has been answered and dropped.
-     - wpq_retry_protocol (case M4), core_reset
+     - wpq_retry_protocol (case M4), core_reset, random_mix
    * - SR-5
      - A core reset clears the FIFO that holds the rest of a line being sent,
        or a late reset clears commands written after a short one.
@@ -181,7 +188,7 @@ are described in the specification's ordering section.
        FIFO. The core reset is latched in mclk_div2 and applied at a line end,
        and the core side stays in reset until then.
      - core_reset (reset with word 1 on the lane, eight beats checked per
-       write)
+       write), random_mix
    * - SR-6
      - An mclk reset reaches core-side FIFO flops on different edges, the
        empty rx FIFO looks full for one cycle and an old completion frees a
@@ -189,5 +196,44 @@ are described in the specification's ordering section.
      - medium
      - The mclk_div2 FIFO reset enters core_clk through a synchronizer for
        assertion too, so every core-side flop resets on one edge.
-     - mclk_reset (reset with an empty rx FIFO and non-zero pointers), the
-       sign-off crossing check
+     - mclk_reset (reset with an empty rx FIFO and non-zero pointers),
+       random_mix, the sign-off crossing check
+   * - RT-1
+     - Under mixed traffic a channel drained about one line every 16 ns. The
+       issue opened no write line while a missed read waited, a read command
+       took a line of the tx FIFO, and read lines waited behind write answers
+       in the rx FIFO. Write or read credits ran out, and the workload run
+       fell below the write rate at some seeds (write_cycles_per_line up to
+       3.129).
+     - medium
+     - Read commands cross in a command queue of their own beside the tx
+       lines and may pass queued writes of other lines. Write answers cross
+       in a command queue of the rx FIFO, and read answers wait for their data
+       in a 4-entry queue, so read lines keep the rx lane's rate.
+     - workload from random start states over many seeds, drain,
+       read_write_order, wpq_retry_protocol (PHY performs commands in any
+       order)
+   * - RT-2
+     - From some start states the media side stayed out of reset through an
+       mclk reset. Its synchronizer is clocked by the stopped mclk_div2, and
+       its clear saw no falling edge. The tx lanes then sent commands and
+       beats from uninitialised state (a reused tag, wrong check bits, a first
+       beat without phy_tx_first).
+     - high
+     - Two mclk_div2 reset synchronizers, one cleared by the mclk synchronizer
+       and one by the mclk_rst_n pin, ANDed into the media reset. The core
+       modules are held in reset from the first core_clk edge.
+     - every bench run from random register contents, four-state reset
+       simulation of wpq_channel
+   * - RT-3
+     - A write whose kind-0 answer is in the gearbox or the rx FIFO when
+       mclkN_rst_n falls loses the answer with the FIFOs. The core cannot tell
+       it from a lost command and issues the write again, so the media
+       receives it twice.
+     - low
+     - None. The repeat carries the same data to the same address and is the
+       oldest write of its line, so order and media content hold. The
+       specification names it as the one case of a write reaching the media
+       twice, and the integration notes ask the PHY to accept it.
+     - mclk_reset, random_mix (one repeat allowed when the first answer came
+       less than 100 ns before the reset)
