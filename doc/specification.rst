@@ -225,13 +225,14 @@ is reset.
 2. The tx side starts a line only when its four words and its command are all
    in the FIFO. A line therefore never waits for words that a core reset has
    cleared.
-3. The core side is reset by the core domain reset or by the mclk_div2 side's
-   FIFO reset. The latter enters core_clk through a synchronizer for assertion
-   as well as release, so every core-side FIFO flop is reset on the same
-   core_clk edge.
-4. After a core reset the core side stays in reset until the mclk_div2 side has
-   applied the latched core reset and released its own FIFO reset. No new
-   command can enter the FIFO before the mclk_div2 side has been cleared.
+3. The core side is reset only by the mclk_div2 side's FIFO reset, which is
+   held for the latched core reset as well as for the mclk_div2 domain reset.
+   It enters core_clk through a synchronizer for assertion as well as release,
+   so every core-side FIFO flop is reset on the same core_clk edge.
+4. After a core reset the channel's core logic stays in reset until the
+   mclk_div2 side has applied the latched core reset, seen the core side in
+   reset, cleared its own pointers and released its FIFO reset. No new command
+   can enter the FIFO before the mclk_div2 side has been cleared.
 
 The core side therefore always leaves reset last, after the mclk_div2 pointers
 have been cleared on a running clock, and the two resets form no loop.
