@@ -550,13 +550,12 @@ write answers take data beats.
 The rx path mirrors this. Responses leave the gearbox one a cycle. A write
 answer (kind 0 or 1) crosses in the command queue of the rx FIFO without
 waiting for read data. A read answer (kind 2 or 3) waits in a 4-entry queue on
-the mclk_div2 side, and its kind-2 answers are paired in order with the lines
-of the rx data lane. Two mclk beats form 144 bits, each 72-bit half is
-decoded, single errors are corrected and double errors are flagged, and the
-128-bit words of a kind-2 answer are written into the line queue of the rx
-FIFO. The answer is committed with the line's
-metadata (tag, failed flag and error flags), and a kind-3 answer is committed
-as a line without words. The core side reads a kind-2 line only when its four
+the mclk_div2 side, where kind-2 answers are paired in order with the lines of
+the rx data lane. Two mclk beats form 144 bits, each 72-bit half is decoded,
+single errors are corrected and double errors are flagged, and the 128-bit
+words of a kind-2 answer are written into the line queue of the rx FIFO. The
+answer is committed with the line's metadata (tag, failed flag and error
+flags), and a kind-3 answer is committed as a line without words. The core side reads a kind-2 line only when its four
 words are present. Read lines thus keep the full rate of the rx data lane, and
 write answers run beside them.
 
