@@ -5,32 +5,46 @@
 Runs
 ====
 
-Every run that decided something is listed below, failed ones too, with a record of its cause and outcome
-in this folder. Slack is setup slack at the SS corner with 5% OCV and the specified uncertainty, in ps; hold is
-given once the flow analyses it. Instances exclude filler and decap cells; area is standard-cell area. A dash
-means the stage did not produce the figure.
+Every layout run that decided something is listed below, failed ones too, with a record of its cause and
+outcome in this folder. Setup slack is at the SS corner with 5% OCV and the specified uncertainty, given for
+core_clk, mclk and mclk_div2 at the partition and for core_clk at the top. Hold slack is the worst over both modes
+at SS and FF. Instances exclude filler and decap cells. Overflow is global-route overflow in tracks and DRC the
+detailed router's violations. A dash means that the stage did not produce the figure.
 
 .. table:: Runs of wpq_channel and wpq_top
 
-   ===== =========== ========= ========= ========================= ========= ====== ======== ===== ========== =========================
-   Run   Level       RTL       Stage     WNS core / mclk / div2    TNS       Hold   Overflow DRC   Instances  Area (um2), utilization
-   ===== =========== ========= ========= ========================= ========= ====== ======== ===== ========== =========================
-   C1    wpq_channel 3d454cb   place     +71.8 / +444.1 / +317.5   0         \-     \-       \-    86,409     10,473 synthesized, 60.2%
-   C2    wpq_channel bc81474   place     +62.7 / +466.6 / +368.2   0         \-     \-       \-    86,540     11,401 synthesized, 60.4%
-   C3    wpq_channel bc81474   place     +52.8 / +458.6 / +356.0   0         \-     \-       \-    57,218     8,448 placed, 60.4%
-   C4    wpq_channel bc81474   place     +50.7 / +474.4 / +272.0   0         \-     \-       \-    72,329     10,363 placed, 60.2%
-   C5    wpq_channel bc81474   place     +55.3 / +357.2 / +317.9   0         \-     \-       \-    65,287     9,410 placed, 60.0%
-   C6    wpq_channel bc81474   place     +59.9 / +447.5 / +252.3   0         \-     \-       \-    64,905     9,388 placed, 60.1%
-   T3    wpq_top     ae8c75f   place     +38.2 (core_clk)          0         \-     \-       \-    54,749     8,335 placed, 61.7%
-   T4    wpq_top     ae8c75f   place     +48.2 (core_clk)          0         \-     \-       \-    55,649     8,391 placed, 60.8%
-   ===== =========== ========= ========= ========================= ========= ====== ======== ===== ========== =========================
+   === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
+   Run Level       RTL         Stage WNS setup (ps)          TNS    Hold WNS (ps) Overflow DRC Instances Area, utilization
+   === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
+   C1  wpq_channel 3d454cb     place +71.8 / +444.1 / +317.5 0      \-            \-       \-  86,409    10,473 um2 synth., 60.2%
+   C2  wpq_channel bc81474     place +62.7 / +466.6 / +368.2 0      \-            \-       \-  86,540    11,401 um2 synth., 60.4%
+   C3  wpq_channel bc81474     place +52.8 / +458.6 / +356.0 0      \-            \-       \-  57,218    8,448 um2, 60.4%
+   C4  wpq_channel bc81474     place +50.7 / +474.4 / +272.0 0      \-            \-       \-  72,329    10,363 um2, 60.2%
+   C5  wpq_channel bc81474     place +55.3 / +357.2 / +317.9 0      \-            \-       \-  65,287    9,410 um2, 60.0%
+   C6  wpq_channel bc81474     place +59.9 / +447.5 / +252.3 0      \-            \-       \-  64,905    9,388 um2, 60.1%
+   C7  wpq_channel about 09:30 GDS   +86.8 / +75.1 / +246.7  0      +10.2         0        0   69,141    9,905 um2, 61.9%
+   C11 wpq_channel adace7e     GDS   +33.0 / +51.9 / +284.0  0      +10.0         0        0   68,926    9,838 um2, 61.5%
+   C12 wpq_channel b3f86e4     GDS   -332.0 / +26.5 / -252.0 -3,830 +2.2          0        0   71,347    10,209 um2, 61.7%
+   C13 wpq_channel 2429e49     GDS   +53.8 / +57.8 / +228.1  0      +10.1         0        0   71,028    10,139 um2, 61.6%
+   T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
+   T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
+   T9  wpq_top     about 10:00 GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
+   === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
-Runs C1 and C2 are at MATCH_ENTRIES = 128; C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top runs
-T3 and T4 time the partitions through views written from a copy of the channel's placed database before the
-channel flow wrote its own, so their slack at the partition pins is an estimate.
+Runs C1 and C2 are at MATCH_ENTRIES = 128 and C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top
+runs time the partitions through stand-in views, so their slack at the partition pins is an estimate. Figures
+that rest on the typical-only SRAM and register-file views are estimates.
 
-Records: `channel-first-placement.rst`_ (C1, C2), `channel-sizing.rst`_ (C3 to C6), `top-first-placement.rst`_ (T3, T4).
+.. table:: Records
 
-.. _channel-first-placement.rst: channel-first-placement.rst
-.. _channel-sizing.rst: channel-sizing.rst
-.. _top-first-placement.rst: top-first-placement.rst
+   =========================== ================================================
+   Record                      Runs
+   =========================== ================================================
+   channel-first-placement.rst C1, C2
+   channel-sizing.rst          C3 to C6
+   channel-first-route.rst     C7 to C11
+   channel-command-queues.rst  C12, C13
+   channel-signoff-1.rst       S1, the first full sign-off run of the partition
+   top-first-placement.rst     T3, T4
+   top-first-route.rst         T5 to T9
+   =========================== ================================================
