@@ -2,10 +2,6 @@
 # gds.py : stream a routed DEF with the kit's cell layouts
 # ============================================================================
 
-# Run as klayout -zz -r gds.py with GDS_DEF, GDS_OUT, GDS_TECH (.lyt),
-# GDS_LEFS, GDS_CELLS (cell GDS files) and GDS_ALLOW_EMPTY (regular
-# expression of masters that may have no layout) in the environment.
-
 import os
 import re
 import sys
