@@ -189,9 +189,8 @@ puts "scan chains: $lengths"
 
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement

@@ -34,6 +34,7 @@ write_verilog [stage_file final v]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [stage_file final spef]
 read_spef [stage_file final spef]
+read_constraints
 
 # ============================================================================
 # Results

@@ -21,6 +21,7 @@ global_route -verbose -congestion_report_file [file join $reports congestion.rpt
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -global_routing
+read_constraints
 report_stage groute $clocks [scene_names]
 
 # ============================================================================
@@ -28,10 +29,10 @@ report_stage groute $clocks [scene_names]
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement

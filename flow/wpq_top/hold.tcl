@@ -11,6 +11,7 @@ open_corners cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_constraints
 
 # ============================================================================
 # cfg_clk behind the core_clk tree
@@ -42,7 +43,7 @@ set count 0
 while {$cfg_mean < $core_mean - $cfg_lag_tolerance && $count < $cfg_lag_limit} {
     set root [[$cfg_mux findITerm Y] getNet]
     set buffer [odb::dbInst_create $block $lag_master cfg_clk_lag_$count]
-    set net [odb::dbNet_create $block cfg_clk_lag_$count]
+    set net [odb::dbNet_create $block cfg_clk_lagged_$count]
     $net setSigType CLOCK
     foreach term [$root getITerms] {
         if {[$term isInputSignal]} {
@@ -59,6 +60,7 @@ while {$cfg_mean < $core_mean - $cfg_lag_tolerance && $count < $cfg_lag_limit} {
     set cfg_mean [domain_mean $cfg_flops shift_slow]
 }
 global_connect
+read_constraints
 puts [format "shift mode after %d lag buffers: cfg_clk registers %.1f ps" $count $cfg_mean]
 
 # ============================================================================

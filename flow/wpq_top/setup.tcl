@@ -119,6 +119,10 @@ set cfg_lag_limit      40
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin        10
+
+# Repair on global routes keeps more in hand: extraction after the route
+# read up to 19 ps less hold than the routed estimate had
+set route_hold_margin  20
 set hold_share_limit   5.0
 
 # ============================================================================
@@ -126,5 +130,9 @@ set hold_share_limit   5.0
 # ============================================================================
 
 set routing_adjustment 0.25
+
+# Extraction read 335 ps of slew at four clock gates' SE pins, over the
+# 320 ps limit, where the routed estimate had met it
+set slew_margin        10
 set route_iterations   64
 set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

@@ -18,6 +18,15 @@ proc open_corners {stage} {
             dict set ::scene_modes ${mode}_$corner ${mode}_$corner
         }
     }
+    read_constraints
+}
+
+# read_constraints
+#   Reads each mode's constraints into its scene. Port budgets count from a
+#   register near the mean clock arrival, which is chosen while they are
+#   read, so stages read them again once parasitics are estimated or
+#   extracted, as sign-off reads them after its SPEF.
+proc read_constraints {} {
     foreach {mode sdc} $::env(MODE_SDC) {
         foreach corner {slow fast} {
             set ::timing_scene ${mode}_$corner
