@@ -88,10 +88,52 @@ build/$(1)/equivalence/pass: build/$(1)/synth/$(1).v tools/tools.mk
 	touch $$@
 endef
 
+# $(call layout_equivalence_rule,NAME,MACROS,CLOCKS,SCAN_OUTPUTS): the last
+# netlist of a level's layout proved against its synthesized netlist register
+# by register, with scan_en held low. The synthesized netlist is proved
+# against the RTL by equivalence_rule, so the two passes carry the layout back
+# to the RTL; a direct proof from the RTL ran an hour without an answer. The
+# scan outputs, which the layout's chains drive and synthesis ties low, are
+# taken off both sides, and the physical cells off the layout's netlist.
+define layout_equivalence_rule
+build/$(1)/equivalence_final/pass: build/$(1)/final/$(1).v build/$(1)/equivalence/pass tools/tools.mk \
+                                   tools/equivalence_netlist.py
+	rm -rf build/$(1)/equivalence_final
+	mkdir -p build/$(1)/equivalence_final/in
+	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(LAYOUT_CHECK_LIBS) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),--lib $$(lib)) \
+	    --remove-port $(4) -o build/$(1)/equivalence_final/in/reference.v \
+	    build/$(1)/synth/$(1).v > build/$(1)/equivalence_final/reference.log 2>&1
+	python3 tools/equivalence_netlist.py build/$(1)/final/$(1).v build/$(1)/equivalence_final/in/netlist.v $(4)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(LAYOUT_CHECK_LIBS) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),'$$(lib)'))]"; \
+	  echo "mode: strict"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$$(subst $$(space),$$(comma)$$(space),$$(foreach c,$(3),'$$(c)'))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	} > build/$(1)/equivalence_final/job.yaml
+	cd $$$$(realpath build/$(1)/equivalence_final) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	    || { tail -20 check.log; exit 1; }
+	tail -3 build/$(1)/equivalence_final/check.log
+	touch $$@
+endef
+
 comma := ,
 space := $(subst ,, )
 
-$(eval $(call equivalence_rule,wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk))
+# Both netlists hold cells of the threshold voltages that synthesis and layout use
+LAYOUT_CHECK_LIBS = $(SLOW_LIB_FILES)
 
-.PHONY: wpq_channel-equivalence
-wpq_channel-equivalence: build/wpq_channel/equivalence/pass
+$(eval $(call equivalence_rule,wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk))
+$(eval $(call layout_equivalence_rule,wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk,scan_out))
+
+.PHONY: wpq_channel-equivalence wpq_channel-equivalence-final
+wpq_channel-equivalence:       build/wpq_channel/equivalence/pass
+wpq_channel-equivalence-final: build/wpq_channel/equivalence_final/pass
