@@ -36,10 +36,10 @@ place: wpq_channel-place wpq_top-place
 # Function checks need only the sources; each run gets its own folder
 .PHONY: function-wpq_channel function-wpq_top
 function-wpq_channel:
-	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function-wpq_channel
+	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_channel
 
 function-wpq_top:
-	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function-wpq_top
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_top
 
 # Constraints and taps on the placed layouts
 .PHONY: early-wpq_channel early-wpq_top
