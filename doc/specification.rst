@@ -996,11 +996,20 @@ The counts are recorded in the table below.
    * - MATCH_ENTRIES kept
      - 128
      - 79 (runs C3 to C6)
+   * - Partition instances, routed
+     - 65,000
+     - 71,028 at 79 entries (run C13)
    * - RTL freeze commit
      - not applicable
-     - to be recorded at RTL freeze
+     - 2429e49
 
-The synthesized estimate allows 20% for scan, the clock tree and repair.
+The synthesized estimate allows 20% for scan, the clock tree and repair. The
+RTL grew after the size was set, by the FIFO command queues (Section 6.3) and
+the reset fixes, so the routed partition lies 9% over the estimate. The size
+is kept, as the rule above requires.
+
+The RTL is frozen at commit 2429e49. Later changes to the RTL are made as ECOs
+on the frozen database.
 
 10 Floorplan
 ============
