@@ -57,7 +57,7 @@ CI_CHECKS = function-wpq_channel function-wpq_top \
             flow-wpq_channel flow-wpq_top flow-selftest \
             early-wpq_channel early-wpq_top \
             floorplan-wpq_channel floorplan-wpq_top floorplan-selftest \
-            wpq_channel-equivalence
+            wpq_channel-equivalence wpq_channel-equivalence-final
 
 .PHONY: ci
 ci:
