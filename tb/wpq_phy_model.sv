@@ -378,11 +378,17 @@ module wpq_phy_model (
   // Clocked behaviour
   // ==========================================================================
 
-  // The PHY is reset with its channel's mclk domain, at once
+  // The PHY is reset with its channel's mclk domain, at once. Beats of a read
+  // whose response has already gone are dropped too, although no command is
+  // left, because a reset PHY sends nothing for a command from before it.
   always @(negedge mclk_rst_n) begin
     if (commands.num() > 0 || tx_beat_count > 0 || tx_lines.size() > 0) begin
       cancel_all();
     end
+    responses.delete();
+    response_times.delete();
+    rx_beats.delete();
+    rx_beat_index      = 0;
     command_ready_seen = 2'b00;
     data_ready_seen    = 2'b00;
     presented_response = -1;
