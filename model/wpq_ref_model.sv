@@ -122,7 +122,7 @@ package wpq_ref_model_pkg;
     bit           last_failed;
     bit           cancelled;
     realtime      answered_time;
-    bit           repeat_allowed;
+    bit           reported;
   endclass
 
   // A logical line is what the host sees as one line. A remap gives it a
@@ -159,11 +159,18 @@ package wpq_ref_model_pkg;
     realtime      accepted;
   endclass
 
+  // A commit whose answer came shortly before an mclk reset may have been
+  // cut inside the channel (may_be_cut). A later report that passes it marks
+  // it passed, and it must then be committed again by a repeat of its write.
   class wpq_remap_report;
     int           channel;
     logic [31:0]  line;
     logic [31:0]  spare;
     bit           error;
+    int unsigned  serial;
+    realtime      answered;
+    bit           may_be_cut;
+    bit           passed;
   endclass
 
   // ==========================================================================
@@ -358,7 +365,7 @@ package wpq_ref_model_pkg;
       record.in_flight    = 0;
       record.last_failed  = 0;
       record.cancelled    = 0;
-      record.repeat_allowed = 0;
+      record.reported     = 0;
       writes[record.serial] = record;
       line                = lines[record.logical];
       line.pending.push_back(record.serial);
@@ -518,9 +525,7 @@ package wpq_ref_model_pkg;
       // A completion still inside the channel when mclkN_rst_n falls is lost
       // with the channel's state, so the write is issued once more.
       if (record.state == WRITE_DONE && address == record.last_address && answer_cut_by_mclk_reset(channel, record)) begin
-        record.repeat_allowed = 1;
-        record.in_flight      = 1;
-        return "";
+        return repeat_issued(channel, record, line);
       end
       if (record.state != WRITE_QUEUED) begin
         return $sformatf("write serial %0d of line %h issued again to %h after it was %s at %0.3f ns", serial, record.host_line, address, record.state.name(), record.answered_time);
@@ -584,6 +589,40 @@ package wpq_ref_model_pkg;
       return "";
     endfunction
 
+    // The repeat shows that the first answer never reached the core logic,
+    // so the write was not completed there. It is queued and in flight again,
+    // is counted and commits its remap at the repeat's answer, and stays the
+    // oldest write of its line.
+    function string repeat_issued(int channel, wpq_write_record record, wpq_logical_line line);
+      int insert;
+      if (record.reported) begin
+        return $sformatf("write serial %0d of line %h issued again to %h after its remap was reported", record.serial, record.host_line, record.last_address);
+      end
+      if (line.in_flight >= 0 && line.in_flight != record.serial) begin
+        return $sformatf("write serial %0d of line %h issued again to %h while younger serial %0d of the line is in flight", record.serial, record.host_line, record.last_address, line.in_flight);
+      end
+      record.state = WRITE_QUEUED;
+      record.completions--;
+      if (record.epoch == epoch) begin
+        insert = 0;
+        while (insert < line.pending.size() && line.pending[insert] < record.serial) begin
+          insert++;
+        end
+        line.pending.insert(insert, record.serial);
+        writes_done[channel]--;
+        foreach (due_reports[channel][index]) begin
+          if (due_reports[channel][index].serial == record.serial) begin
+            due_reports[channel].delete(index);
+            line.chain_active = 1;
+            break;
+          end
+        end
+      end
+      record.in_flight = 1;
+      line.in_flight   = record.serial;
+      return "";
+    endfunction
+
     // The last answer of the write reached the PHY pins shortly before an
     // mclk reset of its channel, which may have lost it inside the channel
     function bit answer_cut_by_mclk_reset(int channel, wpq_write_record record);
@@ -625,14 +664,6 @@ package wpq_ref_model_pkg;
 
       record.last_failed = 0;
       record.answered_time = $realtime;
-      if (record.repeat_allowed) begin
-        record.repeat_allowed = 0;
-        media[key(channel, address)] = data;
-        if (record.epoch == epoch) begin
-          writes_done[channel]++;
-        end
-        return "";
-      end
       record.completions++;
       media[key(channel, address)] = data;
       if (record.completions > 1) begin
@@ -650,11 +681,15 @@ package wpq_ref_model_pkg;
       end
       writes_done[channel]++;
       if (line.chain_active && record.failures > 0) begin
-        report         = new();
-        report.channel = channel;
-        report.line    = line.chain_start;
-        report.spare   = address;
-        report.error   = 0;
+        report            = new();
+        report.channel    = channel;
+        report.line       = line.chain_start;
+        report.spare      = address;
+        report.error      = 0;
+        report.serial     = serial;
+        report.answered   = $realtime;
+        report.may_be_cut = 0;
+        report.passed     = 0;
         due_reports[channel].push_back(report);
         line.chain_active = 0;
       end
@@ -685,12 +720,24 @@ package wpq_ref_model_pkg;
       int              found;
       string           order;
       if (!error) begin
-        // reports of a channel leave in the order in which the remaps commit
+        // Reports of a channel leave in the order in which the remaps commit.
+        // A commit that an mclk reset may have cut is committed again by the
+        // repeat of its write, so a later report may pass it, and the
+        // specification allows either order until the repeat shows which.
         for (int index = 0; index < due_reports[channel].size(); index++) begin
           if (due_reports[channel][index].line == failed_line && due_reports[channel][index].spare == spare) begin
             order = "";
-            if (index > 0) begin
-              order = $sformatf("remap report channel %0d line %h spare %h ahead of the earlier commit of line %h", channel, failed_line, spare, due_reports[channel][0].line);
+            for (int earlier = 0; earlier < index; earlier++) begin
+              if (!due_reports[channel][earlier].may_be_cut && order == "") begin
+                order = $sformatf("remap report channel %0d line %h spare %h ahead of the earlier commit of line %h", channel, failed_line, spare, due_reports[channel][earlier].line);
+              end
+              due_reports[channel][earlier].passed = 1;
+            end
+            if (due_reports[channel][index].passed && order == "") begin
+              order = $sformatf("remap report channel %0d line %h spare %h sent after a later commit, although its write was never issued again", channel, failed_line, spare);
+            end
+            if (writes.exists(due_reports[channel][index].serial)) begin
+              writes[due_reports[channel][index].serial].reported = 1;
             end
             due_reports[channel].delete(index);
             line = lines[line_of_address[key(channel, failed_line)]];
@@ -793,10 +840,16 @@ package wpq_ref_model_pkg;
       clear_counters();
     endfunction
 
-    // mclkN_rst_n: outstanding reads of channel N may be answered with error
+    // mclkN_rst_n: outstanding reads of channel N may be answered with error,
+    // and recent commits of channel N may have been cut inside the channel
     function void mclk_reset(int channel);
       mclk_resets_seen[channel]++;
       mclk_reset_time[channel] = $realtime;
+      foreach (due_reports[channel][index]) begin
+        if ($realtime - due_reports[channel][index].answered < REPEAT_WINDOW) begin
+          due_reports[channel][index].may_be_cut = 1;
+        end
+      end
       foreach (reads[id]) begin
         if (reads[id].channel == channel) begin
           reads[id].error_allowed = 1;
