@@ -59,7 +59,7 @@ set_input_delay {*}$scan_outside 0 [get_ports {core_rst_n mclk_rst_n}]
 # core_rst_n is asynchronous and enters only through its reset synchronizer,
 # bounded as in func since it runs on the same wires
 set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
-# mclk_rst_n is asynchronous and enters only through its reset synchronizer,
+# mclk_rst_n is asynchronous and enters only through reset synchronizers,
 # bounded as in func since it runs on the same wires
 set_max_delay 1250 -ignore_clock_latency -from [get_ports mclk_rst_n]
 # Both resets are asynchronous, so their removal is not held to scan_clk
