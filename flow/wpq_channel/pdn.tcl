@@ -39,12 +39,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # FIFO macro grid
 # ============================================================================
 
-# The macros' supplies are M4 bars across their width. Denser M5 straps over
-# each macro land on those bars and rise to the core's M6 straps.
+# The macros' supplies are M4 bars across their width. Denser and wider M5
+# straps over each macro land on those bars and rise to the core's M6 straps.
 define_pdn_grid -name fifo_macros -voltage_domains CORE -macro -cells $macro_master \
     -halo {0 0 0 0}
 
-add_pdn_stripe -grid fifo_macros -layer M5 -width 0.12 -spacing 0.072 \
+add_pdn_stripe -grid fifo_macros -layer M5 -width $macro_strap_width -spacing 0.072 \
     -pitch $macro_strap_pitch -offset 0.5
 
 add_pdn_connect -grid fifo_macros -layers {M4 M5}

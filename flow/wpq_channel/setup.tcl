@@ -35,6 +35,10 @@ set rail_width         0.018
 set strap_pitch        5.4
 set macro_strap_pitch  2.16
 
+# Each FIFO macro draws about 9 mA through its own straps. At 0.12 um they
+# dropped 3.6 mV, over the partition's 0.5%, and at 0.408 um about 1.2 mV.
+set macro_strap_width  0.408
+
 # ============================================================================
 # Scan
 # ============================================================================
