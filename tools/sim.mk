@@ -72,5 +72,18 @@ $(BENCH_DIR)/verilator/%.log: $(BENCH_DIR)/verilator/$(BENCH_TOP) FORCE
 
 bench-verilator: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/verilator/$(run).log)
 
-.PHONY: bench-four-state bench-verilator FORCE
+# Seed sweep, as sign-off's gate-level runs reseed: every run of BENCH_RUNS at
+# every seed of BENCH_SEEDS, one log each (run with -k to see every failure)
+BENCH_SEEDS    ?= 1 2 3
+BENCH_SWEEP     = $(BENCH_DIR)/sweep/start$(BENCH_START)
+
+$(BENCH_SWEEP)/%.log: $(BENCH_DIR)/verilator/$(BENCH_TOP) FORCE
+	@mkdir -p $(@D)
+	@$< +verilator+seed+$(lastword $(subst .seed, ,$*)) +verilator+rand+reset+$(BENCH_START) \
+	    $(call run_plusargs,$(firstword $(subst .seed, ,$*))) +period_ns=$(BENCH_PERIOD) > $@ 2>&1 || true
+	@$(call bench_passed,$@) || { grep -m 3 -e "BENCH FAIL" -e "%Error" $@; echo "FAIL $*"; exit 1; }
+
+bench-sweep: $(foreach seed,$(BENCH_SEEDS),$(foreach run,$(BENCH_RUNS),$(BENCH_SWEEP)/$(run).seed$(seed).log))
+
+.PHONY: bench-four-state bench-verilator bench-sweep FORCE
 FORCE:
