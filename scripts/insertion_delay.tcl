@@ -73,6 +73,12 @@ proc clock_sinks {clock} {
         if {[string match *divider* [get_full_name $cell]]} {
             continue
         }
+        # A partition's timing view makes it a register with every clock pin;
+        # its sinks are counted from its core_clk pin below
+        set inst [$::block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && [is_partition [$inst getMaster]]} {
+            continue
+        }
         dict set sinks [get_full_name $pin] $pin
     }
     foreach inst [$::block getInsts] {
@@ -135,10 +141,18 @@ foreach clock $domains {
     }
     set sinks [clock_sinks $clock]
     set values {}
+    set earliest ""
+    set latest ""
     foreach pin $sinks {
         set value [latency $pin]
         if {$value ne ""} {
             lappend values $value
+            if {$earliest eq "" || $value < [lindex $earliest 1]} {
+                set earliest [list [get_full_name $pin] $value]
+            }
+            if {$latest eq "" || $value > [lindex $latest 1]} {
+                set latest [list [get_full_name $pin] $value]
+            }
         }
     }
     if {[llength $values] == 0} {
@@ -153,6 +167,8 @@ foreach clock $domains {
     lassign [summary $values] low high mean
     set skew [expr {$high - $low}]
     note "${clock}_insertion" [format "min %.1f  max %.1f  mean %.1f ps" $low $high $mean]
+    note "${clock}_earliest" [format "%s at %.1f ps" {*}$earliest]
+    note "${clock}_latest" [format "%s at %.1f ps" {*}$latest]
     dict set figures $clock [list $low $high $mean]
 
     if {[dict exists $insertion_limits $clock]} {
