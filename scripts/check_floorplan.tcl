@@ -4,7 +4,8 @@
 
 # Run in OpenROAD with LEVEL (wpq_channel or wpq_top), DEF, LEFS and SETUP
 # (the level's flow settings) in the environment. Prints one line per check
-# and ends with "floorplan: N passed, N failed"; exits 1 on any failure.
+# and ends with "floorplan: N passed, N failed"; exits 1 on any failure that
+# signoff/pending does not list.
 
 set level     $::env(LEVEL)
 set def_file  $::env(DEF)
@@ -22,15 +23,40 @@ set die    [$block getDieArea]
 
 set passed 0
 set failed 0
+set open_items 0
+set seen_items {}
+
+# Misses listed in signoff/pending as LEVEL_floorplan_ITEM print OPEN and do
+# not fail; a listed item that passes is a stale row and fails
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        set key [lindex [split [string trim $line]] 0]
+        if {[string match "${level}_floorplan_*" $key]} {
+            dict set pending [string range $key [string length "${level}_floorplan_"] end] 1
+        }
+    }
+    close $handle
+}
 
 proc um {value} {
     return [expr {$value / $::units}]
 }
 
 proc verdict {name ok detail} {
-    if {$ok} {
+    lappend ::seen_items $name
+    set listed [dict exists $::pending $name]
+    if {$ok && !$listed} {
         incr ::passed
         puts [format "PASS %-28s %s" $name $detail]
+    } elseif {$ok} {
+        incr ::failed
+        puts [format "FAIL %-28s %s (listed in signoff/pending, which must drop the row)" $name $detail]
+    } elseif {$listed} {
+        incr ::open_items
+        puts [format "OPEN %-28s %s" $name $detail]
     } else {
         incr ::failed
         puts [format "FAIL %-28s %s" $name $detail]
@@ -515,5 +541,15 @@ foreach bterm [$block getBTerms] {
 verdict scan_chains [expr {[llength $broken] == 0 && [llength $chains] >= $chain_count}] \
     "[llength $chains] whole chains in one domain each (at least $chain_count); broken: [lrange $broken 0 2]"
 
+# Rows for items that this level does not check are stale too
+foreach item [dict keys $pending] {
+    if {$item ni $seen_items} {
+        incr failed
+        puts [format "FAIL %-28s signoff/pending lists ${level}_floorplan_%s, which this check does not have" $item $item]
+    }
+}
+if {$open_items > 0} {
+    puts [format "floorplan: %d open, listed in signoff/pending" $open_items]
+}
 puts [format "floorplan: %d passed, %d failed" $passed $failed]
 exit [expr {$failed > 0}]
