@@ -26,11 +26,13 @@ detailed router's violations. A dash means that the stage did not produce the fi
    C11 wpq_channel adace7e     GDS   +33.0 / +51.9 / +284.0  0      +10.0         0        0   68,926    9,838 um2, 61.5%
    C12 wpq_channel b3f86e4     GDS   -332.0 / +26.5 / -252.0 -3,830 +2.2          0        0   71,347    10,209 um2, 61.7%
    C13 wpq_channel 2429e49     GDS   +53.8 / +57.8 / +228.1  0      +10.1         0        0   71,028    10,139 um2, 61.6%
+   C14 wpq_channel 2429e49     GDS   +53.5 / +99.0 / +212.1  0      +9.8          0        0   70,302    10,025 um2, 61.4%
    T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
    T9  wpq_top     about 10:00 GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
+C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
 Runs C1 and C2 are at MATCH_ENTRIES = 128 and C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top
 runs time the partitions through stand-in views, so their slack at the partition pins is an estimate. Figures
 that rest on the typical-only SRAM and register-file views are estimates.
@@ -45,6 +47,7 @@ that rest on the typical-only SRAM and register-file views are estimates.
    channel-first-route.rst     C7 to C11
    channel-command-queues.rst  C12, C13
    channel-signoff-1.rst       S1, the first full sign-off run of the partition
+   channel-signoff-2.rst       S2, full sign-off of the partition on the frozen RTL
    top-first-placement.rst     T3, T4
    top-first-route.rst         T5 to T9
    =========================== ================================================
