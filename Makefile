@@ -102,7 +102,7 @@ TOP_GATE_STAGE     ?= place
 flow-wpq_channel: wpq_channel-$(CHANNEL_GATE_STAGE)
 	python3 scripts/check_flow.py wpq_channel build/wpq_channel/$(CHANNEL_GATE_STAGE)
 
-flow-wpq_top: wpq_top-$(TOP_GATE_STAGE)
+flow-wpq_top: wpq_top-$(TOP_GATE_STAGE) build/wpq_top/$(TOP_GATE_STAGE)/checks.txt
 	python3 scripts/check_flow.py wpq_top build/wpq_top/$(TOP_GATE_STAGE)
 
 # The gate must fail on negative slack and an unrouted net
@@ -157,3 +157,16 @@ pictures: wpq_channel-final wpq_top-final
 	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_CHECK_LEFS)" DEF=build/wpq_top/final/wpq_top.def \
 	    RESOLUTION=0.62 PICTURE=doc/images/wpq_top.png \
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > build/checks/picture_top.log 2>&1
+
+# ============================================================================
+# Gate figures of the top's stages
+# ============================================================================
+
+.PRECIOUS: build/wpq_top/keys/checks_%.key
+
+build/wpq_top/keys/checks_%.key: build/wpq_top/%/wpq_top.odb FORCE
+	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) flow/wpq_top/checks.tcl,$(KIT_VT))
+
+build/wpq_top/%/checks.txt: build/wpq_top/keys/checks_%.key
+	FAST_LIB_FILES='$(TOP_FAST_LIBS)' CHECK_STAGE=$* THREADS=$(TOP_THREADS) \
+	    $(call layout_step,flow/wpq_top/checks.tcl,$(@D)/checks.log)
