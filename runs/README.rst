@@ -30,6 +30,7 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
    T9  wpq_top     about 10:00 GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
+   T12 wpq_top     2429e49     GDS   +20.7                   0      +3.5          0        0   62,193    8,830 um2, 53.9%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
@@ -50,4 +51,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    channel-signoff-2.rst       S2, full sign-off of the partition on the frozen RTL
    top-first-placement.rst     T3, T4
    top-first-route.rst         T5 to T9
+   top-final-views.rst         T10 to T13
    =========================== ================================================
