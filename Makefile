@@ -164,8 +164,8 @@ pictures: wpq_channel-final wpq_top-final
 
 .PRECIOUS: build/wpq_top/keys/checks_%.key
 
-build/wpq_top/keys/checks_%.key: build/wpq_top/%/wpq_top.odb FORCE
-	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) flow/wpq_top/checks.tcl,$(KIT_VT))
+build/wpq_top/keys/checks_%.key: build/wpq_top/%/wpq_top.odb $(PARTITION_LIB_FAST) FORCE
+	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) flow/wpq_top/checks.tcl,$(KIT_VT))
 
 build/wpq_top/%/checks.txt: build/wpq_top/keys/checks_%.key
 	FAST_LIB_FILES='$(TOP_FAST_LIBS)' CHECK_STAGE=$* THREADS=$(TOP_THREADS) \
