@@ -6,14 +6,16 @@
 # neither built nor written. gatesyn takes its timing from the partition's
 # slow Liberty view where the channel flow has written one, and otherwise
 # guesses the times at its pins from the period.
+# Layouts of the top go to TOP_DIR, which a run may set to a folder of its own
+TOP_DIR          ?= build/wpq_top
 TOP_RTL          ?= $(call design_files,design.json)
 TOP_SYNTH_INPUTS  = $(TOP_RTL) constraints/wpq_top.func.sdc tools/synthesis.tcl tools/top.mk \
                     $(wildcard $(PARTITION_LIB_SLOW) $(PARTITION_LEF))
 
-build/wpq_top/keys/synth.key: FORCE
+$(TOP_DIR)/keys/synth.key: FORCE
 	$(call content_key,$(TOP_SYNTH_INPUTS),$(KIT_VT) $(DONT_USE_CELLS) $(SYNTH_EFFORT))
 
-build/wpq_top/synth/wpq_top.v: build/wpq_top/keys/synth.key
+$(TOP_DIR)/synth/wpq_top.v: $(TOP_DIR)/keys/synth.key
 	@mkdir -p $(@D)
 	printf '%s\n' -blackbox wpq_channel $(TOP_RTL) > $(@D)/files.f
 	printf '%s\n' $(SLOW_LIB_FILES) $(KIT_LIB_DIR)/fakeram_256x128.lib \
@@ -34,4 +36,4 @@ build/wpq_top/synth/wpq_top.v: build/wpq_top/keys/synth.key
 # ============================================================================
 
 # The top's placement sources this file, whose settings the later stages keep
-build/wpq_top/%: export LAYOUT_HOOK = tools/top_hook.tcl
+$(TOP_DIR)/%: export LAYOUT_HOOK = tools/top_hook.tcl
