@@ -45,6 +45,8 @@ detailed_route -check_only -output_drc [file join $reports drc.rpt]
 each_scene {
     report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format full_clock_expanded \
         > [file join $reports timing_$scene.txt]
+    report_check_types -max_slew -max_capacitance -violators -scenes $scene \
+        > [file join $reports limits_$scene.txt]
     report_clock_skew -scenes $scene > [file join $reports skew_$scene.txt]
 }
 

@@ -64,6 +64,45 @@ read_constraints
 puts [format "shift mode after %d lag buffers: cfg_clk registers %.1f ps" $count $cfg_mean]
 
 # ============================================================================
+# Partitions' scan_clk pins beside their core_clk pins
+# ============================================================================
+
+# In shift mode a partition takes scan_clk at two pins, through the core_clk
+# tree at its core_clk pin and through the port's buffers at its scan_clk pin,
+# which clocks its media registers. Its own constraints take both at the same
+# time, so buffers in front of each scan_clk pin delay it to the core_clk
+# pin's arrival.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    set name [$inst getName]
+    set pin [$inst findITerm scan_clk]
+    set core_arrival [arrival [get_pins $name/core_clk] shift_slow]
+    set scan_arrival [arrival [get_pins $name/scan_clk] shift_slow]
+    set box [$pin getBBox]
+    set count 0
+    while {$scan_arrival < $core_arrival - $scan_lag_tolerance && $count < $cfg_lag_limit} {
+        set feed [$pin getNet]
+        set buffer [odb::dbInst_create $block $lag_master ${name}_scan_lag_$count]
+        set net [odb::dbNet_create $block ${name}_scan_lagged_$count]
+        $pin disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation [$box xMin] [$box yMax]
+        $buffer setPlacementStatus PLACED
+        incr count
+        estimate_parasitics -placement
+        set scan_arrival [arrival [get_pins $name/scan_clk] shift_slow]
+    }
+    puts [format "%s: scan_clk pin %.1f ps after %d lag buffers, core_clk pin %.1f ps (shift, SS)" \
+        $name $scan_arrival $count $core_arrival]
+}
+global_connect
+read_constraints
+
+# ============================================================================
 # Repair
 # ============================================================================
 

@@ -62,6 +62,49 @@ estimate_parasitics -placement
 
 # Port buffers: those of the PHY ports land in the strip under the partitions
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The partitions drive their core-side outputs from cells sized for the
+# 5 fF that their own constraints give, and sign-off read 515 ps of slew where
+# 20 fF of wire led from one of them to the first buffer. Each such output
+# gets a buffer at its pin, kept through repair. The PHY outputs meet their
+# port buffers in the strip right below.
+set output_master [[ord::get_db] findMaster $output_buffer]
+set output_buffers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set name [[$pin getMTerm] getName]
+        set net [$pin getNet]
+        if {![$pin isOutputSignal] || $net eq "NULL" || [string match phy_* $name]} {
+            continue
+        }
+        set label "[$inst getName]_[regsub -all {[][]} $name _]"
+        set buffer [odb::dbInst_create $block $output_master ${label}_buffer]
+        set buffered [odb::dbNet_create $block ${label}_buffered]
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                $term disconnect
+                $term connect $buffered
+            }
+        }
+        foreach term [$net getBTerms] {
+            $term disconnect
+            $term connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        set box [$pin getBBox]
+        $buffer setLocation [$box xMin] [expr {[$box yMax] + round($macro_halo * $units)}]
+        $buffer setPlacementStatus PLACED
+        lappend output_buffers [$buffer getName]
+    }
+}
+global_connect
+set_dont_touch [get_cells $output_buffers]
+puts "partition output buffers: [llength $output_buffers]"
+
 repair_design
 
 detailed_placement

@@ -89,6 +89,7 @@ set scan_band          2.7
 # tracks to 1,300 under the middle of the SRAM band
 set place_density      0.45
 set port_buffer        BUFx2_ASAP7_75t_R
+set output_buffer      BUFx4f_ASAP7_75t_R
 set routing_layers     M2-M7
 
 # ============================================================================
@@ -101,15 +102,21 @@ set clock_layers       M4-M7
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_max_skew     60
+# Routing added 5 to 10 ps to the tree's skew, past the 60 ps limit
+set clock_max_skew     45
 set sram_clock_buffer  BUFx12f_ASAP7_75t_L
-set sram_clock_lead    40
+# Aimed further ahead of the registers than the 30 to 50 ps planned, since
+# routing takes some of it: aimed at 40 ps the routed SRAMs were 16 ps ahead
+# and their write data took 214 um2 of hold cells, aimed at 60 they were 65
+set sram_clock_lead    50
 set setup_margin       10
 
-# The cfg_clk tree is delayed to the core_clk registers in shift mode
+# In shift mode the cfg_clk tree is delayed to the core_clk registers, and
+# each partition's scan_clk pin to its core_clk pin
 set cfg_lag_buffer     BUFx4_ASAP7_75t_R
 set cfg_lag_tolerance  15
 set cfg_lag_limit      40
+set scan_lag_tolerance 10
 
 # ============================================================================
 # Hold
@@ -131,8 +138,8 @@ set hold_share_limit   5.0
 
 set routing_adjustment 0.25
 
-# Extraction read 335 ps of slew at four clock gates' SE pins, over the
-# 320 ps limit, where the routed estimate had met it
-set slew_margin        10
+# Extraction read up to 338 ps of slew at clock gates' SE pins, over the
+# 320 ps limit, where the routed estimate had met it with 10% in hand
+set slew_margin        20
 set route_iterations   64
 set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

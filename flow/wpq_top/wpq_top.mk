@@ -2,7 +2,7 @@
 # wpq_top.mk : top level stages, synthesis to GDS
 # ============================================================================
 
-TOP_DIR            := build/wpq_top
+TOP_DIR            ?= build/wpq_top
 TOP_FLOW           := flow/wpq_top
 TOP_SDC            := constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc
 TOP_SETUP          := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl flow/common/stage.tcl
