@@ -1,5 +1,5 @@
 # ============================================================================
-# wpq_top.common.sdc : clock arrival inside and at the partitions
+# wpq_top.common.sdc : latency of the PHY clocks behind the partitions
 # ============================================================================
 
 # media_latency channel
@@ -23,24 +23,4 @@ proc media_latency {channel} {
         return 0.0
     }
     return $latest
-}
-
-# scan_arrival channel
-#   Early and late arrival of scan_clk at partition N's scan_clk pin, which
-#   clocks its media registers in shift mode, at the corner being timed, or
-#   0 before the top's tree is built.
-proc scan_arrival {channel} {
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-        return {0.0 0.0}
-    }
-    set scene {}
-    if {[info exists ::timing_scene]} {
-        set scene [list -scene $::timing_scene]
-    }
-    with_output_to_variable report \
-        [list report_arrival {*}$scene [get_pins u_channel$channel/scan_clk]]
-    if {![regexp {\(scan_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
-        return {0.0 0.0}
-    }
-    return [list $early $late]
 }

@@ -9,9 +9,7 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # Each partition clocks its media registers from scan_clk here, but its view
 # knows them only by its mclk pin. mclkN therefore takes scan_clk's waveform,
-# and once the tree is built the arrival of scan_clk at the partition's
-# scan_clk pin, so that those registers are timed as the scan_clk registers
-# they are.
+# so that those registers are timed as the scan_clk registers they are.
 foreach channel {0 1 2 3} {
     create_clock -name mclk$channel -period 10000 [get_ports mclk$channel]
 }
@@ -26,13 +24,6 @@ set_clock_uncertainty -hold  8   [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {scan_clk mclk0 mclk1 mclk2 mclk3}]
-}
-
-source [file join [file dirname [info script]] wpq_top.common.sdc]
-foreach channel {0 1 2 3} {
-    lassign [scan_arrival $channel] early late
-    set_clock_latency -source -early $early [get_clocks mclk$channel]
-    set_clock_latency -source -late  $late  [get_clocks mclk$channel]
 }
 
 # ----------------------------------------------------------------------------
@@ -70,6 +61,7 @@ set_load 5.0 [all_outputs]
 # the virtual clock of those registers, as in func mode, and the others from
 # the mean arrival at this level's registers.
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] wpq_top.common.sdc]
 
 set scan_outside  [at_mean_arrival scan_clk]
 set clock_ports   [get_ports {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3 scan_clk}]
