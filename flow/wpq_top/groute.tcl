@@ -32,7 +32,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -skip_size_down
+puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
+repair_timing -hold -hold_margin $route_hold_margin -skip_size_down
+puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -123,7 +123,10 @@ dict for {key count} $counts {
 close $channel
 
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
+puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
+puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
 set_dont_use $hold_cells
 
 detailed_placement

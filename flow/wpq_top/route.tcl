@@ -24,18 +24,21 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Hold on extracted wires
 # ============================================================================
 
-# A few port paths, whose budgets count from a register chosen near the mean
-# arrival, lost up to 9 ps of hold between global and detailed routing. They
-# are mended on the extracted wires, and only the nets that change are routed
-# again.
+# Port paths into the cfg_clk registers, whose budgets count from a register
+# near the mean arrival, lost up to 100 ps of hold in shift mode between
+# global and detailed routing. Hold and then setup are mended on the
+# extracted wires, and only the nets that change are routed again.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
 report_stage route $clocks [scene_names]
 
 global_route -start_incremental
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
 set_dont_use $hold_cells
+puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
+repair_timing -hold -hold_margin $hold_margin -skip_size_down
+repair_timing -setup -setup_margin $setup_margin -skip_size_down
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -122,10 +122,14 @@ set scan_lag_tolerance 10
 # Hold
 # ============================================================================
 
-# The delay cells are barred everywhere else, and freed for hold repair alone
+# The delay cells are barred everywhere else, and freed for hold repair alone,
+# which keeps from sizing cells down: it had turned 537 buffers of the scan
+# enable and other quiet nets into HB cells, whose weak outputs sign-off read
+# at up to 550 ps of slew
 set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin        10
+set delay_cell_span    5.0
 
 # Repair on global routes keeps more in hand: extraction after the route
 # read up to 19 ps less hold than the routed estimate had

@@ -182,3 +182,43 @@ proc clock_figures {stage {scene ""}} {
     puts [join $lines \n]
     return $lines
 }
+
+# swap_loaded_delay_cells span
+#   Gives every HB delay cell that drives more than one pin, or a net wider
+#   or taller than span um, the buffer of its threshold voltage instead.
+#   The timer of the layout tool reads these weak outputs far faster than
+#   sign-off does (54 against 550 ps of slew at 22 fF), and repair had left
+#   such cells on quiet nets with long wires. Returns the count.
+proc swap_loaded_delay_cells {span} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set limit [expr {round($span * [$block getDbUnitsPerMicron])}]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regexp {^HB\d+xp67_ASAP7_75t_(\w+)$} $name -> flavour]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        set wide [expr {[llength $xs] > 1 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $limit
+                        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $limit)}]
+        if {$pins > 1 || $wide} {
+            $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$flavour]
+            incr swapped
+        }
+    }
+    return $swapped
+}
