@@ -2,13 +2,18 @@
 # wpq_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/wpq_top.limits.toml"
+include = ["signoff/wpq_top.limits.toml", "signoff/wpq_top.sources.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/wpq_top/synth/wpq_top.v"
 def   = "build/wpq_top/final/wpq_top.def"
 gds   = "build/wpq_top/final/wpq_top.gds"
+
+# The feed points of the chip grid above, written by the power grid stage
+[[rebuilt]]
+committed = "signoff/wpq_top.sources.toml"
+built     = "build/wpq_top/pdn/power_sources.toml"
 
 # ============================================================================
 # Modes
