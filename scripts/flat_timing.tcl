@@ -83,6 +83,62 @@ if {$mode eq "func"} {
 }
 
 # ============================================================================
+# PHY clocks
+# ============================================================================
+
+# The PHY ports count from a virtual clock as late as the latest register
+# behind partition N's mclk pin. The constraints take that latency from the
+# partition's view, which this session does not read: with both corners in
+# one mode they gave the fast corner the slow figure, and in shift mode,
+# where those registers run on scan_clk, they found none and gave 0. The
+# latency is therefore set again from the flat arrivals, corner by corner.
+proc media_registers {instance} {
+    set pins {}
+    foreach pin [get_fanout -from [get_pins $instance/mclk] -endpoints_only -trace_arcs all] {
+        if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc latest_arrival {pins corner} {
+    set latest ""
+    foreach pin $pins {
+        with_output_to_variable report {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp {\(\S+ \^\) r \S+:(-?[0-9.]+)} $report -> late]} {
+            if {$latest eq "" || $late > $latest} {
+                set latest $late
+            }
+        }
+    }
+    return $latest
+}
+
+set media {}
+foreach instance $partitions {
+    set number [string index $instance end]
+    set pins [media_registers $instance]
+    if {[llength [get_clocks -quiet mclk${number}_phy]] == 0 || [llength $pins] == 0} {
+        verdict "${instance}_media_clock" 0 "no PHY clock or no register behind $instance/mclk"
+        continue
+    }
+    dict set media $number $pins
+}
+
+proc set_media_latency {corner} {
+    foreach {number pins} $::media {
+        set latency [latest_arrival $pins $corner]
+        if {$latency eq ""} {
+            verdict "u_channel${number}_media_latency_$corner" 0 "no clock arrives behind the mclk pin"
+            continue
+        }
+        set_clock_latency $latency [get_clocks mclk${number}_phy]
+        note "mclk${number}_phy_$corner" [format "latency %.1f ps over %d registers" $latency [llength $pins]]
+    }
+}
+
+# ============================================================================
 # Slack per corner
 # ============================================================================
 
@@ -95,6 +151,7 @@ proc corner_slacks {corner min_max} {
 }
 
 foreach corner {slow fast} {
+    set_media_latency $corner
     foreach {check min_max} {setup max hold min} {
         lassign [corner_slacks $corner $min_max] worst total
         if {$worst > 1e18} {
