@@ -156,13 +156,37 @@ foreach inst [concat $partitions $srams] {
 # Rows, taps and keep-outs
 # ============================================================================
 
-# Rows in the channels and narrow end gaps would be too short for a tap, so
-# they are cut away, and hard blockages keep the placer out of those gaps as
-# well. End gaps wide enough keep their rows and taps.
+# The channels and the end gaps beside the partition row lose their rows over
+# the height of the row and its halo, so that no tap or endcap stands there,
+# and hard blockages keep the placer out of the same boxes. Rows under 14 um
+# beside a macro would get no tap at all. The strip below the partitions
+# keeps its rows and taps for the PHY port buffers.
+proc cut_rows_in {x1 y1 x2 y2} {
+    set block $::block
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site    [$row getSite]
+        set pitch   [$row getSpacing]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set west    [expr {max(0, ($x1 - [$box xMin]) / $pitch)}]
+        set east_x  [expr {[$box xMin] + (($x2 - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+        set east    [expr {max(0, ([$box xMax] - $east_x) / $pitch)}]
+        odb::dbRow_destroy $row
+        if {$west * $pitch >= [dbu $::row_min_width]} {
+            odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west $pitch
+        }
+        if {$east * $pitch >= [dbu $::row_min_width]} {
+            odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east $pitch
+        }
+    }
+}
+
 cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width $row_min_width
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 set gaps [list [list $core_llx $row_llx]]
 for {set index 0} {$index < 3} {incr index} {
@@ -170,14 +194,16 @@ for {set index 0} {$index < 3} {incr index} {
     lappend gaps [list $x [expr {$x + $channel}]]
 }
 lappend gaps [list [expr {$row_llx + $row_span}] $core_urx]
+set keepout_lly [dbu [expr {$row_lly - $macro_halo}]]
+set keepout_ury [dbu [expr {$row_ury + $macro_halo}]]
 foreach gap $gaps {
     lassign $gap x1 x2
-    if {$x2 - $x1 - 2 * $macro_halo >= $row_min_width} {
-        continue
-    }
-    odb::dbBlockage_create $block [dbu $x1] [dbu [expr {$row_lly - $macro_halo}]] \
-        [dbu $x2] [dbu [expr {$row_ury + $macro_halo}]]
+    cut_rows_in [dbu $x1] $keepout_lly [dbu $x2] $keepout_ury
+    odb::dbBlockage_create $block [dbu $x1] $keepout_lly [dbu $x2] $keepout_ury
 }
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # ============================================================================
 # Media pins

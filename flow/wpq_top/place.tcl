@@ -59,6 +59,7 @@ puts "scan chains: $lengths"
 # ============================================================================
 
 estimate_parasitics -placement
+set_dont_use $placement_dont_use
 
 # Port buffers: those of the PHY ports land in the strip under the partitions
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

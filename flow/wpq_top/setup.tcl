@@ -92,6 +92,10 @@ set port_buffer        BUFx2_ASAP7_75t_R
 set output_buffer      BUFx4f_ASAP7_75t_R
 set routing_layers     M2-M7
 
+# Clock inverters stay with the clock trees. Repair once sized an inverter on
+# a scan link up to CKINVDCx20, which chain tracing does not take for a link.
+set placement_dont_use CKINVDC*
+
 # ============================================================================
 # Clock trees
 # ============================================================================
