@@ -100,6 +100,9 @@ puts [format "core %.2f x %.2f um, planned utilization %.1f %%" $core_width $cor
 # The four partitions stand on the strip of port buffer rows, their PHY pins
 # facing the die's south edge. Origins sit on the M5 track and site grids, so
 # that their pins are on track, and the channels take what that leaves under 12 um.
+# The two west partitions are mirrored, so that the drain_ pins of the inner
+# two face the middle of the row under the line store, and the read data of
+# all four leaves it. That halved the global route's excess there at placement.
 set partition_pitch [snap_down [expr {$partition_width + $channel_max}] $partition_pin_grid]
 set channel         [expr {$partition_pitch - $partition_width}]
 set row_span        [expr {3 * $partition_pitch + $partition_width}]
@@ -107,10 +110,24 @@ set row_llx         [expr {$core_llx + [snap_down [expr {($core_width - $row_spa
 set row_lly         [expr {$core_lly + $strip_height}]
 set row_ury         [expr {$row_lly + $partition_height}]
 
+# A mirrored partition's width is no whole number of M5 pitches, so it moves
+# east by a few nanometres to bring its pins back onto the tracks. Off track,
+# the router found no access to any of its pins.
+set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+lassign [$pin_tracks getGridPatternX 0] track_origin track_count track_step
+
 set index 0
 foreach inst $partitions {
-    place_macro -macro_name [$inst getName] -orientation R0 -exact \
+    set orientation [expr {$index < 2 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -orientation $orientation -exact \
         -location [list [expr {$row_llx + $index * $partition_pitch}] $row_lly]
+    set pin [[$inst findITerm core_clk] getBBox]
+    set off_track [expr {(([$pin xMin] + [$pin xMax]) / 2 - $track_origin) % $track_step}]
+    if {$off_track != 0} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + $track_step - $off_track}] $y
+    }
     incr index
 }
 puts [format "partition channels %.3f um, end gaps %.3f um" $channel [expr {$row_llx - $core_llx}]]
@@ -215,7 +232,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 set pin_width [expr {[[[ord::get_db_tech] findLayer $pin_layer] getWidth] / $units}]
 set index 0
 foreach inst $partitions {
-    set origin [lindex [$inst getOrigin] 0]
     foreach mterm [[$inst getMaster] getMTerms] {
         set name [$mterm getName]
         if {[regexp {^phy_(.*)$} $name -> rest]} {
@@ -225,8 +241,8 @@ foreach inst $partitions {
         } else {
             continue
         }
-        set box [$mterm getBBox]
-        set x [expr {($origin + ([$box xMin] + [$box xMax]) / 2) / $units}]
+        set box [[$inst findITerm $name] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
         place_pin -pin_name $port -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
             -pin_size [list $pin_width $pin_length]
     }

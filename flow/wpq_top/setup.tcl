@@ -26,16 +26,20 @@ set core_margin_x      4.32
 set partition_master   wpq_channel
 set partition_pin_grid 0.432
 set channel_max        12.0
-set strip_height       10.8
+# The strip holds only the PHY port buffers, some 200 under each partition
+set strip_height       5.4
 
-# The SRAMs bar M2 and M4 over the band, so every wire between its halves
-# passes above or below it, or on M6 over it. 25 um on each side took the
-# global route's excess at placement from 17,700 tracks to 6,500.
+# The SRAMs bar M1 to M4 over the band, so every wire between its halves
+# passes above or below it, or on M6 over it. The global route's excess
+# gathers below the middle of the band, where drain and read data meet the
+# line store and the response merge, so three quarters of the room lies
+# below the band. Pairs stand 45 um apart, which spreads the line store's
+# logic over the band's width.
 set sram_master        fakeram_256x128
 set pair_channel       30.24
-set pair_gap           19.872
-set band_gap_min       25.0
-set band_lower_share   0.6
+set pair_gap           45.36
+set band_gap_min       20.0
+set band_lower_share   0.75
 
 set macro_halo         2.0
 set row_min_width      14.0
