@@ -1056,29 +1056,42 @@ follows from its area. If the top's cells come out at the 4,600 um2 that the
 register inventory suggests, the top core grows to 130,000 um2 (509.9 by
 255.0 um), and the partitions keep their outline.
 
-The measured outline is recorded in the table below.
+The measured outline of the routed layouts is recorded in the table below.
+The partition's outline was set from its placement at 79 entries, and the
+top's width follows from the row of partitions. Utilization counts every
+instance, filler and decap cells excepted, over the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 44
 
    * - Figure
      - Estimate
-     - Measured
-   * - Partition outline
-     - 114.0 x 142.0 um
-     - 135.16 x 162.27 um core at 128 entries (runs C1 and C2), to be
-       measured at 79 entries
-   * - Top outline
-     - 506.8 x 253.4 um
-     - 587.52 x 293.76 um core around partitions of 128 entries (run T4), to
-       be measured with partitions of 79 entries
+     - Measured (partition run C14, top run T20)
+   * - Partition die
+     - \-
+     - 124.578 x 149.040 um, 18,567 um2
+   * - Partition core
+     - 114.0 x 142.0 um, 16,190 um2
+     - 122.418 x 146.880 um, 17,981 um2
    * - Partition utilization
      - 64%
-     - 60.1% placed at 79 entries (run C6)
+     - 61.4% (10,025 um2 of cells, 4 FIFO macros)
+   * - Top die
+     - \-
+     - 600.480 x 300.240 um, 180,288 um2
+   * - Top core
+     - 506.8 x 253.4 um, 128,420 um2
+     - 591.840 x 295.920 um, 175,137 um2
    * - Top utilization
      - 62%
-     - 60.8% placed (run T4)
+     - 53.9% (8,978 um2 of cells, 8 SRAMs, 4 partitions)
+
+The partition came out 8.6 um wider than estimated, so the row of partitions
+and its end gaps take 591.84 um, and the top keeps 25 um of routing room
+above and below the SRAM band. Both make the top's core larger than the
+estimate, and its utilization stays under the 62% target, which is an open
+item.
 
 10.2 Top
 --------
@@ -1194,33 +1207,53 @@ scan mux delay the cfg_clk tree to the arrival of the core_clk registers, so
 that the register port's paths meet hold in shift, where scan_clk clocks both
 domains.
 
-The measured trees are recorded in the table below.
+The routed trees are measured by the project's insertion check at SS on the
+extracted layouts of partition run C14 and top run T20, as recorded in the
+table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 40
 
    * - Figure
      - Target or limit
      - Measured
    * - core_clk, partition pin to sinks
      - 300 ps
-     - to be measured after the first routed run
-   * - core_clk, top pin to any sink
-     - 530 ps
-     - to be measured after the first routed run
+     - 172.7 to 216.9 ps, FIFO write clocks earliest
    * - mclk, partition pin to sinks
      - 330 ps
-     - to be measured after the first routed run
+     - 296.9 to 303.4 ps
    * - mclk_div2, partition pin to sinks
      - 350 ps
-     - to be measured after the first routed run
-   * - Skew within a domain, each level
+     - 287.8 to 334.9 ps, FIFO read clocks earliest
+   * - core_clk, top pin to partition pins
+     - 230 ps
+     - 238.0 to 251.1 ps
+   * - core_clk, top pin to top registers
+     - 530 ps
+     - 427 to 477 ps
+   * - core_clk, top pin to SRAM clock pins
+     - 30 to 50 ps before the registers
+     - 357 to 406 ps, 59 ps before the registers' mean
+   * - core_clk, top pin to any sink
+     - 640 ps
+     - 477.0 ps
+   * - Skew within a domain, partition
      - 60 ps
-     - to be measured after the first routed run
+     - 44.2 ps core_clk, 6.5 ps mclk, 47.1 ps mclk_div2
+   * - Skew within a domain, top
+     - 60 ps
+     - 120.0 ps core_clk with the SRAM clock pins, 50 ps among the
+       registers, 1.8 ps cfg_clk
    * - core_clk skew across the hierarchy
      - 120 ps
-     - to be measured after the first routed run
+     - 120.0 ps, SRAM clock pins included
+
+The partition's core_clk tree is 83 ps shorter than its target and the top's
+feed to the partition pins 8 to 21 ps longer, so the latest sink still lies
+163 ps under the 640 ps limit. The top's core_clk window with the SRAM clock
+pins misses 60 ps, which is an open item.
 
 12 Port budgets
 ===============
@@ -1492,21 +1525,55 @@ partition's core side is placed in the partition by the negative minimum delays
 of Section 12.2, so the top needs no repair on those paths. Chains stay in one
 clock domain, so the cluster of chains that cross domains does not arise.
 
-The measured shares are recorded below.
+The project's hold-buffer check counts the delay cells and buffers that hold
+repair added on the routed layouts (partition run C14, top run T20), by
+cluster, as recorded below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
-   * - Figure
-     - Estimate
-     - Measured
-   * - Hold-buffer share, wpq_channel, both corners and modes
-     - 1.5%
-     - to be measured after the first routed run
-   * - Hold-buffer share, wpq_top, both corners and modes
-     - 3.7%
-     - to be measured after the first routed run
+   * - Cluster
+     - wpq_channel estimate
+     - wpq_channel measured
+     - wpq_top estimate
+     - wpq_top measured
+   * - Boundary
+     - 58 um2
+     - 101.7 um2, 1.01%
+     - 10 um2
+     - 128.9 um2, 1.50%
+   * - Macro clock pins
+     - 9 um2
+     - 7.3 um2, 0.07%
+     - 32 um2
+     - 160.6 um2, 1.87%
+   * - mclk divider
+     - 7 um2
+     - 32.3 um2, 0.32%
+     - 0 um2
+     - 0 um2
+   * - Scan chains
+     - 66 um2
+     - 11.1 um2, 0.11%
+     - 93 um2
+     - 24.0 um2, 0.28%
+   * - Other paths
+     - \-
+     - 11.2 um2, 0.11%
+     - \-
+     - 36.5 um2, 0.43%
+   * - Total
+     - 140 um2, 1.5%
+     - 163.6 um2, 1.63%
+     - 135 um2, 3.7%
+     - 350.0 um2, 4.08%
+
+Both levels stay under 5%. The boundary clusters are about twice and twelve
+times their estimates, and the top's SRAM cluster five times. The causes have
+not been traced path by path. The top repairs its partition pins against the
+partitions' timing views, and its SRAM clock pins end up 59 ps ahead of the
+registers' mean while the registers that drive them spread over 50 ps.
 
 14 Power and IR drop
 ====================

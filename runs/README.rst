@@ -31,6 +31,11 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
    T9  wpq_top     about 10:00 GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
    T12 wpq_top     2429e49     GDS   +20.7                   0      +3.5          0        0   62,193    8,830 um2, 53.9%
+   T14 wpq_top     2429e49     GDS   +27.3                   0      +3.5          0        0   \-        \-
+   T15 wpq_top     2429e49     GDS   +12.6                   0      -8.5          0        0   \-        \-
+   T17 wpq_top     2429e49     GDS   +1.3                    0      +16.0         0        0   \-        \-
+   T19 wpq_top     2429e49     GDS   -4.0                    \-     +11.9         0        0   \-        \-
+   T20 wpq_top     2429e49     GDS   +16.0                   0      +11.9         0        0   63,132    8,978 um2, 53.9%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
@@ -52,4 +57,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-first-placement.rst     T3, T4
    top-first-route.rst         T5 to T9
    top-final-views.rst         T10 to T13
+   top-hold-and-slew.rst       T14 to T20
    =========================== ================================================
