@@ -64,30 +64,14 @@ foreach inst $partitions {
 # SRAM clock pins
 # ============================================================================
 
-# ungated net
-#   True where the net is fed from the core_clk mux through tree buffers
-#   alone, with no clock gate on the way.
-proc ungated {net root} {
-    while {$net ne $root} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
-    }
-    return 1
-}
-
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from a
-# net of the ungated tree above the nearest leaf, so that the macro is
-# clocked 30 to 50 ps before the registers that drive its inputs. That covers
-# most of its flat hold time. The buffer taps the level of the tree at which
-# the macro's arrival comes nearest to that. Hanging the pin straight on a
-# tree net put 25 fF at the end of a long wire, and clocked the macros late.
+# The SRAMs share a branch of their own, built by the tree builder from a
+# buffer amid the band, so that the eight macros are clocked within a few ps
+# of each other. The branch is fed from a net of the ungated tree above the
+# nearest leaf, with lag buffers, so that the macros are clocked some 35 ps
+# before the registers that drive their inputs, which covers most of their
+# flat hold time. A buffer of its own at each macro, each on a tree net near
+# it, had spread the macros over 49 ps and, with the wire to the macro on
+# the tree net, made the registers under those nets up to 20 ps late.
 set core_root [[[$block findInst $core_clock_mux] findITerm Y] getNet]
 
 # tree_above net
@@ -106,12 +90,43 @@ proc tree_above {net root} {
     return $nets
 }
 
+# sram_arrivals
+#   Clock arrivals at the SRAMs' clock pins with the estimates brought up
+#   to date.
+proc sram_arrivals {} {
+    estimate_parasitics -placement
+    return [lmap pin $::sram_clock_pins {
+        arrival [get_pins -of_objects [get_cells [[$pin getInst] getName]] -filter "name == clk"]
+    }]
+}
+
+# Branch root amid the macros' clock pins
+set xs {}
+set ys {}
+foreach pin $sram_clock_pins {
+    set box [$pin getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set root_x [expr {round([lindex [spread $xs] 2])}]
+set root_y [expr {round([lindex [spread $ys] 2])}]
+set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_root]
+set branch_net [odb::dbNet_create $block sram_clock]
+$branch_net setSigType CLOCK
+[$branch_root findITerm Y] connect $branch_net
+foreach pin $sram_clock_pins {
+    $pin connect $branch_net
+}
+$branch_root setLocation $root_x $root_y
+$branch_root setPlacementStatus PLACED
+
+# Nearest ungated leaf to the branch root, and the registers' mean arrival
 set leaves {}
 set flop_arrivals {}
 estimate_parasitics -placement
 foreach pin [all_registers -clock core_clk -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || $master eq $partition_master} {
+    if {[string match ICG* $master] || $master eq $partition_master || $master eq $sram_master} {
         continue
     }
     lappend flop_arrivals [arrival $pin]
@@ -124,52 +139,109 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
         dict set leaves [$leaf getName] [list $leaf [tree_above [[$leaf findITerm A] getNet] $core_root]]
     }
 }
-set sram_clock_target [expr {[lindex [spread $flop_arrivals] 2] - $sram_clock_lead}]
-
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-foreach pin $sram_clock_pins {
-    set box [$pin getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e30
-    dict for {name entry} $leaves {
-        lassign $entry leaf nets
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {[llength $nets] > 1 && $distance < $best} {
-            set best $distance
-            set nearest $entry
-        }
+set nearest ""
+set best 1e30
+dict for {name entry} $leaves {
+    lassign $entry leaf nets
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {[llength $nets] > 2 && $distance < $best} {
+        set best $distance
+        set nearest $entry
     }
-    lassign $nearest leaf nets
-
-    set macro [[$pin getInst] getName]
-    set buffer [odb::dbInst_create $block $sram_buffer_master ${macro}_clock_buffer]
-    set net [odb::dbNet_create $block ${macro}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-
-    set best ""
-    for {set level 1} {$level < [llength $nets]} {incr level} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $nets $level]
-        estimate_parasitics -placement
-        set value [arrival [get_pins -of_objects [get_cells [$pin getInst]] -filter "name == clk"]]
-        if {$best eq "" || abs($value - $sram_clock_target) < abs([lindex $best 1] - $sram_clock_target)} {
-            set best [list $level $value]
-        }
-    }
-    lassign $best level value
-    set tap [lindex $nets $level]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap
-    puts [format "%s clocked at %.1f ps from %s, %d levels above %s" $macro $value [$tap getName] \
-        $level [$leaf getName]]
 }
+lassign $nearest leaf nets
+set sram_clock_target [expr {[lindex [spread $flop_arrivals] 2] - $sram_clock_lead}]
+puts [format "core_clk registers %.1f to %.1f ps, SRAMs aimed at %.1f ps" {*}[lrange [spread $flop_arrivals] 0 1] \
+    $sram_clock_target]
+
+# place_beside inst net
+#   Places an instance on the driver of a net.
+proc place_beside {inst net} {
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# Branch below the root
+[$branch_root findITerm A] connect [lindex $nets [expr {[llength $nets] / 2}]]
+clock_tree_synthesis -clk_nets [list [$branch_net getName]] -root_buf $sram_clock_buffer \
+    -buf_list $clock_buffers -max_skew $sram_branch_skew -no_gate_clones
+[$branch_root findITerm A] disconnect
+
+# A buffer beside the driver of the tapped net carries the way to the
+# branch root, so that the tree net gains one input pin and no wire. The
+# latest tap that is not later than the aim is kept.
+set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_tap]
+set feed_net [odb::dbNet_create $block sram_clock_feed]
+$feed_net setSigType CLOCK
+[$tap_buffer findITerm Y] connect $feed_net
+[$branch_root findITerm A] connect $feed_net
+set tap ""
+foreach net $nets {
+    [$tap_buffer findITerm A] connect $net
+    place_beside $tap_buffer $net
+    set value [lindex [spread [sram_arrivals]] 2]
+    [$tap_buffer findITerm A] disconnect
+    if {$value <= $sram_clock_target + $sram_tolerance && ($tap eq "" || $value > [lindex $tap 1])} {
+        set tap [list $net $value]
+    }
+}
+if {$tap eq ""} {
+    set tap [list [lindex $nets end] 0]
+}
+lassign $tap tap_net value
+[$tap_buffer findITerm A] connect $tap_net
+place_beside $tap_buffer $tap_net
+
+# The aim is taken again from the registers, since the tap delays a few.
+# Lag buffers in front of the root and the size of the tap buffer, whose
+# drive sets the delay of the way to the root, then bring the macros within
+# a few ps of it.
+set sram_clock_target [expr {[domain_mean [domain_flops core_clk] ""] - $sram_clock_lead}]
+set lag_master [[ord::get_db] findMaster $sram_lag_buffer]
+set lags 0
+set best ""
+while 1 {
+    foreach master $sram_tap_buffers {
+        $tap_buffer swapMaster [[ord::get_db] findMaster $master]
+        set value [lindex [spread [sram_arrivals]] 2]
+        if {$best eq "" || abs($value - $sram_clock_target) < abs([lindex $best 2] - $sram_clock_target)} {
+            set best [list $lags $master $value]
+        }
+    }
+    if {$value > $sram_clock_target || $lags == $sram_lag_limit} {
+        break
+    }
+    set lag [odb::dbInst_create $block $lag_master sram_clock_lag_$lags]
+    set lag_net [odb::dbNet_create $block sram_clock_lagged_$lags]
+    $lag_net setSigType CLOCK
+    set feed [[$branch_root findITerm A] getNet]
+    [$branch_root findITerm A] disconnect
+    [$lag findITerm A] connect $feed
+    [$lag findITerm Y] connect $lag_net
+    [$branch_root findITerm A] connect $lag_net
+    $lag setLocation $root_x $root_y
+    $lag setPlacementStatus PLACED
+    incr lags
+}
+
+# Back to the best of the tries
+lassign $best keep master
+$tap_buffer swapMaster [[ord::get_db] findMaster $master]
+while {$lags > $keep} {
+    incr lags -1
+    set lag [$block findInst sram_clock_lag_$lags]
+    set lag_net [[$lag findITerm Y] getNet]
+    set feed [[$lag findITerm A] getNet]
+    [$branch_root findITerm A] disconnect
+    [$branch_root findITerm A] connect $feed
+    odb::dbInst_destroy $lag
+    odb::dbNet_destroy $lag_net
+}
+lassign [spread [sram_arrivals]] low high mean
+puts [format "SRAMs clocked at %.1f to %.1f ps from %s through %s and %d lag buffers" $low $high \
+    [$tap_net getName] $master $lags]
 global_connect
 
 # ============================================================================

@@ -110,14 +110,21 @@ set clock_layers       M4-M7
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# Routing added 5 to 10 ps to the tree's skew, past the 60 ps limit
-set clock_max_skew     45
-set sram_clock_buffer  BUFx12f_ASAP7_75t_L
-# Aimed further ahead of the registers than the 30 to 50 ps planned, since
-# routing takes some of it: aimed at 40 ps the routed SRAMs were 16 ps ahead
-# and their write data took 214 um2 of hold cells, aimed at 60 they were 65
-set sram_clock_lead    50
+# The tree builder keeps back some 58 ps of this bound for what routing adds.
+# At 45 ps the registers spread over 27 ps at the tree and 50 ps routed.
+set clock_max_skew     20
 set setup_margin       10
+
+# SRAM branch, clocked ahead of the registers by the lead
+set sram_clock_buffer  BUFx12f_ASAP7_75t_L
+set sram_tap_buffers   {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set sram_lag_buffer    BUFx2_ASAP7_75t_R
+set sram_lag_limit     4
+set sram_branch_skew   5
+# Aimed at 22 ps on the tree's estimates: routing took the branch 14 ps
+# further ahead of the registers than estimated, 47 ps routed at an aim of 35
+set sram_clock_lead    22
+set sram_tolerance     3
 
 # In shift mode the cfg_clk tree is delayed to the core_clk registers, and
 # each partition's scan_clk pin to its core_clk pin
