@@ -5,6 +5,9 @@
 include = ["signoff/wpq_top.limits.toml", "signoff/wpq_top.sources.toml"]
 design  = "design.json"
 
+# The top holds about 285,000 instances once its partitions are counted
+patience = 4
+
 [files]
 synth = "build/wpq_top/synth/wpq_top.v"
 def   = "build/wpq_top/final/wpq_top.def"
