@@ -54,6 +54,7 @@ that rest on the typical-only SRAM and register-file views are estimates.
    channel-command-queues.rst  C12, C13
    channel-signoff-1.rst       S1, the first full sign-off run of the partition
    channel-signoff-2.rst       S2, full sign-off of the partition on the frozen RTL
+   channel-signoff-3.rst       S3, the partition signed off (SIGNOFF PASS)
    top-first-placement.rst     T3, T4
    top-first-route.rst         T5 to T9
    top-final-views.rst         T10 to T13
