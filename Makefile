@@ -138,10 +138,10 @@ handoff: wpq_channel-final wpq_channel-views wpq_top-final wpq_top-gds wpq_top-v
 	    build/wpq_channel/views/wpq_channel_SS.lib build/wpq_channel/views/wpq_channel_TT.lib \
 	    build/wpq_channel/views/wpq_channel_FF.lib constraints/wpq_channel.func.sdc \
 	    constraints/wpq_channel.shift.sdc constraints/wpq_channel.common.sdc $(HANDOFF_DIR)/wpq_channel/
-	cp build/wpq_top/final/wpq_top.gds build/wpq_top/final/wpq_top.v build/wpq_top/final/wpq_top.spef \
-	    build/wpq_top/views/wpq_top.lef build/wpq_top/views/wpq_top_SS.lib build/wpq_top/views/wpq_top_TT.lib \
-	    build/wpq_top/views/wpq_top_FF.lib constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc \
-	    $(HANDOFF_DIR)/wpq_top/
+	cp $(TOP_DIR)/final/wpq_top.gds $(TOP_DIR)/final/wpq_top.v $(TOP_DIR)/final/wpq_top.spef \
+	    $(TOP_DIR)/views/wpq_top.lef $(TOP_DIR)/views/wpq_top_SS.lib $(TOP_DIR)/views/wpq_top_TT.lib \
+	    $(TOP_DIR)/views/wpq_top_FF.lib constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc \
+	    constraints/wpq_top.common.sdc $(HANDOFF_DIR)/wpq_top/
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
 
 # ============================================================================

@@ -128,6 +128,43 @@ $(TOP_DIR)/final/wpq_top.gds: $(TOP_DIR)/keys/gds.key
 	    klayout -zz -r $(TOP_FLOW)/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # ============================================================================
+# Views
+# ============================================================================
+
+# Each corner's view is written in a session of its own with only that
+# corner's Liberty loaded, or every view would take the slow clock-to-output.
+# The abstract comes with the slow view. The constraints are the functional
+# ones without their driving cell, copied beside the file that they source.
+TOP_VIEWS          := $(TOP_DIR)/views/wpq_top.lef $(foreach c,SS TT FF,$(TOP_DIR)/views/wpq_top_$(c).lib)
+TOP_VIEW_SDC       := $(TOP_DIR)/views/constraints/wpq_top.func.sdc
+TOP_VIEW_INPUTS     = $(TOP_DIR)/final/wpq_top.odb $(TOP_DIR)/final/wpq_top.spef \
+                      $(foreach c,SS TT FF,$(PARTITION_VIEWS)/wpq_channel_$(c).lib)
+
+# One corner's cell, SRAM and partition Liberty; the SRAMs have a typical view only
+top_view_libs       = $(call kit_libs,$(1)) $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib) \
+                      $(PARTITION_VIEWS)/wpq_channel_$(1).lib
+
+.PHONY: wpq_top-views
+wpq_top-views: $(TOP_VIEWS)
+
+$(TOP_DIR)/keys/views.key: $(TOP_VIEW_INPUTS) FORCE
+	$(call content_key,$(TOP_VIEW_INPUTS) constraints/wpq_top.func.sdc constraints/wpq_top.common.sdc \
+	    $(TOP_SETUP) $(TOP_FLOW)/views.tcl,$(KIT_VT))
+
+$(TOP_VIEW_SDC): $(TOP_DIR)/keys/views.key
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' constraints/wpq_top.func.sdc > $@
+	cp constraints/wpq_top.common.sdc $(@D)/
+
+$(TOP_DIR)/views/wpq_top.lef $(TOP_DIR)/views/wpq_top_SS.lib &: $(TOP_VIEW_SDC)
+	env -u FAST_LIB_FILES LIB_FILES='$(call top_view_libs,SS)' VIEW_CORNER=SS VIEW_SDC=$(TOP_VIEW_SDC) \
+	    $(call layout_step,$(TOP_FLOW)/views.tcl,$(@D)/views_SS.log)
+
+$(TOP_DIR)/views/wpq_top_%.lib: $(TOP_VIEW_SDC)
+	env -u FAST_LIB_FILES LIB_FILES='$(call top_view_libs,$*)' VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
+	    $(call layout_step,$(TOP_FLOW)/views.tcl,$(@D)/views_$*.log)
+
+# ============================================================================
 # Pictures
 # ============================================================================
 
