@@ -55,85 +55,130 @@ $(eval $(call synthesis_rule,wpq_channel,designs/wpq_channel.json,fakeregfile_64
 # Equivalence check
 # ============================================================================
 
-# $(call equivalence_rule,NAME,MACROS,CLOCKS): the synthesized netlist of a
-# level proved against its RTL, macros compared at their pins. The checker
-# wants the real folder as its working folder and the inputs one level below.
-define equivalence_rule
-build/$(1)/equivalence/pass: build/$(1)/synth/$(1).v tools/tools.mk
-	rm -rf build/$(1)/equivalence
-	mkdir -p build/$(1)/equivalence/in
-	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(SLOW_LIB_FILES) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),--lib $$(lib)) \
-	    -o build/$(1)/equivalence/in/reference.v --findings build/$(1)/equivalence/findings.txt \
-	    $$($(1)_RTL) > build/$(1)/equivalence/reference.log 2>&1
-	cp build/$(1)/synth/$(1).v build/$(1)/equivalence/in/netlist.v
-	cp -r build/$(1)/synth/reports/stages build/$(1)/equivalence/in/stages
-	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(SLOW_LIB_FILES) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),'$$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$$(subst $$(space),$$(comma)$$(space),$$(foreach c,$(3),'$$(c)'))]"; \
-	  echo "control_rule: off"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
-	} > build/$(1)/equivalence/job.yaml
-	cd $$$$(realpath build/$(1)/equivalence) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
-	    || { tail -20 check.log; exit 1; }
-	tail -3 build/$(1)/equivalence/check.log
-	touch $$@
-endef
-
-# $(call layout_equivalence_rule,NAME,MACROS,CLOCKS,SCAN_OUTPUTS): the last
-# netlist of a level's layout proved against its synthesized netlist register
-# by register, with scan_en held low. The synthesized netlist is proved
-# against the RTL by equivalence_rule, so the two passes carry the layout back
-# to the RTL; a direct proof from the RTL ran an hour without an answer. The
-# scan outputs, which the layout's chains drive and synthesis ties low, are
-# taken off both sides, and the physical cells off the layout's netlist.
-define layout_equivalence_rule
-build/$(1)/equivalence_final/pass: build/$(1)/final/$(1).v build/$(1)/equivalence/pass tools/tools.mk \
-                                   tools/equivalence_netlist.py
-	rm -rf build/$(1)/equivalence_final
-	mkdir -p build/$(1)/equivalence_final/in
-	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(LAYOUT_CHECK_LIBS) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),--lib $$(lib)) \
-	    --remove-port $(4) -o build/$(1)/equivalence_final/in/reference.v \
-	    build/$(1)/synth/$(1).v > build/$(1)/equivalence_final/reference.log 2>&1
-	python3 tools/equivalence_netlist.py build/$(1)/final/$(1).v build/$(1)/equivalence_final/in/netlist.v $(4)
-	{ echo "input_paths:"; \
-	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
-	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
-	  echo "verilog_design1_top: '$(1)'"; \
-	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$$(subst $$(space),$$(comma)$$(space),$$(foreach lib,$$(LAYOUT_CHECK_LIBS) $$(foreach m,$(2),$$(KIT_LIB_DIR)/$$(m).lib),'$$(lib)'))]"; \
-	  echo "mode: strict"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$$(subst $$(space),$$(comma)$$(space),$$(foreach c,$(3),'$$(c)'))]"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "control_rule: off"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
-	} > build/$(1)/equivalence_final/job.yaml
-	cd $$$$(realpath build/$(1)/equivalence_final) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
-	    || { tail -20 check.log; exit 1; }
-	tail -3 build/$(1)/equivalence_final/check.log
-	touch $$@
-endef
-
 comma := ,
 space := $(subst ,, )
 
-# Both netlists hold cells of the threshold voltages that synthesis and layout use
-LAYOUT_CHECK_LIBS = $(SLOW_LIB_FILES)
+# Layouts of the top, as in top.mk, which is read after this file
+TOP_DIR ?= build/wpq_top
 
-$(eval $(call equivalence_rule,wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk))
-$(eval $(call layout_equivalence_rule,wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk,scan_out))
+# Liberty of the cells at the slow corner and of the macros named
+equivalence_libs = $(SLOW_LIB_FILES) $(foreach m,$(1),$(KIT_LIB_DIR)/$(m).lib)
 
-.PHONY: wpq_channel-equivalence wpq_channel-equivalence-final
+# Words as a quoted list of a job file
+job_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
+
+# $(call equivalence_rule,NAME,FOLDER,MACROS,CLOCKS,BOXES): the synthesized
+# netlist of a level proved against its RTL. Macros and the hardened modules
+# of BOXES are compared at their pins alone. The checker wants the real
+# folder as its working folder and the inputs one level below.
+define equivalence_rule
+$(2)/equivalence/pass: $(2)/synth/$(1).v tools/tools.mk
+	rm -rf $(2)/equivalence
+	mkdir -p $(2)/equivalence/in
+	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call equivalence_libs,$(3)),--lib $$(lib)) \
+	    $(foreach box,$(5),--blackbox $(box)) \
+	    -o $(2)/equivalence/in/reference.v --findings $(2)/equivalence/findings.txt \
+	    $$($(1)_RTL) > $(2)/equivalence/reference.log 2>&1
+	cp $(2)/synth/$(1).v $(2)/equivalence/in/netlist.v
+	cp -r $(2)/synth/reports/stages $(2)/equivalence/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $$(call job_list,$$(call equivalence_libs,$(3)))"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $$(call job_list,$(4))"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	} > $(2)/equivalence/job.yaml
+	cd $$$$(realpath $(2)/equivalence) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	    || { tail -20 check.log; exit 1; }
+	tail -3 $(2)/equivalence/check.log
+	touch $$@
+endef
+
+# $(call layout_equivalence_rule,NAME,FOLDER,MACROS,CLOCKS,SCAN_OUTPUTS,BOX_LIBS):
+# the last netlist of a level's layout proved against its synthesized netlist
+# register by register, with scan_en held low. The synthesized netlist is
+# proved against the RTL by equivalence_rule, so the two passes carry the
+# layout back to the RTL; a direct proof from the RTL ran an hour without an
+# answer. The scan outputs, which the layout's chains drive and synthesis ties
+# low, are taken off both netlists, and the physical cells off the layout's.
+# BOX_LIBS gives the pins of hardened blocks, whose netlist the synthesized
+# one does not hold. The checker reads it from its own folder, so the job
+# names its real path.
+define layout_equivalence_rule
+$(2)/equivalence_final/pass: $(2)/final/$(1).v $(2)/equivalence/pass tools/tools.mk \
+                             tools/equivalence_netlist.py
+	rm -rf $(2)/equivalence_final
+	mkdir -p $(2)/equivalence_final/in
+	python3 tools/equivalence_netlist.py $(2)/synth/$(1).v $(2)/equivalence_final/synthesized.v \
+	    $(foreach port,$(5),'$(port)')
+	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call equivalence_libs,$(3)) $(6),--lib $$(lib)) \
+	    -o $(2)/equivalence_final/in/reference.v \
+	    $(2)/equivalence_final/synthesized.v > $(2)/equivalence_final/reference.log 2>&1
+	python3 tools/equivalence_netlist.py $(2)/final/$(1).v $(2)/equivalence_final/in/netlist.v \
+	    $(foreach port,$(5),'$(port)')
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: $$(call job_list,$$(call equivalence_libs,$(3)) $$(realpath $(6)))"; \
+	  echo "mode: strict"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: $$(call job_list,$(4))"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	} > $(2)/equivalence_final/job.yaml
+	cd $$$$(realpath $(2)/equivalence_final) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
+	    || { tail -20 check.log; exit 1; }
+	tail -3 $(2)/equivalence_final/check.log
+	touch $$@
+endef
+
+# $(call equivalence_selftest_rule,FOLDER,CHECK): the job of CHECK
+# (equivalence or equivalence_final) run again on its netlist with the first
+# AND2x2 made an OR2x2. Only exit 1, a difference found, passes.
+define equivalence_selftest_rule
+$(1)/$(2)_selftest/pass: $(1)/$(2)/pass
+	rm -rf $(1)/$(2)_selftest
+	cp -r $(1)/$(2) $(1)/$(2)_selftest
+	rm -f $(1)/$(2)_selftest/pass $(1)/$(2)_selftest/check.log
+	sed -i '0,/^ *AND2x2_ASAP7_75t_R /s/AND2x2_ASAP7_75t_R /OR2x2_ASAP7_75t_R /' $(1)/$(2)_selftest/in/netlist.v
+	! cmp -s $(1)/$(2)/in/netlist.v $(1)/$(2)_selftest/in/netlist.v
+	cd $$$$(realpath $(1)/$(2)_selftest) && { $$(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
+	    status=$$$$?; tail -1 check.log; test $$$$status -eq 1; }
+	touch $$@
+endef
+
+TOP_CLOCKS  = core_clk cfg_clk scan_clk mclk0 mclk1 mclk2 mclk3
+wpq_top_RTL = $(TOP_RTL)
+
+$(eval $(call equivalence_rule,wpq_channel,build/wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk))
+$(eval $(call layout_equivalence_rule,wpq_channel,build/wpq_channel,fakeregfile_64x64,core_clk mclk scan_clk,scan_out))
+
+# The partitions are hardened, so the top's checks take them as black boxes,
+# from their RTL's ports against synthesis and from their slow view after
+# layout
+$(eval $(call equivalence_rule,wpq_top,$(TOP_DIR),fakeram_256x128,$(TOP_CLOCKS),wpq_channel))
+$(eval $(call layout_equivalence_rule,wpq_top,$(TOP_DIR),fakeram_256x128,$(TOP_CLOCKS),scan_out[35:32],$$(PARTITION_LIB_SLOW)))
+
+$(eval $(call equivalence_selftest_rule,$(TOP_DIR),equivalence))
+$(eval $(call equivalence_selftest_rule,$(TOP_DIR),equivalence_final))
+
+.PHONY: wpq_channel-equivalence wpq_channel-equivalence-final wpq_top-equivalence wpq_top-equivalence-final \
+        equivalence-selftest
 wpq_channel-equivalence:       build/wpq_channel/equivalence/pass
 wpq_channel-equivalence-final: build/wpq_channel/equivalence_final/pass
+wpq_top-equivalence:           $(TOP_DIR)/equivalence/pass
+wpq_top-equivalence-final:     $(TOP_DIR)/equivalence_final/pass
+equivalence-selftest:          $(TOP_DIR)/equivalence_selftest/pass $(TOP_DIR)/equivalence_final_selftest/pass
