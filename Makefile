@@ -57,7 +57,8 @@ CI_CHECKS = function-wpq_channel function-wpq_top \
             flow-wpq_channel flow-wpq_top flow-selftest \
             early-wpq_channel early-wpq_top \
             floorplan-wpq_channel floorplan-wpq_top floorplan-selftest \
-            wpq_channel-equivalence wpq_channel-equivalence-final
+            wpq_channel-equivalence wpq_channel-equivalence-final \
+            wpq_top-equivalence wpq_top-equivalence-final equivalence-selftest
 
 .PHONY: ci
 ci:
