@@ -21,6 +21,11 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include tools/checks.mk
 
+# The channel's layout rules hand their own list of barred cells down to the
+# netlist they ask for. Synthesis keeps its list, or the netlist's key would
+# change with the target that reached it and synthesis would run again.
+build/wpq_channel/keys/synth.key build/wpq_channel/synth/wpq_channel.v: DONT_USE_CELLS := $(DONT_USE_CELLS)
+
 # ============================================================================
 # Layout
 # ============================================================================
@@ -97,10 +102,13 @@ floorplan-selftest: wpq_channel-place
 
 # Last stage that each level reaches in CI
 CHANNEL_GATE_STAGE ?= final
-TOP_GATE_STAGE     ?= place
+TOP_GATE_STAGE     ?= final
 
+# The partition's views are made with its gate. The top's synthesis takes
+# them only where they exist before it starts, so views made later in the
+# same run would have it run again in the next, with every stage after it.
 .PHONY: flow-wpq_channel flow-wpq_top flow-selftest
-flow-wpq_channel: wpq_channel-$(CHANNEL_GATE_STAGE)
+flow-wpq_channel: wpq_channel-$(CHANNEL_GATE_STAGE) wpq_channel-views
 	python3 scripts/check_flow.py wpq_channel build/wpq_channel/$(CHANNEL_GATE_STAGE)
 
 flow-wpq_top: wpq_top-$(TOP_GATE_STAGE) build/wpq_top/$(TOP_GATE_STAGE)/checks.txt
