@@ -72,7 +72,7 @@ job_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
 # of BOXES are compared at their pins alone. The checker wants the real
 # folder as its working folder and the inputs one level below.
 define equivalence_rule
-$(2)/equivalence/pass: $(2)/synth/$(1).v tools/tools.mk
+$(2)/equivalence/job.yaml: $(2)/synth/$(1).v tools/tools.mk
 	rm -rf $(2)/equivalence
 	mkdir -p $(2)/equivalence/in
 	$$(SYNTHESIS) ref --top $(1) $$(foreach lib,$$(call equivalence_libs,$(3)),--lib $$(lib)) \
@@ -95,7 +95,10 @@ $(2)/equivalence/pass: $(2)/synth/$(1).v tools/tools.mk
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $$(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
-	} > $(2)/equivalence/job.yaml
+	} > $$@
+
+$(2)/equivalence/pass: $(2)/equivalence/job.yaml
+	rm -f $$@
 	cd $$$$(realpath $(2)/equivalence) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
 	    || { tail -20 check.log; exit 1; }
 	tail -3 $(2)/equivalence/check.log
@@ -113,8 +116,7 @@ endef
 # one does not hold. The checker reads it from its own folder, so the job
 # names its real path.
 define layout_equivalence_rule
-$(2)/equivalence_final/pass: $(2)/final/$(1).v $(2)/equivalence/pass tools/tools.mk \
-                             tools/equivalence_netlist.py
+$(2)/equivalence_final/job.yaml: $(2)/final/$(1).v $(2)/synth/$(1).v tools/tools.mk tools/equivalence_netlist.py
 	rm -rf $(2)/equivalence_final
 	mkdir -p $(2)/equivalence_final/in
 	python3 tools/equivalence_netlist.py $(2)/synth/$(1).v $(2)/equivalence_final/synthesized.v \
@@ -138,7 +140,10 @@ $(2)/equivalence_final/pass: $(2)/final/$(1).v $(2)/equivalence/pass tools/tools
 	  echo "control_rule: off"; \
 	  echo "threads: $$(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
-	} > $(2)/equivalence_final/job.yaml
+	} > $$@
+
+$(2)/equivalence_final/pass: $(2)/equivalence_final/job.yaml $(2)/equivalence/pass
+	rm -f $$@
 	cd $$$$(realpath $(2)/equivalence_final) && $$(EQUIVALENCE) --config job.yaml > check.log 2>&1 \
 	    || { tail -20 check.log; exit 1; }
 	tail -3 $(2)/equivalence_final/check.log
@@ -146,13 +151,14 @@ $(2)/equivalence_final/pass: $(2)/final/$(1).v $(2)/equivalence/pass tools/tools
 endef
 
 # $(call equivalence_selftest_rule,FOLDER,CHECK): the job of CHECK
-# (equivalence or equivalence_final) run again on its netlist with the first
-# AND2x2 made an OR2x2. Only exit 1, a difference found, passes.
+# (equivalence or equivalence_final) run on a copy of its inputs with the
+# first AND2x2 of the netlist made an OR2x2. Only exit 1, a difference found,
+# passes. It needs the job alone, not the check's verdict.
 define equivalence_selftest_rule
-$(1)/$(2)_selftest/pass: $(1)/$(2)/pass
+$(1)/$(2)_selftest/pass: $(1)/$(2)/job.yaml
 	rm -rf $(1)/$(2)_selftest
-	cp -r $(1)/$(2) $(1)/$(2)_selftest
-	rm -f $(1)/$(2)_selftest/pass $(1)/$(2)_selftest/check.log
+	mkdir -p $(1)/$(2)_selftest
+	cp -r $(1)/$(2)/in $(1)/$(2)/job.yaml $(1)/$(2)_selftest/
 	sed -i '0,/^ *AND2x2_ASAP7_75t_R /s/AND2x2_ASAP7_75t_R /OR2x2_ASAP7_75t_R /' $(1)/$(2)_selftest/in/netlist.v
 	! cmp -s $(1)/$(2)/in/netlist.v $(1)/$(2)_selftest/in/netlist.v
 	cd $$$$(realpath $(1)/$(2)_selftest) && { $$(EQUIVALENCE) --config job.yaml > check.log 2>&1; \
