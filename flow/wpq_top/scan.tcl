@@ -4,8 +4,9 @@
 
 # chain_end net direction
 #   Follows repeaters from a net, forward to the first net with a load that
-#   is no repeater, or backward to the first net driven by no repeater.
-#   Returns that net and the repeater input on it (backward only).
+#   is no repeater, or backward to the first net driven by no repeater or
+#   with a load besides the path. Returns that net and the repeater input on
+#   it (backward only).
 proc chain_end {net direction} {
     set input ""
     while {1} {
@@ -25,8 +26,16 @@ proc chain_end {net direction} {
             }
             set net $next
         } else {
+            # Repair can give the last flop's functional loads and the port
+            # buffer one repeater, which must not move with the chain's end.
             set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+            set loads [llength [$net getBTerms]]
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]] || $loads > 1} {
                 return [list $net $input]
             }
             foreach term [[$driver getInst] getITerms] {
