@@ -21,8 +21,9 @@ technology.load(os.environ["GDS_TECH"])
 options = technology.load_layout_options
 
 # The technology names its LEF relative to the DEF's folder, so every LEF is
-# given with its full path instead.
-options.lefdef_config.lef_files = os.environ["GDS_LEFS"].split()
+# given with its full path instead. A LEF that is not found becomes an empty
+# macro, about whose origin a flipped instance is then mirrored.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["GDS_LEFS"].split()]
 options.lefdef_config.macro_layout_files = []
 
 layout = pya.Layout()
@@ -87,6 +88,39 @@ for path in os.environ.get("GDS_BLOCKS", "").split():
     layout.read(renamed, replace)
     os.remove(renamed)
     blocks.append(block.name)
+
+# ============================================================================
+# Block placement
+# ============================================================================
+
+# Every block instance must start at its DEF location, flipped ones too
+placements = set()
+def_units = None
+with open(os.environ["GDS_DEF"]) as handle:
+    in_components = False
+    for line in handle:
+        units = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if units:
+            def_units = int(units.group(1))
+        if line.startswith("COMPONENTS"):
+            in_components = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif in_components:
+            match = re.match(r"\s*-\s+\S+\s+(\S+)\s.*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and match.group(1) in blocks:
+                placements.add((match.group(1), int(match.group(2)), int(match.group(3))))
+
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name not in blocks:
+        continue
+    box = instance.bbox()
+    corner = (name, round(box.left * layout.dbu * def_units), round(box.bottom * layout.dbu * def_units))
+    if corner not in placements:
+        print("gds: a %s starts at %.3f %.3f, where the DEF places none" % (
+            name, corner[1] / def_units, corner[2] / def_units))
+        sys.exit(1)
 
 # ============================================================================
 # Output
