@@ -1067,7 +1067,7 @@ instance, filler and decap cells excepted, over the core.
 
    * - Figure
      - Estimate
-     - Measured (partition run C14, top run T20)
+     - Measured (partition run C14, top run T25)
    * - Partition die
      - \-
      - 124.578 x 149.040 um, 18,567 um2
@@ -1079,19 +1079,21 @@ instance, filler and decap cells excepted, over the core.
      - 61.4% (10,025 um2 of cells, 4 FIFO macros)
    * - Top die
      - \-
-     - 600.480 x 300.240 um, 180,288 um2
+     - 565.920 x 282.960 um, 160,133 um2
    * - Top core
      - 506.8 x 253.4 um, 128,420 um2
-     - 591.840 x 295.920 um, 175,137 um2
+     - 557.280 x 278.640 um, 155,280 um2
    * - Top utilization
      - 62%
-     - 53.9% (8,978 um2 of cells, 8 SRAMs, 4 partitions)
+     - 60.8% (8,937 um2 of cells, 8 SRAMs, 4 partitions)
 
-The partition came out 8.6 um wider than estimated, so the row of partitions
-and its end gaps take 591.84 um, and the top keeps 25 um of routing room
-above and below the SRAM band. Both make the top's core larger than the
-estimate, and its utilization stays under the 62% target, which is an open
-item.
+The partition came out 10.6 um wider and 7.0 um higher than estimated, so the
+row of four partitions with its three channels takes 534.1 um, and with its
+11.2 um end gaps nearly the whole core width. The top keeps 40 um of routing room around the SRAM band,
+three quarters of it below. Both make the top's core larger than the estimate,
+and the utilization of either level stays under its target, which are open
+items. A core of 552.96 x 276.48 um (61.4%) missed setup by 68 ps at global
+routing.
 
 10.2 Top
 --------
@@ -1208,7 +1210,7 @@ that the register port's paths meet hold in shift, where scan_clk clocks both
 domains.
 
 The routed trees are measured by the project's insertion check at SS on the
-extracted layouts of partition run C14 and top run T20, as recorded in the
+extracted layouts of partition run C14 and top run T25, as recorded in the
 table below.
 
 .. list-table::
@@ -1229,31 +1231,31 @@ table below.
      - 287.8 to 334.9 ps, FIFO read clocks earliest
    * - core_clk, top pin to partition pins
      - 230 ps
-     - 238.0 to 251.1 ps
+     - 240.1 to 254.0 ps
    * - core_clk, top pin to top registers
      - 530 ps
-     - 427 to 477 ps
+     - 428.4 to 458.1 ps
    * - core_clk, top pin to SRAM clock pins
      - 30 to 50 ps before the registers
-     - 357 to 406 ps, 59 ps before the registers' mean
+     - 420.9 to 423.8 ps, 18 to 21 ps before the registers' mean
    * - core_clk, top pin to any sink
      - 640 ps
-     - 477.0 ps
+     - 470.9 ps
    * - Skew within a domain, partition
      - 60 ps
      - 44.2 ps core_clk, 6.5 ps mclk, 47.1 ps mclk_div2
    * - Skew within a domain, top
      - 60 ps
-     - 120.0 ps core_clk with the SRAM clock pins, 50 ps among the
-       registers, 1.8 ps cfg_clk
+     - 37.2 ps core_clk with the SRAM clock pins, 2.8 ps cfg_clk
    * - core_clk skew across the hierarchy
      - 120 ps
-     - 120.0 ps, SRAM clock pins included
+     - 58.1 ps, SRAM clock pins included
 
 The partition's core_clk tree is 83 ps shorter than its target and the top's
-feed to the partition pins 8 to 21 ps longer, so the latest sink still lies
-163 ps under the 640 ps limit. The top's core_clk window with the SRAM clock
-pins misses 60 ps, which is an open item.
+feed to the partition pins 10 to 24 ps longer, so the latest sink still lies
+169 ps under the 640 ps limit. The SRAM clock pins hang on a branch of their
+own, which the tree builder balances, and lead the registers' mean by about
+20 ps, less than the 30 to 50 ps planned.
 
 12 Port budgets
 ===============
@@ -1526,7 +1528,7 @@ of Section 12.2, so the top needs no repair on those paths. Chains stay in one
 clock domain, so the cluster of chains that cross domains does not arise.
 
 The project's hold-buffer check counts the delay cells and buffers that hold
-repair added on the routed layouts (partition run C14, top run T20), by
+repair added on the routed layouts (partition run C14, top run T25), by
 cluster, as recorded below.
 
 .. list-table::
@@ -1542,12 +1544,12 @@ cluster, as recorded below.
      - 58 um2
      - 101.7 um2, 1.01%
      - 10 um2
-     - 128.9 um2, 1.50%
+     - 115.5 um2, 1.34%
    * - Macro clock pins
      - 9 um2
      - 7.3 um2, 0.07%
      - 32 um2
-     - 160.6 um2, 1.87%
+     - 52.8 um2, 0.61%
    * - mclk divider
      - 7 um2
      - 32.3 um2, 0.32%
@@ -1557,23 +1559,22 @@ cluster, as recorded below.
      - 66 um2
      - 11.1 um2, 0.11%
      - 93 um2
-     - 24.0 um2, 0.28%
+     - 46.0 um2, 0.53%
    * - Other paths
      - \-
      - 11.2 um2, 0.11%
      - \-
-     - 36.5 um2, 0.43%
+     - 26.9 um2, 0.31%
    * - Total
      - 140 um2, 1.5%
      - 163.6 um2, 1.63%
      - 135 um2, 3.7%
-     - 350.0 um2, 4.08%
+     - 241.1 um2, 2.79%
 
 Both levels stay under 5%. The boundary clusters are about twice and twelve
-times their estimates, and the top's SRAM cluster five times. The causes have
-not been traced path by path. The top repairs its partition pins against the
-partitions' timing views, and its SRAM clock pins end up 59 ps ahead of the
-registers' mean while the registers that drive them spread over 50 ps.
+times their estimates, and the top's SRAM cluster one and a half times. The
+causes have not been traced path by path. The top repairs its partition pins
+against the partitions' timing views.
 
 14 Power and IR drop
 ====================

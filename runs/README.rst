@@ -36,6 +36,11 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T17 wpq_top     2429e49     GDS   +1.3                    0      +16.0         0        0   \-        \-
    T19 wpq_top     2429e49     GDS   -4.0                    \-     +11.9         0        0   \-        \-
    T20 wpq_top     2429e49     GDS   +16.0                   0      +11.9         0        0   63,132    8,978 um2, 53.9%
+   T21 wpq_top     2429e49     GDS   +52.6                   0      +15.2         0        0   59,714    53.9%
+   T22 wpq_top     2429e49     GDS   +49.3                   0      +19.1         0        0   \-        53.9%
+   T23 wpq_top     2429e49     GDS   +18.8                   0      +19.0         0        0   \-        60.8%
+   T24 wpq_top     2429e49     GDS   +63.2                   0      +15.7         0        0   59,048    8,948 um2, 60.8%
+   T25 wpq_top     2429e49     GDS   +64.2                   0      +14.9         0        0   59,210    8,937 um2, 60.8%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
@@ -45,9 +50,9 @@ that rest on the typical-only SRAM and register-file views are estimates.
 
 .. table:: Records
 
-   =========================== ================================================
+   =========================== ===========================================================
    Record                      Runs
-   =========================== ================================================
+   =========================== ===========================================================
    channel-first-placement.rst C1, C2
    channel-sizing.rst          C3 to C6
    channel-first-route.rst     C7 to C11
@@ -59,4 +64,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-first-route.rst         T5 to T9
    top-final-views.rst         T10 to T13
    top-hold-and-slew.rst       T14 to T20
-   =========================== ================================================
+   top-smaller-core.rst        T21 to T25, and S4, the first whole sign-off run of the top
+   =========================== ===========================================================
