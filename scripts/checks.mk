@@ -260,6 +260,32 @@ flat-timing-selftest:
 	@$(call expect_failure,$(CHECK_DIR)/selftest/flat/func.log,^FAIL (func_slow_setup|inputs))
 
 # ============================================================================
+# Supply vias on the register files' pins
+# ============================================================================
+
+# The partition's macro grid lands on the register files' M4 supply bars,
+# which a black box at the top does not show, so the landings are held to
+# the register file's LEF on the partition's own layout.
+REGFILE_LEF = $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef
+
+.PHONY: macro-landings-wpq_channel macro-landings-selftest
+macro-landings-wpq_channel:
+	@mkdir -p $(CHECK_DIR)/landings
+	python3 scripts/macro_landings.py $(call latest_layout,wpq_channel) $(REGFILE_LEF) \
+	    > $(CHECK_DIR)/landings/wpq_channel.log 2>&1; \
+	status=$$?; $(call judge,$(CHECK_DIR)/landings/wpq_channel.log,macro_landings,$$status)
+
+# One via of the macro grid moved 60 nm off its bar
+macro-landings-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/landings
+	awk '!done && /SHAPE STRIPE .* VIA45_1_7_58_58/ { match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
+	    sub(/\( [0-9]+ [0-9]+ \)/, "( " xy[1] " " xy[2] + 60 " )"); done = 1 } { print }' \
+	    $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/landings/wpq_channel.def
+	-python3 scripts/macro_landings.py $(CHECK_DIR)/selftest/landings/wpq_channel.def $(REGFILE_LEF) \
+	    > $(CHECK_DIR)/selftest/landings/check.log 2>&1
+	@$(call expect_failure,$(CHECK_DIR)/selftest/landings/check.log,^FAIL landings_on_pins)
+
+# ============================================================================
 # Groups
 # ============================================================================
 
@@ -267,7 +293,7 @@ flat-timing-selftest:
 FORCE:
 
 own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level) slvt-share-$(level) \
-            hold-buffers-$(level) insertion-delay-$(level)) flat-timing
+            hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing
 
 own-selftests: reset-x-selftest scan-shift-selftest slvt-share-selftest hold-buffers-selftest \
-               insertion-delay-selftest flat-timing-selftest
+               insertion-delay-selftest macro-landings-selftest flat-timing-selftest
