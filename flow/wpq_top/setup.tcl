@@ -127,11 +127,21 @@ set sram_clock_lead    22
 set sram_tolerance     3
 
 # In shift mode the cfg_clk tree is delayed to the core_clk registers, and
-# each partition's scan_clk pin to its core_clk pin
+# each partition's scan_clk pin, on a feed of its own, to its core_clk pin
 set cfg_lag_buffer     BUFx4_ASAP7_75t_R
 set cfg_lag_tolerance  15
 set cfg_lag_limit      40
-set scan_lag_tolerance 10
+set scan_clock_port    scan_clk
+set scan_feed_buffer   BUFx12f_ASAP7_75t_L
+set scan_feed_spacing  60.0
+set scan_lag_buffer    BUFx4_ASAP7_75t_L
+set scan_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The partition's own hold slack in shift mode at SS and FF (ps), which
+# the offset between its two clock pins uses up
+set scan_pin_slack     {30.9 9.0}
+# Flat timing of the routed top read the scan_clk pins 10 to 16 ps (SS) and
+# 4 to 11 ps (FF) later against the core_clk pins than estimated here
+set scan_route_delay   {12 6}
 
 # ============================================================================
 # Hold
@@ -145,6 +155,12 @@ set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin        10
 set delay_cell_span    5.0
+
+# Hold added in shift mode to the PHY outputs and to the scan output of the
+# chain on each partition's mclk_div2 registers (ps)
+set shift_media_margin 40
+set divided_chain      6
+set divided_margin     110
 
 # Repair on global routes keeps more in hand: extraction after the route
 # read up to 19 ps less hold than the routed estimate had
