@@ -259,6 +259,41 @@ puts "scan chains: $lengths"
 # Repair with the built tree
 # ============================================================================
 
+# The select of each clock mux comes from a cell near it. Placement had left
+# the core_clk mux's select inverter 170 um away, and sign-off read 437 ps of
+# slew at the mux on that wire (limit 320), which the flow passed over, as
+# the select is held constant in both modes. A driver that serves the mux
+# alone is moved beside it.
+foreach name [list $core_clock_mux $cfg_clock_mux] {
+    set mux [$block findInst $name]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach term [$mux getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+            continue
+        }
+        set net [$term getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] != 2 ||
+            [llength [$net getBTerms]]} {
+            continue
+        }
+        if {[is_repeater [[$driver getInst] getMaster]]} {
+            [$driver getInst] setLocation $mux_x $mux_y
+            puts "[[$driver getInst] getName] moved beside $name"
+        }
+    }
+}
+
+# A port's net to its own buffer stays as it is: setup repair had moved a
+# gate onto the net of host_rsp_ready, which sign-off fails (port_buffers).
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    set terms [$net getITerms]
+    if {[llength $terms] == 1 && [is_repeater [[[lindex $terms 0] getInst] getMaster]]} {
+        set_dont_touch [$net getName]
+    }
+}
+
 # Port budgets now count from the registers' mean clock arrival
 set ::clock_tree_built 1
 estimate_parasitics -placement

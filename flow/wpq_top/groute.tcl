@@ -29,6 +29,34 @@ report_stage groute $clocks [scene_names]
 # ============================================================================
 
 global_route -start_incremental
+
+# ============================================================================
+# SRAM branch on routed estimates
+# ============================================================================
+
+# Placement estimates had put the SRAMs 2 to 14 ps nearer the registers than
+# routing did, while the global routes foretold the routed lead within 1 ps.
+# The branch's lag buffers and tap buffer are therefore chosen again here.
+set tap_buffer [[ord::get_db_block] findInst sram_clock_tap]
+set best ""
+for {set lags 0} {$lags <= $sram_lag_limit} {incr lags} {
+    set_sram_lags $lags
+    foreach master $sram_tap_buffers {
+        $tap_buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -global_routing
+        set lead [sram_lead func_slow]
+        if {$best eq "" || abs($lead - $sram_clock_lead) < abs([lindex $best 2] - $sram_clock_lead)} {
+            set best [list $lags $master $lead]
+        }
+    }
+}
+lassign $best lags master lead
+set_sram_lags $lags
+$tap_buffer swapMaster [[ord::get_db] findMaster $master]
+puts [format "SRAM branch through %s and %d lag buffers, %.1f ps ahead of the registers" $master $lags $lead]
+global_connect
+estimate_parasitics -global_routing
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells

@@ -121,9 +121,8 @@ set sram_tap_buffers   {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_
 set sram_lag_buffer    BUFx2_ASAP7_75t_R
 set sram_lag_limit     4
 set sram_branch_skew   5
-# Aimed at 22 ps on the tree's estimates: routing took the branch 14 ps
-# further ahead of the registers than estimated, 47 ps routed at an aim of 35
-set sram_clock_lead    22
+# Aimed at the tree and again on the global routes
+set sram_clock_lead    35
 set sram_tolerance     3
 
 # In shift mode the cfg_clk tree is delayed to the core_clk registers, and

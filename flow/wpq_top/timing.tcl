@@ -222,3 +222,52 @@ proc swap_loaded_delay_cells {span} {
     }
     return $swapped
 }
+
+# sram_lead scene
+#   Mean core_clk arrival at the top's registers (every twentieth) less that
+#   at the SRAM clock pins, in one scene, in ps.
+proc sram_lead {scene} {
+    set flops [domain_flops core_clk]
+    set sample {}
+    for {set index 0} {$index < [llength $flops]} {incr index 20} {
+        lappend sample [lindex $flops $index]
+    }
+    set srams [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master" *] -filter "name == clk"]
+    return [expr {[domain_mean $sample $scene] - [domain_mean $srams $scene]}]
+}
+
+# set_sram_lags count
+#   Leaves count lag buffers between the SRAM branch's tap buffer and its
+#   root, adding or taking away next to the root.
+proc set_sram_lags {count} {
+    set block [ord::get_db_block]
+    set root [$block findInst sram_clock_root]
+    set lags 0
+    while {[$block findInst sram_clock_lag_$lags] ne "NULL"} {
+        incr lags
+    }
+    while {$lags > $count} {
+        incr lags -1
+        set lag [$block findInst sram_clock_lag_$lags]
+        set lag_net [[$lag findITerm Y] getNet]
+        set feed [[$lag findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$root findITerm A] connect $feed
+        odb::dbInst_destroy $lag
+        odb::dbNet_destroy $lag_net
+    }
+    lassign [$root getLocation] x y
+    while {$lags < $count} {
+        set lag [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_lag_buffer] sram_clock_lag_$lags]
+        set lag_net [odb::dbNet_create $block sram_clock_lagged_$lags]
+        $lag_net setSigType CLOCK
+        set feed [[$root findITerm A] getNet]
+        [$root findITerm A] disconnect
+        [$lag findITerm A] connect $feed
+        [$lag findITerm Y] connect $lag_net
+        [$root findITerm A] connect $lag_net
+        $lag setLocation $x $y
+        $lag setPlacementStatus PLACED
+        incr lags
+    }
+}
