@@ -39,6 +39,20 @@ set_dont_use $hold_cells
 puts "delay cells swapped for buffers: [swap_loaded_delay_cells $delay_cell_span]"
 repair_timing -hold -hold_margin $hold_margin -skip_size_down
 repair_timing -setup -setup_margin $setup_margin -skip_size_down
+
+# Sign-off judges the slew of nets that case analysis holds constant, which
+# the timer passes by: on run T25 scan_en's buffers and the core clock mux's
+# select inverter drove up to 419 ps. Both modes hold scan_mode and scan_en,
+# so those nets are repaired with the constants lifted. The wires of the
+# incremental route read too light on those nets, and nothing was repaired,
+# so the repair estimates them from the placement.
+each_scene {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+read_constraints
+
 detailed_placement
 check_placement
 global_route -end_incremental
