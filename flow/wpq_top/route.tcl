@@ -43,9 +43,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_size_down
 # Sign-off judges the slew of nets that case analysis holds constant, which
 # the timer passes by: on run T25 scan_en's buffers and the core clock mux's
 # select inverter drove up to 419 ps. Both modes hold scan_mode and scan_en,
-# so those nets are repaired with the constants lifted. The wires of the
-# incremental route read too light on those nets, and nothing was repaired,
-# so the repair estimates them from the placement.
+# so those nets are repaired with the constants lifted. Without estimates
+# from the placement the repair found none of them.
 each_scene {
     unset_case_analysis [get_ports {scan_mode scan_en}]
 }
