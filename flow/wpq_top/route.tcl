@@ -24,11 +24,11 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Hold on extracted wires
 # ============================================================================
 
-# Port paths into the cfg_clk registers, whose budgets count from a register
-# near the mean arrival, lost up to 100 ps of hold in shift mode between
-# global and detailed routing. Hold and then setup are mended on the
-# extracted wires, and only the nets that change are routed again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Hold and then setup are mended on the extracted wires, and only the nets
+# that change are routed again. Without -for_timing the extraction reaches
+# the timer only through a SPEF: the stage had reported hold misses of up to
+# 164 ps on wires that it did not see, and repaired on placement estimates.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
 report_stage route $clocks [scene_names]
 
