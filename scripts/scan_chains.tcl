@@ -62,7 +62,7 @@ proc chain_successor {net} {
                 lappend found [list block [list $inst $pin] $inversions]
             } elseif {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
                 lappend queue [list [[$inst findITerm Y] getNet] $inversions]
-            } elseif {[$iterm isInputSignal] && [string match INV* $master]} {
+            } elseif {[$iterm isInputSignal] && ([string match INV* $master] || [string match CKINV* $master])} {
                 lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
             }
         }
