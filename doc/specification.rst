@@ -1067,7 +1067,7 @@ instance, filler and decap cells excepted, over the core.
 
    * - Figure
      - Estimate
-     - Measured (partition run C14, top run T25)
+     - Measured (partition run C14, top run T28)
    * - Partition die
      - \-
      - 124.578 x 149.040 um, 18,567 um2
@@ -1085,7 +1085,7 @@ instance, filler and decap cells excepted, over the core.
      - 557.280 x 278.640 um, 155,280 um2
    * - Top utilization
      - 62%
-     - 60.8% (8,937 um2 of cells, 8 SRAMs, 4 partitions)
+     - 60.9% (8,989 um2 of cells, 8 SRAMs, 4 partitions)
 
 The partition came out 10.6 um wider and 7.0 um higher than estimated, so the
 row of four partitions with its three channels takes 534.1 um, and with its
@@ -1210,7 +1210,7 @@ that the register port's paths meet hold in shift, where scan_clk clocks both
 domains.
 
 The routed trees are measured by the project's insertion check at SS on the
-extracted layouts of partition run C14 and top run T25, as recorded in the
+extracted layouts of partition run C14 and top run T28, as recorded in the
 table below.
 
 .. list-table::
@@ -1231,31 +1231,31 @@ table below.
      - 287.8 to 334.9 ps, FIFO read clocks earliest
    * - core_clk, top pin to partition pins
      - 230 ps
-     - 240.1 to 254.0 ps
+     - 240.6 to 255.9 ps
    * - core_clk, top pin to top registers
      - 530 ps
-     - 428.4 to 458.1 ps
+     - 430.4 to 459.8 ps
    * - core_clk, top pin to SRAM clock pins
      - 30 to 50 ps before the registers
-     - 420.9 to 423.8 ps, 18 to 21 ps before the registers' mean
+     - 412.4 to 416.4 ps, 27 to 31 ps before the registers' mean
    * - core_clk, top pin to any sink
      - 640 ps
-     - 470.9 ps
+     - 472.8 ps
    * - Skew within a domain, partition
      - 60 ps
      - 44.2 ps core_clk, 6.5 ps mclk, 47.1 ps mclk_div2
    * - Skew within a domain, top
      - 60 ps
-     - 37.2 ps core_clk with the SRAM clock pins, 2.8 ps cfg_clk
+     - 47.4 ps core_clk with the SRAM clock pins, 2.7 ps cfg_clk
    * - core_clk skew across the hierarchy
      - 120 ps
-     - 58.1 ps, SRAM clock pins included
+     - 60.4 ps, SRAM clock pins included
 
 The partition's core_clk tree is 83 ps shorter than its target and the top's
-feed to the partition pins 10 to 24 ps longer, so the latest sink still lies
-169 ps under the 640 ps limit. The SRAM clock pins hang on a branch of their
-own, which the tree builder balances, and lead the registers' mean by about
-20 ps, less than the 30 to 50 ps planned.
+feed to the partition pins 11 to 26 ps longer, so the latest sink still lies
+167 ps under the 640 ps limit. The SRAM clock pins hang on a branch of their
+own, which the tree builder balances and the global route stage aims again,
+and lead the registers' mean by 27 to 31 ps.
 
 12 Port budgets
 ===============
@@ -1528,7 +1528,7 @@ of Section 12.2, so the top needs no repair on those paths. Chains stay in one
 clock domain, so the cluster of chains that cross domains does not arise.
 
 The project's hold-buffer check counts the delay cells and buffers that hold
-repair added on the routed layouts (partition run C14, top run T25), by
+repair added on the routed layouts (partition run C14, top run T28), by
 cluster, as recorded below.
 
 .. list-table::
@@ -1544,12 +1544,12 @@ cluster, as recorded below.
      - 58 um2
      - 101.7 um2, 1.01%
      - 10 um2
-     - 115.5 um2, 1.34%
+     - 153.2 um2, 1.76%
    * - Macro clock pins
      - 9 um2
      - 7.3 um2, 0.07%
      - 32 um2
-     - 52.8 um2, 0.61%
+     - 64.1 um2, 0.74%
    * - mclk divider
      - 7 um2
      - 32.3 um2, 0.32%
@@ -1559,17 +1559,17 @@ cluster, as recorded below.
      - 66 um2
      - 11.1 um2, 0.11%
      - 93 um2
-     - 46.0 um2, 0.53%
+     - 51.7 um2, 0.59%
    * - Other paths
      - \-
      - 11.2 um2, 0.11%
      - \-
-     - 26.9 um2, 0.31%
+     - 28.6 um2, 0.33%
    * - Total
      - 140 um2, 1.5%
      - 163.6 um2, 1.63%
      - 135 um2, 3.7%
-     - 241.1 um2, 2.79%
+     - 297.7 um2, 3.42%
 
 Both levels stay under 5%. The boundary clusters are about twice and twelve
 times their estimates, and the top's SRAM cluster one and a half times. The
@@ -1606,12 +1606,35 @@ larger share. The shares are given below.
      - 15.75 mV
 
 The top is fed at points on its M7 straps on a 40 um grid, which stand for the
-chip grid above it. Over the top core of Section 10.1 that is 13 by 7 points a
+chip grid above it. Over the measured top core of Section 10.1 that is 14 by 7 points a
 rail, and no point of the core lies more than 28.3 um from a feed point. The
 macro currents are 4.76 mA for each SRAM (38.1 mA at the top) and 2.38 mA for
 each register file (9.5 mA a partition). The standard-cell current comes from
-the workload's activity and is to be measured with the first routed layout, as
-is the drop of each rail.
+the workload's activity.
+
+The measured drop of each rail is given below, from the sign-off runs on the
+routed layouts (partition run S3 on layout C14, top run S8 on layout T28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Limit
+     - Worst static drop at SS
+   * - wpq_channel
+     - 0.5%
+     - 0.436% VDD (2.74 mV at a standard cell near a clock buffer), 0.401%
+       VSS, at 38.4 mW on the workload
+   * - wpq_top
+     - 2.0%
+     - 5.88% VDD (37.0 mV at u_channel3's supply node), 5.84% VSS, and up to
+       4.4% at the top's own cells in the PHY port strip
+
+The top misses its share by about three times, which is an open item. The
+worst points are the partitions' supply nodes and the PHY port strip under
+the partitions. The currents have not yet been traced segment by segment, and
+a denser or wider M7 grid has not been tried.
 
 15 Scan
 =======
@@ -1620,8 +1643,9 @@ Chains stay in one clock domain, so no lockup latch is needed, and they are
 stitched in placement order. At the top they are stitched again after the
 clock tree, with the flops of one leaf buffer linked in a row, so that skew
 between neighbours is left only where a chain passes from one leaf to the
-next. The chains are listed below. The partitions' chains run straight to the
-top's scan ports, 36 in all.
+next. The chains are listed below with their lengths in the routed layouts
+(partition run C14, top run T28). The partitions' chains run straight to the
+top's scan ports, 36 in all, and the longest shifts in 4,550 scan_clk cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1634,23 +1658,23 @@ top's scan ports, 36 in all.
    * - channel N
      - scan_in[0] to [5]
      - core_clk
-     - scan_in[8N] to scan_in[8N+5]
+     - scan_in[8N] to scan_in[8N+5], 1,545 flops each (1,543 in the last)
    * - channel N
      - scan_in[6]
      - mclk_div2
-     - scan_in[8N+6]
+     - scan_in[8N+6], 1,403 flops
    * - channel N
      - scan_in[7]
      - mclk
-     - scan_in[8N+7]
+     - scan_in[8N+7], 1,534 flops
    * - top
      - three chains
      - core_clk
-     - scan_in[32] to scan_in[34]
+     - scan_in[32] to scan_in[34], 4,550 flops each
    * - top
      - one chain
      - cfg_clk
-     - scan_in[35]
+     - scan_in[35], 84 flops
 
 scan_out has the same numbering. Clock gates (wpq_clock_gate on ICGx1) take
 scan_en as their test enable. Reset synchronizer flops are not scanned, and no

@@ -41,6 +41,9 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T23 wpq_top     2429e49     GDS   +18.8                   0      +19.0         0        0   \-        60.8%
    T24 wpq_top     2429e49     GDS   +63.2                   0      +15.7         0        0   59,048    8,948 um2, 60.8%
    T25 wpq_top     2429e49     GDS   +64.2                   0      +14.9         0        0   59,210    8,937 um2, 60.8%
+   T26 wpq_top     2429e49     GDS   +64.2                   0      +14.9         0        0   \-        60.8%
+   T27 wpq_top     2429e49     GDS   +22.4                   0      +13.1         0        0   59,313    8,985 um2, 60.9%
+   T28 wpq_top     2429e49     GDS   +42.3                   0      +19.6         0        0   59,548    8,989 um2, 60.9%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
@@ -50,9 +53,9 @@ that rest on the typical-only SRAM and register-file views are estimates.
 
 .. table:: Records
 
-   =========================== ===========================================================
+   =========================== ============================================================
    Record                      Runs
-   =========================== ===========================================================
+   =========================== ============================================================
    channel-first-placement.rst C1, C2
    channel-sizing.rst          C3 to C6
    channel-first-route.rst     C7 to C11
@@ -65,4 +68,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-final-views.rst         T10 to T13
    top-hold-and-slew.rst       T14 to T20
    top-smaller-core.rst        T21 to T25, and S4, the first whole sign-off run of the top
-   =========================== ===========================================================
+   top-signoff.rst             T26 to T28, and S5 to S8, the whole sign-off runs of the top
+   =========================== ============================================================
