@@ -84,6 +84,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - the first recorded sign-off run of the top (`signoff run --record`), left until IR and DRC are closed;
 - utilization: 61.4% in the partition against 64% and 60.9% at the top against 62%; a smaller top core
   (61.4%) missed setup by 68 ps at global routing;
+- the top's feed of core_clk to the partition pins, 240.6 to 255.9 ps against the plan's 230 ps, while the
+  partition's tree is 83 ps under its 300 ps target;
 - margins that routing can move: flat shift hold at FF is +0.8 ps inside the partitions, the partition's
   IR drop has 0.4 mV in hand, and the SRAM clock pins lead the registers by 27 to 31 ps against the planned
   30 to 50 ps.
