@@ -29,7 +29,7 @@ The figures below come from commit 8761e37 and the runs named.
 
 The SS corner is 0.63 V and 100 C with 5% OCV; hold is also met at FF. Figures resting on the SRAM and
 register-file views, which are typical only, are estimates. The partition's figures come from sign-off run
-S3 on layout C14, the top's from sign-off run S7 on layout T27 (flow of commit 8761e37) and from the
+S3 on layout C14, the top's from sign-off run S8 on layout T28 (flow of commit 8761e37) and from the
 project's own checks on the same layout. [runs/](runs/README.rst) has a record of each run.
 
 | Target | Limit | wpq_channel (S3, C14) | wpq_top (S8, T28) |
