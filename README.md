@@ -11,7 +11,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports a
 
 ![Routed top level](doc/images/wpq_top.png)
 
-*The routed top (run T27): four partitions in a row on the south edge with their PHY pins facing south, the
+*The routed top (run T28): four partitions in a row on the south edge with their PHY pins facing south, the
 two western ones mirrored, and the eight line-store SRAMs in pairs above them under the host ports. The
 routed partition is in [doc/images/wpq_channel.png](doc/images/wpq_channel.png) (run C14). Both are generated
 by `make pictures`.*
