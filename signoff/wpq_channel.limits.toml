@@ -50,3 +50,10 @@ uncertainty_ns = [0.008, 0.0]
 name           = "*"
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.0]
+
+# Outline at 64% utilization, fixed at RTL freeze: 11,050 um2 of placed
+# instances (register files included) over a 17,265 um2 core, plus the
+# 1.08 um ring around it
+[[goal]]
+figure = "die_area_um2"
+max    = 17850

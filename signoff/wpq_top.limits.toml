@@ -83,3 +83,10 @@ max    = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 11
+
+# Outline at 62% utilization, fixed at RTL freeze: four partitions at their
+# 17,850 um2 outline, eight SRAMs and 8,990 um2 of top cells over a
+# 147,800 um2 core, 2:1 with its ring
+[[goal]]
+figure = "die_area_um2"
+max    = 152600
