@@ -15,6 +15,9 @@ SYNTH_EFFORT    ?= 2
 # $(call layout_step,SCRIPT,LOG): one stage script in a fresh session
 layout_step = $(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 
+# Options of the layout tool that the stage scripts ask for by purpose
+export LAYOUT_OPTIONS := tools/layout_options.tcl
+
 # ============================================================================
 # Synthesis
 # ============================================================================
