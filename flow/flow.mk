@@ -54,7 +54,7 @@ CHANNEL_DIR     := build/wpq_channel
 CHANNEL_FLOW    := flow/wpq_channel
 CHANNEL_SDC     := constraints/wpq_channel.func.sdc constraints/wpq_channel.shift.sdc \
                    constraints/wpq_channel.common.sdc
-CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl
+CHANNEL_SETUP   := $(CHANNEL_FLOW)/setup.tcl flow/common/stage.tcl $(LAYOUT_OPTIONS)
 CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
 CHANNEL_MACROS  := fakeregfile_64x64
 CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png \

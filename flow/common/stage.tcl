@@ -23,6 +23,24 @@ proc read_kit {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# layout_option purpose ?value?
+#   Words of the layout tool's own option for a purpose that OpenROAD's
+#   commands have no option for, from the file that LAYOUT_OPTIONS names,
+#   with value put in for %s. A purpose that the file leaves out stops the
+#   session, because the command would then run without what the stage needs.
+proc layout_option {purpose {value {}}} {
+    if {![info exists ::layout_options]} {
+        if {![info exists ::env(LAYOUT_OPTIONS)]} {
+            error "layout_option: LAYOUT_OPTIONS names no option file"
+        }
+        uplevel #0 [list source $::env(LAYOUT_OPTIONS)]
+    }
+    if {![dict exists $::layout_options $purpose]} {
+        error "layout_option: $::env(LAYOUT_OPTIONS) gives nothing for $purpose"
+    }
+    return [string map [list %s $value] [dict get $::layout_options $purpose]]
+}
+
 # kit_fast_libs
 #   The Liberty files of the fast corner, or none where FAST_LIB_FILES is unset.
 proc kit_fast_libs {} {
@@ -541,7 +559,9 @@ proc write_checks {stage} {
     set violations 0
     if {$routed_wires} {
         set report [file join $::env(RESULTS_DIR) $stage drc_check.rpt]
-        with_output_to_variable text {detailed_route -check_only -output_drc $report}
+        with_output_to_variable text {
+            detailed_route {*}[layout_option route_check_only] -output_drc $report
+        }
         set found [regexp -all -inline {Number of violations = (\d+)} $text]
         if {![llength $found]} {
             error "write_checks: the router's check gave no count of violations"

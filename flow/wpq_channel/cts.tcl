@@ -46,7 +46,7 @@ set_dont_touch [concat $clock_muxes [$inverter getName] [$buffer getName]]
 set detached [detach_clock_pins $macro_master $macro_clock_pins]
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew
+    {*}[layout_option tree_skew_bound $clock_max_skew]
 
 # ============================================================================
 # FIFO macro clock pins

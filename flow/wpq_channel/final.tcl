@@ -38,7 +38,7 @@ read_spef [stage_file final spef]
 # Results
 # ============================================================================
 
-detailed_route -check_only -output_drc [file join $reports drc.rpt]
+detailed_route {*}[layout_option route_check_only] -output_drc [file join $reports drc.rpt]
 
 foreach scene [scene_names] {
     set_mode [dict get $::scene_modes $scene]

@@ -32,8 +32,8 @@ foreach inst [$block getInsts] {
 }
 
 # No copies of the clock muxes, so that each tree has one root to delay
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-    -no_gate_clones
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    {*}[layout_option tree_skew_bound $clock_max_skew] {*}[layout_option tree_single_gates]
 
 # The tree builder puts a buffer on each mclkN port, which leaves the port for
 # one partition pin only. It is taken out again, so that the partition's own
@@ -166,7 +166,8 @@ proc place_beside {inst net} {
 # Branch below the root
 [$branch_root findITerm A] connect [lindex $nets [expr {[llength $nets] / 2}]]
 clock_tree_synthesis -clk_nets [list [$branch_net getName]] -root_buf $sram_clock_buffer \
-    -buf_list $clock_buffers -max_skew $sram_branch_skew -no_gate_clones
+    -buf_list $clock_buffers {*}[layout_option tree_skew_bound $sram_branch_skew] \
+    {*}[layout_option tree_single_gates]
 [$branch_root findITerm A] disconnect
 
 # A buffer beside the driver of the tapped net carries the way to the

@@ -40,7 +40,7 @@ read_constraints
 # Results
 # ============================================================================
 
-detailed_route -check_only -output_drc [file join $reports drc.rpt]
+detailed_route {*}[layout_option route_check_only] -output_drc [file join $reports drc.rpt]
 
 each_scene {
     report_checks -path_delay min_max -scenes $scene -group_path_count 5 -format full_clock_expanded \

@@ -25,10 +25,12 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # ============================================================================
 
 # Hold and then setup are mended on the extracted wires, and only the nets
-# that change are routed again. Without -for_timing the extraction reaches
-# the timer only through a SPEF: the stage had reported hold misses of up to
-# 164 ps on wires that it did not see, and repaired on placement estimates.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# that change are routed again. The extraction goes to the timer by the
+# layout tool's own option. Through a SPEF alone the stage had reported hold
+# misses of up to 164 ps on wires that it did not see, and repaired on
+# placement estimates.
+extract_parasitics {*}[layout_option extraction_to_timer] \
+    -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
 report_stage route $clocks [scene_names]
 

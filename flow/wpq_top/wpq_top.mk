@@ -5,7 +5,8 @@
 TOP_DIR            ?= build/wpq_top
 TOP_FLOW           := flow/wpq_top
 TOP_SDC            := constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc
-TOP_SETUP          := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl flow/common/stage.tcl
+TOP_SETUP          := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/scan.tcl flow/common/stage.tcl \
+                      $(LAYOUT_OPTIONS)
 TOP_NETLIST        := $(TOP_DIR)/synth/wpq_top.v
 TOP_MACROS         := fakeram_256x128
 TOP_THREADS        ?= 4

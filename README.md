@@ -86,8 +86,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (61.4%) missed setup by 68 ps at global routing;
 - the top's feed of core_clk to the partition pins, 240.6 to 255.9 ps against the plan's 230 ps, while the
   partition's tree is 83 ps under its 300 ps target;
-- the top's route stage passes the layout tool's own timing option to its extraction
-  (`flow/wpq_top/route.tcl`), which belongs behind a hook in `tools/`;
 - margins that routing can move: flat shift hold at FF is +0.8 ps inside the partitions, the partition's
   IR drop has 0.4 mV in hand, and the SRAM clock pins lead the registers by 27 to 31 ps against the planned
   30 to 50 ps.
