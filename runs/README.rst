@@ -22,14 +22,14 @@ detailed router's violations. A dash means that the stage did not produce the fi
    C4  wpq_channel bc81474     place +50.7 / +474.4 / +272.0 0      \-            \-       \-  72,329    10,363 um2, 60.2%
    C5  wpq_channel bc81474     place +55.3 / +357.2 / +317.9 0      \-            \-       \-  65,287    9,410 um2, 60.0%
    C6  wpq_channel bc81474     place +59.9 / +447.5 / +252.3 0      \-            \-       \-  64,905    9,388 um2, 60.1%
-   C7  wpq_channel about 09:30 GDS   +86.8 / +75.1 / +246.7  0      +10.2         0        0   69,141    9,905 um2, 61.9%
+   C7  wpq_channel 95cc54c     GDS   +86.8 / +75.1 / +246.7  0      +10.2         0        0   69,141    9,905 um2, 61.9%
    C11 wpq_channel adace7e     GDS   +33.0 / +51.9 / +284.0  0      +10.0         0        0   68,926    9,838 um2, 61.5%
    C12 wpq_channel b3f86e4     GDS   -332.0 / +26.5 / -252.0 -3,830 +2.2          0        0   71,347    10,209 um2, 61.7%
    C13 wpq_channel 2429e49     GDS   +53.8 / +57.8 / +228.1  0      +10.1         0        0   71,028    10,139 um2, 61.6%
    C14 wpq_channel 2429e49     GDS   +53.5 / +99.0 / +212.1  0      +9.8          0        0   70,302    10,025 um2, 61.4%
    T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
-   T9  wpq_top     about 10:00 GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
+   T9  wpq_top     ee3127f     GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
    T12 wpq_top     2429e49     GDS   +20.7                   0      +3.5          0        0   62,193    8,830 um2, 53.9%
    T14 wpq_top     2429e49     GDS   +27.3                   0      +3.5          0        0   \-        \-
    T15 wpq_top     2429e49     GDS   +12.6                   0      -8.5          0        0   \-        \-
@@ -45,6 +45,12 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T27 wpq_top     2429e49     GDS   +22.4                   0      +13.1         0        0   59,313    8,985 um2, 60.9%
    T28 wpq_top     2429e49     GDS   +42.3                   0      +19.6         0        0   59,548    8,989 um2, 60.9%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
+
+Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
+flow and RTL were committed a minute after it ended, as 2e03416 and 95cc54c. Synthesis at 95cc54c gives its
+netlist exactly (59,008 cells, 11,805 registers), while dfbd57d, the last commit before the run, gives 57,554
+cells. T9 ran at about 10:00 on the top's route stages, committed as 5599530 and ee3127f at 10:08 and 10:12.
+The top's synthesized netlist is the same at 2a2f469, the last commit before the run, and at ee3127f.
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
 Runs C1 and C2 are at MATCH_ENTRIES = 128 and C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top
