@@ -167,6 +167,12 @@ pictures: wpq_channel-final wpq_top-final
 	    RESOLUTION=0.62 PICTURE=doc/images/wpq_top.png \
 	    openroad -exit -no_init -no_splash scripts/layout_picture.tcl > build/checks/picture_top.log 2>&1
 
+# The unit inventory table in the specification's size section, generated
+# from the top's synthesized netlist
+.PHONY: top-inventory
+top-inventory: $(TOP_NETLIST)
+	python3 scripts/top_inventory.py $(TOP_NETLIST) $(TOP_DIR)/synth/liberty.f --update doc/specification.rst
+
 # ============================================================================
 # Gate figures of the top's stages
 # ============================================================================

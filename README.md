@@ -52,7 +52,7 @@ project's own checks on the same layout. [runs/](runs/README.rst) has a record o
 | Static IR drop | 0.5% partition, 2.0% top | 0.436% VDD, 0.401% VSS | 5.88% VDD, 5.84% VSS (open) |
 | Power on the workload, SS | | 38.4 mW | 211.3 mW, partitions and SRAMs included |
 | Routing layers | M1-M6 / M1-M7 | M6 | M7 |
-| Instances (estimate) | about 65,000 / 25,000 | 70,302, taps included | 59,548, taps included (276,500 cells over both levels by sign-off) |
+| Instances (estimate) | about 65,000 / 25,000, top planned at 55,000 from its inventory | 70,302, taps included | 59,548, taps included (276,500 cells over both levels by sign-off) |
 | Router violations, overflow | 0 | 0, 0 | 0, 0 |
 | DRC, LVS | sign-off deck | pass, pass | 182 M4.W.3 markers (tool row), pass |
 | Scan | 36 chains, each in one domain | 8 chains, 1,403 to 1,545 flops | 4 chains, up to 4,550 flops; all 36 shift clean |
