@@ -24,6 +24,13 @@ SC_LEF          := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(c
 SLOW_LIB_FILES  := $(call kit_libs,SS)
 FAST_LIB_FILES  := $(call kit_libs,FF)
 
+# Extraction corners, each with the number of its model in the rules file.
+# The kit's rules hold a single model, so every corner takes model 0 and the
+# corners' parasitics are the same.
+EXTRACTION_RULES   := $(PLATFORM_DIR)/rcx_patterns.rules
+EXTRACTION_CORNERS := SS:0 TT:0 FF:0
+extraction_names    = $(foreach corner,$(EXTRACTION_CORNERS),$(firstword $(subst :, ,$(corner))))
+
 # Cells kept out of synthesis and repair: the weakest sizes, scan flops and
 # clock gates (placed by hand or swapped in), and DFFHQx4, which has no scan twin.
 DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -81,6 +88,8 @@ $(CHANNEL_LAYOUT): export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(CHAN
 $(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
 $(CHANNEL_LAYOUT): export MODE_SDC        = func constraints/wpq_channel.func.sdc \
                                             shift constraints/wpq_channel.shift.sdc
+$(CHANNEL_LAYOUT): export EXTRACTION_RULES   := $(EXTRACTION_RULES)
+$(CHANNEL_LAYOUT): export EXTRACTION_CORNERS := $(EXTRACTION_CORNERS)
 
 # Pinned, also where a top target asks for the views, so that runs repeat
 $(CHANNEL_LAYOUT): THREADS               := 8
@@ -155,10 +164,11 @@ $(CHANNEL_DIR)/route/wpq_channel.odb $(CHANNEL_DIR)/route/wpq_channel.def &: $(C
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/route.tcl,$(@D)/route.log)
 
-CHANNEL_FINAL   := $(foreach s,odb def v spef,$(CHANNEL_DIR)/final/wpq_channel.$(s))
+CHANNEL_FINAL   := $(foreach s,odb def v spef,$(CHANNEL_DIR)/final/wpq_channel.$(s)) \
+                   $(foreach c,$(extraction_names),$(CHANNEL_DIR)/final/wpq_channel_$(c).spef)
 
 $(CHANNEL_DIR)/keys/final.key: $(CHANNEL_DIR)/route/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(KIT_VT) $(LAYOUT_DONT_USE) $(EXTRACTION_CORNERS))
 
 $(CHANNEL_FINAL) &: $(CHANNEL_DIR)/keys/final.key
 	@mkdir -p $(@D)

@@ -36,6 +36,14 @@ write_spef [stage_file final spef]
 read_spef [stage_file final spef]
 read_constraints
 
+# One file for each extraction corner, for the hand-off
+foreach entry $::env(EXTRACTION_CORNERS) {
+    lassign [split $entry :] corner model
+    define_process_corner -ext_model_index $model $corner
+    extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+    write_spef [file join $::env(RESULTS_DIR) final $::env(DESIGN_NAME)_$corner.spef]
+}
+
 # ============================================================================
 # Results
 # ============================================================================

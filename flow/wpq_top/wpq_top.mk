@@ -10,7 +10,8 @@ TOP_SETUP          := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/s
 TOP_NETLIST        := $(TOP_DIR)/synth/wpq_top.v
 TOP_MACROS         := fakeram_256x128
 TOP_THREADS        ?= 4
-TOP_FINAL          := $(foreach s,odb def v spef,$(TOP_DIR)/final/wpq_top.$(s))
+TOP_FINAL          := $(foreach s,odb def v spef,$(TOP_DIR)/final/wpq_top.$(s)) \
+                      $(foreach c,$(extraction_names),$(TOP_DIR)/final/wpq_top_$(c).spef)
 
 # Abstract of the hardened partition, as the channel flow writes it. Synthesis
 # takes its Liberty view where it exists already; the layout stages need both.
@@ -35,6 +36,8 @@ $(TOP_DIR)/%: export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(TOP_MACRO
                                        $(PARTITION_LIB_SLOW)
 $(TOP_DIR)/%: export DONT_USE_CELLS := $(DONT_USE_CELLS)
 $(TOP_DIR)/%: export MODE_SDC        = func constraints/wpq_top.func.sdc shift constraints/wpq_top.shift.sdc
+$(TOP_DIR)/%: export EXTRACTION_RULES   := $(EXTRACTION_RULES)
+$(TOP_DIR)/%: export EXTRACTION_CORNERS := $(EXTRACTION_CORNERS)
 $(TOP_DIR)/%: THREADS                = $(TOP_THREADS)
 
 .PHONY: wpq_top-synth wpq_top-floorplan wpq_top-pdn wpq_top-place wpq_top-cts wpq_top-hold \
@@ -105,7 +108,7 @@ $(TOP_DIR)/route/wpq_top.odb $(TOP_DIR)/route/wpq_top.def &: $(TOP_DIR)/keys/rou
 	FAST_LIB_FILES='$(TOP_FAST_LIBS)' $(call layout_step,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
 
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/route/wpq_top.odb FORCE
-	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(KIT_VT))
+	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(KIT_VT) $(EXTRACTION_CORNERS))
 
 $(TOP_FINAL) &: $(TOP_DIR)/keys/final.key
 	@mkdir -p $(@D)
