@@ -21,7 +21,11 @@ read_sdc $::env(SDC_FILE)
 # Parasitics
 # ============================================================================
 
-set spef [stage_file $stage spef]
+# The corner's own extraction where the stage has one
+set spef [file join $::env(RESULTS_DIR) $stage $::env(DESIGN_NAME)_$corner.spef]
+if {![file exists $spef]} {
+    set spef [stage_file $stage spef]
+}
 if {[file exists $spef]} {
     read_spef $spef
 } elseif {$stage in {route final}} {

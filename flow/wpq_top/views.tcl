@@ -9,7 +9,7 @@ set views  [file join $::env(RESULTS_DIR) views]
 
 read_kit
 read_db [stage_file final odb]
-read_spef [stage_file final spef]
+read_spef [file join $::env(RESULTS_DIR) final $::env(DESIGN_NAME)_$corner.spef]
 
 # Read after the parasitics, since the port budgets count from the mean
 # clock arrival at the time they are read. The view's copy of the

@@ -141,8 +141,8 @@ $(TOP_DIR)/final/wpq_top.gds: $(TOP_DIR)/keys/gds.key
 # ones without their driving cell, copied beside the file that they source.
 TOP_VIEWS          := $(TOP_DIR)/views/wpq_top.lef $(foreach c,SS TT FF,$(TOP_DIR)/views/wpq_top_$(c).lib)
 TOP_VIEW_SDC       := $(TOP_DIR)/views/constraints/wpq_top.func.sdc
-TOP_VIEW_INPUTS     = $(TOP_DIR)/final/wpq_top.odb $(TOP_DIR)/final/wpq_top.spef \
-                      $(foreach c,SS TT FF,$(PARTITION_VIEWS)/wpq_channel_$(c).lib)
+TOP_VIEW_INPUTS     = $(TOP_DIR)/final/wpq_top.odb \
+                      $(foreach c,SS TT FF,$(TOP_DIR)/final/wpq_top_$(c).spef $(PARTITION_VIEWS)/wpq_channel_$(c).lib)
 
 # One corner's cell, SRAM and partition Liberty; the SRAMs have a typical view only
 top_view_libs       = $(call kit_libs,$(1)) $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib) \
