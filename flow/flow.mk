@@ -66,7 +66,7 @@ CHANNEL_NETLIST := $(CHANNEL_DIR)/synth/wpq_channel.v
 CHANNEL_MACROS  := fakeregfile_64x64
 CHANNEL_LAYOUT  := $(CHANNEL_DIR)/%.odb $(CHANNEL_DIR)/%.def $(CHANNEL_DIR)/%.png \
                    $(CHANNEL_DIR)/views/%.lib $(CHANNEL_DIR)/views/%.lef $(CHANNEL_DIR)/%/checks.txt \
-                   $(CHANNEL_DIR)/final/%
+                   $(CHANNEL_DIR)/final/% $(CHANNEL_DIR)/views/%.sdc
 CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
                    $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
 
@@ -226,6 +226,24 @@ $(CHANNEL_DIR)/views/wpq_channel_%.lib: $(CHANNEL_DIR)/keys/views.key
 	@mkdir -p $(@D)
 	LIB_FILES='$(call channel_view_libs,$*)' VIEW_STAGE=$(CHANNEL_VIEW_STAGE) VIEW_CORNER=$* \
 	    $(call layout_step,$(CHANNEL_FLOW)/views.tcl,$(@D)/views_$*.log)
+
+# ============================================================================
+# wpq_channel constraints for the hand-off
+# ============================================================================
+
+# Each mode's constraints as the timer resolves them on the final layout at
+# the slow corner, driving cell included
+CHANNEL_CONSTRAINTS_INPUTS = $(CHANNEL_DIR)/final/wpq_channel.odb $(CHANNEL_DIR)/final/wpq_channel_SS.spef
+
+$(CHANNEL_DIR)/keys/constraints.key: $(CHANNEL_CONSTRAINTS_INPUTS) FORCE
+	$(call content_key,$(CHANNEL_CONSTRAINTS_INPUTS) $(CHANNEL_SDC) flow/common/stage.tcl \
+	    flow/common/constraints.tcl,$(KIT_VT))
+
+$(CHANNEL_DIR)/views/wpq_channel.%.sdc: $(CHANNEL_DIR)/keys/constraints.key
+	@mkdir -p $(@D)
+	env -u FAST_LIB_FILES LIB_FILES='$(call channel_view_libs,SS)' CONSTRAINTS_SDC=constraints/wpq_channel.$*.sdc \
+	    CONSTRAINTS_SPEF=$(CHANNEL_DIR)/final/wpq_channel_SS.spef CONSTRAINTS_OUT=$@ \
+	    $(call layout_step,flow/common/constraints.tcl,$(@D)/constraints_$*.log)
 
 # ============================================================================
 # Pictures

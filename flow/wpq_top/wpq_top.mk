@@ -168,6 +168,20 @@ $(TOP_DIR)/views/wpq_top_%.lib: $(TOP_VIEW_SDC)
 	env -u FAST_LIB_FILES LIB_FILES='$(call top_view_libs,$*)' VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) \
 	    $(call layout_step,$(TOP_FLOW)/views.tcl,$(@D)/views_$*.log)
 
+# Each mode's constraints as the timer resolves them on the final layout at
+# the slow corner, driving cell included, for the hand-off
+TOP_CONSTRAINTS_INPUTS = $(TOP_DIR)/final/wpq_top.odb $(TOP_DIR)/final/wpq_top_SS.spef $(PARTITION_LIB_SLOW)
+
+$(TOP_DIR)/keys/constraints.key: $(TOP_CONSTRAINTS_INPUTS) FORCE
+	$(call content_key,$(TOP_CONSTRAINTS_INPUTS) $(TOP_SDC) constraints/wpq_top.common.sdc \
+	    flow/common/stage.tcl flow/common/constraints.tcl,$(KIT_VT))
+
+$(TOP_DIR)/views/wpq_top.%.sdc: $(TOP_DIR)/keys/constraints.key
+	@mkdir -p $(@D)
+	env -u FAST_LIB_FILES LIB_FILES='$(call top_view_libs,SS)' CONSTRAINTS_SDC=constraints/wpq_top.$*.sdc \
+	    CONSTRAINTS_SPEF=$(TOP_DIR)/final/wpq_top_SS.spef CONSTRAINTS_OUT=$@ \
+	    $(call layout_step,flow/common/constraints.tcl,$(@D)/constraints_$*.log)
+
 # ============================================================================
 # Pictures
 # ============================================================================
