@@ -6,6 +6,11 @@ SHELL         := /bin/bash
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 
+# Hand-off views: folder, timing corners and modes
+HANDOFF_DIR     := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+
 .DEFAULT_GOAL := all
 
 # ============================================================================
@@ -135,22 +140,22 @@ signoff-wpq_channel: wpq_channel-final wpq_channel-views
 signoff-wpq_top: wpq_top-final wpq_top-gds
 	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wpq_top
 
-# Views for chip integration, gathered in one folder
-HANDOFF_DIR := build/handoff
+# Views for chip integration, gathered in one folder with their checksums:
+# GDS, routed netlist, abstract, Liberty at each corner, parasitics of each
+# extraction corner and the constraints of each mode
+handoff_views   = $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/views/$(1).lef \
+                  $(foreach c,$(HANDOFF_CORNERS),$(2)/views/$(1)_$(c).lib) \
+                  $(foreach c,$(extraction_names),$(2)/final/$(1)_$(c).spef) \
+                  $(foreach m,$(HANDOFF_MODES),$(2)/views/$(1).$(m).sdc)
+CHANNEL_HANDOFF = $(call handoff_views,wpq_channel,build/wpq_channel)
+TOP_HANDOFF     = $(call handoff_views,wpq_top,$(TOP_DIR))
 
 .PHONY: handoff
-handoff: wpq_channel-final wpq_channel-views wpq_top-final wpq_top-gds wpq_top-views
+handoff: $(CHANNEL_HANDOFF) $(TOP_HANDOFF)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/wpq_channel $(HANDOFF_DIR)/wpq_top
-	cp build/wpq_channel/final/wpq_channel.gds build/wpq_channel/final/wpq_channel.v \
-	    build/wpq_channel/final/wpq_channel.spef build/wpq_channel/views/wpq_channel.lef \
-	    build/wpq_channel/views/wpq_channel_SS.lib build/wpq_channel/views/wpq_channel_TT.lib \
-	    build/wpq_channel/views/wpq_channel_FF.lib constraints/wpq_channel.func.sdc \
-	    constraints/wpq_channel.shift.sdc constraints/wpq_channel.common.sdc $(HANDOFF_DIR)/wpq_channel/
-	cp $(TOP_DIR)/final/wpq_top.gds $(TOP_DIR)/final/wpq_top.v $(TOP_DIR)/final/wpq_top.spef \
-	    $(TOP_DIR)/views/wpq_top.lef $(TOP_DIR)/views/wpq_top_SS.lib $(TOP_DIR)/views/wpq_top_TT.lib \
-	    $(TOP_DIR)/views/wpq_top_FF.lib constraints/wpq_top.func.sdc constraints/wpq_top.shift.sdc \
-	    constraints/wpq_top.common.sdc $(HANDOFF_DIR)/wpq_top/
+	cp $(CHANNEL_HANDOFF) $(HANDOFF_DIR)/wpq_channel/
+	cp $(TOP_HANDOFF) $(HANDOFF_DIR)/wpq_top/
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
 
 # ============================================================================
