@@ -183,6 +183,7 @@ $(eval $(call layout_equivalence_rule,wpq_top,$(TOP_DIR),fakeram_256x128,$(TOP_C
 
 $(eval $(call equivalence_selftest_rule,$(TOP_DIR),equivalence))
 $(eval $(call equivalence_selftest_rule,$(TOP_DIR),equivalence_final))
+$(eval $(call equivalence_selftest_rule,build/wpq_channel,equivalence_final))
 
 .PHONY: wpq_channel-equivalence wpq_channel-equivalence-final wpq_top-equivalence wpq_top-equivalence-final \
         equivalence-selftest
@@ -191,3 +192,7 @@ wpq_channel-equivalence-final: build/wpq_channel/equivalence_final/pass
 wpq_top-equivalence:           $(TOP_DIR)/equivalence/pass
 wpq_top-equivalence-final:     $(TOP_DIR)/equivalence_final/pass
 equivalence-selftest:          $(TOP_DIR)/equivalence_selftest/pass $(TOP_DIR)/equivalence_final_selftest/pass
+
+# The partition's routed netlist, which the hand-off takes, with the same change
+.PHONY: wpq_channel-equivalence-final-selftest
+wpq_channel-equivalence-final-selftest: build/wpq_channel/equivalence_final_selftest/pass
