@@ -286,6 +286,48 @@ macro-landings-selftest:
 	@$(call expect_failure,$(CHECK_DIR)/selftest/landings/check.log,^FAIL landings_on_pins)
 
 # ============================================================================
+# Hand-off views against their sources
+# ============================================================================
+
+# The checks read the copies in HANDOFF_DIR, which the handoff target
+# gathers, against the layout that they were made from
+wpq_channel_FINAL    = build/wpq_channel/final
+wpq_top_FINAL        = $(TOP_DIR)/final
+wpq_channel_VIEW_SDC = constraints/wpq_channel.func.sdc
+wpq_top_VIEW_SDC     = $(TOP_VIEW_SDC)
+HANDOFF_CHECK_DIR    = $(CHECK_DIR)/handoff
+CHECK_TECH_LEF       = $(firstword $(CHECK_KIT_LEFS))
+
+# The top's netlist holds the partitions as cells of their slow view
+handoff_libs = $(call check_libs,$(2)) $(if $(filter wpq_top,$(1)),$(HANDOFF_DIR)/wpq_channel/wpq_channel_$(2).lib)
+
+# Abstract LEF: pins, layers and outline against the final DEF
+
+# $(call lef_run,LEVEL,LEF,DIR,PREFIX)
+define lef_run
+	@mkdir -p $(3)
+	$(4)@python3 scripts/abstract_lef.py $(2) $($(1)_FINAL)/$(1).def $(CHECK_TECH_LEF) > $(3)/lef.log 2>&1; \
+	status=$$?; $(call judge,$(3)/lef.log,abstract_lef,$$status)
+endef
+
+.PHONY: handoff-lef-wpq_channel handoff-lef-wpq_top handoff-lef-selftest
+handoff-lef-wpq_channel handoff-lef-wpq_top: handoff-lef-%: handoff
+	$(call lef_run,$*,$(HANDOFF_DIR)/$*/$*.lef,$(HANDOFF_CHECK_DIR)/$*)
+
+# One pin of the partition's abstract moved by two tracks
+handoff-lef-selftest: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)/selftest/lef
+	awk -v PIN=search_valid -v SHIFT=0.432 -f tests/cases/move_lef_pin.awk \
+	    $(HANDOFF_DIR)/wpq_channel/wpq_channel.lef > $(HANDOFF_CHECK_DIR)/selftest/lef/wpq_channel.lef
+	$(call lef_run,wpq_channel,$(HANDOFF_CHECK_DIR)/selftest/lef/wpq_channel.lef,$(HANDOFF_CHECK_DIR)/selftest/lef,-)
+	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/lef/lef.log,^FAIL pin_shapes .*search_valid)
+
+.PHONY: handoff-checks handoff-selftests
+handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level))
+
+handoff-selftests: handoff-lef-selftest
+
+# ============================================================================
 # Groups
 # ============================================================================
 
@@ -296,4 +338,5 @@ own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level)
             hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing
 
 own-selftests: reset-x-selftest scan-shift-selftest slvt-share-selftest hold-buffers-selftest \
-               insertion-delay-selftest macro-landings-selftest flat-timing-selftest
+               insertion-delay-selftest macro-landings-selftest flat-timing-selftest \
+               handoff-selftests
