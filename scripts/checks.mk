@@ -322,10 +322,54 @@ handoff-lef-selftest: handoff
 	$(call lef_run,wpq_channel,$(HANDOFF_CHECK_DIR)/selftest/lef/wpq_channel.lef,$(HANDOFF_CHECK_DIR)/selftest/lef,-)
 	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/lef/lef.log,^FAIL pin_shapes .*search_valid)
 
-.PHONY: handoff-checks handoff-selftests
-handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level))
+# Liberty: port slacks of each corner's view against flat timing of the same
+# layout at that corner, within half the 8 ps hold uncertainty of every clock,
+# as the integration notes derive
+VIEW_TIMING_BOUND ?= 4.0
 
-handoff-selftests: handoff-lef-selftest
+# $(call view_table,LEVEL,CORNER,SIDE,VIEW_LIB,DIR): one side's port slacks;
+# the top's flat side reads the partitions' netlist and parasitics as well
+define view_table
+	@mkdir -p $(5)
+	@SIDE=$(3) LEVEL=$(1) LIBS="$(call check_libs,$(2))" SDC=$($(1)_VIEW_SDC) VIEW_LIB=$(4) \
+	    NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef \
+	    $(if $(filter wpq_top,$(1)),PARTITIONS="$(PARTITION_INSTANCES)" \
+	        PARTITION_NETLIST=$(HANDOFF_DIR)/wpq_channel/wpq_channel.v \
+	        PARTITION_SPEF=$(HANDOFF_DIR)/wpq_channel/wpq_channel_$(2).spef) \
+	    TABLE=$(5)/$(3)_$(2).txt $(call check_session,scripts/view_timing.tcl,$(5)/$(3)_$(2).log); \
+	status=$$?; $(call judge,$(5)/$(3)_$(2).log,view_timing_$(3),$$status)
+endef
+
+define view_timing_rules
+$(HANDOFF_CHECK_DIR)/$(1)/view_$(2).txt: handoff $$($(1)_VIEW_SDC)
+	$$(call view_table,$(1),$(2),view,$$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib,$$(@D))
+
+$(HANDOFF_CHECK_DIR)/$(1)/flat_$(2).txt: handoff $$($(1)_VIEW_SDC)
+	$$(call view_table,$(1),$(2),flat,,$$(@D))
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_timing_rules,$(level),$(corner)))))
+
+.PHONY: handoff-timing-wpq_channel handoff-timing-wpq_top handoff-timing-selftest
+handoff-timing-wpq_channel handoff-timing-wpq_top: handoff-timing-%: \
+        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/%/view_$(corner).txt $(HANDOFF_CHECK_DIR)/%/flat_$(corner).txt)
+	@python3 scripts/compare_view_timing.py $(VIEW_TIMING_BOUND) $(HANDOFF_CHECK_DIR)/$* $(HANDOFF_CORNERS) \
+	    > $(HANDOFF_CHECK_DIR)/$*/compare.log 2>&1; \
+	status=$$?; $(call judge,$(HANDOFF_CHECK_DIR)/$*/compare.log,view_timing,$$status)
+
+# The partition's fast view given as its slow one
+handoff-timing-selftest: $(HANDOFF_CHECK_DIR)/wpq_channel/flat_SS.txt
+	@mkdir -p $(HANDOFF_CHECK_DIR)/selftest/timing
+	cp $< $(HANDOFF_CHECK_DIR)/selftest/timing/
+	$(call view_table,wpq_channel,SS,view,$(HANDOFF_DIR)/wpq_channel/wpq_channel_FF.lib,$(HANDOFF_CHECK_DIR)/selftest/timing)
+	-python3 scripts/compare_view_timing.py $(VIEW_TIMING_BOUND) $(HANDOFF_CHECK_DIR)/selftest/timing SS \
+	    > $(HANDOFF_CHECK_DIR)/selftest/timing/compare.log 2>&1
+	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/timing/compare.log,^FAIL setup_SS)
+
+.PHONY: handoff-checks handoff-selftests
+handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-timing-$(level))
+
+handoff-selftests: handoff-lef-selftest handoff-timing-selftest
 
 # ============================================================================
 # Groups
