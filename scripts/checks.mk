@@ -366,10 +366,42 @@ handoff-timing-selftest: $(HANDOFF_CHECK_DIR)/wpq_channel/flat_SS.txt
 	    > $(HANDOFF_CHECK_DIR)/selftest/timing/compare.log 2>&1
 	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/timing/compare.log,^FAIL setup_SS)
 
-.PHONY: handoff-checks handoff-selftests
-handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-timing-$(level))
+# Netlist: the handed-off file is the routed netlist that the equivalence
+# checks carry back to the RTL
 
-handoff-selftests: handoff-lef-selftest handoff-timing-selftest
+# $(call netlist_run,LEVEL,NETLIST,DIR,PREFIX): each proof must be newer
+# than the netlist that it proved
+define netlist_run
+	@mkdir -p $(3)
+	$(4)@level=$(dir $($(1)_FINAL)); proved=$($(1)_FINAL)/$(1).v; failed=0; \
+	{ for pair in equivalence:synth/$(1).v equivalence_final:final/$(1).v; do \
+	      pass=$$level$${pair%%:*}/pass; netlist=$$level$${pair#*:}; \
+	      if [ -f $$pass ] && [ $$pass -nt $$netlist ]; then echo "PASS proof                           $$pass"; \
+	      else echo "FAIL proof                           $$pass missing or older than $$netlist"; failed=$$((failed + 1)); fi; \
+	  done; \
+	  if cmp -s $(2) $$proved; then echo "PASS same_netlist                    $(notdir $(2)) is $$proved"; \
+	  else echo "FAIL same_netlist                    $(2) differs from $$proved"; failed=$$((failed + 1)); fi; \
+	  echo "handoff_netlist: $$((3 - failed)) passed, $$failed failed"; } > $(3)/netlist.log; \
+	$(call judge,$(3)/netlist.log,handoff_netlist,0)
+endef
+
+.PHONY: handoff-netlist-wpq_channel handoff-netlist-wpq_top handoff-netlist-selftest
+handoff-netlist-wpq_channel handoff-netlist-wpq_top: handoff-netlist-%: %-equivalence-final handoff
+	$(call netlist_run,$*,$(HANDOFF_DIR)/$*/$*.v,$(HANDOFF_CHECK_DIR)/$*)
+
+# The first AND2x2 of the partition's handed-off netlist made an OR2x2. The
+# equivalence checks' own self-tests show that they find the same change.
+handoff-netlist-selftest: wpq_channel-equivalence-final-selftest equivalence-selftest handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)/selftest/netlist
+	sed '0,/^ *AND2x2_ASAP7_75t_R /s/AND2x2_ASAP7_75t_R /OR2x2_ASAP7_75t_R /' $(HANDOFF_DIR)/wpq_channel/wpq_channel.v \
+	    > $(HANDOFF_CHECK_DIR)/selftest/netlist/wpq_channel.v
+	$(call netlist_run,wpq_channel,$(HANDOFF_CHECK_DIR)/selftest/netlist/wpq_channel.v,$(HANDOFF_CHECK_DIR)/selftest/netlist,-)
+	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/netlist/netlist.log,^FAIL same_netlist)
+
+.PHONY: handoff-checks handoff-selftests
+handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-timing-$(level) handoff-netlist-$(level))
+
+handoff-selftests: handoff-lef-selftest handoff-timing-selftest handoff-netlist-selftest
 
 # ============================================================================
 # Groups
