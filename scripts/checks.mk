@@ -398,10 +398,35 @@ handoff-netlist-selftest: wpq_channel-equivalence-final-selftest equivalence-sel
 	$(call netlist_run,wpq_channel,$(HANDOFF_CHECK_DIR)/selftest/netlist/wpq_channel.v,$(HANDOFF_CHECK_DIR)/selftest/netlist,-)
 	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/netlist/netlist.log,^FAIL same_netlist)
 
-.PHONY: handoff-checks handoff-selftests
-handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-timing-$(level) handoff-netlist-$(level))
+# Constraints: each mode's hand-off file read on the routed netlist without
+# an object that matches nothing
 
-handoff-selftests: handoff-lef-selftest handoff-timing-selftest handoff-netlist-selftest
+# $(call sdc_run,LEVEL,MODE,SDC,DIR,PREFIX)
+define sdc_run
+	@mkdir -p $(4)
+	$(5)@LEVEL=$(1) LIBS="$(call handoff_libs,$(1),SS)" NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v SDC=$(3) \
+	    $(call check_session,scripts/constraint_objects.tcl,$(4)/$(2).log); \
+	status=$$?; $(call judge,$(4)/$(2).log,constraint_objects,$$status)
+endef
+
+.PHONY: handoff-sdc-wpq_channel handoff-sdc-wpq_top handoff-sdc-selftest
+handoff-sdc-wpq_channel handoff-sdc-wpq_top: handoff-sdc-%: handoff
+	$(call sdc_run,$*,func,$(HANDOFF_DIR)/$*/$*.func.sdc,$(HANDOFF_CHECK_DIR)/$*/sdc)
+	$(call sdc_run,$*,shift,$(HANDOFF_DIR)/$*/$*.shift.sdc,$(HANDOFF_CHECK_DIR)/$*/sdc)
+
+# One port of the partition's func constraints renamed
+handoff-sdc-selftest: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR)/selftest/sdc
+	sed '0,/get_ports {search_valid}/s//get_ports {search_void}/' $(HANDOFF_DIR)/wpq_channel/wpq_channel.func.sdc \
+	    > $(HANDOFF_CHECK_DIR)/selftest/sdc/wpq_channel.func.sdc
+	$(call sdc_run,wpq_channel,func,$(HANDOFF_CHECK_DIR)/selftest/sdc/wpq_channel.func.sdc,$(HANDOFF_CHECK_DIR)/selftest/sdc,-)
+	@$(call expect_failure,$(HANDOFF_CHECK_DIR)/selftest/sdc/func.log,^FAIL unmatched_objects .*search_void)
+
+.PHONY: handoff-checks handoff-selftests
+handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-timing-$(level) \
+                handoff-netlist-$(level) handoff-sdc-$(level))
+
+handoff-selftests: handoff-lef-selftest handoff-timing-selftest handoff-netlist-selftest handoff-sdc-selftest
 
 # ============================================================================
 # Groups
