@@ -161,28 +161,145 @@ value read back, whichever is higher.
 7 Hand-off views
 ================
 
-The Makefile builds these views of each level, wpq_top and wpq_channel, from a
-clean checkout. The flow is described in the README and the tools in tools/.
+``make handoff`` gathers the views of both levels, wpq_channel and wpq_top,
+from their final layouts into ``build/handoff/wpq_channel`` and
+``build/handoff/wpq_top``, with a file SHA256SUMS over all of them. The flow is
+described in the README and the tools in tools/. Times in the Liberty and SDC
+files are in ps and capacitances in fF, the units of the kit's Liberty.
+
+``make handoff-checks`` runs the project's own check of each view against its
+source at both levels, and ``make handoff-selftests``, which is part of
+``make own-selftests``, shows each check failing on a bad input. The table
+below lists each view of a level NAME, what makes it, what checks it and what
+is left unchecked.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 13 27 30 30
 
    * - View
-     - Content
-   * - GDS
-     - Layout, merged with the kit's cells and the partition's layout
-   * - LEF
-     - Abstract with pins and obstructions, using M1 to M7 at the top and M1 to
-       M6 in the partition
-   * - Liberty
-     - Timing view at the slow and fast corners, each written alone
+     - Made by
+     - Checked by
+     - Not checked
+   * - GDS, ``NAME.gds``
+     - KLayout, merging the final DEF with the kit's cell layouts and, at the
+       top, with the partition's GDS. The SRAMs and register files ship no
+       layout and stay empty cells.
+     - The sign-off command's DRC and LVS (partition run S3, top run S8, where
+       DRC is open). No own check.
+     - The macros' layout.
+   * - LEF, ``NAME.lef``
+     - write_abstract_lef in the session of the SS view, with every layer in
+       use blocked over the whole outline.
+     - ``handoff-lef-NAME``: outline, pin names, direction, use and shapes,
+       and the metal layers in use, against the final DEF.
+     - Antenna data, which the abstract does not carry, and pin access from
+       the level above.
+   * - Liberty, ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - write_timing_model, in one session for each corner with only that
+       corner's Liberty and SPEF loaded, from the func constraints without
+       their driving cell.
+     - ``handoff-timing-NAME``: setup and hold slack at every data port
+       against flat timing of the routed netlist at the same corner, within
+       4 ps.
+     - Shift mode, which has no view. Clock pins and clock tree arcs, the
+       reset inputs and clock uncertainty (see below), slews and loads other
+       than the constraints' (ideal inputs, 5 fF), and power.
+   * - Netlist, ``NAME.v``
+     - write_verilog in the final stage, fill and tap cells included.
+     - ``handoff-netlist-NAME``: the file is the routed netlist that the
+       equivalence checks prove against the synthesized netlist, which they
+       prove against the RTL.
+     - Scan paths, since scan_en is held at 0 in the proof, glitches on
+       clocks and resets, and the partitions inside the top, which are
+       compared at their pins.
+   * - SPEF, ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - The final stage, with one extraction for each corner from its model of
+       the kit's rules.
+     - Read by the flat side of the Liberty check. No own check.
+     - The kit's rules hold one model, so the three files are the same and
+       carry no RC spread. They are not compared with the sign-off command's
+       own extraction.
+   * - SDC, ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - write_sdc, after the source constraints are read on the final layout
+       at SS, with port reference pins and PHY clock latencies resolved to
+       values.
+     - ``handoff-sdc-NAME``: read by the timer on the routed netlist (at the
+       top with the partition's SS view) without an object that matches
+       nothing.
+     - The resolved values at other corners. The PHY clocks' latency is the
+       SS figure and each reference pin is the register nearest the mean
+       clock arrival at SS. Unconstrained endpoints are not counted.
+
+The Liberty check instantiates a view alone and times it against the routed
+netlist with its extracted parasitics, the top with its four partitions as
+netlists. Both sides read the view's func constraints without driving cell.
+Port budgets count from the bare clock and clock uncertainty is removed on
+both sides, because a view holds neither the registers that the mean arrival
+is taken from nor any uncertainty. The bound of 4 ps is half the 8 ps hold
+uncertainty that every clock carries, so that an error of a view can take at
+most half of that margin at a port. Optimistic and pessimistic differences
+are bounded alike, because one view serves setup and hold.
+
+The reset inputs are bounded by set_max_delay with -ignore_clock_latency,
+which a view cannot model, because its arcs count from the clock pin with the
+clock's path inside folded in. The check lists these ports with their
+difference and leaves them out. At SS the views are optimistic on them by
+about the inner clock latency (137.8 ps on core_rst_n and 236.0 ps on
+mclk_rst_n of the partition, 236.7 to 457.2 ps at the top), so reset paths
+must be timed flat, as the flat timing check does. The partition's mclk_div2
+carries 60 ps of setup uncertainty against 35 ps on mclk, which its view
+cannot carry either. The one func input that mclk_div2 captures,
+``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
+uncertainty than in the partition's own constraints.
+
+The checks gave the results below on layouts C14 and T28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - wpq_channel (C14)
+     - wpq_top (T28)
+   * - LEF against DEF
+     - 769 pins and 821 shapes on M5 and M6 agree, M1 to M6 in use
+     - 1,627 pins and 1,883 shapes on M5 and M7 agree, M1 to M7 in use
+   * - Liberty, largest difference at SS, TT and FF
+     - setup -0.9, -0.7, -0.5 ps, hold -0.4, -0.3, -0.2 ps
+     - setup -3.1, -2.8, -1.8 ps, hold -1.5, -1.3, -1.1 ps
+   * - Liberty, most optimistic difference
+     - +0.0 ps
+     - +1.2 ps (setup at SS, ``scan_in[24]``)
    * - Netlist
-     - Routed Verilog netlist with scan stitched
-   * - SPEF
-     - Extracted parasitics
+     - both proofs pass
+     - both proofs pass
+   * - SDC, unmatched objects in func and shift
+     - 0 and 0
+     - 0 and 0
+
+Each check was seen to fail on the bad input below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Bad input
+     - Failure
+   * - LEF against DEF
+     - Pin search_valid of the partition's abstract moved by 0.432 um
+     - pin_shapes
+   * - Liberty
+     - The partition's FF view given as its SS view
+     - setup_SS and hold_SS (+246.2 and -201.3 ps)
+   * - Netlist
+     - The first AND2x2 of the partition's copy made an OR2x2
+     - same_netlist. The equivalence self-tests find the same change in the
+       checked netlists.
    * - SDC
-     - Constraints for func and shift
+     - Port search_valid renamed in the partition's func constraints
+     - unmatched_objects
 
 The top's supplies are reached on its M7 straps. The chip grid connects to them
 at points at most 40 um apart, which is how the block's static IR share of 2.0%

@@ -110,7 +110,7 @@ check and the equivalence checks. A clean clone takes about 40 minutes on 8 core
 | `make signoff` | the sign-off command at each level, partition first, then the own checks |
 | `make own-checks` | scan shift, four-state reset, SLVT and hold-buffer share, insertion delay and skew, register-file landings, flat timing |
 | `make own-selftests` | each own check on a bad input, where it must fail |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff`, `make handoff-checks` | GDS, LEF, Liberty per corner, netlist, SPEF per extraction corner and SDC per mode of both levels in `build/handoff`, and the own check of each view against its source |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 | `make bench-verilator`, `make bench-four-state` | the bench's runs in either simulator |
