@@ -94,3 +94,56 @@ proc master_area {master} {
 proc stage_of {path} {
     return [file tail [file dirname $path]]
 }
+
+# open_timing
+#   Reads the Liberty files of SLOW_LIBS and FAST_LIBS, the parasitics of SPEF
+#   (estimated from placement where it is missing) and the constraints of each
+#   mode of MODE_SDC (pairs of a mode and its file), with EXTRA_SDC added where
+#   set. Each corner of a mode is a mode of its own, MODE_slow and MODE_fast,
+#   as in the flow, because the port budgets and the PHY clocks' latency are
+#   taken at the corner being read, and after the parasitics. Returns the
+#   scene names, which are also the mode names.
+proc open_timing {} {
+    set read {}
+    foreach liberty [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
+        if {$liberty ni $read} {
+            read_liberty $liberty
+            lappend read $liberty
+        }
+    }
+
+    set scenes {}
+    foreach {mode sdc} $::env(MODE_SDC) {
+        foreach {corner libraries} [list slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS)] {
+            set_mode ${mode}_$corner
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
+            lappend scenes ${mode}_$corner
+        }
+    }
+
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(SPEF)] && [file readable $::env(SPEF)]} {
+        read_spef $::env(SPEF)
+        note parasitics "extracted, [file tail $::env(SPEF)]"
+    } else {
+        # The trees are planned on M5, so clock wires are estimated there
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        note parasitics "estimated from placement"
+    }
+
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::env(MODE_SDC) {
+        foreach corner {slow fast} {
+            set_mode ${mode}_$corner
+            set ::timing_scene ${mode}_$corner
+            read_sdc -mode ${mode}_$corner $sdc
+            if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+                read_sdc -mode ${mode}_$corner $::env(EXTRA_SDC)
+            }
+        }
+    }
+    unset ::timing_scene
+    set_mode [lindex $scenes 0]
+    return $scenes
+}

@@ -5,7 +5,6 @@
 CHECK_DIR       ?= build/verify
 CHECK_THREADS   ?= 4
 CHECK_TIMEOUT   ?= 900
-CHECK_CORNER    ?= SS
 CHECK_LEVELS    := wpq_channel wpq_top
 CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 
@@ -25,6 +24,12 @@ check_libs       = $(foreach vt,$(CHECK_VT), \
                      $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
                      $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz) \
                    $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+
+# $(call partition_lib,LEVEL,CORNER): the partition's timing view, at the top
+partition_lib    = $(if $(filter wpq_top,$(1)),$(PARTITION_VIEWS)/wpq_channel_$(2).lib)
+
+# $(call mode_sdc,LEVEL): each mode with its constraints, functional first
+mode_sdc         = func constraints/$(1).func.sdc shift constraints/$(1).shift.sdc
 
 wpq_channel_CHECK_LEFS = $(CHECK_KIT_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef
 wpq_top_CHECK_LEFS     = $(CHECK_KIT_LEFS) $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(PARTITION_LEF)
@@ -196,9 +201,10 @@ hold-buffers-selftest:
 # top reads the partition's figures from PARTITION_DIR
 define insertion_run
 	@mkdir -p $(3)
-	$(5)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" LIBS="$(call check_libs,$(CHECK_CORNER)) \
-	    $(if $(filter wpq_top,$(1)),$(PARTITION_VIEWS)/wpq_channel_$(CHECK_CORNER).lib)" \
-	    SDC=constraints/$(1).func.sdc EXTRA_SDC=$(4) PLATFORM_DIR=$(CHECK_PLATFORM) \
+	$(5)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" \
+	    SLOW_LIBS="$(call check_libs,SS) $(call partition_lib,$(1),SS)" \
+	    FAST_LIBS="$(call check_libs,FF) $(call partition_lib,$(1),FF)" \
+	    MODE_SDC="$(call mode_sdc,$(1))" EXTRA_SDC=$(4) PLATFORM_DIR=$(CHECK_PLATFORM) \
 	    SPEF=$(patsubst %.def,%.spef,$(2)) FIGURES=$(3)/figures.txt \
 	    PARTITION_FIGURES=$(6)/figures.txt \
 	    $(call check_session,scripts/insertion_delay.tcl,$(3)/insertion.log); \
