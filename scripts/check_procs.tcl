@@ -95,6 +95,44 @@ proc stage_of {path} {
     return [file tail [file dirname $path]]
 }
 
+# pin_kind pin
+#   "SRAM" or "register file" for a pin of the kit's macros, whose views are
+#   typical only, else "cell" (ports and partition pins included).
+proc pin_kind {pin} {
+    if {[get_property $pin is_port] || [llength [set cell [get_cells -quiet -of_objects $pin]]] == 0} {
+        return cell
+    }
+    set master [get_property $cell ref_name]
+    if {[string match fakeregfile* $master]} {
+        return "register file"
+    }
+    if {[string match fakeram* $master]} {
+        return SRAM
+    }
+    return cell
+}
+
+# worst_path delay scene ?through?
+#   Worst path of a scene, late (max) or early (min), through any of the pins
+#   of through where given: its slack in ps, its endpoint, and "macro view"
+#   where it starts or ends on a macro pin, else "". Empty when no path is
+#   timed.
+proc worst_path {delay scene {through {}}} {
+    set where [expr {[llength $through] ? [list -through $through] : {}}]
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay {*}$where -scenes $scene \
+                      -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {[llength $worst] == 0 || $slack < [lindex $worst 0]} {
+            set ends [list [get_property $path startpoint] [get_property $path endpoint]]
+            set kinds [lmap pin $ends {pin_kind $pin}]
+            set macro [expr {[llength [lsearch -all -inline -exact -not $kinds cell]] ? "macro view" : ""}]
+            set worst [list $slack [get_full_name [lindex $ends 1]] $macro]
+        }
+    }
+    return $worst
+}
+
 # open_timing
 #   Reads the Liberty files of SLOW_LIBS and FAST_LIBS, the parasitics of SPEF
 #   (estimated from placement where it is missing) and the constraints of each

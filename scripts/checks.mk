@@ -173,10 +173,13 @@ slvt-share-selftest:
 # Hold-buffer share
 # ============================================================================
 
-# $(call hold_run,LEVEL,DEF,DIR,PREFIX)
+# $(call hold_run,LEVEL,DEF,DIR,PREFIX,EXTRA_SDC)
 define hold_run
 	@mkdir -p $(3)
-	$(4)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" \
+	$(4)@LEVEL=$(1) DEF=$(2) LEFS="$($(1)_CHECK_LEFS)" EXTRA_SDC=$(5) \
+	    SLOW_LIBS="$(call check_libs,SS) $(call partition_lib,$(1),SS)" \
+	    FAST_LIBS="$(call check_libs,FF) $(call partition_lib,$(1),FF)" \
+	    MODE_SDC="$(call mode_sdc,$(1))" PLATFORM_DIR=$(CHECK_PLATFORM) SPEF=$(patsubst %.def,%.spef,$(2)) \
 	    $(call check_session,scripts/hold_buffers.tcl,$(3)/hold.log); \
 	status=$$?; $(call judge,$(3)/hold.log,hold_buffers,$$status)
 endef
@@ -186,12 +189,15 @@ hold-buffers-wpq_channel hold-buffers-wpq_top: hold-buffers-%:
 	$(call hold_run,$*,$(call latest_layout,$*),$(CHECK_DIR)/hold/$*)
 
 # Every buffer of the partition made a hold buffer, in a layout past its
-# clock tree (the folder names the stage)
+# clock tree (the folder names the stage); then the partition's own layout
+# with a hold uncertainty that no path meets
 hold-buffers-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest/hold/route
 	awk -f tests/cases/hold_buffers.awk $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/hold/route/wpq_channel.def
 	$(call hold_run,wpq_channel,$(CHECK_DIR)/selftest/hold/route/wpq_channel.def,$(CHECK_DIR)/selftest/hold,-)
 	@$(call expect_failure,$(CHECK_DIR)/selftest/hold/hold.log,^FAIL hold_buffer_share)
+	$(call hold_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/selftest/hold/slack,-,tests/cases/hold_uncertainty.sdc)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/hold/slack/hold.log,^FAIL hold_met_func_FF)
 
 # ============================================================================
 # Insertion delay and skew

@@ -2,11 +2,15 @@
 # hold_buffers.tcl : hold-buffer area share by level and cluster
 # ============================================================================
 
+# Environment: LEVEL, DEF, LEFS, SLOW_LIBS, FAST_LIBS, MODE_SDC (pairs of a
+# mode and its SDC file), PLATFORM_DIR, and SPEF and EXTRA_SDC (both optional).
+
 source [file join [file dirname [info script]] check_procs.tcl]
 
 set limit 5.0
 set block [read_layout hold_buffers]
 set stage [stage_of $::env(DEF)]
+set corners {slow SS fast FF}
 
 proc is_repeater {inst} {
     set master [[$inst getMaster] getName]
@@ -224,6 +228,12 @@ proc cluster_of {inst} {
 }
 
 # ============================================================================
+# Timing session
+# ============================================================================
+
+set scenes [open_timing]
+
+# ============================================================================
 # Areas
 # ============================================================================
 
@@ -237,6 +247,7 @@ foreach cluster $clusters {
 
 set cell_area 0.0
 set hold_area 0.0
+set cluster_pins [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_standard_cell $master]} {
@@ -251,6 +262,11 @@ foreach inst [$block getInsts] {
     set cluster [cluster_of $inst]
     dict set cluster_area $cluster [expr {[dict get $cluster_area $cluster] + $area}]
     dict incr cluster_count $cluster
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict lappend cluster_pins $cluster [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
 }
 
 set share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : 0.0}]
@@ -261,6 +277,44 @@ foreach cluster $clusters {
     note "cluster_$cluster" [format "%6d buffers %9.2f um2 %6.2f %%" [dict get $cluster_count $cluster] \
         $area [expr {$cell_area > 0 ? 100.0 * $area / $cell_area : 0.0}]]
 }
+
+# ============================================================================
+# Hold slack by cluster and scene
+# ============================================================================
+
+proc slack_text {worst} {
+    lassign $worst slack endpoint macro
+    return [format "%+.1f ps at %s%s" $slack $endpoint [expr {$macro eq "" ? "" : ", $macro"}]]
+}
+
+# A cluster's slack is that of the worst path through its hold buffers. The
+# level's slack covers every path, and hold must be met in both modes at
+# both corners beside the share.
+foreach scene $scenes {
+    set_mode $scene
+    regexp {^(.*)_(slow|fast)$} $scene -> mode corner
+    set corner_name [dict get $corners $corner]
+    foreach cluster $clusters {
+        if {![dict exists $cluster_pins $cluster]} {
+            note "hold_${mode}_${corner_name}_$cluster" "no hold buffer"
+            continue
+        }
+        set worst [worst_path min $scene [dict get $cluster_pins $cluster]]
+        if {[llength $worst] == 0} {
+            verdict "hold_${mode}_${corner_name}_$cluster" 0 "no timed path through the cluster's buffers"
+            continue
+        }
+        note "hold_${mode}_${corner_name}_$cluster" [slack_text $worst]
+    }
+
+    set worst [worst_path min $scene]
+    if {[llength $worst] == 0} {
+        verdict "hold_met_${mode}_$corner_name" 0 "no timed path"
+        continue
+    }
+    verdict "hold_met_${mode}_$corner_name" [expr {[lindex $worst 0] >= 0}] "worst [slack_text $worst]"
+}
+set_mode [lindex $scenes 0]
 
 # Hold repair follows the clock tree, so a placed layout has had none
 verdict hold_repair_run [expr {$stage ne "place" && $stage ne "floorplan"}] \
