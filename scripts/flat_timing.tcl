@@ -160,6 +160,8 @@ foreach corner {slow fast} {
         }
         verdict "${mode}_${corner}_$check" [expr {$worst >= 0}] \
             [format "WNS %.1f ps  TNS %.1f ps" $worst $total]
+        lassign [worst_path $min_max $corner] slack endpoint macro
+        note "${mode}_${corner}_${check}_endpoint" "$endpoint[expr {$macro eq "" ? "" : ", $macro"}]"
     }
 }
 
