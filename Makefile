@@ -182,6 +182,24 @@ top-inventory: $(TOP_NETLIST)
 	python3 scripts/top_inventory.py $(TOP_NETLIST) $(TOP_DIR)/synth/liberty.f --update doc/specification.rst
 
 # ============================================================================
+# Hold-buffer and clock report
+# ============================================================================
+
+# doc/clock_and_hold_report.rst is generated from the logs of these checks on
+# the latest layouts, with the runs and commits of runs/layouts.csv. The
+# document is written even where a check misses, and lists the misses.
+REPORT_CHECKS = hold-buffers-wpq_channel hold-buffers-wpq_top insertion-delay-wpq_channel \
+                insertion-delay-wpq_top flat-timing
+
+.PHONY: report report-document
+report:
+	scripts/run_checks.sh $(REPORT_CHECKS); status=$$?; \
+	$(MAKE) --no-print-directory report-document && exit $$status
+
+report-document:
+	python3 scripts/clock_hold_report.py runs/layouts.csv $(CHECK_DIR) doc/clock_and_hold_report.rst
+
+# ============================================================================
 # Gate figures of the top's stages
 # ============================================================================
 

@@ -110,6 +110,7 @@ check and the equivalence checks. A clean clone takes about 40 minutes on 8 core
 | `make signoff` | the sign-off command at each level, partition first, then the own checks |
 | `make own-checks` | scan shift, four-state reset, SLVT and hold-buffer share, insertion delay and skew, register-file landings, flat timing |
 | `make own-selftests` | each own check on a bad input, where it must fail |
+| `make report` | the hold-buffer, insertion-delay and flat-timing checks, then the report generated from them, [doc/clock_and_hold_report.rst](doc/clock_and_hold_report.rst) |
 | `make handoff`, `make handoff-checks` | GDS, LEF, Liberty per corner, netlist, SPEF per extraction corner and SDC per mode of both levels in `build/handoff`, and the own check of each view against its source |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
@@ -131,5 +132,5 @@ Python 3; GNU make; and rumur for `make model`. Build results go to `build/`, wh
 | `tools/` | everything that names the tools, with their versions |
 | `scripts/`, `tests/` | own checks and their bad-input cases |
 | `signoff/` | sign-off configuration of both levels, locked limits, the top's feed points, pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, generated hold-buffer and clock report |
 | `runs/` | table of runs and a record of each run that decided something |
