@@ -13,58 +13,102 @@ wpq_top is a hard macro for the module controller. It sits between the link
 layer, which drives its host ports on the north edge, and four media PHYs,
 which connect to its ``phy0_`` to ``phy3_`` ports on the south edge. The interface
 specification gives every port and protocol, and the specification gives the
-design, its budgets and its floorplan.
+design, its budgets and its floorplan. Measured clock and hold figures of the
+current layouts are in the hold-buffer and clock report, which is generated
+from the layouts.
 
-2 Clocks and resets
-===================
+2 Clocks
+========
 
-The chip provides the clocks and resets below. All resets are active low and
-asynchronous, and the block synchronizes each one itself.
+The chip provides the clocks below. core_clk, each mclk and cfg_clk are
+mutually asynchronous, and the block bounds every crossing between them
+itself. mclk_div2 is divided from mclk inside each partition and has no port.
+The uncertainty is the one that the block was closed with, so the chip's own
+jitter and skew at the ports must stay within it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 56
+   :widths: 16 14 26 16 28
 
    * - Port
      - Frequency
-     - Source and rule
+     - Source
+     - Uncertainty, setup / hold
+     - Insertion delay in the block
    * - core_clk
      - 1.05 GHz
-     - Chip PLL. The block's tree takes at most 640 ps from the pin to any
-       sink, planned at 530 ps, to match the link layer.
+     - Chip PLL
+     - 30 / 8 ps
+     - At most 640 ps from the pin to any sink, partitions included
    * - mclk0 to mclk3
      - 800 MHz
-     - PHY N, asynchronous to core_clk and to each other. Each arrives at the
-       port directly under its partition.
+     - PHY N
+     - 35 / 8 ps
+     - At most 380 ps from the partition pin, which the port feeds
+       directly
    * - cfg_clk
      - 100 MHz
-     - Configuration clock, asynchronous to the others.
+     - Configuration clock
+     - 100 / 8 ps
+     - No limit
    * - scan_clk
      - 100 MHz
-     - Tester clock, used in shift only.
+     - Tester, shift only
+     - 100 / 8 ps
+     - No limit
+
+The link layer and the PHYs see the block's insertion delay as latency. The
+port budgets of Section 5 count from the mean clock arrival at the block's
+registers behind each port, so the chip must clock its registers on these
+interfaces at that arrival. The measured arrivals at SS and FF, with the
+earliest and latest sinks, are in the hold-buffer and clock report, Section 3.
+
+3 Resets
+========
+
+All resets are active low. Each asserts asynchronously, and the block
+releases it through its own two-stage synchronizers, so the domain's clock must
+run while its reset is released. No port accepts a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Port
+     - Domain
+     - Effect
    * - core_rst_n
-     - 
-     - Resets the whole queue, the registers and the core side of every
-       channel.
+     - core_clk
+     - Empties the whole queue, the registers and the core side of every
+       channel, and unloads the spare allocators. Accepted writes that have
+       not completed are lost.
    * - mclk0_rst_n to mclk3_rst_n
-     - 
-     - Resets channel N's media side. Must also reset PHY N (Section 3).
+     - mclkN, mclk_div2
+     - Empties channel N's FIFOs, gearboxes and media side. Must also reset
+       PHY N (Section 4).
    * - cfg_rst_n
-     - 
-     - Resets the register port handshake only.
+     - cfg_clk
+     - Resets the register port handshake only. The registers keep their
+       values.
 
-No order is required between the resets, and each may be asserted alone at
-any time. The clock of a domain must run while its reset is released, because
-release is synchronous.
+The resets may be released in this order after power-up:
 
-A core reset completes in channel N only while mclkN runs and mclkN_rst_n is
-high, because the channel's media side must acknowledge the reset of its
-FIFOs. Until then channel N returns no credits, and a request for it holds the
-host port, which is in order, so requests for the other channels wait behind
-it. Every mclk must therefore run, with its reset released, before traffic
-starts after a core reset.
+1. Start core_clk, mclk0 to mclk3 and cfg_clk with every reset asserted.
+2. Release mclk0_rst_n to mclk3_rst_n, each with the reset of its PHY.
+3. Release core_rst_n and cfg_rst_n.
+4. Program the registers (Section 8), then start traffic.
 
-3 Reset integration rule
+Steps 2 and 3 may come in either order, and each reset may later be asserted
+alone at any time. A core reset completes in channel N only while mclkN runs and
+mclkN_rst_n is high, because the channel's media side must acknowledge the reset
+of its FIFOs. Until then channel N returns no credits, and a request for it holds
+the host port, which is in order, so requests for the other channels wait
+behind it. Every mclk must therefore run, with its reset released, before
+traffic starts after a core reset. The time from release to host_req_ready is
+given in the interface specification, Section 2.1.
+
+4 Reset integration rule
 ========================
 
 mclkN_rst_n must reset PHY N as well, from the same signal. The block relies on
@@ -82,56 +126,181 @@ A core reset does not require a PHY reset. The channel waits for every command
 sent before the reset to be answered and drops those answers before it sends a
 new one.
 
-4 Port timing
+5 Port timing
 =============
 
-The port budgets are given below. Each counts from the mean clock arrival at
-the registers behind the port, and the minimum is 0 on every port. The block
-assumes a BUFx4 driving each input and 5 fF on each output.
+Each budget counts from the mean clock arrival at the registers behind the
+port, and the PHY ports count from the latest media register behind partition
+N's mclk pin. The block assumes a BUFx4 driving each input and 5 fF on each
+output. The budgets of each interface in each mode are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 30 10 16 22 22
 
    * - Ports
+     - Mode
      - Clock
-     - Input delay, max
-     - Output delay, max
+     - Input delay, max / min
+     - Output delay, max / min
    * - ``host_req_``, ``host_rsp_``, ``host_remap_``
+     - func
      - core_clk
-     - 400 ps
-     - 400 ps
+     - 400 / 0 ps
+     - 400 / 0 ps
    * - ``reg_``
+     - func
      - cfg_clk
-     - 5 ns
-     - 5 ns
+     - 5 / 0 ns
+     - 5 / 0 ns
    * - ``phyN_``
+     - func
      - mclkN
-     - 450 ps
-     - 450 ps
-   * - scan_in, scan_out (shift)
+     - 450 / 0 ps
+     - 450 / 0 ps
+   * - scan_in, scan_out
+     - func
+     - clock of the chain
+     - 100 / 0 ps
+     - 100 / 0 ps
+   * - Every data and scan port
+     - shift
      - scan_clk
-     - 2.0 ns
-     - 2.0 ns
+     - 2.0 / 0 ns
+     - 2.0 / 0 ns
 
-The PHY lanes transfer on every edge at which valid is 1, and ready is a credit
-level that the sender obeys within two edges. A PHY must therefore take two
-more transfers after it lowers ready, and may send on an rx lane only when the
-channel's ready was 1 at the edge before. The link layer's host_remap_ready
-must not depend on host_req_ready.
+The resets enter through synchronizers and are bounded to one period of their
+domain. The PHY lanes transfer on every edge at which valid is 1, and ready is
+a credit level that the sender obeys within two edges. A PHY must therefore
+take two more transfers after it lowers ready, and may send on an rx lane only
+when the channel's ready was 1 at the edge before. The link layer's
+host_remap_ready must not depend on host_req_ready.
 
-5 Scan
+6 Scan
 ======
 
-The block has 36 chains, each in one clock domain. scan_in[8N+7:8N] and
-scan_out[8N+7:8N] belong to partition N (six core_clk chains, then one
-mclk_div2 chain and one mclk chain), and bits 32 to 35 to the top (three
-core_clk chains and one cfg_clk chain). Shift is entered with scan_mode = 1 and
-scan_en = 1, and scan_clk then drives every flop. scan_mode also holds every
-reset synchronizer inactive. The chain lengths are to be measured on the final
-layout.
+Shift is entered with scan_mode = 1 and scan_en = 1. scan_clk then drives every
+flop, and scan_mode holds every reset synchronizer inactive. The functional
+clocks reach only deselected clock mux inputs in shift and may run or stop.
+Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
+share its number. Partition N owns bits 8N to 8N+7.
 
-6 Register programming
+The chains of the routed layout of run T28 (commit 52d1819), as the project's
+scan shift check traced and shifted them, are listed below. An inverting chain delivers the
+complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 20 14 30
+
+   * - Bits
+     - Level
+     - Domain in func
+     - Flops
+     - Polarity
+   * - 8N to 8N+4
+     - partition N
+     - core_clk
+     - 1,545
+     - inverting
+   * - 8N+5
+     - partition N
+     - core_clk
+     - 1,543
+     - inverting
+   * - 8N+6
+     - partition N
+     - mclk_div2
+     - 1,403
+     - inverting
+   * - 8N+7
+     - partition N
+     - mclk
+     - 1,534
+     - in phase
+   * - 32 to 34
+     - top
+     - core_clk
+     - 4,550
+     - in phase
+   * - 35
+     - top
+     - cfg_clk
+     - 84
+     - in phase
+
+A full load therefore takes 4,550 scan_clk cycles.
+
+7 Power, pins and layers
+========================
+
+7.1 Power feed
+--------------
+
+The block has one supply pair, VDD and VSS, with its supply pins on M7 straps
+0.544 um wide across the whole core. VDD and VSS straps alternate, and each net
+repeats every 4.32 um. The chip grid must connect to these straps at feed
+points no more than 40 um apart. The points for which the block was analysed
+lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
+in signoff/wpq_top.sources.toml.
+
+The specification's static IR-drop limit of 2.5% per rail covers the block
+from its feed points to every cell. Because the drops of the two levels add,
+the limit is shared out as given below. The drop of the chip grid above the feed
+points is outside it. The measured drops, and the miss at the top that is still
+open, are in the specification, Section 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Level
+     - Share
+     - Path
+   * - wpq_channel
+     - 0.5%
+     - From the partition's M6 supply pins to its cells
+   * - wpq_top
+     - 2.0%
+     - From the feed points on M7 to every cell and partition pin
+
+7.2 Pins and keep-outs
+----------------------
+
+The die of run T28 (commit 52d1819) is 565.920 x 282.960 um. Every signal pin is on M5, 0.3 um
+long, on the north or the south edge. The north edge carries the host ports,
+the register port, the scan ports and the clocks and resets of core_clk,
+cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
+carries each ``phyN_`` group with mclkN and mclkN_rst_n, directly under
+partition N. The pin counts per edge are in the specification, Section 10.3.
+
+The abstract view blocks every layer that the block uses over its whole
+outline, so the chip places no cell inside it and routes over it on M8 and M9
+only. The feed points are reached from M8 through vias onto the M7 straps.
+
+7.3 Routing layers
+------------------
+
+The layers that each level uses are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 20 40
+
+   * - Level
+     - Signals
+     - Clock trees
+     - Supplies
+   * - wpq_top
+     - M2 to M7
+     - M4 to M7
+     - M1 and M2 rails, M5, M6 and M7 straps, M7 pins
+   * - wpq_channel
+     - M2 to M6
+     - M4 to M6
+     - M1 and M2 rails, M5 and M6 straps, M6 pins
+
+8 Register programming
 ======================
 
 The spare allocator of each channel keeps no state through a core reset or a
@@ -158,7 +327,7 @@ After a core reset in operation the same steps 2 and 3 apply. SPARE_NEXT is
 then one past the highest spare that the host has been told of, or the last
 value read back, whichever is higher.
 
-7 Hand-off views
+9 Hand-off views
 ================
 
 ``make handoff`` gathers the views of both levels, wpq_channel and wpq_top,
@@ -300,8 +469,3 @@ Each check was seen to fail on the bad input below.
    * - SDC
      - Port search_valid renamed in the partition's func constraints
      - unmatched_objects
-
-The top's supplies are reached on its M7 straps. The chip grid connects to them
-at points at most 40 um apart, which is how the block's static IR share of 2.0%
-at the top and 0.5% in each partition was planned. The static drop of the chip
-grid above those points is outside the block's 2.5%.
