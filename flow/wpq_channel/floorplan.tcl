@@ -36,8 +36,8 @@ set site_width [expr {[$site getWidth] / $units}]
 set row_height [expr {[$site getHeight] / $units}]
 
 set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {floor($core_height_max / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
 

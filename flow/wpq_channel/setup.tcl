@@ -11,11 +11,17 @@ set clocks {core_clk mclk mclk_div2}
 # ============================================================================
 
 # Synthesized cells grow by scan, the clock trees and repair before sign-off,
-# so the core is sized for the grown area at the target utilization.
+# so the core is sized for the grown area at the target utilization. The
+# growth is the one measured on the routed partition (10,098 um2 of cells
+# from 8,456 um2 synthesized, layout C14).
 set core_utilization   0.64
-set cell_growth        1.25
-set core_aspect        1.2
+set cell_growth        1.19
 set core_margin        1.08
+
+# The top's 2:1 core at 62% is 270 um high, which holds the port strip, the
+# partition, the SRAM band and 39 um of routing room around it only with a
+# partition die at most 141.5 um high. The width follows from the area.
+set core_height_max    139.4
 
 set macro_master       fakeregfile_64x64
 set macro_halo         1.08
