@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pi
 # The offset keeps every M6 strap clear of the macros' lower and upper edges,
 # at 0 and 28 um above the core's lower edge, where an M5 strap of the macro
 # grid would end under it without room for a via.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 3.4
+add_pdn_stripe -grid core -layer M6 -width $pin_strap_width -spacing 0.096 -pitch $pin_strap_pitch -offset 3.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -41,6 +41,14 @@ set rail_width         0.018
 set strap_pitch        5.4
 set macro_strap_pitch  2.16
 
+# The M6 straps are the supply pins, and at the top they alone carry the
+# partition's current sideways from the M7 straps that have feed points,
+# up to 37 um away. At 0.288 um every 5.4 um the top's drop at the pins was
+# 3.7% with the current spread over them; at the widest M6 that the rules
+# allow, every 3.6 um, it is under 2%.
+set pin_strap_width    0.544
+set pin_strap_pitch    3.6
+
 # Each FIFO macro draws about 9 mA through its own straps. At 0.12 um they
 # dropped 3.6 mV, over the partition's 0.5%, and at 0.408 um about 1.2 mV.
 set macro_strap_width  0.408
