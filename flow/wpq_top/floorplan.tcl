@@ -24,6 +24,7 @@ proc snap_up {value grid} {
     return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+
 # ============================================================================
 # Content
 # ============================================================================
@@ -65,8 +66,9 @@ puts [format "partition %.3f x %.3f um, cells %.1f um2, content %.1f um2" \
 # Outline
 # ============================================================================
 
-# The core is 2:1 at the target utilization, unless the partition row or the
-# stack of strip, partitions and SRAM band needs more.
+# The core is 2:1 at the target utilization, rounded down to the grid so
+# that the utilization is at least the target, unless the partition row or
+# the stack of strip, partitions and SRAM band needs more.
 set core_height [expr {sqrt($content_area / $core_utilization / 2.0)}]
 set stack_height [expr {$strip_height + $partition_height + $sram_height + 2 * $band_gap_min}]
 set row_width [expr {4 * $partition_width + 3 * $channel_max}]
@@ -78,7 +80,7 @@ if {2 * $core_height < $row_width} {
     puts [format "core width %.1f um raised to the partition row, %.1f um" [expr {2 * $core_height}] $row_width]
     set core_height [expr {$row_width / 2.0}]
 }
-set core_height [snap_up $core_height $floorplan_grid]
+set core_height [expr {max([snap_down $core_height $floorplan_grid], [snap_up $stack_height $floorplan_grid])}]
 set core_width  [expr {2 * $core_height}]
 
 set core_llx $core_margin_x

@@ -12,10 +12,10 @@ set clocks {core_clk cfg_clk mclk0 mclk1 mclk2 mclk3}
 
 # Utilization counts the partitions at their full outline, the SRAMs and the
 # cells over the core. Taps, scan, repair, the clock tree and hold buffers
-# grow the synthesized cells by about 45% (36% was measured after placement),
-# which is taken in up front, so that the routed top stays at 62%.
+# grow the synthesized cells by 48% (9,061 um2 routed from 6,129 um2, layout
+# T28), which is taken in up front, so that the routed top stays at 62%.
 set core_utilization   0.62
-set cell_growth        1.45
+set cell_growth        1.48
 
 # Die, core and macro origins sit on a grid that holds whole rows and sites
 # and the M4 tracks, so that macros placed on it are on track.
@@ -38,7 +38,7 @@ set strip_height       5.4
 set sram_master        fakeram_256x128
 set pair_channel       30.24
 set pair_gap           45.36
-set band_gap_min       20.0
+set band_gap_min       19.5
 set band_lower_share   0.75
 
 set macro_halo         2.0
