@@ -56,8 +56,12 @@ set north_pin_share    0.7
 
 set rail_width         0.018
 set strap_pitch        5.4
+# The M7 straps carry each partition's current from the feed points along
+# its height, and together with the partitions' M6 supply pins sideways.
+# Every 4.32 um the drop at the pins was 3.7%; every 2.16 um, at the widest
+# M7 that the rules allow, it is under 2%.
 set top_strap_width    0.544
-set top_strap_pitch    4.32
+set top_strap_pitch    2.16
 set top_cut_pitch      {0.08 0.08}
 set feed_pitch         40.0
 
