@@ -441,6 +441,36 @@ handoff-checks: $(foreach level,$(CHECK_LEVELS),handoff-lef-$(level) handoff-tim
 handoff-selftests: handoff-lef-selftest handoff-timing-selftest handoff-netlist-selftest handoff-sdc-selftest
 
 # ============================================================================
+# Top grid drop at the partitions' supply pins
+# ============================================================================
+
+# The top's sign-off draws each partition's current at one node per supply
+# pin, in the pin's middle. This check spreads it along the pins instead and
+# solves the top's M6 and M7 grid from the feed points, with the top's cells
+# and SRAMs at their own power. It runs after both sign-off runs, whose power
+# figures it takes.
+PARTITION_IR_INPUTS = PLATFORM_DIR=$(CHECK_PLATFORM) LEFS="$(wpq_top_CHECK_LEFS)" \
+                      DEF=$(call latest_layout,wpq_top) LIMITS=signoff/wpq_top.limits.toml \
+                      TOP_POWER=build/signoff/wpq_top/power/instances.tsv \
+                      PARTITION_POWER=build/signoff/wpq_channel/report.json PARTITION_MASTER=wpq_channel
+
+.PHONY: partition-ir partition-ir-selftest
+partition-ir:
+	@mkdir -p $(CHECK_DIR)/partition_ir
+	$(PARTITION_IR_INPUTS) SOURCES=signoff/wpq_top.sources.toml \
+	    openroad -python -no_splash -exit scripts/partition_ir.py > $(CHECK_DIR)/partition_ir/check.log 2>&1; \
+	status=$$?; $(call judge,$(CHECK_DIR)/partition_ir/check.log,partition_ir,$$status)
+
+# Only the first three feed points of each net
+partition-ir-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/partition_ir
+	awk '/^sources\./ { count = 0; print; next } /^ *\[/ { if (count++ < 3) print; next } { print }' \
+	    signoff/wpq_top.sources.toml > $(CHECK_DIR)/selftest/partition_ir/sources.toml
+	-$(PARTITION_IR_INPUTS) SOURCES=$(CHECK_DIR)/selftest/partition_ir/sources.toml \
+	    openroad -python -no_splash -exit scripts/partition_ir.py > $(CHECK_DIR)/selftest/partition_ir/check.log 2>&1
+	@$(call expect_failure,$(CHECK_DIR)/selftest/partition_ir/check.log,^FAIL VDD .* spread)
+
+# ============================================================================
 # Groups
 # ============================================================================
 
@@ -448,8 +478,8 @@ handoff-selftests: handoff-lef-selftest handoff-timing-selftest handoff-netlist-
 FORCE:
 
 own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level) slvt-share-$(level) \
-            hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing
+            hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing partition-ir
 
 own-selftests: reset-x-selftest scan-shift-selftest slvt-share-selftest hold-buffers-selftest \
                insertion-delay-selftest macro-landings-selftest flat-timing-selftest \
-               handoff-selftests
+               handoff-selftests partition-ir-selftest
