@@ -35,7 +35,7 @@ file.
 
 Runs S6 and S7 were stopped within minutes of their start, when a further change of the flow landed: S6 on run
 T26, and S7 on run T27 (commit 10a46a2: a scan_clk feed of its own to each partition in shift mode, the SRAM
-branch aimed again on global routes, and port nets kept from setup repair). Run T28 (commit 8761e37) has the
+branch aimed again on global routes, and port nets kept from setup repair). Run T28 (commit 52d1819) has the
 route stage extract for timing, so that its report and its hold and setup repair see the routed wires. Before,
 the extraction reached the timer only through a SPEF, and the repair ran on placement estimates.
 
@@ -53,7 +53,7 @@ the extraction reached the timer only through a SPEF, and the repair ran on plac
    Router violations               0            0            0            0
    =============================== ============ ============ ============ ============
 
-Run S8 took the top of run T28 (flow of commit 8761e37, with the partition of run C14 and its run S3) through
+Run S8 took the top of run T28 (flow of commit 52d1819, with the partition of run C14 and its run S3) through
 the whole command in 70 minutes on 8 cores. It passed 28 checks and failed three, and gave SIGNOFF FAIL:
 
 .. code-block:: text

@@ -24,13 +24,13 @@ electrical, LVS, equivalence, gate-level simulation, power and levels, and fails
 against 2%), DRC (182 markers of one rule on the register-file landings inside the partitions, which the
 sign-off command reads as empty at the top; a `tool:` row, with an own check standing in) and record (no
 recorded run of the top yet). Each open item is listed in [signoff/pending](signoff/pending) with its figure.
-The figures below come from commit 8761e37 and the runs named.
+The figures below come from commit 52d1819 and the runs named.
 
 ## Targets and measured results
 
 The SS corner is 0.63 V and 100 C with 5% OCV; hold is also met at FF. Figures resting on the SRAM and
 register-file views, which are typical only, are estimates. The partition's figures come from sign-off run
-S3 on layout C14, the top's from sign-off run S8 on layout T28 (flow of commit 8761e37) and from the
+S3 on layout C14, the top's from sign-off run S8 on layout T28 (flow of commit 52d1819) and from the
 project's own checks on the same layout. [runs/](runs/README.rst) has a record of each run.
 
 | Target | Limit | wpq_channel (S3, C14) | wpq_top (S8, T28) |
