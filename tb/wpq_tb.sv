@@ -21,6 +21,7 @@ module wpq_tb;
   logic    core_clk;
   logic    cfg_clk;
   logic    scan_clk;
+  logic    scan_mode;
   logic    mclk[4];
 
   // Sample strobes, each a copy of its clock SAMPLE_LEAD early
@@ -72,20 +73,33 @@ module wpq_tb;
   end
 
   initial begin
+    scan_mode = 1'b0;
+  end
+
+  initial begin
     scan_clk = 1'b0;
     forever begin
       #5.0 scan_clk = ~scan_clk;
     end
   end
 
+  // A media clock can be held low, which the shift-mode round does while it
+  // moves scan_mode. It stops and starts only while its free-running copy is
+  // low, so it never gives a short pulse.
+  logic    mclk_free[4];
+  logic    mclk_run[4];
+
   for (genvar channel = 0; channel < 4; channel++) begin : gen_mclk
     initial begin
-      mclk[channel] = 1'b0;
+      mclk_run[channel]  = 1'b1;
+      mclk_free[channel] = 1'b0;
       #(0.05 + mclk_phase[channel]);
       forever begin
-        #(mclk_period / 2.0) mclk[channel] = ~mclk[channel];
+        #(mclk_period / 2.0) mclk_free[channel] = ~mclk_free[channel];
       end
     end
+
+    assign mclk[channel] = mclk_free[channel] && mclk_run[channel];
 
     // The strobe's first rise comes SAMPLE_LEAD before the clock's first
     // rising edge
@@ -193,7 +207,7 @@ module wpq_tb;
     .mclk2_rst_n        (mclk_rst_n[2]),
     .mclk3_rst_n        (mclk_rst_n[3]),
     .scan_clk           (scan_clk),
-    .scan_mode          (1'b0),
+    .scan_mode          (scan_mode),
     .scan_en            (1'b0),
     .scan_in            (36'd0),
     .scan_out           (scan_out),
@@ -541,13 +555,86 @@ module wpq_tb;
   for (genvar channel = 0; channel < 4; channel++) begin : gen_mclk_quiet
     always @(posedge mclk_sample[channel]) begin
       mclk_reset_edges[channel] = mclk_rst_n[channel] ? 0 : mclk_reset_edges[channel] + 1;
-      if (started && mclk_reset_edges[channel] > 1) begin
+      if (started && mclk_reset_edges[channel] > 1 && scan_mode === 1'b0) begin
         assert (phy_tx_cmd_valid[channel] === 1'b0 && phy_tx_valid[channel] === 1'b0 && phy_rx_rsp_ready[channel] === 1'b0 && phy_rx_ready[channel] === 1'b0)
           else $error("phy%0d port active during mclk reset: tx_cmd_valid %b tx_valid %b rx_rsp_ready %b rx_ready %b", channel, phy_tx_cmd_valid[channel], phy_tx_valid[channel], phy_rx_rsp_ready[channel], phy_rx_ready[channel]);
       end
       if (started && mclk_rst_n[channel]) begin
         assert (!$isunknown({phy_tx_cmd_valid[channel], phy_tx_valid[channel], phy_rx_rsp_ready[channel], phy_rx_ready[channel]}))
           else $error("phy%0d port control unknown", channel);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Media-side release
+  // ==========================================================================
+
+  // phyN_rx_ready and phyN_rx_rsp_ready rise on a fixed mclkN edge after the
+  // release (interface, Section 5.7). Edges are counted from the first one
+  // that samples mclkN_rst_n high, or after shift mode from the first edge of
+  // the restarted clock, and the count is the edge before whose strobe both
+  // readies are first seen high.
+  localparam int RELEASE_EDGES   = 6;
+  localparam int SCAN_EXIT_EDGES = 5;
+
+  typedef enum {RELEASE_IDLE, RELEASE_HELD, RELEASE_COUNT} release_state_t;
+
+  release_state_t release_state[4];
+  int             release_edges[4];
+  int             release_limit[4];
+  bit             release_seen_low[4];
+  bit             scan_restart[4];
+  bit             release_trace;
+
+  initial begin
+    release_trace = $test$plusargs("trace");
+    for (int channel = 0; channel < 4; channel++) begin
+      release_state[channel] = RELEASE_IDLE;
+      release_edges[channel] = 0;
+      scan_restart[channel]  = 0;
+    end
+  end
+
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_mclk_release
+    always @(posedge mclk_sample[channel]) begin
+      bit ready;
+      ready = phy_rx_ready[channel] === 1'b1 && phy_rx_rsp_ready[channel] === 1'b1;
+      if (scan_mode !== 1'b0) begin
+        release_state[channel] = RELEASE_IDLE;
+      end else if (scan_restart[channel]) begin
+        scan_restart[channel]     = 0;
+        release_state[channel]    = RELEASE_COUNT;
+        release_edges[channel]    = 0;
+        release_limit[channel]    = SCAN_EXIT_EDGES;
+        release_seen_low[channel] = 0;
+      end else if (!mclk_rst_n[channel]) begin
+        release_state[channel] = RELEASE_HELD;
+      end else if (release_state[channel] == RELEASE_HELD) begin
+        release_state[channel]    = RELEASE_COUNT;
+        release_edges[channel]    = 0;
+        release_limit[channel]    = RELEASE_EDGES;
+        release_seen_low[channel] = 1;
+      end else if (release_state[channel] == RELEASE_COUNT) begin
+        release_edges[channel]++;
+      end
+
+      if (release_state[channel] == RELEASE_COUNT) begin
+        if (release_trace) begin
+          $display("%0.3f ns trace phy%0d release edge %0d ready %b", $realtime, channel, release_edges[channel], ready);
+        end
+        if (!ready) begin
+          release_seen_low[channel] = 1;
+        end else if (release_seen_low[channel]) begin
+          if (release_edges[channel] != release_limit[channel]) begin
+            scoreboard.fail($sformatf("phy%0d", channel), $sformatf("media side out of reset at edge %0d of the release, the interface gives %0d", release_edges[channel], release_limit[channel]));
+          end
+          release_state[channel] = RELEASE_IDLE;
+        end
+        if (release_state[channel] == RELEASE_COUNT && release_edges[channel] > release_limit[channel]) begin
+          scoreboard.fail($sformatf("phy%0d", channel), $sformatf("media side still in reset at edge %0d of the release, the interface gives %0d", release_edges[channel], release_limit[channel]));
+          release_state[channel] = RELEASE_IDLE;
+        end
       end
     end
   end
@@ -605,6 +692,18 @@ module wpq_tb;
     mclk_resets[channel]++;
     scoreboard.model.mclk_reset(channel);
     #(width);
+    mclk_release(channel);
+  endtask
+
+  // A release that would fall between a strobe and its edge waits 250 ps, so
+  // that the bench and the design see it at the same edge
+  task automatic mclk_release(int channel);
+    realtime since_edge;
+    since_edge = $realtime - (0.05 + mclk_phase[channel] + mclk_period / 2.0);
+    since_edge = since_edge - mclk_period * $floor(since_edge / mclk_period);
+    if (since_edge > mclk_period - SAMPLE_LEAD - 0.02 || since_edge < 0.02) begin
+      #(0.25);
+    end
     mclk_rst_n[channel] = 1'b1;
   endtask
 
@@ -1517,6 +1616,74 @@ module wpq_tb;
     wait_drained(20000.0);
   endtask
 
+  // Shift-mode clocking (scan_mode = 1, scan_en = 0): every clock root takes
+  // scan_clk and every reset synchronizer is held inactive. A release with
+  // no traffic after it first brings every rx pointer to zero. Each channel
+  // is then held in mclk reset, and its media side must leave reset at the
+  // first scan_clk edge and not before. The resets are released one scan_clk
+  // edge before scan_mode falls, which leaves the mclk synchronizers half
+  // released, and each media side must then leave reset on its own count.
+  // The media clocks are held low while scan_mode moves.
+  task automatic scan_mode_round();
+    wait_drained(20000.0);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        mclk_rst_n[channel] = 1'b0;
+        mclk_resets[channel]++;
+        scoreboard.model.mclk_reset(channel);
+      end
+      #(20.0);
+      if (pass == 0) begin
+        for (int channel = 0; channel < 4; channel++) begin
+          mclk_release(channel);
+        end
+        #(20.0);
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      @(negedge mclk_free[channel]);
+      mclk_run[channel] = 1'b0;
+    end
+
+    // enter between two scan_clk edges
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 1'b1;
+    #(3.0);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (phy_rx_ready[channel] !== 1'b0 || phy_rx_rsp_ready[channel] !== 1'b0) begin
+        scoreboard.fail($sformatf("phy%0d", channel), "media side out of reset in shift mode before a scan_clk edge");
+      end
+    end
+    @(posedge scan_clk);
+    #(1.0);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (phy_rx_ready[channel] !== 1'b1 || phy_rx_rsp_ready[channel] !== 1'b1) begin
+        scoreboard.fail($sformatf("phy%0d", channel), "media side not out of reset at the first scan_clk edge of shift mode");
+      end
+      mclk_rst_n[channel] = 1'b1;
+    end
+
+    // leave after one more scan_clk edge, then restart each media clock
+    @(posedge scan_clk);
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      @(negedge mclk_free[channel]);
+      mclk_run[channel]     = 1'b1;
+      scan_restart[channel] = 1;
+    end
+    core_cycles(40);
+
+    for (int channel = 0; channel < 4; channel++) begin
+      read_line(channel, 32'h0000_7F00);
+      write_line(channel, 32'h0000_7F00);
+      read_line(channel, 32'h0000_7F00);
+    end
+    wait_drained(20000.0);
+  endtask
+
   // The release phase moves by 50 ps from round to round
   task automatic test_mclk_reset();
     for (int round = 0; round < 8; round++) begin
@@ -1527,6 +1694,8 @@ module wpq_tb;
     end
     check_counters();
     mclk_reset_round(2, 41.7, 1, 0, 32'h0000_7400);
+    check_counters();
+    scan_mode_round();
     check_counters();
     check_full_credits(32'h0000_7800);
   endtask
