@@ -80,25 +80,33 @@ module wpq_reg_driver (
   // One access. A cfg reset during it abandons the access.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data);
     longint waited;
+    int     ack_cycles;
     read_data = 'x;
-    @(posedge cfg_sample);
-    while (!cfg_rst_n) begin
+
+    // A request that waits through a cfg reset is raised with the release,
+    // so the port samples it at the first edge after the reset. The port
+    // then takes it five cycles later (interface, Section 3.2).
+    if (cfg_rst_n !== 1'b1) begin
+      wait (cfg_rst_n === 1'b1);
+      ack_cycles = 13;
+    end else begin
       @(posedge cfg_sample);
+      #(DRIVE_SKEW);
+      ack_cycles = 8;
     end
-    #(DRIVE_SKEW);
     reg_req   = 1'b1;
     reg_write = write;
     reg_addr  = address;
     reg_wdata = data;
 
-    // ack rises within 8 cycles of the first edge that samples req, unless a
-    // core reset holds the access
+    // ack rises within ack_cycles of the first edge that samples req, unless
+    // a core reset holds the access
     waited = 0;
     do begin
       @(posedge cfg_sample);
       waited++;
-      if (waited == 10 && core_quiet_since(100.0 * 8)) begin
-        scoreboard.fail("reg", $sformatf("no acknowledge within 8 cfg_clk cycles for %s of %h", write ? "write" : "read", address));
+      if (waited == ack_cycles + 2 && core_quiet_since(100.0 * 8)) begin
+        scoreboard.fail("reg", $sformatf("no acknowledge within %0d cfg_clk cycles for %s of %h", ack_cycles, write ? "write" : "read", address));
       end
       if (!cfg_rst_n) begin
         #(DRIVE_SKEW);

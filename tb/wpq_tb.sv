@@ -707,9 +707,13 @@ module wpq_tb;
     mclk_rst_n[channel] = 1'b1;
   endtask
 
+  // The release comes just after a cfg_clk edge, so a request raised with it
+  // is sampled at the first edge after the reset
   task automatic cfg_reset_pulse(realtime width);
     cfg_rst_n = 1'b0;
     #(width);
+    @(posedge cfg_sample);
+    #(DRIVE_SKEW);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -1492,14 +1496,19 @@ module wpq_tb;
       #(0.3);
     end
 
+    // an access in the first cycle after the reset ends: the requests are
+    // queued while the reset is held, so the first is presented at once
     host.flush();
-    core_reset_pulse(width);
-
-    // an access in the first cycle after the reset ends
-    read_line(0, known);
-    read_line(0, cut);
-    write_line(0, known);
-    read_line(0, known);
+    fork
+      core_reset_pulse(width);
+      begin
+        wait (core_rst_n === 1'b0);
+        read_line(0, known);
+        read_line(0, cut);
+        write_line(0, known);
+        read_line(0, known);
+      end
+    join
     random_traffic(60, 8, 40, 32'h0000_6300);
     phy_config[0].data_ready_percent = 100;
     reload_spares();
@@ -1718,12 +1727,18 @@ module wpq_tb;
           end
         endcase
         #(1.7);
-        cfg_reset_pulse(25.0);
+        fork
+          cfg_reset_pulse(25.0);
+
+          // an access in the first cycle after the reset ends, queued while
+          // the reset is held
+          begin
+            #(5.0);
+            check_register(12'h000, "ID after cfg reset");
+          end
+        join
       end
     join
-
-    // an access in the first cycle after the reset ends
-    check_register(12'h000, "ID after cfg reset");
     check_register(12'h008, "SCRATCH after cfg reset");
   endtask
 
