@@ -471,6 +471,34 @@ partition-ir-selftest:
 	@$(call expect_failure,$(CHECK_DIR)/selftest/partition_ir/check.log,^FAIL VDD .* spread)
 
 # ============================================================================
+# Invariants behind the mutants that no bench can catch
+# ============================================================================
+
+# Each unit's properties are bound to its RTL and proved by k-induction from
+# a reset in the first cycle, with every other register free
+INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine
+
+.PHONY: invariants invariants-selftest
+invariants: $(foreach unit,$(INVARIANT_UNITS),invariants-$(unit))
+
+invariants-%:
+	@mkdir -p $(CHECK_DIR)/invariants
+	sby -f -d $(CHECK_DIR)/invariants/$* tests/formal/$*.sby > $(CHECK_DIR)/invariants/$*.log 2>&1; \
+	status=$$?; grep -E 'summary|DONE' $(CHECK_DIR)/invariants/$*.log; \
+	test $$status -eq 0 && grep -q 'DONE (PASS' $(CHECK_DIR)/invariants/$*.log
+
+# A select state that is reached after two cycles, claimed unreachable
+invariants-selftest:
+	@mkdir -p $(CHECK_DIR)/selftest/invariants
+	sed 's#tests/formal/wpq_issue_props.sv#tests/cases/invariant_false/wpq_issue_props.sv#' tests/formal/wpq_issue.sby \
+	    > $(CHECK_DIR)/selftest/invariants/wpq_issue.sby
+	-sby -f -d $(CHECK_DIR)/selftest/invariants/wpq_issue $(CHECK_DIR)/selftest/invariants/wpq_issue.sby \
+	    > $(CHECK_DIR)/selftest/invariants/check.log 2>&1
+	@grep -q 'DONE (FAIL' $(CHECK_DIR)/selftest/invariants/check.log \
+	    && echo "self-test: failed as it should (select_state_idle)" \
+	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/check.log; echo "self-test: the proof did not fail"; exit 1; }
+
+# ============================================================================
 # Groups
 # ============================================================================
 
@@ -478,8 +506,9 @@ partition-ir-selftest:
 FORCE:
 
 own-checks: $(foreach level,$(CHECK_LEVELS),reset-x-$(level) scan-shift-$(level) slvt-share-$(level) \
-            hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing partition-ir
+            hold-buffers-$(level) insertion-delay-$(level)) macro-landings-wpq_channel flat-timing partition-ir \
+            invariants
 
 own-selftests: reset-x-selftest scan-shift-selftest slvt-share-selftest hold-buffers-selftest \
                insertion-delay-selftest macro-landings-selftest flat-timing-selftest \
-               handoff-selftests partition-ir-selftest
+               handoff-selftests partition-ir-selftest invariants-selftest
