@@ -412,7 +412,10 @@ While cfg_rst_n is 0, reg_ack is 0 and reg_req is ignored. An access in
 progress when cfg_rst_n falls may or may not take effect, and it is not
 acknowledged, so the host repeats it. After cfg_rst_n rises the port waits
 until a pending acknowledge from the core side has cleared, and then takes the
-next request.
+next request. Counting the first cfg_clk edge that samples cfg_rst_n at 1 as
+the first, it takes a request at the sixth edge at the earliest, so a request
+that is first sampled at the first edge is acknowledged within 13 cfg_clk
+cycles of it.
 
 While the core domain is in reset, a request waits and is not acknowledged.
 An access that is pending or in progress when core_rst_n falls is performed
@@ -602,6 +605,12 @@ While mclkN_rst_n is 0, phyN_tx_cmd_valid, phyN_tx_valid, phyN_rx_rsp_ready
 and phyN_rx_ready are 0. By integration rule mclkN_rst_n also resets PHY N,
 which then holds no command and sends no response or beat for a command given
 before the reset.
+
+The channel leaves reset on a fixed mclkN edge. Counting the first edge that
+samples mclkN_rst_n at 1 as the first, the mclk synchronizer releases at the
+second, mclk_div2 starts again at the third, the media synchronizers release
+at the fifth, and phyN_rx_ready and phyN_rx_rsp_ready rise at the sixth. PHY N
+may therefore present its first transfer at the eighth edge.
 
 A write that PHY N answered with kind 0 shortly before mclkN_rst_n fell is sent
 again after the reset, with the same address, tag and data, when its answer
