@@ -1861,7 +1861,220 @@ is within one destination period and also within one source period. The
 command queues are bounded exactly like the line queues, because their
 pointers and metadata cross under the same rules (Section 6.3).
 
-17 Sign-off
+17 Verification
+===============
+
+17.1 Bench runs
+---------------
+
+The self-checking testbench drives every port of wpq_top and compares what
+the ports show with the reference model, the handshake rules of the interface
+specification and the port states that Section 3.3 gives for each reset. The
+partition is judged by the same bench, with u_channel0 as its instance. Every
+run starts from one power-on sequence, which releases the domains one at a
+time and loads the spare regions, and each run is chosen with +test=NAME.
+The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Content
+   * - workload
+     - 1,100 writes over every channel, each with a read in its third cycle
+       that hits or misses, and write_cycles_per_line
+   * - drain
+     - 96 lines into channel 0 at the PHY's line rate, and
+       drain_cycles_per_line
+   * - hit_latency
+     - Uncontended hits on every channel, and hit_latency_cycles
+   * - read_write_order
+     - W1, W2, R of one line at every spacing, the bypass, a missed read
+       ahead of a later write of its line, and slot reuse
+   * - response_backpressure
+     - Back-to-back hits with host_rsp_ready high, low and at random
+   * - retry_remap
+     - Remaps with held reports, re-failures, a failure at a live spare,
+       near misses and a full remap table
+   * - spare_exhausted
+     - No spare left, exhaustion inside a chain and beside reissues, and the
+       spare reload after a core reset
+   * - core_reset
+     - core_rst_n alone in mid-traffic (Section 17.2)
+   * - mclk_reset
+     - Each mclkN_rst_n alone in mid-traffic, an mclk reset overlapping a core
+       reset, and shift-mode clocking (Sections 17.2 and 17.3)
+   * - register_port
+     - The register map, cfg_rst_n alone at each phase of an access, and
+       register accesses across a core reset
+   * - media_errors
+     - Corrected and uncorrectable words on every beat, and failed media reads
+   * - random_mix
+     - Every feature at once, with random latencies, backpressure, failures
+       and resets
+
+17.2 Resets of one domain
+-------------------------
+
+Each reset is applied alone in mid-traffic, with an access in the first cycle
+after it ends, and the outcome is checked against Section 3.5. The runs are
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Run
+     - Traffic, first access and outcome
+   * - core_rst_n
+     - core_reset
+     - 16 reads and 16 writes outstanding at PHY 0 with traffic on every
+       channel, in three rounds of 3.1 to 95.3 ns, two of them with a line
+       cut on ``phy0_tx_``. The requests that follow are queued while the reset
+       is held, so the first is presented at the first edge that samples
+       core_rst_n at 1. The lost writes and unanswered reads must be those of
+       the model, the cut line is finished, the answers to commands from
+       before the reset are dropped, the remap table and spares start empty,
+       and every credit returns.
+   * - mclk0_rst_n to mclk3_rst_n
+     - mclk_reset
+     - Eight rounds, two on each channel, with 16 reads and 16 writes
+       outstanding at the PHY and both FIFOs backed up, four of them with
+       failing writes, and the release phase moved 50 ps each round. A read
+       of the channel is sent during the reset and more as it ends.
+       phyN_rx_ready and phyN_rx_rsp_ready must rise at the sixth mclkN edge
+       (interface specification, Section 5.7). Issued writes go out again,
+       missed reads in flight end with host_rsp_error = 1, the host port stays
+       open, and a write whose answer was cut reaches the media at most twice.
+   * - cfg_rst_n
+     - register_port
+     - At each of the three phases of a register access, with 150 host
+       requests running. A read queued during the reset raises reg_req with
+       the release, so it is sampled at the first cfg_clk edge, and must be
+       acknowledged within 13 cycles (interface specification, Section 3.2).
+       The registers keep their values.
+
+17.3 Shift-mode clocking
+------------------------
+
+The mclk_reset run also takes every channel through shift-mode clocking
+(scan_mode = 1, scan_en = 0), which the RTL otherwise never sees, because its
+chains are stitched in the layout. The channels are first released with no
+traffic after it, so that every rx pointer is zero, and then held in mclk
+reset with their media clocks low. scan_mode rises between two scan_clk edges,
+and the readies of every channel must stay 0 until the next scan_clk edge and
+rise at it, because the synchronizers are forced inactive and every clock root
+takes scan_clk. The resets are released, one more scan_clk edge loads the first
+stage of each mclk synchronizer, and scan_mode falls. The output of the mclk
+synchronizer then falls again, because its second stage is still 0, and rises
+at the first edge of the restarted mclkN, one edge earlier than after a plain
+release, so the readies must rise at the fifth edge.
+
+17.4 Mutants
+------------
+
+The sign-off command's mutant check left four survivors at each level in the
+runs that signed off the partition (run S3) and the top (run S8). Each is given
+below with the check that now catches it, or the reason that no bench can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - top 18
+     - u_channel0.u_mclk_reset_sync output stuck at 1
+     - mclk_div2 of channel 0 never stops and its media side leaves reset one
+       or two mclk0 edges early. Caught in every run at the power-on release of
+       mclk0_rst_n (Section 17.2).
+   * - channel 10
+     - First stage of u_media_reset_sync never reset
+     - That synchronizer releases one mclk_div2 edge early when it is cleared
+       without the pin's synchronizer, which happens when scan_mode falls with
+       the mclk synchronizer half released. Caught by the fifth-edge check of
+       Section 17.3.
+   * - channel 11
+     - scan_clk input of the partition's mclk mux stuck at 1
+     - The mclk root gets no scan_clk, so the readies do not follow the
+       scan_clk edge. Caught in Section 17.3.
+   * - top 14
+     - SE of the word gate of drain channel 3 in wpq_line_store inverted
+     - Equivalent at the ports, by the argument below.
+   * - top 90
+     - In wpq_issue, the unused-code term of the drain selection stuck at 0
+     - Equivalent: select_state never holds an unused code.
+   * - channel 94
+     - In wpq_issue, !next_valid stuck at 1 in the first term of can_open
+     - Equivalent: next_valid implies head_valid.
+   * - channel 102
+     - In wpq_match_array, stage5_valid stuck at 1 in store
+     - Equivalent: stage5_write implies stage5_valid.
+   * - top 103
+     - In wpq_retry_engine, !spare_loaded stuck at 0 in the wait of an owned
+       failure
+     - Equivalent: an owned failure in ACT implies a loaded allocator.
+
+The invariants behind mutants 90, 94, 102 and 103 are properties bound to the
+RTL of wpq_issue, wpq_match_array and wpq_retry_engine, proved by k-induction
+from a reset in the first cycle with every other register free (make
+invariants, about five seconds). select_state is only ever loaded with a
+defined code, so the unused codes that mutant 90 changes are never reached.
+next_valid is set only while head_valid is 1, and head_valid is cleared only
+when a line closes, at which point it takes next_valid, so mutant 94 drops a
+term that is always 1 where it matters. A stage 5 write flag is loaded from the
+stage 4 write flag and valid flag together, so mutant 102 changes store only in
+states that never occur. A remap entry is made only by a TAKE_NEW action, which
+needs a loaded allocator, and only a core reset unloads the allocator, which
+also clears every entry. An owned failure in ACT therefore always finds the
+allocator loaded, and the wait that mutant 103 removes never applies.
+
+Mutant 14 holds the test pin of that clock gate high in func mode, so the word
+register of drain channel 3 and its three hold registers also load at the
+core_clk edges at which the gate would have stopped them. drain_data_valid[3]
+is 0 after each of those edges, and every line starts with a load of all four
+registers from the SRAM read, followed by three shifts with the gate open in
+both designs. The partition uses drain_data only with drain_data_valid
+(wpq_issue), so the words that reach the media are unchanged, and only
+drain_data[3] in idle cycles differs, which no port of the top shows. The
+sign-off command's proof did not finish on the whole top, and no shorter proof
+has been made.
+
+The mutant figures before and after these checks are given below. Runs S3 and
+S8 are recorded in runs/. The later figures come from the sign-off command's
+mutant check alone (signoff run --only mutants, folders mutants-wpq_channel and
+mutants-wpq_top), on the RTL frozen at 2429e49 with the bench that this section
+describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 27 27
+
+   * - Level
+     - Run
+     - All
+     - Control
+   * - channel
+     - S3
+     - 28 of 30, 2 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+   * - channel
+     - mutant check, this bench
+     - 30 of 30, 2 more proved equivalent
+     - 18 of 20, 1 more proved equivalent
+   * - top
+     - S8
+     - 28 of 30
+     - 18 of 20
+   * - top
+     - mutant check, this bench
+     - 29 of 30
+     - 18 of 20
+
+18 Sign-off
 ===========
 
 The levels are wpq_channel and wpq_top. Their limits are

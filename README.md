@@ -72,8 +72,8 @@ repair, routing, fill and partition views per corner; the partition's sign-off (
 clock window with the SRAM pins, its flat timing with the partitions, its end gaps and its scan-enable and
 clock-select slew; equivalence of both levels in CI; the hand-off views of the top; the project's own checks
 (floorplan and scan targets, flow gate, scan shift through all 36 chains, four-state reset, SLVT and
-hold-buffer share, insertion delay and skew, flat timing, register-file landings), each seen to fail on a bad
-input.
+hold-buffer share, insertion delay and skew, flat timing, register-file landings, and the unit invariants
+that make the surviving mutants equivalent), each seen to fail on a bad input.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -108,7 +108,7 @@ check and the equivalence checks. A clean clone takes about 40 minutes on 8 core
 |---|---|
 | `make` | both levels from RTL to GDS and the partition's views |
 | `make signoff` | the sign-off command at each level, partition first, then the own checks |
-| `make own-checks` | scan shift, four-state reset, SLVT and hold-buffer share, insertion delay and skew, register-file landings, flat timing |
+| `make own-checks` | scan shift, four-state reset, SLVT and hold-buffer share, insertion delay and skew, register-file landings, flat timing, unit invariants |
 | `make own-selftests` | each own check on a bad input, where it must fail |
 | `make report` | the hold-buffer, insertion-delay and flat-timing checks, then the report generated from them, [doc/clock_and_hold_report.rst](doc/clock_and_hold_report.rst) |
 | `make handoff`, `make handoff-checks` | GDS, LEF, Liberty per corner, netlist, SPEF per extraction corner and SDC per mode of both levels in `build/handoff`, and the own check of each view against its source |
