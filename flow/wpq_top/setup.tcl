@@ -140,11 +140,12 @@ set scan_feed_spacing  60.0
 set scan_lag_buffer    BUFx4_ASAP7_75t_L
 set scan_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The partition's own hold slack in shift mode at SS and FF (ps), which
-# the offset between its two clock pins uses up
-set scan_pin_slack     {30.9 9.0}
-# Flat timing of the routed top read the scan_clk pins 10 to 16 ps (SS) and
-# 4 to 11 ps (FF) later against the core_clk pins than estimated here
-set scan_route_delay   {12 6}
+# the offset between its two clock pins uses up (layout C16)
+set scan_pin_slack     {27.9 9.4}
+# Flat timing of the routed top read the scan_clk pins 0 to 6 ps later at SS
+# and 2 to 7 ps earlier at FF against the core_clk pins than estimated here
+# (layout T29), and FF hold inside u_channel1 missed by 4.5 ps
+set scan_route_delay   {2 -4}
 
 # ============================================================================
 # Hold
