@@ -42,8 +42,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $top_cut_pitch
 # Partition grid
 # ============================================================================
 
-# Only vias: the partitions' M6 supply pins meet the core's M7 straps
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+# Only vias: the partitions' M6 supply pins meet the core's M7 straps. The
+# halo keeps the core's M5 and M6 straps clear of the partitions' edges,
+# where their signal pins are. Without it the M5 straps ended 0.16 um above
+# the north pins, and 170 router violations were left there (run T32).
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $top_cut_pitch
 
 # ============================================================================
