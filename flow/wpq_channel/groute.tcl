@@ -29,6 +29,7 @@ report_stage groute $clocks [scene_names]
 global_route -start_incremental
 repair_design
 repair_timing -setup
+widen_sync_hold
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -18,6 +18,7 @@ estimate_parasitics -placement
 # In shift mode the mclk registers take scan_clk behind the tree that func
 # mode delays to the divided clock, some 230 ps after the core registers and
 # the mclk_div2 registers, so every path into them needs hold delay.
+widen_sync_hold
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

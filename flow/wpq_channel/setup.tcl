@@ -109,6 +109,31 @@ set hold_cells         {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
                         HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin        10
 
+# In shift mode each synchronizer's first stage takes scan_clk on another
+# tree than the register that feeds it, and at the top the partition's two
+# clock pins that feed those trees arrive up to 15 ps apart. Those paths are
+# repaired with that much more hold uncertainty (flat shift hold at FF was
+# -4.5 ps on layout C16 inside the top, against +9.4 ps alone). That is the
+# constraints' 8 ps and 15 ps more.
+set sync_first_stages  {*first_stage*}
+set sync_uncertainty   23
+
+# widen_sync_hold
+#   Raises the shift mode's hold uncertainty at the synchronizers' first
+#   stages for the repair that follows.
+proc widen_sync_hold {} {
+    set pins [get_pins -quiet [lmap cell [get_cells -quiet $::sync_first_stages] {
+        string cat [get_name $cell]/CLK
+    }]]
+    if {![llength $pins]} {
+        error "widen_sync_hold: no synchronizer first stage matches $::sync_first_stages"
+    }
+    set_mode shift
+    set_clock_uncertainty -hold $::sync_uncertainty $pins
+    set_mode func
+    puts "shift hold uncertainty at [llength $pins] synchronizer first stages: $::sync_uncertainty ps"
+}
+
 # ============================================================================
 # Routing
 # ============================================================================
