@@ -20,7 +20,7 @@ set stage [stage_of $::env(DEF)]
 if {$level eq "wpq_channel"} {
     set domains {core_clk mclk mclk_div2}
     set insertion_limits  {mclk 380 mclk_div2 450}
-    set insertion_budgets {core_clk 300 mclk 330 mclk_div2 350}
+    set insertion_budgets {core_clk 230 mclk 330 mclk_div2 350}
 } else {
     set domains {core_clk cfg_clk}
     set insertion_limits  {}
@@ -29,7 +29,11 @@ if {$level eq "wpq_channel"} {
 set skew_limit           60.0
 set hierarchy_limit      640.0
 set hierarchy_skew_limit 120.0
-set partition_pin_budget 230.0
+# The top feeds each partition pin so that the partition's mean sink lands
+# on the mean of the top's registers, within this much, and the partition's
+# own tree stays within its budget (the specification's split, Section 11)
+set mean_match_limit     20.0
+set partition_tree_limit 230.0
 set corners              {slow SS fast FF}
 
 # ============================================================================
@@ -326,9 +330,10 @@ if {$level eq "wpq_top" && [dict exists $figures core_clk]} {
             }
             incr pins
             if {$corner eq "slow"} {
-                note "${name}_pin_budget" \
-                    [format "%.1f ps top pin to partition pin (target %.0f ps, %s)" $value $partition_pin_budget \
-                        [expr {$value <= $partition_pin_budget ? "met" : "missed"}]]
+                set mismatch [expr {$value + $inner_mean - $top_mean}]
+                verdict "${name}_split" [expr {abs($mismatch) <= $mean_match_limit}] \
+                    [format "pin %.1f ps, mean sink %.1f ps against the top registers' %.1f ps, %+.1f ps (within %.0f ps)" \
+                        $value [expr {$value + $inner_mean}] $top_mean $mismatch $mean_match_limit]
             }
             note "${name}_core_clk$suffix" \
                 [format "pin %.1f ps, sinks %.1f to %.1f ps from the top pin" $value \
@@ -338,6 +343,10 @@ if {$level eq "wpq_top" && [dict exists $figures core_clk]} {
         }
         note partition_core_clk$suffix [format "min %.1f  max %.1f  mean %.1f ps from the partition pin" \
             $inner_low $inner_high $inner_mean]
+        if {$corner eq "slow"} {
+            verdict partition_tree_split [expr {$inner_high <= $partition_tree_limit}] \
+                [format "max %.1f ps from the partition pin (at most %.0f ps)" $inner_high $partition_tree_limit]
+        }
         if {$corner ne "slow"} {
             note hierarchy_insertion$suffix [format "max %.1f ps top pin to any sink, %d partitions" $all_high $pins]
             note hierarchy_skew$suffix [format "%.1f ps" [expr {$all_high - $all_low}]]
