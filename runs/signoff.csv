@@ -2,16 +2,16 @@ name,figure,value
 wpq_channel,bench_drain_cycles_per_line,4
 wpq_channel,bench_hit_latency_cycles,10
 wpq_channel,bench_write_cycles_per_line,3
-wpq_channel,cell_area_um2,10055.2
+wpq_channel,cell_area_um2,10062.3
 wpq_channel,core_area_um2,17190.7
 wpq_channel,die_area_um2,17762.8
 wpq_channel,excepted_endpoints,466
 wpq_channel,exceptions,21
-wpq_channel,hold_slack_ns,0.009473
+wpq_channel,hold_slack_ns,0.009337
 wpq_channel,max_delays_ns,4.702
 wpq_channel,period_ns,0.952
-wpq_channel,power_mw,38.4019
-wpq_channel,setup_slack_ns,0.038146
+wpq_channel,power_mw,38.4048
+wpq_channel,setup_slack_ns,0.031386
 wpq_channel,synth_cells,60605
 wpq_channel,timed_endpoints,50376
-wpq_channel,wire_length_um,474514
+wpq_channel,wire_length_um,474669
