@@ -125,8 +125,11 @@ module wpq_tb;
   logic [31:0] scratch_value;
 
   // Every reset falls 10 ps into the run, so that the asynchronous clears act
-  // whatever state the design starts from
+  // whatever state the design starts from. The design's assertions stay off
+  // until then, because from a random start a divided clock can rise at time
+  // 0 while registers that no reset has cleared hold random values.
   initial begin
+    $assertoff;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     for (int channel = 0; channel < 4; channel++) begin
@@ -138,6 +141,7 @@ module wpq_tb;
     for (int channel = 0; channel < 4; channel++) begin
       mclk_rst_n[channel] = 1'b0;
     end
+    $asserton;
   end
 
   // ==========================================================================
