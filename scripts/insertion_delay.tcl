@@ -209,6 +209,17 @@ foreach clock $domains {
         note "${clock}_latest$suffix" [sink_text $latest]
         dict set figures $clock $corner [list $low $high $mean]
 
+        # Macro clock pins are planned ahead of the registers that feed them
+        set macro_sinks [lsearch -all -inline -not -index 1 $sinks register]
+        set register_sinks [lsearch -all -inline -index 1 $sinks register]
+        if {[llength $macro_sinks] && [llength $register_sinks]} {
+            lassign [measure $clock $macro_sinks func_$corner] macro_low macro_high
+            lassign [measure $clock $register_sinks func_$corner] register_low register_high register_mean
+            note "${clock}_macro_lead$suffix" \
+                [format "macro clock pins %.1f to %.1f ps, %.1f to %.1f ps ahead of the registers' mean" \
+                    $macro_low $macro_high [expr {$register_mean - $macro_high}] [expr {$register_mean - $macro_low}]]
+        }
+
         if {$corner ne "slow"} {
             note "${clock}_skew$suffix" [format "%.1f ps" $skew]
             continue
