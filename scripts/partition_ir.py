@@ -256,6 +256,14 @@ def solve(net_name, attach):
         box = inst.getBBox()
         x = (box.xMin() + box.xMax()) / 2 / units
         y = (box.yMin() + box.yMax()) / 2 / units
+        # A macro draws over the grid nodes above it, a cell at the nearest
+        if inst.getMaster().isBlock():
+            inside = own[(own_xy[:, 0] >= box.xMin() / units) & (own_xy[:, 0] <= box.xMax() / units)
+                         & (own_xy[:, 1] >= box.yMin() / units) & (own_xy[:, 1] <= box.yMax() / units)]
+            if len(inside):
+                current[inside] += watts / VOLTS / len(inside)
+                placed += watts
+                continue
         nearest = own[np.argmin((own_xy[:, 0] - x) ** 2 + (own_xy[:, 1] - y) ** 2)]
         current[nearest] += watts / VOLTS
         placed += watts
