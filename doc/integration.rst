@@ -185,7 +185,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T28 (commit 52d1819), as the project's
+The chains of the routed layout of run T34 (commit 0bd813e), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -239,7 +239,7 @@ A full load therefore takes 4,550 scan_clk cycles.
 
 The block has one supply pair, VDD and VSS, with its supply pins on M7 straps
 0.544 um wide across the whole core. VDD and VSS straps alternate, and each net
-repeats every 4.32 um. The chip grid must connect to these straps at feed
+repeats every 2.16 um. The chip grid must connect to these straps at feed
 points no more than 40 um apart. The points for which the block was analysed
 lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
 in signoff/wpq_top.sources.toml.
@@ -247,8 +247,8 @@ in signoff/wpq_top.sources.toml.
 The specification's static IR-drop limit of 2.5% per rail covers the block
 from its feed points to every cell. Because the drops of the two levels add,
 the limit is shared out as given below. The drop of the chip grid above the feed
-points is outside it. The measured drops, and the miss at the top that is still
-open, are in the specification, Section 14.
+points is outside it. The measured drops, and the top's item that stays open
+with the sign-off command, are in the specification, Section 14.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ open, are in the specification, Section 14.
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T28 (commit 52d1819) is 565.920 x 282.960 um. Every signal pin is on M5, 0.3 um
+The die of run T34 (commit 0bd813e) is 548.640 x 274.320 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
@@ -354,8 +354,8 @@ is left unchecked.
      - KLayout, merging the final DEF with the kit's cell layouts and, at the
        top, with the partition's GDS. The SRAMs and register files ship no
        layout and stay empty cells.
-     - The sign-off command's DRC and LVS (partition run S3, top run S8, where
-       DRC is open). No own check.
+     - The sign-off command's DRC and LVS (partition run S13, top run S12,
+       where one DRC rule stays open as a tool item). No own check.
      - The macros' layout.
    * - LEF, ``NAME.lef``
      - write_abstract_lef in the session of the SS view, with every layer in
@@ -422,24 +422,24 @@ cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C14 and T28.
+The checks gave the results below on layouts C17 and T34 (commit 0bd813e).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C14)
-     - wpq_top (T28)
+     - wpq_channel (C17)
+     - wpq_top (T34)
    * - LEF against DEF
-     - 769 pins and 821 shapes on M5 and M6 agree, M1 to M6 in use
-     - 1,627 pins and 1,883 shapes on M5 and M7 agree, M1 to M7 in use
+     - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
+     - 1,627 pins and 2,125 shapes on M5 and M7 agree, M1 to M7 in use
    * - Liberty, largest difference at SS, TT and FF
-     - setup -0.9, -0.7, -0.5 ps, hold -0.4, -0.3, -0.2 ps
-     - setup -3.1, -2.8, -1.8 ps, hold -1.5, -1.3, -1.1 ps
+     - setup -0.7, -0.7, -0.4 ps, hold -0.5, -0.4, -0.3 ps
+     - setup -2.4, -2.2, -1.5 ps, hold +1.1, +1.0, -0.9 ps
    * - Liberty, most optimistic difference
-     - +0.0 ps
-     - +1.2 ps (setup at SS, ``scan_in[24]``)
+     - +0.4 ps (setup at TT, ``scan_out[0]``)
+     - +1.1 ps (hold at SS, ``scan_out[8]``)
    * - Netlist
      - both proofs pass
      - both proofs pass

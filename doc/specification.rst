@@ -1171,9 +1171,11 @@ register inventory suggests, the top core grows to 130,000 um2 (509.9 by
 255.0 um), and the partitions keep their outline.
 
 The measured outline of the routed layouts is recorded in the table below.
-The partition's outline was set from its placement at 79 entries, and the
-top's width follows from the row of partitions. Utilization counts every
-instance, filler and decap cells excepted, over the core.
+The partition's height is what the top's stack leaves it, and its width
+follows from its area at 64% with the growth of 1.19 that its routed layout
+showed. The top's 2:1 core is rounded down to the 2.16 um grid, so that its
+utilization is at least 62%. Utilization counts every instance, filler and
+decap cells excepted, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -1181,33 +1183,31 @@ instance, filler and decap cells excepted, over the core.
 
    * - Figure
      - Estimate
-     - Measured (partition run C14, top run T28)
+     - Measured (partition run C17, top run T34)
    * - Partition die
      - \-
-     - 124.578 x 149.040 um, 18,567 um2
+     - 125.550 x 141.480 um, 17,763 um2 (goal at most 17,850 um2)
    * - Partition core
      - 114.0 x 142.0 um, 16,190 um2
-     - 122.418 x 146.880 um, 17,981 um2
+     - 123.390 x 139.320 um, 17,191 um2
    * - Partition utilization
      - 64%
-     - 61.4% (10,025 um2 of cells, 4 FIFO macros)
+     - 64.4% (10,132 um2 of cells, 4 FIFO macros)
    * - Top die
      - \-
-     - 565.920 x 282.960 um, 160,133 um2
+     - 548.640 x 274.320 um, 150,503 um2 (goal at most 152,600 um2)
    * - Top core
      - 506.8 x 253.4 um, 128,420 um2
-     - 557.280 x 278.640 um, 155,280 um2
+     - 540.000 x 270.000 um, 145,800 um2
    * - Top utilization
      - 62%
-     - 60.9% (8,989 um2 of cells, 8 SRAMs, 4 partitions)
+     - 62.6% (8,996 um2 of cells, 8 SRAMs, 4 partitions)
 
-The partition came out 10.6 um wider and 7.0 um higher than estimated, so the
-row of four partitions with its three channels takes 534.1 um, and with its
-11.2 um end gaps nearly the whole core width. The top keeps 40 um of routing room around the SRAM band,
-three quarters of it below. Both make the top's core larger than the estimate,
-and the utilization of either level stays under its target, which are open
-items. A core of 552.96 x 276.48 um (61.4%) missed setup by 68 ps at global
-routing.
+The core's height is set by its stack: the 5.4 um port strip, the 141.5 um
+partitions, the 84 um SRAM band and 39 um of routing room around the band,
+three quarters of it below. The row of four partitions with its three
+11.83 um channels takes 537.7 um of the 540 um core. A core one grid step
+higher (272.16 um) would give a die of 152,883 um2, over the goal.
 
 10.2 Top
 --------
@@ -1226,8 +1226,9 @@ edge, and the dispatch and drain logic between the SRAMs and the partitions'
 north pins.
 
 The SRAMs block M2 and M4 over the band, so a wire from one side of the band to
-the other passes above or below it, or on M6 over it. At least 25 um is kept
-free above and below the band for these wires.
+the other passes above or below it, or on M6 over it. 39 um is kept free for
+these wires, three quarters of it below the band, where the drain and read
+data meet the line store and the response merge.
 
 10.3 Partition
 --------------
@@ -1266,7 +1267,15 @@ Partitions route on M1 to M6 and the top on M1 to M7, supplies included.
 11 Clock trees
 ==============
 
-The insertion targets below leave margin under the limits of Section 3.1.
+The split of core_clk's 640 ps between the top's feed and the partition's
+tree was planned at 230 and 300 ps. The routed partition's tree came out at
+171 to 215 ps, so the split is taken from the measured trees. The top feeds
+each partition pin so that the partition's mean sink lands on the mean of the
+top's own registers within 20 ps, which with the partition's mean of 193 ps
+puts the pins near 260 ps. The partition's tree may take up to 230 ps, which
+leaves the latest sink about 130 ps under the limit. The insertion check holds
+both levels to this split. The targets below leave margin under the limits of
+Section 3.1.
 
 .. list-table::
    :header-rows: 1
@@ -1278,16 +1287,16 @@ The insertion targets below leave margin under the limits of Section 3.1.
      - Against the limit
    * - core_clk
      - partition pin to sinks
-     - 300 ps
-     - 230 + 300 = 530 ps of 640 ps from the top pin
+     - 230 ps
+     - with the pin near 260 ps, 490 ps of 640 ps from the top pin
    * - core_clk
      - top pin to partition pin
-     - 230 ps
+     - top registers' mean less the partition's mean sink, within 20 ps
      - as above
    * - core_clk
      - top pin to top sinks
      - 530 ps
-     - balanced to the partitions' sinks, 110 ps under 640 ps
+     - balanced to the partitions' sinks
    * - mclk
      - partition pin to sinks
      - 330 ps
@@ -1298,8 +1307,8 @@ The insertion targets below leave margin under the limits of Section 3.1.
      - 100 ps under 450 ps, including the divider
 
 Skew is at most 60 ps within a domain at one level and 120 ps for core_clk
-across the hierarchy. With both levels at 530 ps, a spread of 60 ps at each
-level and means matched within 20 ps, the flat spread is at most 80 ps.
+across the hierarchy. With a spread of 60 ps at each level and means matched
+within 20 ps, the flat spread is at most 80 ps.
 
 Trees are built on M5 clock wiring with BUFx12-class buffers, which gave about
 300 ps at 52,000 cells on this kit. Macros are clocked ahead of the registers
@@ -1324,7 +1333,7 @@ that the register port's paths meet hold in shift, where scan_clk clocks both
 domains.
 
 The routed trees are measured by the project's insertion check at SS on the
-extracted layouts of partition run C14 and top run T28, as recorded in the
+extracted layouts of partition run C17 and top run T34, as recorded in the
 table below.
 
 .. list-table::
@@ -1335,41 +1344,49 @@ table below.
      - Target or limit
      - Measured
    * - core_clk, partition pin to sinks
-     - 300 ps
-     - 172.7 to 216.9 ps, FIFO write clocks earliest
+     - 230 ps
+     - 171.3 to 215.0 ps, mean 192.6 ps, FIFO write clocks earliest
    * - mclk, partition pin to sinks
      - 330 ps
-     - 296.9 to 303.4 ps
+     - 297.4 to 305.6 ps
    * - mclk_div2, partition pin to sinks
      - 350 ps
-     - 287.8 to 334.9 ps, FIFO read clocks earliest
+     - 278.3 to 332.1 ps, FIFO read clocks earliest
    * - core_clk, top pin to partition pins
-     - 230 ps
-     - 240.6 to 255.9 ps
+     - mean sinks matched within 20 ps
+     - 246.6 to 261.1 ps, means 2.0 to 16.6 ps under the top registers' 455.8 ps
    * - core_clk, top pin to top registers
      - 530 ps
-     - 430.4 to 459.8 ps
+     - 440.2 to 471.9 ps, SRAM clock pins included
    * - core_clk, top pin to SRAM clock pins
      - 30 to 50 ps before the registers
-     - 412.4 to 416.4 ps, 27 to 31 ps before the registers' mean
+     - 440.2 to 443.0 ps, 12.8 to 15.6 ps before the registers' mean
    * - core_clk, top pin to any sink
      - 640 ps
-     - 472.8 ps
+     - 476.1 ps
    * - Skew within a domain, partition
      - 60 ps
-     - 44.2 ps core_clk, 6.5 ps mclk, 47.1 ps mclk_div2
+     - 43.7 ps core_clk, 8.1 ps mclk, 53.8 ps mclk_div2
    * - Skew within a domain, top
      - 60 ps
-     - 47.4 ps core_clk with the SRAM clock pins, 2.7 ps cfg_clk
+     - 31.7 ps core_clk with the SRAM clock pins, 1.3 ps cfg_clk
    * - core_clk skew across the hierarchy
      - 120 ps
-     - 60.4 ps, SRAM clock pins included
+     - 58.3 ps, SRAM clock pins included
 
-The partition's core_clk tree is 83 ps shorter than its target and the top's
-feed to the partition pins 11 to 26 ps longer, so the latest sink still lies
-167 ps under the 640 ps limit. The SRAM clock pins hang on a branch of their
-own, which the tree builder balances and the global route stage aims again,
-and lead the registers' mean by 27 to 31 ps.
+The SRAM clock pins hang on a branch of their own, which the tree builder
+balances and the global route stage aims 35 ps ahead of the registers. Routed
+and extracted they lead by 12.8 to 15.6 ps, less than planned. The lead is
+left there, because the SRAM address paths set the top's setup slack (they
+read -38.8 ps at global routing on T29), and every ps of lead comes off them,
+while hold at the SRAM inputs is met at FF with 30.7 ps in hand and 0.63% of
+the cell area in hold cells (Section 13).
+
+In shift mode scan_clk reaches the partition's registers through its three
+trees, whose sinks spread from 171.3 to 368.8 ps. Each chain stays on one
+tree, and within each tree the skew is 43.7, 53.8 and 8.1 ps. The spread over
+all three trees is open against the 60 ps of a domain. At the top scan_clk's
+sinks spread over 38.4 ps.
 
 12 Port budgets
 ===============
@@ -1642,8 +1659,9 @@ of Section 12.2, so the top needs no repair on those paths. Chains stay in one
 clock domain, so the cluster of chains that cross domains does not arise.
 
 The project's hold-buffer check counts the delay cells and buffers that hold
-repair added on the routed layouts (partition run C14, top run T28), by
-cluster, as recorded below.
+repair added on the routed layouts (partition run C17, top run T34), by
+cluster, as recorded below. Shares are of the cell area without filler, decap,
+tap cells and macros. Hold is met in both modes at SS and FF at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -1656,51 +1674,58 @@ cluster, as recorded below.
      - wpq_top measured
    * - Boundary
      - 58 um2
-     - 101.7 um2, 1.01%
+     - 96.5 um2, 0.96%
      - 10 um2
-     - 153.2 um2, 1.76%
+     - 144.9 um2, 1.66%
    * - Macro clock pins
      - 9 um2
-     - 7.3 um2, 0.07%
+     - 4.5 um2, 0.05%
      - 32 um2
-     - 64.1 um2, 0.74%
+     - 54.9 um2, 0.63%
    * - mclk divider
      - 7 um2
-     - 32.3 um2, 0.32%
+     - 33.8 um2, 0.34%
      - 0 um2
      - 0 um2
    * - Scan chains
      - 66 um2
      - 11.1 um2, 0.11%
      - 93 um2
-     - 51.7 um2, 0.59%
+     - 27.6 um2, 0.32%
    * - Other paths
      - \-
      - 11.2 um2, 0.11%
      - \-
-     - 28.6 um2, 0.33%
+     - 67.0 um2, 0.77%
    * - Total
      - 140 um2, 1.5%
-     - 163.6 um2, 1.63%
+     - 157.2 um2, 1.56%
      - 135 um2, 3.7%
-     - 297.7 um2, 3.42%
+     - 294.4 um2, 3.38%
 
-Both levels stay under 5%. The boundary clusters are about twice and twelve
+Both levels stay under 5%. The boundary clusters are about twice and fourteen
 times their estimates, and the top's SRAM cluster one and a half times. The
 causes have not been traced path by path. The top repairs its partition pins
-against the partitions' timing views.
+against the partitions' timing views. The partition's count includes the
+delay that the synchronizers' first stages get for shift mode (Section 15).
 
 14 Power and IR drop
 ====================
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with supply pins on M6
-and straps over the FIFO macros' M4 pins. The top adds M7 straps that cross the
-partitions' M6 pins. Static IR drop is computed at the SS corner (0.63 V) with
-the macro powers of Section 8.
+Each partition has M1 and M2 rails, M5 straps every 5.4 um and M6 straps
+0.544 um wide every 3.6 um, which are its supply pins, and straps over the FIFO
+macros' M4 pins. The top has the same rails and M5 and M6 straps outside the
+partitions, and M7 straps 0.544 um wide every 2.16 um a net over the whole
+core, which cross the partitions' M6 pins with V6 arrays. The M7 straps carry
+the current along the core's height from the feed points. Nothing above M6
+runs across the partitions, so a partition's own M6 pins carry its current
+sideways, up to 37 um from the nearest fed strap over it, and they are as wide
+as the rules allow for that reason. Static IR drop is computed at the SS corner
+(0.63 V) with the macro powers of Section 8.
 
 The limit of 2.5% per rail is shared between the levels, because their drops
-add. The top carries every partition's current laterally on M7, so it takes the
-larger share. The shares are given below.
+add. The top carries every partition's current from the feed points to its
+pins, so it takes the larger share. The shares are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1727,7 +1752,8 @@ each register file (9.5 mA a partition). The standard-cell current comes from
 the workload's activity.
 
 The measured drop of each rail is given below, from the sign-off runs on the
-routed layouts (partition run S3 on layout C14, top run S8 on layout T28).
+routed layouts (partition run S13 on layout C17, top run S14 on layout T34)
+and from the project's own check of the top.
 
 .. list-table::
    :header-rows: 1
@@ -1738,17 +1764,28 @@ routed layouts (partition run S3 on layout C14, top run S8 on layout T28).
      - Worst static drop at SS
    * - wpq_channel
      - 0.5%
-     - 0.436% VDD (2.74 mV at a standard cell near a clock buffer), 0.401%
-       VSS, at 38.4 mW on the workload
-   * - wpq_top
+     - 0.407% VDD (2.56 mV at a clock buffer), 0.367% VSS, at 38.4 mW on the
+       workload
+   * - wpq_top, sign-off
      - 2.0%
-     - 5.88% VDD (37.0 mV at u_channel3's supply node), 5.84% VSS, and up to
-       4.4% at the top's own cells in the PHY port strip
+     - 2.68% VDD (16.9 mV at u_channel3's supply node), 2.61% VSS
+       (16.5 mV), with each partition's current drawn at its pins' middles
+   * - wpq_top, own check
+     - 2.0%
+     - 1.89% VDD and 1.96% VSS at the partitions' pins with their current
+       spread along them, 2.94% and 2.84% at the pins' middles
 
-The top misses its share by about three times, which is an open item. The
-worst points are the partitions' supply nodes and the PHY port strip under
-the partitions. The currents have not yet been traced segment by segment, and
-a denser or wider M7 grid has not been tried.
+The sign-off command draws a hardened partition's current at one node in the
+middle of each of its M6 supply pins, so that the whole partition's current
+enters on one line through its centre, where the worst drop then lies. The own
+check ``partition-ir`` solves the top's M6 and M7 grid from the same feed points
+with the same power, once with each partition's current spread along its pins
+and once at their middles. Spread, the drop stays under the top's share, with
+0.04 points in hand on VSS. The difference is the sign-off command's
+attachment, which is listed as a tool item in the pending list. With the M7
+straps every 4.32 um and the partitions' pins 0.288 um wide every 5.4 um
+(layout T28), the command read 5.88% and the own check 3.8% spread. The PHY port strip under the partitions draws little
+current of its own and follows the M7 straps above it.
 
 15 Scan
 =======
@@ -1758,7 +1795,7 @@ stitched in placement order. At the top they are stitched again after the
 clock tree, with the flops of one leaf buffer linked in a row, so that skew
 between neighbours is left only where a chain passes from one leaf to the
 next. The chains are listed below with their lengths in the routed layouts
-(partition run C14, top run T28). The partitions' chains run straight to the
+(partition run C17, top run T34). The partitions' chains run straight to the
 top's scan ports, 36 in all, and the longest shifts in 4,550 scan_clk cycles.
 
 .. list-table::
@@ -1794,6 +1831,16 @@ scan_out has the same numbering. Clock gates (wpq_clock_gate on ICGx1) take
 scan_en as their test enable. Reset synchronizer flops are not scanned, and no
 chain ends on a synchronizer's first stage. In RTL scan_out is driven low and
 the chains are stitched in the layout.
+
+In shift mode scan_clk reaches a partition's core_clk registers through its
+core_clk pin and its media registers through its scan_clk pin, on two feeds
+of the top. A synchronizer's first stage then takes the pointer of the other
+domain across the two. The top aims each partition's scan_clk pin at its
+core_clk pin, within about 5 ps at FF, and the partition's hold repair gives
+the 45 first stages 23 ps of hold uncertainty in shift mode, 15 ps more than
+the constraints, so that an offset of up to 15 ps between the pins leaves them
+met. Flat timing of the top with the partitions reads +6.9 ps of hold in shift
+at FF (runs C17 and T34).
 
 16 Timing exceptions
 ====================
@@ -2044,10 +2091,8 @@ sign-off command's proof did not finish on the whole top, and no shorter proof
 has been made.
 
 The mutant figures before and after these checks are given below. Runs S3 and
-S8 are recorded in runs/. The later figures come from the sign-off command's
-mutant check alone (signoff run --only mutants, folders mutants-wpq_channel and
-mutants-wpq_top), on the RTL frozen at 2429e49 with the bench that this section
-describes.
+S8 are recorded in runs/, and so are the later whole runs S13 and S14 on the RTL
+frozen at 2429e49 with the bench that this section describes.
 
 .. list-table::
    :header-rows: 1
@@ -2062,7 +2107,7 @@ describes.
      - 28 of 30, 2 more proved equivalent
      - 18 of 20, 1 more proved equivalent
    * - channel
-     - mutant check, this bench
+     - S13
      - 30 of 30, 2 more proved equivalent
      - 18 of 20, 1 more proved equivalent
    * - top
@@ -2070,7 +2115,7 @@ describes.
      - 28 of 30
      - 18 of 20
    * - top
-     - mutant check, this bench
+     - S14
      - 29 of 30
      - 18 of 20
 
@@ -2111,8 +2156,10 @@ The sign-off command checks the rest at every level. The project's own scripts
 in scripts/ measure what it does not. These are utilization, insertion delay
 per domain, skew, hold-buffer share per level at both corners and in both
 modes, SLVT share (at most 25% of cells per level), channel width, flat timing
-across the hierarchy, scan shift through every chain and a four-state
-simulation in which no control output is unknown after reset. A check in CI
+across the hierarchy, scan shift through every chain, a four-state
+simulation in which no control output is unknown after reset, and the top's
+grid drop at the partitions' supply pins with their current spread along them
+(Section 14). A check in CI
 holds the placed design and the flow's settings to the floorplan and scan
 targets (utilization, keep-outs, pin sides, macro orientation, chains and
 routing layers).

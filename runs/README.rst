@@ -27,6 +27,9 @@ detailed router's violations. A dash means that the stage did not produce the fi
    C12 wpq_channel b3f86e4     GDS   -332.0 / +26.5 / -252.0 -3,830 +2.2          0        0   71,347    10,209 um2, 61.7%
    C13 wpq_channel 2429e49     GDS   +53.8 / +57.8 / +228.1  0      +10.1         0        0   71,028    10,139 um2, 61.6%
    C14 wpq_channel 2429e49     GDS   +53.5 / +99.0 / +212.1  0      +9.8          0        0   70,302    10,025 um2, 61.4%
+   C15 wpq_channel 2429e49     GDS   +56.5 / +117.0 / +265.4 0      +9.6          0        0   70,177    10,108 um2, 64.2%
+   C16 wpq_channel 2429e49     GDS   +31.1 / +126.4 / +262.4 0      +9.4          0        0   70,512    10,125 um2, 64.3%
+   C17 wpq_channel 2429e49     GDS   +25.0 / +127.5 / +264.6 0      +9.3          0        0   70,536    10,132 um2, 64.4%
    T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
    T9  wpq_top     ee3127f     GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
@@ -44,6 +47,10 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T26 wpq_top     2429e49     GDS   +64.2                   0      +14.9         0        0   \-        60.8%
    T27 wpq_top     2429e49     GDS   +22.4                   0      +13.1         0        0   59,313    8,985 um2, 60.9%
    T28 wpq_top     2429e49     GDS   +42.3                   0      +19.6         0        0   59,548    8,989 um2, 60.9%
+   T29 wpq_top     2429e49     GDS   +49.2                   0      +20.0         0        202 60,115    9,036 um2, 62.6%
+   T32 wpq_top     2429e49     route \-                      \-     \-            0        170 \-        62.6%
+   T33 wpq_top     2429e49     GDS   +52.2                   0      +19.4         0        0   59,948    9,024 um2, 62.6%
+   T34 wpq_top     2429e49     GDS   +50.6                   0      +19.4         0        0   59,272    8,996 um2, 62.6%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -75,4 +82,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-hold-and-slew.rst       T14 to T20
    top-smaller-core.rst        T21 to T25, and S4, the first whole sign-off run of the top
    top-signoff.rst             T26 to T28, and S5 to S8, the whole sign-off runs of the top
+   outline-and-grid.rst        ir-t28, C15 to C17, T29 to T34, S9 to S14: outlines at target, the top's IR drop
    =========================== ============================================================
