@@ -83,4 +83,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-smaller-core.rst        T21 to T25, and S4, the first whole sign-off run of the top
    top-signoff.rst             T26 to T28, and S5 to S8, the whole sign-off runs of the top
    outline-and-grid.rst        ir-t28, C15 to C17, T29 to T34, S9 to S14: outlines at target, the top's IR drop
+   release-1.0.rst             S15 to S22, release 1.0 from clean checkouts of commit 5b1a565
    =========================== ============================================================
