@@ -5,6 +5,7 @@
 SHELL         := /bin/bash
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
 # Hand-off views: folder, timing corners and modes
 HANDOFF_DIR     := build/handoff
@@ -129,16 +130,17 @@ flow-selftest:
 # Sign-off and hand-off
 # ============================================================================
 
-# Partition first: the top's levels check needs the partition's passing run
+# Partition first: the top's levels check needs the partition's passing run.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
 .PHONY: signoff signoff-wpq_channel signoff-wpq_top
 signoff:
 	scripts/run_checks.sh signoff-wpq_channel signoff-wpq_top own-checks
 
 signoff-wpq_channel: wpq_channel-final wpq_channel-views
-	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/wpq_channel
+	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/wpq_channel
 
 signoff-wpq_top: wpq_top-final wpq_top-gds
-	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --out build/signoff/wpq_top
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/wpq_top
 
 # Views for chip integration, gathered in one folder with their checksums:
 # GDS, routed netlist, abstract, Liberty at each corner, parasitics of each
