@@ -169,6 +169,7 @@ module wpq_line_store
     end
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+      logic                 sram_clock;
       logic [WORD_BITS-1:0] write_data;
 
       if (slice < 2) begin : gen_low
@@ -177,9 +178,18 @@ module wpq_line_store
         assign write_data = write_high[(slice-2)*WORD_BITS +: WORD_BITS];
       end
 
+      // The macro draws its clock power on every edge, whatever its enable,
+      // so the access enable gates its clock and the enable pin is tied high.
+      wpq_clock_gate u_sram_gate (
+        .clock       (clock),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clock (sram_clock)
+      );
+
       wpq_sram_256x128 u_sram (
-        .clock      (clock),
-        .enable     (enable),
+        .clock      (sram_clock),
+        .enable     (1'b1),
         .write      (write_go[bank]),
         .address    (address),
         .write_data (write_data),
