@@ -19,15 +19,25 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # platform's clock wire value assumes.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# The SRAMs' clock pins leave the core_clk net while the tree is built, or the
-# tree builder gives them a macro tree of their own, clocked well before the
-# registers around them.
+# Each SRAM is clocked through a clock gate of its own. The gates' clock pins
+# leave the core_clk net while the tree is built, or the tree builder hangs
+# them on the leaves and the SRAMs are clocked a gate delay after the
+# registers around them. Placement had left some gates 110 um from their
+# SRAM, so each gate is put on the row above its SRAM's clock pin, which
+# keeps the gated nets short and alike, and is sized up for the macro's pin.
 set sram_clock_pins {}
+set sram_gate_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         set pin [$inst findITerm clk]
+        set gate [[[$pin getNet] getFirstOutput] getInst]
+        set gate_pin [$gate findITerm CLK]
         lappend sram_clock_pins $pin
-        $pin disconnect
+        lappend sram_gate_pins $gate_pin
+        $gate_pin disconnect
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+        $gate setLocation [[$pin getBBox] xMin] [[$inst getBBox] yMax]
+        $gate setPlacementStatus PLACED
     }
 }
 
@@ -64,7 +74,7 @@ foreach inst $partitions {
 # SRAM clock pins
 # ============================================================================
 
-# The SRAMs share a branch of their own, built by the tree builder from a
+# The SRAM gates share a branch of their own, built by the tree builder from a
 # buffer amid the band, so that the eight macros are clocked within a few ps
 # of each other. The branch is fed from a net of the ungated tree above the
 # nearest leaf, with lag buffers, so that the macros are clocked some 35 ps
@@ -100,10 +110,10 @@ proc sram_arrivals {} {
     }]
 }
 
-# Branch root amid the macros' clock pins
+# Branch root amid the gates
 set xs {}
 set ys {}
-foreach pin $sram_clock_pins {
+foreach pin $sram_gate_pins {
     set box [$pin getBBox]
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -114,7 +124,7 @@ set branch_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock
 set branch_net [odb::dbNet_create $block sram_clock]
 $branch_net setSigType CLOCK
 [$branch_root findITerm Y] connect $branch_net
-foreach pin $sram_clock_pins {
+foreach pin $sram_gate_pins {
     $pin connect $branch_net
 }
 $branch_root setLocation $root_x $root_y

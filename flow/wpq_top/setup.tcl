@@ -125,6 +125,9 @@ set sram_tap_buffers   {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_
 set sram_lag_buffer    BUFx2_ASAP7_75t_R
 set sram_lag_limit     4
 set sram_branch_skew   5
+# The SRAM clock pin is 25 fF, which the synthesized ICGx1 drove with 388 ps
+# of slew
+set sram_gate_cell     ICGx5_ASAP7_75t_L
 # Aimed at the tree and again on the global routes
 set sram_clock_lead    35
 set sram_tolerance     3
