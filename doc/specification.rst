@@ -462,6 +462,12 @@ at E7, and a buffered line replaces the SRAM output at E9. A buffer entry is
 not reloaded before that hit has taken it. A drain read waits while its line
 is in the write buffer, so it never passes a buffered write.
 
+Each SRAM is clocked through a clock gate of its own, which is open only in the
+cycles in which its bank is accessed, and the macro's enable pin is tied high.
+The macro draws its clock power at every edge whatever its enable, and a bank
+that is not accessed is not clocked for that reason. In shift mode scan_en
+opens every gate.
+
 5.4 Slot reuse
 --------------
 
@@ -1314,11 +1320,12 @@ Trees are built on M5 clock wiring with BUFx12-class buffers, which gave about
 300 ps at 52,000 cells on this kit. Macros are clocked ahead of the registers
 that drive them. In the partition each FIFO clock pin joins the
 input net of the nearest leaf buffer of its own clock, one stage above the
-registers. At the top each SRAM has
-a clock buffer of its own beside its clock pin, fed from the ungated tree at
-the level that clocks the macro 30 to 50 ps before its registers, because a
-pin hung straight on a tree net put 25 fF at the end of a long wire and
-clocked the macro late. At the slow corner a leaf stage is worth about 50 ps
+registers. At the top each SRAM's clock gate stands at
+its clock pin and is fed from the ungated tree at the level that clocks the
+macro 30 to 50 ps before its registers, because a pin hung straight on a tree
+net put 25 fF at the end of a long wire and clocked the macro late. The gate is
+sized up to ICGx5 in the layout, because the ICGx1 of the RTL drove the 25 fF
+pin with 388 ps of slew. At the slow corner a leaf stage is worth about 50 ps
 and at the fast corner about 30 ps, which is inside the 60 ps window and covers
 most of the macros' 55 ps hold (Section 13).
 
@@ -1381,6 +1388,13 @@ left there, because the SRAM address paths set the top's setup slack (they
 read -38.8 ps at global routing on T29), and every ps of lead comes off them,
 while hold at the SRAM inputs is met at FF with 30.7 ps in hand and 0.63% of
 the cell area in hold cells (Section 13).
+
+Since each SRAM has its own clock gate (layout T35), the gates' clock pins hang
+on the branch in place of the SRAM pins, and each gate stands on the row above
+its SRAM's clock pin. The routed lead then follows the aim, at 35.6 to 38.6 ps
+at SS and 24.0 to 27.2 ps at FF, and the top's core_clk skew with the SRAM
+clock pins rises to 55.6 ps. In sign-off timing at SS the SRAM address paths
+keep 118.2 ps of setup slack (121.2 ps on T34) and the gate enables 171.0 ps.
 
 In shift mode scan_clk reaches the partition's registers through its three
 trees, whose sinks spread from 171.3 to 368.8 ps. Each chain stays on one
@@ -1827,9 +1841,10 @@ top's scan ports, 36 in all, and the longest shifts in 4,550 scan_clk cycles.
      - cfg_clk
      - scan_in[35], 84 flops
 
-scan_out has the same numbering. Clock gates (wpq_clock_gate on ICGx1) take
-scan_en as their test enable. Reset synchronizer flops are not scanned, and no
-chain ends on a synchronizer's first stage. In RTL scan_out is driven low and
+scan_out has the same numbering. Clock gates (wpq_clock_gate on ICGx1, the
+SRAM gates sized to ICGx5 in the layout) take scan_en as their test enable.
+Reset synchronizer flops are not scanned, and no chain ends on a
+synchronizer's first stage. In RTL scan_out is driven low and
 the chains are stitched in the layout.
 
 In shift mode scan_clk reaches a partition's core_clk registers through its

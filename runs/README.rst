@@ -51,6 +51,7 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T32 wpq_top     2429e49     route \-                      \-     \-            0        170 \-        62.6%
    T33 wpq_top     2429e49     GDS   +52.2                   0      +19.4         0        0   59,948    9,024 um2, 62.6%
    T34 wpq_top     2429e49     GDS   +50.6                   0      +19.4         0        0   59,272    8,996 um2, 62.6%
+   T35 wpq_top     3600d8d     GDS   +30.4                   0      +14.8         0        0   58,770    8,953 um2, 62.6%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -84,4 +85,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-signoff.rst             T26 to T28, and S5 to S8, the whole sign-off runs of the top
    outline-and-grid.rst        ir-t28, C15 to C17, T29 to T34, S9 to S14: outlines at target, the top's IR drop
    release-1.0.rst             S15 to S22, release 1.0 from clean checkouts of commit 5b1a565
+   top-sram-clock-gates.rst    T35 and power-t35, a clock gate in front of each SRAM
    =========================== ============================================================
