@@ -277,7 +277,9 @@ flat-timing-selftest:
 
 # The partition's macro grid lands on the register files' M4 supply bars,
 # which a black box at the top does not show, so the landings are held to
-# the register file's LEF on the partition's own layout.
+# the register file's LEF on the partition's own layout. Where the register
+# file is read as empty a landing stands alone, so its height is held to
+# rule M4.W.3 as well.
 REGFILE_LEF = $(CHECK_PLATFORM)/lef/fakeregfile_64x64.lef
 
 .PHONY: macro-landings-wpq_channel macro-landings-selftest
@@ -287,7 +289,8 @@ macro-landings-wpq_channel:
 	    > $(CHECK_DIR)/landings/wpq_channel.log 2>&1; \
 	status=$$?; $(call judge,$(CHECK_DIR)/landings/wpq_channel.log,macro_landings,$$status)
 
-# One via of the macro grid moved 60 nm off its bar
+# One via of the macro grid moved 60 nm off its bar, then every landing drawn
+# at the bar's full 0.096 um
 macro-landings-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest/landings
 	awk '!done && /SHAPE STRIPE .* VIA45_1_7_58_58/ { match($$0, /\( [0-9]+ [0-9]+ \)/); split(substr($$0, RSTART + 2, RLENGTH - 4), xy, " "); \
@@ -296,6 +299,11 @@ macro-landings-selftest:
 	-python3 scripts/macro_landings.py $(CHECK_DIR)/selftest/landings/wpq_channel.def $(REGFILE_LEF) \
 	    > $(CHECK_DIR)/selftest/landings/check.log 2>&1
 	@$(call expect_failure,$(CHECK_DIR)/selftest/landings/check.log,^FAIL landings_on_pins)
+	sed -E '/^ *- VIA45_[0-9_]+_inset /s/RECT M4 \( (-?[0-9]+) -?[0-9]+ \) \( (-?[0-9]+) -?[0-9]+ \)/RECT M4 ( \1 -48 ) ( \2 48 )/' \
+	    $(call latest_layout,wpq_channel) > $(CHECK_DIR)/selftest/landings/height.def
+	-python3 scripts/macro_landings.py $(CHECK_DIR)/selftest/landings/height.def $(REGFILE_LEF) \
+	    > $(CHECK_DIR)/selftest/landings/height.log 2>&1
+	@$(call expect_failure,$(CHECK_DIR)/selftest/landings/height.log,^FAIL landing_heights)
 
 # ============================================================================
 # Hand-off views against their sources

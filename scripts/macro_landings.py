@@ -7,11 +7,16 @@
 
 Every M4 shape of a supply via that the DEF places inside a macro's outline
 must lie within one of that macro's M4 supply pin shapes, as its LEF gives
-them. Prints a PASS or FAIL line per item and exits 1 on any failure.
+them, and its height must not be an even multiple of the M4 minimum width.
+Prints a PASS or FAIL line per item and exits 1 on any failure.
 """
 
 import re
 import sys
+
+# M4 width limits (nm)
+M4_MINIMUM_WIDTH = 24
+M4_MAXIMUM_WIDTH = 480
 
 # ============================================================================
 # LEF macros
@@ -115,6 +120,13 @@ def inside(inner, outer, slack=1e-6):
             and inner[2] <= outer[2] + slack and inner[3] <= outer[3] + slack)
 
 
+def legal_height(shape):
+    height = round((shape[3] - shape[1]) * 1000)
+    if height < M4_MINIMUM_WIDTH or height > M4_MAXIMUM_WIDTH:
+        return False
+    return height % (2 * M4_MINIMUM_WIDTH) != 0
+
+
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
@@ -137,6 +149,8 @@ def main():
 
     checked = 0
     stray = []
+    heights = set()
+    illegal = []
     for x, y, via in landings:
         for rect in vias[via]:
             shape = (x + rect[0], y + rect[1], x + rect[2], y + rect[3])
@@ -144,8 +158,12 @@ def main():
                 if not overlaps(shape, outline):
                     continue
                 checked += 1
+                place_name = "%s %s at %.3f %.3f" % (name, via, x, y)
                 if not any(inside(shape, pin) for pin in pins):
-                    stray.append("%s %s at %.3f %.3f" % (name, via, x, y))
+                    stray.append(place_name)
+                heights.add("%.3f" % (shape[3] - shape[1]))
+                if not legal_height(shape):
+                    illegal.append("%s, %.3f um tall" % (place_name, shape[3] - shape[1]))
 
     failed = 0
     if instances and checked:
@@ -158,7 +176,16 @@ def main():
         failed += 1
     else:
         print("PASS landings_on_pins              every one within an M4 supply pin")
-    print("macro_landings: %d passed, %d failed" % (2 - failed, failed))
+    if illegal:
+        print("FAIL landing_heights               %d an even multiple of the M4 minimum width, first %s"
+              % (len(illegal), illegal[0]))
+        failed += 1
+    elif checked:
+        print("PASS landing_heights               every one %s um tall" % " or ".join(sorted(heights)))
+    else:
+        print("FAIL landing_heights               no landing to measure")
+        failed += 1
+    print("macro_landings: %d passed, %d failed" % (3 - failed, failed))
     return 1 if failed else 0
 
 
