@@ -5,5 +5,5 @@
 # One row a level: its run as runs/README.rst names it, and the commit of the
 # flow that made it. Both change when the level is rebuilt.
 level,run,commit
-wpq_channel,C17,0bd813e
-wpq_top,T34,0bd813e
+wpq_channel,C18,d44f565
+wpq_top,T35,d44f565
