@@ -354,8 +354,11 @@ is left unchecked.
      - KLayout, merging the final DEF with the kit's cell layouts and, at the
        top, with the partition's GDS. The SRAMs and register files ship no
        layout and stay empty cells.
-     - The sign-off command's DRC and LVS (partition run S13, top run S12,
-       where one DRC rule stays open as a tool item). No own check.
+     - The sign-off command's DRC and LVS (partition run S13, top run S12),
+       and the top's DRC again with the register files read as empty (run
+       S24). The own check ``macro-landings-wpq_channel`` holds the grid's
+       landings on the register files to their supply pins and to rule
+       M4.W.3.
      - The macros' layout.
    * - LEF, ``NAME.lef``
      - write_abstract_lef in the session of the SS view, with every layer in

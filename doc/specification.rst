@@ -1728,7 +1728,10 @@ delay that the synchronizers' first stages get for shift mode (Section 15).
 
 Each partition has M1 and M2 rails, M5 straps every 5.4 um and M6 straps
 0.544 um wide every 3.6 um, which are its supply pins, and straps over the FIFO
-macros' M4 pins. The top has the same rails and M5 and M6 straps outside the
+macros' M4 pins. Each of those straps lands on a macro's 0.096 um M4 bar with a
+V4 array whose M4 is 0.072 um tall and lies inside the bar. The landing is then
+legal on its own, as it must be where an integrator reads the macros as empty
+abstracts, and adds no edge to the bar. The top has the same rails and M5 and M6 straps outside the
 partitions, and M7 straps 0.544 um wide every 2.16 um a net over the whole
 core, which cross the partitions' M6 pins with V6 arrays. The M7 straps carry
 the current along the core's height from the feed points. Nothing above M6

@@ -30,6 +30,7 @@ detailed router's violations. A dash means that the stage did not produce the fi
    C15 wpq_channel 2429e49     GDS   +56.5 / +117.0 / +265.4 0      +9.6          0        0   70,177    10,108 um2, 64.2%
    C16 wpq_channel 2429e49     GDS   +31.1 / +126.4 / +262.4 0      +9.4          0        0   70,512    10,125 um2, 64.3%
    C17 wpq_channel 2429e49     GDS   +25.0 / +127.5 / +264.6 0      +9.3          0        0   70,536    10,132 um2, 64.4%
+   C18 wpq_channel 2429e49     GDS   +36.1 / +124.8 / +190.9 0      +9.9          0        0   70,259    10,114 um2, 64.3%
    T3  wpq_top     ae8c75f     place +38.2                   0      \-            \-       \-  54,749    8,335 um2, 61.7%
    T4  wpq_top     ae8c75f     place +48.2                   0      \-            \-       \-  55,649    8,391 um2, 60.8%
    T9  wpq_top     ee3127f     GDS   +48.7                   0      +3.9          0        0   60,857    8,788 um2, 53.6%
@@ -52,6 +53,7 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T33 wpq_top     2429e49     GDS   +52.2                   0      +19.4         0        0   59,948    9,024 um2, 62.6%
    T34 wpq_top     2429e49     GDS   +50.6                   0      +19.4         0        0   59,272    8,996 um2, 62.6%
    T35 wpq_top     3600d8d     GDS   +30.4                   0      +14.8         0        0   58,770    8,953 um2, 62.6%
+   T36 wpq_top     2429e49     GDS   +14.7                   0      +20.3         0        0   58,931    8,899 um2, 62.5%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -86,4 +88,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    outline-and-grid.rst        ir-t28, C15 to C17, T29 to T34, S9 to S14: outlines at target, the top's IR drop
    release-1.0.rst             S15 to S22, release 1.0 from clean checkouts of commit 5b1a565
    top-sram-clock-gates.rst    T35 and power-t35, a clock gate in front of each SRAM
+   register-file-landings.rst  C18, T36, S23, S24: landings legal with the register files read as empty
    =========================== ============================================================
