@@ -7,7 +7,8 @@
 
 Every M4 shape of a supply via that the DEF places inside a macro's outline
 must lie within one of that macro's M4 supply pin shapes, as its LEF gives
-them, and its height must not be an even multiple of the M4 minimum width.
+them, and its height must lie within the M4 width limits and must not be an
+even multiple of the minimum width.
 Prints a PASS or FAIL line per item and exits 1 on any failure.
 """
 
@@ -177,8 +178,7 @@ def main():
     else:
         print("PASS landings_on_pins              every one within an M4 supply pin")
     if illegal:
-        print("FAIL landing_heights               %d an even multiple of the M4 minimum width, first %s"
-              % (len(illegal), illegal[0]))
+        print("FAIL landing_heights               %d of an illegal M4 height, first %s" % (len(illegal), illegal[0]))
         failed += 1
     elif checked:
         print("PASS landing_heights               every one %s um tall" % " or ".join(sorted(heights)))
