@@ -88,5 +88,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    outline-and-grid.rst        ir-t28, C15 to C17, T29 to T34, S9 to S14: outlines at target, the top's IR drop
    release-1.0.rst             S15 to S22, release 1.0 from clean checkouts of commit 5b1a565
    top-sram-clock-gates.rst    T35 and power-t35, a clock gate in front of each SRAM
-   register-file-landings.rst  C18, T36, S23, S24: landings legal with the register files read as empty
+   register-file-landings.rst  C18, T36, S23 to S26: landings legal with the register files read as empty
    =========================== ============================================================

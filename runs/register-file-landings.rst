@@ -2,8 +2,8 @@
 .. register-file-landings.rst : landings legal with the register files empty
 .. ============================================================================
 
-Runs C18, T35, S23 and S24: the register files' landings
-========================================================
+Runs C18, T35 and S23 to S26: the register files' landings
+==========================================================
 
 Cause
 -----
@@ -69,12 +69,17 @@ build/signoff/top-drc, 2,718 s):
            note: nothing fails under the pending row wpq_top:drc:rule/M4.W.3 in signoff 1.6d: remove the row
                  if its fault is mended
 
+Runs S25 and S26 then timed both layouts with the sign-off command's own extraction
+(``signoff run signoff/wpq_top.toml -j 4 --only slack``, folder build/signoff/top-slack, 1,245 s, and the same
+for wpq_channel in build/signoff/ch-slack, 383 s). Both passed, the top with +20.4 ps of setup and +19.8 ps of
+hold, the partition with +43.2 ps and +10.3 ps.
+
 The row is removed from the pending list. Before the top's run, the kit's deck was run on the partition's GDS
 clipped to the four register files with 2 um around them, the register files empty. The release GDS gave 1,184
 M4.W.3 edges there (two for each of the 592 landings) and C18's none. Within the outlines no other M4 or V4 rule
 gained a marker.
 
-.. table:: Release runs and runs C18, T35, S23 and S24
+.. table:: Release runs and runs C18, T35 and S23 to S26
 
    ============================================ ===================== =====================
    Figure                                       Release (C17, T34)    C18, T35
@@ -88,9 +93,11 @@ gained a marker.
    Partition vias (signal nets)                 767,555               763,265
    Partition router violations, opens, shorts   0, 0, 0               0, 0, 0
    Partition setup at SS, core_clk (flow)       +25.0 ps              +36.1 ps
+   Partition setup / hold, sign-off (S15, S26)  +31.4 / +9.3 ps       +43.2 / +10.3 ps
    Partition hold cells (own check)             1.56%                 1.67%
    Top setup at SS, core_clk (flow)             +50.6 ps              +14.7 ps
    Top hold at FF (flow)                        +19.4 ps              +20.3 ps
+   Top setup / hold, sign-off (S16, S25)        +58.2 / +16.1 ps      +20.4 / +19.8 ps
    Top hold cells (own check)                   3.38%                 3.31%
    Flat timing, setup at SS / shift hold at FF  +25.1 / +6.9 ps       +21.7 / +9.9 ps
    ============================================ ===================== =====================
@@ -105,7 +112,7 @@ gcell edges (T34: 1,977), none short of tracks, and the detailed router left no 
 Not run
 -------
 
-The top's sign-off was run for drc alone, as allowed. Its IR item stays open, and the whole sign-off of either
+The top's sign-off was run for drc and slack alone. Its IR item stays open, and the whole sign-off of either
 level, the top's power and IR with the new partition, gate-level simulation and the hand-off views and their
 checks were not run again on C18 and T35. The own checks partition-ir, reset-x and the invariants were not run
 again. The flow gate, floorplan checks, equivalence of both levels, hold-buffer share, insertion delay, flat

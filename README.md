@@ -97,9 +97,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   a domain; each chain stays on one tree, and the skew within each tree is 43.7, 53.8 and 8.1 ps;
 - margins that a later change can move: the top's spread IR drop above, the partition's IR drop (0.407% of 0.5%
   in the release, 0.432% on layout C18), flat shift hold at FF (+6.9 ps in the release, +9.9 ps on C18 and T35),
-  the top's setup at SS (+14.7 ps in the flow on T35, against +50.6 ps on T34) and the SRAM clock pins' lead on
-  the registers (12.8 to 15.6 ps in the release and 26.2 to 30.6 ps on T35, against the planned 30 to 50 ps,
-  left there because the SRAM address paths set the top's setup slack);
+  the top's setup at SS (+20.4 ps by the sign-off command on T35, run S25, against +58.2 ps in the release) and
+  the SRAM clock pins' lead on the registers (12.8 to 15.6 ps in the release and 26.2 to 30.6 ps on T35,
+  against the planned 30 to 50 ps, left there because the SRAM address paths set the top's setup slack);
 - one surviving mutant of the top (the drain-3 word clock gate's test enable inverted) is shown equivalent by a
   written argument only, since the sign-off command's proof does not finish on the whole top.
 
