@@ -6,4 +6,4 @@
 # flow that made it. Both change when the level is rebuilt.
 level,run,commit
 wpq_channel,C18,d44f565
-wpq_top,T35,d44f565
+wpq_top,T36,d44f565

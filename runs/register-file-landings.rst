@@ -2,7 +2,7 @@
 .. register-file-landings.rst : landings legal with the register files empty
 .. ============================================================================
 
-Runs C18, T35 and S23 to S26: the register files' landings
+Runs C18, T36 and S23 to S26: the register files' landings
 ==========================================================
 
 Cause
@@ -56,9 +56,9 @@ Runs
 
 Layout C18 is the partition rebuilt with the new pdn stage (``make wpq_channel-final wpq_channel-views``, about
 four minutes). Its new timing views made the top's synthesis and every later stage run again, which gave
-layout T35 (``make wpq_top-final wpq_top-gds``, about 15 minutes). Run S23 is
+layout T36 (``make wpq_top-final wpq_top-gds``, about 15 minutes). Run S23 is
 ``signoff run signoff/wpq_channel.toml -j 4 --only drc,lvs,grid,routing,ir`` on C18 (folder
-build/signoff/ch-drc), and run S24 is ``signoff run signoff/wpq_top.toml -j 4 --only drc`` on T35 (folder
+build/signoff/ch-drc), and run S24 is ``signoff run signoff/wpq_top.toml -j 4 --only drc`` on T36 (folder
 build/signoff/top-drc, 2,718 s):
 
 .. code-block:: text
@@ -79,10 +79,10 @@ clipped to the four register files with 2 um around them, the register files emp
 M4.W.3 edges there (two for each of the 592 landings) and C18's none. Within the outlines no other M4 or V4 rule
 gained a marker.
 
-.. table:: Release runs and runs C18, T35 and S23 to S26
+.. table:: Release runs and runs C18, T36 and S23 to S26
 
    ============================================ ===================== =====================
-   Figure                                       Release (C17, T34)    C18, T35
+   Figure                                       Release (C17, T34)    C18, T36
    ============================================ ===================== =====================
    Top DRC, M4.W.3 markers (S16, S24)           264                   0
    Top DRC, unjudged markers of stock rules     286,565               277,937
@@ -106,7 +106,7 @@ The partition's worst drop moved from one clock buffer (clkbuf_4_1__f_core_clk, 
 (clkbuf_4_12__f_core_clk, 2.72 mV) with the new placement. The register files' own supply nodes read the same
 in both runs, so the landings add no drop. The top's setup fell because its whole flow ran again: the worst path
 now starts at the host_req_valid port and ends at ``u_ingress.buffer_count[1]``, with four hold buffers on it
-(about 115 ps), where T34's started at host_rsp_ready. Global routing of T35 ended over its capacity on 6,204
+(about 115 ps), where T34's started at host_rsp_ready. Global routing of T36 ended over its capacity on 6,204
 gcell edges (T34: 1,977), none short of tracks, and the detailed router left no violation.
 
 Not run
@@ -114,7 +114,7 @@ Not run
 
 The top's sign-off was run for drc and slack alone. Its IR item stays open, and the whole sign-off of either
 level, the top's power and IR with the new partition, gate-level simulation and the hand-off views and their
-checks were not run again on C18 and T35. The own checks partition-ir, reset-x and the invariants were not run
+checks were not run again on C18 and T36. The own checks partition-ir, reset-x and the invariants were not run
 again. The flow gate, floorplan checks, equivalence of both levels, hold-buffer share, insertion delay, flat
-timing, SLVT share, scan shift and macro landings passed on C18 and T35. The pictures and the specification's
+timing, SLVT share, scan shift and macro landings passed on C18 and T36. The pictures and the specification's
 measured tables still show C17 and T34.

@@ -31,7 +31,7 @@ every landing on a register-file supply pin. Both items stand in [signoff/pendin
 figures. The release run rebuilt, from a clean checkout of 5b1a565, the same layouts as runs C17 and T34 (flow of
 commit 0bd813e, RTL frozen at 2429e49), and its sign-off and own-check figures equal those of the earlier runs S13
 and S14 on them. Since the release, the partition's grid lands on the register files inside their supply bars,
-and the top's DRC passes on the rebuilt layouts C18 and T35 (run S24), so the IR item alone stays open at the top
+and the top's DRC passes on the rebuilt layouts C18 and T36 (run S24), so the IR item alone stays open at the top
 ([runs/register-file-landings.rst](runs/register-file-landings.rst)).
 
 ## Targets and measured results
@@ -96,9 +96,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - in shift mode the partition's scan_clk reaches its three trees over a spread of 197.5 ps against the 60 ps of
   a domain; each chain stays on one tree, and the skew within each tree is 43.7, 53.8 and 8.1 ps;
 - margins that a later change can move: the top's spread IR drop above, the partition's IR drop (0.407% of 0.5%
-  in the release, 0.432% on layout C18), flat shift hold at FF (+6.9 ps in the release, +9.9 ps on C18 and T35),
-  the top's setup at SS (+20.4 ps by the sign-off command on T35, run S25, against +58.2 ps in the release) and
-  the SRAM clock pins' lead on the registers (12.8 to 15.6 ps in the release and 26.2 to 30.6 ps on T35,
+  in the release, 0.432% on layout C18), flat shift hold at FF (+6.9 ps in the release, +9.9 ps on C18 and T36),
+  the top's setup at SS (+20.4 ps by the sign-off command on T36, run S25, against +58.2 ps in the release) and
+  the SRAM clock pins' lead on the registers (12.8 to 15.6 ps in the release and 26.2 to 30.6 ps on T36,
   against the planned 30 to 50 ps, left there because the SRAM address paths set the top's setup slack);
 - one surviving mutant of the top (the drain-3 word clock gate's test enable inverted) is shown equivalent by a
   written argument only, since the sign-off command's proof does not finish on the whole top.
@@ -130,7 +130,7 @@ with their checksums, and `make handoff-checks` checks each view against its sou
 release clone after S22 and passed, 28 checks at each level. The record of the release runs, with their times, verdict lines and the
 comparison with the earlier runs, is [runs/release-1.0.rst](runs/release-1.0.rst). Commits after the tag change
 this README and the run records, and the partition's landings on its register files with their own check and the
-reports that follow from the rebuilt layouts C18 and T35.
+reports that follow from the rebuilt layouts C18 and T36.
 
 ## Building and testing
 
