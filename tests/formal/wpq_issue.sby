@@ -1,12 +1,13 @@
 [options]
 mode prove
-depth 4
+depth 8
+multiclock on
 
 [engines]
 smtbmc yices
 
 [script]
-read_slang wpq_pkg.sv wpq_issue.sv wpq_issue_props.sv --top wpq_issue
+read_slang wpq_pkg.sv clock_gate_cell.sv wpq_clock_gate.sv wpq_issue.sv wpq_issue_props.sv --top wpq_issue
 hierarchy -top wpq_issue
 proc
 delete t:$check n:u_props.* %d
@@ -14,5 +15,7 @@ prep -top wpq_issue
 
 [files]
 rtl/wpq_pkg.sv
+rtl/wpq_clock_gate.sv
+tests/formal/clock_gate_cell.sv
 rtl/wpq_issue.sv
 tests/formal/wpq_issue_props.sv
