@@ -383,12 +383,16 @@ proc is_repeater {master} {
     return [expr {$inputs == 1 && $outputs == 1 && ![$master isBlock]}]
 }
 
-# detach_clock_pins master pins
+# detach_clock_pins master pins ?gate?
 #   Disconnects the named clock pins of every instance of master from their
 #   nets, so that the tree builder leaves them out. Returns a list of pairs
-#   of the pin (dbITerm) and the net it was on, for hang_above_leaves.
-proc detach_clock_pins {master pins} {
+#   of the pin (dbITerm) and the net it was on, for hang_above_leaves. Where
+#   gate names a clock gate cell and its clock pin, a pin driven by such a
+#   gate stays on it, and the gate's clock pin is detached in its place.
+proc detach_clock_pins {master pins {gate {}}} {
+    lassign $gate gate_master gate_clock
     set detached {}
+    set seen {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $master} {
             continue
@@ -398,6 +402,16 @@ proc detach_clock_pins {master pins} {
             set net [$pin getNet]
             if {$net eq "NULL"} {
                 continue
+            }
+            set driver [$net getFirstOutput]
+            if {$gate_master ne "" && $driver ne "NULL"
+                && [[[$driver getInst] getMaster] getName] eq $gate_master} {
+                set pin [[$driver getInst] findITerm $gate_clock]
+                set net [$pin getNet]
+                if {[dict exists $seen [$pin getId]] || $net eq "NULL"} {
+                    continue
+                }
+                dict set seen [$pin getId] 1
             }
             $pin disconnect
             lappend detached [list $pin $net]
@@ -446,12 +460,14 @@ proc tree_leaves {net} {
     return $leaves
 }
 
-# hang_above_leaves detached
+# hang_above_leaves detached ?gate_master?
 #   Connects each pin of detached (pairs from detach_clock_pins) to the input
 #   net of the nearest leaf repeater of the tree that its old net now roots,
-#   so that the pin is clocked one stage ahead of the registers near it.
-#   Returns the pins and leaves chosen.
-proc hang_above_leaves {detached} {
+#   so that the pin is clocked one stage ahead of the registers near it. A
+#   pin of a gate_master instance goes one stage higher, to the input net of
+#   the repeater that drives the leaf, because the gate adds a stage of its
+#   own. Returns the pins and leaves chosen.
+proc hang_above_leaves {detached {gate_master ""}} {
     set chosen {}
     set leaves_of {}
     foreach pair $detached {
@@ -477,6 +493,16 @@ proc hang_above_leaves {detached} {
             $pin connect $root
             lappend chosen "[[$pin getInst] getName]/[[$pin getMTerm] getName] $key"
             continue
+        }
+        if {[[[$pin getInst] getMaster] getName] eq $gate_master} {
+            foreach term [$nearest getITerms] {
+                if {[$term isInputSignal]} {
+                    set driver [[$term getNet] getFirstOutput]
+                    if {$driver ne "NULL" && [is_repeater [[$driver getInst] getMaster]]} {
+                        set nearest [$driver getInst]
+                    }
+                }
+            }
         }
         foreach term [$nearest getITerms] {
             if {[$term isInputSignal]} {

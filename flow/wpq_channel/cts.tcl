@@ -42,8 +42,9 @@ set_dont_touch [concat $clock_muxes [$inverter getName] [$buffer getName]]
 
 # The FIFO macros' clock pins leave their nets while the trees are built, or
 # the tree builder gives them a macro tree of their own, clocked well before
-# the registers that drive their inputs.
-set detached [detach_clock_pins $macro_master $macro_clock_pins]
+# the registers that drive their inputs. A port's clock gate leaves the tree
+# in place of the pins that it drives.
+set detached [detach_clock_pins $macro_master $macro_clock_pins $clock_gate_pins]
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[layout_option tree_skew_bound $clock_max_skew]
@@ -53,10 +54,21 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # ============================================================================
 
 # Each pin joins the input net of the nearest leaf buffer of its own clock,
-# one stage above the registers, so that the macro is clocked 30 to 50 ps
-# ahead of the registers that drive it. That covers most of its 50 ps hold.
-foreach line [hang_above_leaves $detached] {
+# one stage above the registers, so that the macro is clocked with the
+# registers that drive it. A port's clock gate joins one stage higher,
+# because the gate adds a stage of its own. Its macros are then clocked 15 to
+# 35 ps after the registers' mean at SS, and hold repair covers their 50 ps.
+foreach line [hang_above_leaves $detached [lindex $clock_gate_pins 0]] {
     puts "clock pin above leaf: $line"
+}
+
+# A port's clock gate drives the clock pins of two macros with no tree
+# below it, which took 350 ps at the smallest size
+foreach pair $detached {
+    set inst [[lindex $pair 0] getInst]
+    if {[[$inst getMaster] getName] eq [lindex $clock_gate_pins 0]} {
+        replace_cell [$inst getName] $macro_clock_gate
+    }
 }
 
 # ============================================================================

@@ -94,6 +94,8 @@ set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew     60
 set macro_clock_pins   {wclk rclk}
+set clock_gate_pins    {ICGx1_ASAP7_75t_R CLK}
+set macro_clock_gate   ICGx5_ASAP7_75t_L
 set divider_buffer     u_divider.u_clock_buffer
 set clock_muxes        {u_mclk_mux.u_mux u_mclk_div2_mux.u_mux}
 set divider_cells      {INVx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
