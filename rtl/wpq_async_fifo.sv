@@ -26,12 +26,15 @@ module wpq_async_fifo #(
   output logic [4:0]              read_available,
   output logic [META_BITS-1:0]    read_meta,
   input  logic                    read_word_enable,
+  input  logic                    read_clock_enable,
   input  logic [1:0]              read_word_index,
   output logic [127:0]            read_word_data,
   input  logic                    read_release,
   output logic                    read_command_valid,
   output logic [COMMAND_BITS-1:0] read_command_meta,
-  input  logic                    read_command_release
+  input  logic                    read_command_release,
+
+  input  logic                    scan_en
 );
 
   // ==========================================================================
@@ -107,28 +110,52 @@ module wpq_async_fifo #(
   logic [5:0] storage_write_address;
   logic [5:0] storage_read_address;
 
+  logic       storage_write_clock;
+  logic       storage_read_clock;
+
   assign storage_write         = write_reset_n && write_word_enable;
   assign storage_write_address = {write_binary[3:0], write_word_index};
   assign storage_read          = read_reset_n && read_word_enable;
   assign storage_read_address  = {read_binary[3:0], read_word_index};
 
+  // The write port is clocked only for a write, so its enable pin is tied
+  // high and the gate alone decides the access.
+  wpq_clock_gate u_write_gate (
+    .clock       (write_clock),
+    .enable      (storage_write),
+    .test_enable (scan_en),
+    .gated_clock (storage_write_clock)
+  );
+
+  // The read port keeps its enable pin, and its clock runs whenever the
+  // owner's read_clock_enable covers a possible read. On the tx side the read
+  // also waits for gearbox space counted on mclk, which zero-delay simulation
+  // updates before the divided clock rises, so a gate latching it would
+  // disagree with the mclk_div2 registers that take the same read.
+  wpq_clock_gate u_read_gate (
+    .clock       (read_clock),
+    .enable      (read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clock (storage_read_clock)
+  );
+
   wpq_regfile_64x64 u_storage_low (
-    .write_clock   (write_clock),
-    .write_enable  (storage_write),
+    .write_clock   (storage_write_clock),
+    .write_enable  (1'b1),
     .write_address (storage_write_address),
     .write_data    (write_word_data[63:0]),
-    .read_clock    (read_clock),
+    .read_clock    (storage_read_clock),
     .read_enable   (storage_read),
     .read_address  (storage_read_address),
     .read_data     (read_word_data[63:0])
   );
 
   wpq_regfile_64x64 u_storage_high (
-    .write_clock   (write_clock),
-    .write_enable  (storage_write),
+    .write_clock   (storage_write_clock),
+    .write_enable  (1'b1),
     .write_address (storage_write_address),
     .write_data    (write_word_data[127:64]),
-    .read_clock    (read_clock),
+    .read_clock    (storage_read_clock),
     .read_enable   (storage_read),
     .read_address  (storage_read_address),
     .read_data     (read_word_data[127:64])

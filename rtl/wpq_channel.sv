@@ -383,9 +383,22 @@ module wpq_channel
     search_slot_pin     <= search_slot;
     search_id_pin       <= search_id;
     search_tag_pin      <= search_tag;
-    drain_data_pin      <= drain_data;
     cfg_spare_next_pin  <= cfg_spare_next;
     cfg_spare_limit_pin <= cfg_spare_limit;
+  end
+
+  // Drain words load only with their valid
+  logic drain_clock;
+
+  wpq_clock_gate u_drain_gate (
+    .clock       (core_clk),
+    .enable      (drain_data_valid),
+    .test_enable (scan_en),
+    .gated_clock (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drain_data_pin <= drain_data;
   end
 
   // ==========================================================================
@@ -480,7 +493,8 @@ module wpq_channel
     .free_entry         (free_entry),
     .free_slot_valid    (free_slot_valid),
     .free_slot          (free_slot),
-    .status_queue_level (status_queue_level)
+    .status_queue_level (status_queue_level),
+    .scan_en            (scan_en)
   );
 
   wpq_retry_engine u_retry_engine (
@@ -509,7 +523,8 @@ module wpq_channel
     .cfg_spare_limit     (cfg_spare_limit_pin),
     .status_spare_next   (status_spare_next),
     .status_spare_loaded (status_spare_loaded),
-    .status_remap        (status_remap)
+    .status_remap        (status_remap),
+    .scan_en             (scan_en)
   );
 
   logic                         write_answer_valid;
@@ -571,7 +586,8 @@ module wpq_channel
     .rx_line_pop        (rx_line_pop),
     .rx_word_valid      (rx_word_valid),
     .rx_word_data       (rx_word_data),
-    .rx_word_pop        (rx_word_pop)
+    .rx_word_pop        (rx_word_pop),
+    .scan_en            (scan_en)
   );
 
   // ==========================================================================
@@ -597,6 +613,7 @@ module wpq_channel
   logic                         read_command_waiting;
   logic [READ_COMMAND_BITS-1:0] read_command_meta;
   logic                         read_command_push;
+  logic                         line_workable;
 
   wpq_async_fifo #(
     .META_BITS     (TX_META_BITS),
@@ -621,12 +638,14 @@ module wpq_channel
     .read_available       (tx_read_available),
     .read_meta            (tx_read_meta),
     .read_word_enable     (tx_word_read),
+    .read_clock_enable    (line_workable),
     .read_word_index      (tx_word_read_index),
     .read_word_data       (tx_read_data),
     .read_release         (tx_release),
     .read_command_valid   (read_command_waiting),
     .read_command_meta    (read_command_meta),
-    .read_command_release (read_command_push)
+    .read_command_release (read_command_push),
+    .scan_en              (scan_en)
   );
 
   // Core-side pointer steps are kept three core_clk cycles apart (2.86 ns),
@@ -665,7 +684,6 @@ module wpq_channel
   logic         tx_word_in_flight;
   logic [2:0]   pair_free;
   logic [2:0]   command_free;
-  logic         line_workable;
   logic         pair_space;
   logic [71:0]  tx_codeword_low;
   logic [71:0]  tx_codeword_high;
@@ -943,12 +961,14 @@ module wpq_channel
     .read_available       (rx_read_available),
     .read_meta            (rx_read_meta),
     .read_word_enable     (rx_word_read),
+    .read_clock_enable    (rx_word_read),
     .read_word_index      (rx_word_read_index),
     .read_word_data       (rx_read_data),
     .read_release         (rx_release),
     .read_command_valid   (write_answer_waiting),
     .read_command_meta    (write_answer_meta),
-    .read_command_release (write_answer_release)
+    .read_command_release (write_answer_release),
+    .scan_en              (scan_en)
   );
 
   // ==========================================================================

@@ -67,7 +67,9 @@ module wpq_issue
   output logic                         rx_line_pop,
   input  logic                         rx_word_valid,
   input  logic [WORD_BITS-1:0]         rx_word_data,
-  output logic                         rx_word_pop
+  output logic                         rx_word_pop,
+
+  input  logic                         scan_en
 );
 
   // ==========================================================================
@@ -405,11 +407,18 @@ module wpq_issue
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (word_sent) begin
-      rdata_id   <= receive_id;
-      rdata_data <= rx_word_pop ? rx_word_data : '0;
-    end
+  logic word_clock;
+
+  wpq_clock_gate u_word_gate (
+    .clock       (clock),
+    .enable      (word_sent),
+    .test_enable (scan_en),
+    .gated_clock (word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    rdata_id   <= receive_id;
+    rdata_data <= rx_word_pop ? rx_word_data : '0;
   end
 
   // ==========================================================================

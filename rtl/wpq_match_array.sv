@@ -50,7 +50,9 @@ module wpq_match_array
   output logic                         free_entry,
   output logic                         free_slot_valid,
   output logic [SLOT_BITS-1:0]         free_slot,
-  output logic [7:0]                   status_queue_level
+  output logic [7:0]                   status_queue_level,
+
+  input  logic                         scan_en
 );
 
   // Each key copy drives the comparators of one group of entries
@@ -235,18 +237,52 @@ module wpq_match_array
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int entry = 0; entry < MATCH_ENTRIES; entry++) begin
-      if (store_vector[entry]) begin
-        entry_key[entry]  <= rekeyed(stage5_key);
-        entry_slot[entry] <= stage5_slot;
-      end else if (rekey_valid && rekey_candidate[entry]) begin
-        entry_key[entry] <= rekey_to;
-      end
-      if (link_vector[entry]) begin
-        entry_successor[entry] <= stage5_entry;
-      end
+  // Every field of an entry loads only on its own gated clock
+  for (genvar entry = 0; entry < MATCH_ENTRIES; entry++) begin : gen_entry
+    logic key_clock;
+    logic slot_clock;
+    logic successor_clock;
+
+    wpq_clock_gate u_key_gate (
+      .clock       (clock),
+      .enable      (store_vector[entry] || (rekey_valid && rekey_candidate[entry])),
+      .test_enable (scan_en),
+      .gated_clock (key_clock)
+    );
+
+    wpq_clock_gate u_slot_gate (
+      .clock       (clock),
+      .enable      (store_vector[entry]),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    wpq_clock_gate u_successor_gate (
+      .clock       (clock),
+      .enable      (link_vector[entry]),
+      .test_enable (scan_en),
+      .gated_clock (successor_clock)
+    );
+
+    logic [CHANNEL_LINE_BITS-1:0] key;
+    logic [SLOT_BITS-1:0]         slot;
+    logic [ENTRY_BITS-1:0]        successor;
+
+    always_ff @(posedge key_clock) begin
+      key <= store_vector[entry] ? rekeyed(stage5_key) : rekey_to;
     end
+
+    always_ff @(posedge slot_clock) begin
+      slot <= stage5_slot;
+    end
+
+    always_ff @(posedge successor_clock) begin
+      successor <= stage5_entry;
+    end
+
+    assign entry_key[entry]       = key;
+    assign entry_slot[entry]      = slot;
+    assign entry_successor[entry] = successor;
   end
 
   // ==========================================================================
@@ -265,7 +301,18 @@ module wpq_match_array
     end
   end
 
-  always_ff @(posedge clock) begin
+  // The key and its copies hold while no search is valid, so the compare
+  // tree of every entry stays quiet on idle cycles.
+  logic search_clock;
+
+  wpq_clock_gate u_search_gate (
+    .clock       (clock),
+    .enable      (search_valid),
+    .test_enable (scan_en),
+    .gated_clock (search_clock)
+  );
+
+  always_ff @(posedge search_clock) begin
     for (int copy = 0; copy < KEY_COPIES; copy++) begin
       stage4_key[copy] <= rekeyed(translate_key);
     end
@@ -304,15 +351,33 @@ module wpq_match_array
     end
   end
 
-  always_ff @(posedge clock) begin
+  logic compare_clock;
+  logic take_clock;
+
+  wpq_clock_gate u_compare_gate (
+    .clock       (clock),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gated_clock (compare_clock)
+  );
+
+  wpq_clock_gate u_take_gate (
+    .clock       (clock),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clock (take_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
     stage5_key  <= rekeyed(stage4_key[0]);
     stage5_slot <= stage4_slot;
     stage5_id   <= stage4_id;
     stage5_tag  <= stage4_tag;
-    if (take) begin
-      stage5_entry    <= free_pointer;
-      stage5_reserved <= free_vector_next;
-    end
+  end
+
+  always_ff @(posedge take_clock) begin
+    stage5_entry    <= free_pointer;
+    stage5_reserved <= free_vector_next;
   end
 
   // ==========================================================================

@@ -34,7 +34,9 @@ module wpq_retry_engine
   input  logic [CHANNEL_LINE_BITS-1:0] cfg_spare_limit,
   output logic [CHANNEL_LINE_BITS-1:0] status_spare_next,
   output logic                         status_spare_loaded,
-  output logic                         status_remap
+  output logic                         status_remap,
+
+  input  logic                         scan_en
 );
 
   // ==========================================================================
@@ -373,16 +375,52 @@ module wpq_retry_engine
     end
   end
 
+  // Line, owner and spare of an entry load only on their own gated clocks
+  for (genvar entry = 0; entry < REMAP_ENTRIES; entry++) begin : gen_table
+    logic take_new;
+    logic take_again;
+    logic line_clock;
+    logic spare_clock;
+
+    assign take_new   = rekey_valid && action_index == REMAP_BITS'(entry) && action == TAKE_NEW;
+    assign take_again = rekey_valid && action_index == REMAP_BITS'(entry) && action == TAKE_AGAIN;
+
+    wpq_clock_gate u_line_gate (
+      .clock       (clock),
+      .enable      (take_new),
+      .test_enable (scan_en),
+      .gated_clock (line_clock)
+    );
+
+    wpq_clock_gate u_spare_gate (
+      .clock       (clock),
+      .enable      (take_new || take_again),
+      .test_enable (scan_en),
+      .gated_clock (spare_clock)
+    );
+
+    logic [CHANNEL_LINE_BITS-1:0] line;
+    logic [CHANNEL_LINE_BITS-1:0] spare;
+    logic [ENTRY_BITS-1:0]        owner;
+
+    always_ff @(posedge line_clock) begin
+      line  <= rekey_from;
+      owner <= retry_index;
+    end
+
+    always_ff @(posedge spare_clock) begin
+      spare <= rekey_to;
+    end
+
+    assign table_line[entry]  = line;
+    assign table_spare[entry] = spare;
+    assign table_owner[entry] = owner;
+  end
+
   always_ff @(posedge clock) begin
     for (int entry = 0; entry < REMAP_ENTRIES; entry++) begin
       if (rekey_valid && action_index == REMAP_BITS'(entry) && action == TAKE_NEW) begin
         table_state[entry] <= REISSUE;
-        table_line[entry]  <= rekey_from;
-        table_spare[entry] <= rekey_to;
-        table_owner[entry] <= retry_index;
-      end
-      if (rekey_valid && action_index == REMAP_BITS'(entry) && action == TAKE_AGAIN) begin
-        table_spare[entry] <= rekey_to;
       end
 
       // The reissue completed: the remap commits
