@@ -27,7 +27,7 @@ report_stage groute $clocks [scene_names]
 # ============================================================================
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 widen_sync_hold
 unset_dont_use $hold_cells

@@ -84,6 +84,10 @@ set scan_chains {
 set place_density      0.60
 set routing_layers     M2-M6
 
+# Extraction read up to 350 ps of slew on the scan_en tree, over the 320 ps
+# limit, once the clock gates' test pins had joined it
+set slew_margin        20
+
 # ============================================================================
 # Clock trees
 # ============================================================================
