@@ -28,6 +28,72 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] wpq_channel.common.sdc]
 
 # ============================================================================
+# core_clk pin behind the scan_clk pin
+# ============================================================================
+
+# The media trees take scan_clk at the scan_clk pin later than the
+# core_clk tree takes it at the core_clk pin, and neither can be delayed
+# behind its mux. The top therefore clocks the core_clk pin later than the
+# scan_clk pin, by the lag that puts the middle of the core_clk tree's sinks
+# on the middle of the media trees' sinks. The lag is taken from the layout
+# at the corner being timed (::timing_scene names it where a session holds
+# several), and the top aims its scan_clk feed at the same figure.
+
+# scan_arrival pin
+#   Latest arrival of scan_clk's rising edge at a pin, in ps.
+proc scan_arrival {pin} {
+    set scene {}
+    if {[info exists ::timing_scene]} {
+        set scene [list -scene $::timing_scene]
+    }
+    with_output_to_variable report [list report_arrival {*}$scene -digits 3 $pin]
+    if {![regexp {\(scan_clk \^\) r \S+:(-?[0-9.]+)} $report -> late]} {
+        error "scan_arrival: no rising scan_clk arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# core_clk_lag
+#   Lag of the core_clk pin behind the scan_clk pin, in ps. A trial latency
+#   on the core_clk pin tells its sinks apart, and the earliest and latest
+#   sinks of each side are then timed at the corner being read. The divider
+#   register is left out, since it is clocked early on purpose.
+proc core_clk_lag {} {
+    set trial 100000.0
+    set_clock_latency -source $trial [get_ports core_clk]
+    set sides {core {} media {}}
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+        if {[string match *divider* [get_full_name $pin]]} {
+            continue
+        }
+        set value [get_property $pin arrival_max_rise]
+        if {$value > $trial / 2} {
+            dict lappend sides core [list $pin [expr {$value - $trial}]]
+        } else {
+            dict lappend sides media [list $pin $value]
+        }
+    }
+    set_clock_latency -source 0 [get_ports core_clk]
+
+    set middles {}
+    foreach side {core media} {
+        set sorted [lsort -real -index 1 [dict get $sides $side]]
+        if {[llength $sorted] == 0} {
+            error "core_clk_lag: no $side sink of scan_clk"
+        }
+        set ends [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]]
+        set values [lmap entry $ends {scan_arrival [lindex $entry 0]}]
+        dict set middles $side [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    }
+    return [expr {[dict get $middles media] - [dict get $middles core]}]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set core_clk_lag [core_clk_lag]
+    set_clock_latency -source $core_clk_lag [get_ports core_clk]
+}
+
+# ============================================================================
 # scan_clk ports
 # ============================================================================
 

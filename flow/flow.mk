@@ -165,7 +165,8 @@ $(CHANNEL_DIR)/route/wpq_channel.odb $(CHANNEL_DIR)/route/wpq_channel.def &: $(C
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/route.tcl,$(@D)/route.log)
 
 CHANNEL_FINAL   := $(foreach s,odb def v spef,$(CHANNEL_DIR)/final/wpq_channel.$(s)) \
-                   $(foreach c,$(extraction_names),$(CHANNEL_DIR)/final/wpq_channel_$(c).spef)
+                   $(foreach c,$(extraction_names),$(CHANNEL_DIR)/final/wpq_channel_$(c).spef) \
+                   $(CHANNEL_DIR)/final/scan_clock_lag.txt
 
 $(CHANNEL_DIR)/keys/final.key: $(CHANNEL_DIR)/route/wpq_channel.odb FORCE
 	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(KIT_VT) $(LAYOUT_DONT_USE) $(EXTRACTION_CORNERS))

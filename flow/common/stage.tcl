@@ -69,31 +69,46 @@ proc open_stage {stage} {
 # open_scenes stage
 #   Reads the kit and the database that a stage wrote, and times it in every
 #   mode of MODE_SDC (pairs of a mode and its SDC file, the first being the
-#   main mode) at the slow and the fast corner, as scenes named MODE_slow and
-#   MODE_fast. The scenes are defined ahead of the constraints, so that port
-#   delays that count from the mean clock arrival see their own mode. The
-#   warnings of read_sdc about objects that match nothing are counted in
-#   ::unmatched_constraints.
+#   main mode) at the slow and the fast corner. Each scene is a mode of its
+#   own, MODE_slow and MODE_fast, because the shift constraints take the
+#   core_clk pin's lag from the layout at the corner being read, which a mode
+#   shared by two corners would give both. The scenes are defined ahead of
+#   the constraints, so that port delays that count from the mean clock
+#   arrival see their own mode. The warnings of read_sdc about objects that
+#   match nothing are counted in ::unmatched_constraints.
 proc open_scenes {stage} {
     read_kit
     read_db [stage_file $stage odb]
-    foreach {mode sdc} $::env(MODE_SDC) {
-        set_mode $mode
-    }
     set ::scene_modes {}
     foreach {mode sdc} $::env(MODE_SDC) {
-        define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
-        define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
-        dict set ::scene_modes ${mode}_slow $mode
-        dict set ::scene_modes ${mode}_fast $mode
+        foreach {corner libraries} [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)] {
+            set_mode ${mode}_$corner
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $libraries
+            dict set ::scene_modes ${mode}_$corner ${mode}_$corner
+        }
     }
-    set ::unmatched_constraints 0
+    set ::unmatched_constraints [read_scene_constraints]
+}
+
+# read_scene_constraints
+#   Reads each mode's constraints into its two scenes, with ::timing_scene
+#   naming the scene while they are read, and returns the count of warnings
+#   about objects that match nothing. Stages read them again once parasitics
+#   are estimated or extracted, since the port budgets and the core_clk pin's
+#   lag in shift are taken from the clock arrivals at the time of reading.
+proc read_scene_constraints {} {
+    set unmatched 0
     foreach {mode sdc} $::env(MODE_SDC) {
-        with_output_to_variable messages {read_sdc -mode $mode $sdc}
-        puts -nonewline $messages
-        incr ::unmatched_constraints [unmatched_count $messages]
+        foreach corner {slow fast} {
+            set ::timing_scene ${mode}_$corner
+            with_output_to_variable messages {read_sdc -mode $::timing_scene $sdc}
+            puts -nonewline $messages
+            incr unmatched [unmatched_count $messages]
+        }
     }
-    set_mode [lindex $::env(MODE_SDC) 0]
+    unset ::timing_scene
+    set_mode [lindex [dict keys $::scene_modes] 0]
+    return $unmatched
 }
 
 # unmatched_count messages

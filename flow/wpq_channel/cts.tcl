@@ -82,6 +82,88 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# ============================================================================
+# Scan legs of the media trees
+# ============================================================================
+
+# In shift mode scan_clk enters the mclk tree and the divided clock's tree at
+# their muxes, and the divided clock's tree then misses the divider's delay.
+# Lag buffers ahead of the earlier tree's mux, on its scan_clk input, bring
+# the middles of the two trees' sinks together, without a change to either
+# tree in func mode. Their number is found on the trees as built, and the
+# top puts the core_clk tree on the same middle (see the shift constraints).
+set func_mode [sta::cmd_mode]
+set tree_sinks {}
+foreach {clock mux} $scan_legs {
+    dict set tree_sinks $clock [lsearch -all -inline -not -glob \
+        [lmap pin [all_registers -clock $clock -clock_pins] {get_full_name $pin}] *divider*]
+}
+
+set_mode shift_slow
+define_scene shift_slow -mode shift_slow -liberty $::env(LIB_FILES)
+set ::timing_scene shift_slow
+read_sdc -mode shift_slow [dict get $::env(MODE_SDC) shift]
+unset ::timing_scene
+
+# tree_middle clock
+#   Middle of the earliest and latest scan_clk arrival at a media tree's
+#   sinks in shift at SS, in ps, with the estimates brought up to date.
+proc tree_middle {clock} {
+    estimate_parasitics -placement
+    set values [lmap name [dict get $::tree_sinks $clock] {
+        with_output_to_variable report [list report_arrival -scene shift_slow -digits 3 [get_pins $name]]
+        if {![regexp {\(scan_clk \^\) r \S+:(-?[0-9.]+)} $report -> late]} {
+            error "tree_middle: no scan_clk arrival at $name"
+        }
+        set late
+    }]
+    return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+set middles {}
+foreach {clock mux} $scan_legs {
+    dict set middles $clock [tree_middle $clock]
+}
+lassign [lsort -real -stride 2 -index 1 $middles] early early_middle late late_middle
+puts [format "shift mode: %s sinks centred at %.1f ps, %s sinks at %.1f ps" $early $early_middle $late $late_middle]
+
+set mux [$block findInst [dict get $scan_legs $early]]
+set input [$mux findITerm $scan_leg_input]
+unset_dont_touch [$mux getName]
+lassign [$mux getLocation] mux_x mux_y
+set lag_master [[ord::get_db] findMaster $scan_lag_buffer]
+set lags {}
+set gap [expr {$late_middle - $early_middle}]
+while {$gap > 0 && [llength $lags] < $scan_lag_limit} {
+    set feed [$input getNet]
+    set lag [odb::dbInst_create $block $lag_master ${early}_scan_lag_[llength $lags]]
+    set lag_net [odb::dbNet_create $block ${early}_scan_lagged_[llength $lags]]
+    $lag_net setSigType CLOCK
+    $input disconnect
+    [$lag findITerm A] connect $feed
+    [$lag findITerm Y] connect $lag_net
+    $input connect $lag_net
+    $lag setLocation $mux_x $mux_y
+    $lag setPlacementStatus PLACED
+    set next [expr {[dict get $middles $late] - [tree_middle $early]}]
+
+    # The last buffer stays only where it brings the middles closer
+    if {abs($next) >= abs($gap)} {
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $lag
+        odb::dbNet_destroy $lag_net
+        break
+    }
+    lappend lags $lag
+    set gap $next
+}
+set_dont_touch [concat [$mux getName] [lmap lag $lags {$lag getName}]]
+puts [format "shift mode: %d lag buffers ahead of %s, sink middles %+.1f ps apart" \
+    [llength $lags] [dict get $scan_legs $early] [expr {-$gap}]]
+set_mode $func_mode
+
 detailed_placement
 check_placement
 

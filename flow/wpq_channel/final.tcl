@@ -46,6 +46,25 @@ foreach entry $::env(EXTRACTION_CORNERS) {
 # Results
 # ============================================================================
 
+# Timed on the main extraction, with the constraints read after it
+read_spef [stage_file final spef]
+read_scene_constraints
+
+# The core_clk pin's lag behind the scan_clk pin in shift at each corner, at
+# which the top aims its scan_clk feed
+set channel [open [file join $reports scan_clock_lag.txt] w]
+foreach corner {slow fast} {
+    set_mode shift_$corner
+    set ::timing_scene shift_$corner
+    set lag [core_clk_lag]
+    set_clock_latency -source $lag [get_ports core_clk]
+    puts $channel [format "%-5s %7.1f" $corner $lag]
+    puts [format "core_clk pin lag in shift at the %s corner: %.1f ps" $corner $lag]
+}
+unset ::timing_scene
+close $channel
+set_mode [lindex [scene_names] 0]
+
 detailed_route {*}[layout_option route_check_only] -output_drc [file join $reports drc.rpt]
 
 foreach scene [scene_names] {
@@ -55,6 +74,6 @@ foreach scene [scene_names] {
     report_clock_latency -scenes $scene > [file join $reports latency_$scene.txt]
     report_clock_skew -scenes $scene > [file join $reports skew_$scene.txt]
 }
-set_mode [lindex $::env(MODE_SDC) 0]
+set_mode [lindex [scene_names] 0]
 
 report_stage final $clocks [scene_names]

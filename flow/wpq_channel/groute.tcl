@@ -20,6 +20,7 @@ global_route -verbose -congestion_report_file [file join $reports congestion.rpt
 
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -global_routing
+read_scene_constraints
 report_stage groute $clocks [scene_names]
 
 # ============================================================================

@@ -10,14 +10,12 @@ open_scenes cts
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_scene_constraints
 
 # ============================================================================
 # Repair
 # ============================================================================
 
-# In shift mode the mclk registers take scan_clk behind the tree that func
-# mode delays to the divided clock, some 230 ps after the core registers and
-# the mclk_div2 registers, so every path into them needs hold delay.
 widen_sync_hold
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -106,6 +106,13 @@ set divider_cells      {INVx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set divider_register   DFFASRHQNx1_ASAP7_75t_L
 set clock_mux_cell     AO22x2_ASAP7_75t_L
 
+# In shift the earlier of the two media trees is delayed on its mux's scan_clk
+# input, which func mode does not pass
+set scan_legs          {mclk u_mclk_mux.u_mux mclk_div2 u_mclk_div2_mux.u_mux}
+set scan_leg_input     B1
+set scan_lag_buffer    BUFx4_ASAP7_75t_R
+set scan_lag_limit     24
+
 # ============================================================================
 # Hold
 # ============================================================================
@@ -134,9 +141,11 @@ proc widen_sync_hold {} {
     if {![llength $pins]} {
         error "widen_sync_hold: no synchronizer first stage matches $::sync_first_stages"
     }
-    set_mode shift
-    set_clock_uncertainty -hold $::sync_uncertainty $pins
-    set_mode func
+    foreach corner {slow fast} {
+        set_mode shift_$corner
+        set_clock_uncertainty -hold $::sync_uncertainty $pins
+    }
+    set_mode func_slow
     puts "shift hold uncertainty at [llength $pins] synchronizer first stages: $::sync_uncertainty ps"
 }
 
