@@ -226,10 +226,13 @@ insertion-delay-wpq_top:
 	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/insertion/wpq_top/partition,,-)
 	$(call insertion_run,wpq_top,$(call latest_layout,wpq_top),$(CHECK_DIR)/insertion/wpq_top,,,$(CHECK_DIR)/insertion/wpq_top/partition)
 
-# Every clock 700 ps late at its source
+# Every clock 700 ps late at its source, then the core_clk pin without its
+# lag in shift
 insertion-delay-selftest:
 	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/selftest/insertion,tests/cases/late_clock.sdc,-)
 	@$(call expect_failure,$(CHECK_DIR)/selftest/insertion/insertion.log,^FAIL mclk_insertion_limit +max [0-9][0-9][0-9])
+	$(call insertion_run,wpq_channel,$(call latest_layout,wpq_channel),$(CHECK_DIR)/selftest/insertion_lag,tests/cases/core_clk_without_lag.sdc,-)
+	@$(call expect_failure,$(CHECK_DIR)/selftest/insertion_lag/insertion.log,^FAIL scan_clk_spread +[0-9.]+ ps over all sinks)
 
 # ============================================================================
 # Flat timing across the hierarchy

@@ -263,10 +263,16 @@ class Report:
             early_pin, early, early_kind = self.sink(log, clock, "earliest", suffix)
             late_pin, late, late_kind = self.sink(log, clock, "latest", suffix)
             mark = ESTIMATE if early_kind or late_kind else ""
-            if clock == "scan_clk":
+            if clock == "scan_clk" and suffix:
                 skew = float(parse(r"^([0-9.]+) ps", log.note(f"scan_clk_spread{suffix}"), log.path)[0])
-                outcome = "see 3.3"
-                limits = "none"
+                limits = "at SS"
+                outcome = ""
+            elif clock == "scan_clk":
+                ok, detail = log.verdict("scan_clk_spread")
+                skew, skew_limit = (float(value) for value in
+                                    parse(r"^([0-9.]+) ps over all sinks \(at most ([0-9.]+) ps\)", detail, log.path))
+                limits = f"spread {skew_limit:.0f}, see 3.3"
+                outcome = result(ok)
             elif corner == "SS":
                 ok, detail = log.verdict(f"{clock}_skew")
                 skew, skew_limit = (float(value) for value in
@@ -363,9 +369,9 @@ class Report:
                              f"{fast[1]} to {fast[2]}", fast[0], limit, result(ok)])
         lines = heading("3.3 scan_clk by tree", "-")
         lines += paragraph(
-            "In shift, scan_clk reaches the flops through the functional trees, and every chain stays on "
-            "one of them, so the check holds scan_clk skew to the limit tree by tree. The spread over all "
-            "sinks of a level is the skew of 3.1.")
+            "In shift, scan_clk reaches the flops through the functional trees. The check holds scan_clk "
+            "skew to the limit tree by tree, and the spread over all sinks of a level, which is the skew "
+            "of 3.1, to the same limit.")
         lines += table(
             f"The arrivals of scan_clk in ps on each tree are given below, measured on {self.runs_sentence()}.",
             ["Level, run", "Tree", "Sinks", "SS insertion", "SS skew", "FF insertion", "FF skew", "Limit",

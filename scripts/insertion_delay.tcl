@@ -244,9 +244,9 @@ foreach clock $domains {
 # scan_clk in shift
 # ============================================================================
 
-# scan_clk reaches the flops through the functional trees, and every chain
-# stays on one of them, so skew is judged tree by tree. The spread over all
-# sinks is reported beside it.
+# scan_clk reaches the flops through the functional trees. Skew is judged
+# tree by tree, and the spread over all sinks against the same limit, since
+# the synchronizers and register files are timed across the trees in shift.
 set_mode shift_slow
 set clock scan_clk
 if {[llength [get_clocks -quiet $clock]] == 0} {
@@ -275,7 +275,13 @@ if {[llength [get_clocks -quiet $clock]] == 0} {
         note "${clock}_insertion$suffix" [format "min %.1f  max %.1f  mean %.1f ps" $low $high $mean]
         note "${clock}_earliest$suffix" [sink_text $earliest]
         note "${clock}_latest$suffix" [sink_text $latest]
-        note "${clock}_spread$suffix" [format "%.1f ps over all sinks" [expr {$high - $low}]]
+        set spread [expr {$high - $low}]
+        if {$corner eq "slow"} {
+            verdict "${clock}_spread" [expr {$spread <= $skew_limit}] \
+                [format "%.1f ps over all sinks (at most %.0f ps)" $spread $skew_limit]
+        } else {
+            note "${clock}_spread$suffix" [format "%.1f ps over all sinks" $spread]
+        }
         dict set figures $clock $corner [list $low $high $mean]
         dict for {tree members} $trees {
             if {$tree eq "none"} {
