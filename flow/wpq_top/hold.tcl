@@ -15,69 +15,33 @@ estimate_parasitics -placement
 read_constraints
 
 # ============================================================================
-# cfg_clk behind the core_clk tree
-# ============================================================================
-
-# In shift mode scan_clk clocks both domains, through the cfg_clk tree of a
-# hundred ps and the core_clk tree of some 500, and the register port's paths
-# between them would each need hundreds of ps of hold delay. Buffers behind
-# the cfg_clk mux delay that small tree to the core_clk registers' arrival
-# instead, which costs nothing in func mode, where the two are asynchronous
-# and the register port's budget is 5 ns.
-set block [ord::get_db_block]
-set cfg_mux [$block findInst $cfg_clock_mux]
-set lag_master [[ord::get_db] findMaster $cfg_lag_buffer]
-set core_flops [domain_flops core_clk]
-set cfg_flops [domain_flops cfg_clk]
-# Every twentieth core_clk register gives the mean closely enough
-set sample {}
-for {set index 0} {$index < [llength $core_flops]} {incr index 20} {
-    lappend sample [lindex $core_flops $index]
-}
-set core_mean [domain_mean $sample shift_slow]
-set cfg_mean [domain_mean $cfg_flops shift_slow]
-puts [format "shift mode before the lag: core_clk registers %.1f ps, cfg_clk registers %.1f ps" \
-    $core_mean $cfg_mean]
-
-lassign [$cfg_mux getLocation] mux_x mux_y
-set count 0
-while {$cfg_mean < $core_mean - $cfg_lag_tolerance && $count < $cfg_lag_limit} {
-    set root [[$cfg_mux findITerm Y] getNet]
-    set buffer [odb::dbInst_create $block $lag_master cfg_clk_lag_$count]
-    set net [odb::dbNet_create $block cfg_clk_lagged_$count]
-    $net setSigType CLOCK
-    foreach term [$root getITerms] {
-        if {[$term isInputSignal]} {
-            $term disconnect
-            $term connect $net
-        }
-    }
-    [$buffer findITerm A] connect $root
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $mux_x $mux_y
-    $buffer setPlacementStatus PLACED
-    incr count
-    estimate_parasitics -placement
-    set cfg_mean [domain_mean $cfg_flops shift_slow]
-}
-global_connect
-read_constraints
-puts [format "shift mode after %d lag buffers: cfg_clk registers %.1f ps" $count $cfg_mean]
-
-# ============================================================================
-# Partitions' scan_clk pins beside their core_clk pins
+# Partitions' scan_clk pins ahead of their core_clk pins
 # ============================================================================
 
 # In shift mode a partition takes scan_clk at two pins, through the core_clk
 # tree at its core_clk pin and at its scan_clk pin, which clocks its media
-# registers. Its own constraints take both at the same time, so crossings
-# between its core and media registers lose hold by the difference, which
-# only flat timing shows. scan_clk is a data net in func mode, and repair had
-# fed the four pins through one chain of small buffers along the row, 157 ps
-# late at the far end. Each pin now gets a feed of its own from the net that
-# enters the core_clk mux, with strong buffers spaced along the way and lag
-# buffers at the pin up to the core_clk pin's arrival, and later repair
-# leaves the feed as it is.
+# trees. Its own constraints want the core_clk pin later than the scan_clk
+# pin by a lag that puts its core_clk sinks on the middle of its media sinks,
+# and crossings between the two lose hold by any error
+# in that lag, which only flat timing shows. scan_clk is a data net in func
+# mode, and repair had fed the four pins through one chain of small buffers
+# along the row, 157 ps late at the far end. Each pin now gets a feed of its
+# own from the net that enters the core_clk mux, with strong buffers spaced
+# along the way, and later repair leaves the feed as it is.
+set block [ord::get_db_block]
+
+# The partition's lag at each corner, from its final layout
+set partition_lag {}
+set channel [open $::env(PARTITION_SCAN_LAG)]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+        dict set partition_lag {*}$line
+    }
+}
+close $channel
+set lag_slow [dict get $partition_lag slow]
+set lag_fast [dict get $partition_lag fast]
+puts [format "partition core_clk pin lag in shift: %.1f ps at SS, %.1f ps at FF" $lag_slow $lag_fast]
 
 # port_of net
 #   Name of the port that drives a net through repeaters, or nothing.
@@ -153,14 +117,67 @@ proc pin_offsets {name} {
 }
 
 # pin_cost offsets
-#   Largest offset, with what routing adds to it, as a share of the
-#   partition's own hold slack in shift mode at that corner.
+#   Largest miss of the partition's lag, with what routing adds to the
+#   offset, as a share of the partition's own hold slack in shift mode at
+#   that corner.
 proc pin_cost {offsets} {
     lassign $offsets slow fast
     lassign $::scan_pin_slack slow_slack fast_slack
     lassign $::scan_route_delay slow_route fast_route
-    return [expr {max(abs($slow + $slow_route) / $slow_slack, abs($fast + $fast_route) / $fast_slack)}]
+    return [expr {max(abs($slow + $slow_route + $::lag_slow) / $slow_slack,
+                      abs($fast + $fast_route + $::lag_fast) / $fast_slack)}]
 }
+
+# ============================================================================
+# core_clk mux's scan leg
+# ============================================================================
+
+# The feeds alone bring the scan_clk pins only some tens of ps ahead of the
+# core_clk pins. Lag buffers between the feeds' source and the core_clk mux,
+# on its scan_clk input, delay the whole core_clk tree in shift until every
+# scan_clk pin is ahead by at least the partition's lag at both corners. In
+# func mode the mux does not pass them.
+set core_input [$core_mux findITerm $scan_mux_input]
+lassign [$core_mux getLocation] mux_x mux_y
+set core_lag_master [[ord::get_db] findMaster $core_lag_buffer]
+set partition_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partition_names [$inst getName]
+    }
+}
+
+# lead_missing
+#   Largest amount by which a scan_clk pin is less far ahead of its core_clk
+#   pin than the lag, at either corner, in ps.
+proc lead_missing {} {
+    set missing -1e30
+    foreach name $::partition_names {
+        lassign [pin_offsets $name] slow fast
+        set missing [expr {max($missing, $slow + $::lag_slow, $fast + $::lag_fast)}]
+    }
+    return $missing
+}
+
+set core_lags {}
+set missing [lead_missing]
+puts [format "shift mode before the core_clk leg's lag: scan_clk pins %.1f ps short of the lead" $missing]
+while {$missing > 0 && [llength $core_lags] < $core_lag_limit} {
+    set feed [$core_input getNet]
+    set buffer [odb::dbInst_create $block $core_lag_master core_clk_scan_lag_[llength $core_lags]]
+    set net [odb::dbNet_create $block core_clk_scan_lagged_[llength $core_lags]]
+    $net setSigType CLOCK
+    $core_input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $core_input connect $net
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    lappend core_lags $buffer
+    set missing [lead_missing]
+}
+puts [format "shift mode after %d lag buffers on the core_clk leg: scan_clk pins %.1f ps short of the lead" \
+    [llength $core_lags] $missing]
 
 # trim_size inst name offsets
 #   Gives an instance the size of scan_trim_buffers that leaves the least
@@ -181,16 +198,13 @@ proc trim_size {inst name offsets} {
 # Lag buffers at the pin, each of the size that suits best, while each
 # lowers the cost
 set scan_lag_master [[ord::get_db] findMaster $scan_lag_buffer]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $partition_master} {
-        continue
-    }
-    set name [$inst getName]
+foreach name $partition_names {
+    set inst [$block findInst $name]
     set pin [$inst findITerm scan_clk]
     set box [$pin getBBox]
     set offsets [trim_size [[[$pin getNet] getFirstOutput] getInst] $name [pin_offsets $name]]
     set count 0
-    while {[lindex $offsets 0] < 0 && $count < $cfg_lag_limit} {
+    while {[lindex $offsets 0] < -$lag_slow && $count < $cfg_lag_limit} {
         set feed [$pin getNet]
         set buffer [odb::dbInst_create $block $scan_lag_master ${name}_scan_lag_$count]
         set net [odb::dbNet_create $block ${name}_scan_lagged_$count]
@@ -218,10 +232,73 @@ foreach inst [$block getInsts] {
     set offsets [trim_size $driver $name $offsets]
     set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
     set offsets [trim_size $driver $name $offsets]
-    puts [format "%s: scan_clk pin %+.1f / %+.1f ps from the core_clk pin after %d lag buffers (shift, SS / FF)" \
-        $name {*}$offsets $count]
+    puts [format "%s: scan_clk pin %+.1f / %+.1f ps from the core_clk pin after %d lag buffers, aimed at %+.1f / %+.1f ps (shift, SS / FF)" \
+        $name {*}$offsets $count [expr {-$lag_slow}] [expr {-$lag_fast}]]
 }
-foreach item $feeds {
+
+# ============================================================================
+# cfg_clk mux's scan leg
+# ============================================================================
+
+# In shift mode scan_clk clocks both domains, through the cfg_clk tree of a
+# hundred ps and the core_clk tree of several hundred, and the register port's paths
+# between them would each need hundreds of ps of hold delay. Buffers ahead of
+# the cfg_clk mux, on its scan_clk input, delay that small tree to the
+# core_clk registers' arrival instead. In func mode the mux does not pass
+# them, so cfg_clk keeps the insertion of its own tree.
+set cfg_mux [$block findInst $cfg_clock_mux]
+set cfg_input [$cfg_mux findITerm $scan_mux_input]
+set lag_master [[ord::get_db] findMaster $cfg_lag_buffer]
+set core_flops [domain_flops core_clk]
+set cfg_flops [domain_flops cfg_clk]
+# Every twentieth core_clk register gives the mean closely enough
+set sample {}
+for {set index 0} {$index < [llength $core_flops]} {incr index 20} {
+    lappend sample [lindex $core_flops $index]
+}
+estimate_parasitics -placement
+set core_mean [domain_mean $sample shift_slow]
+set cfg_mean [domain_mean $cfg_flops shift_slow]
+puts [format "shift mode before the cfg_clk leg's lag: core_clk registers %.1f ps, cfg_clk registers %.1f ps" \
+    $core_mean $cfg_mean]
+
+lassign [$cfg_mux getLocation] mux_x mux_y
+set cfg_lags {}
+while {$cfg_mean < $core_mean - $cfg_lag_tolerance && [llength $cfg_lags] < $cfg_lag_limit} {
+    set feed [$cfg_input getNet]
+    set buffer [odb::dbInst_create $block $lag_master cfg_clk_lag_[llength $cfg_lags]]
+    set net [odb::dbNet_create $block cfg_clk_lagged_[llength $cfg_lags]]
+    $net setSigType CLOCK
+    $cfg_input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $cfg_input connect $net
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    lappend cfg_lags $buffer
+    estimate_parasitics -placement
+    set before $cfg_mean
+    set cfg_mean [domain_mean $cfg_flops shift_slow]
+}
+
+# The last buffer stays only where it leaves the cfg_clk registers nearer the
+# core_clk registers, since a buffer moves them by some 30 ps and a late
+# cfg_clk tree needs hold delay at every register port input in shift
+if {[llength $cfg_lags] && abs($before - $core_mean) <= abs($cfg_mean - $core_mean)} {
+    set buffer [lindex $cfg_lags end]
+    set net [[$buffer findITerm Y] getNet]
+    set feed [[$buffer findITerm A] getNet]
+    $cfg_input disconnect
+    $cfg_input connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set cfg_lags [lrange $cfg_lags 0 end-1]
+    set cfg_mean $before
+}
+puts [format "shift mode after %d lag buffers on the cfg_clk leg: cfg_clk registers %.1f ps" \
+    [llength $cfg_lags] $cfg_mean]
+
+foreach item [concat $feeds $core_lags $cfg_lags] {
     set_dont_touch [$item getName]
 }
 global_connect

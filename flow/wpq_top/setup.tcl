@@ -132,8 +132,13 @@ set sram_gate_cell     ICGx5_ASAP7_75t_L
 set sram_clock_lead    35
 set sram_tolerance     3
 
-# In shift mode the cfg_clk tree is delayed to the core_clk registers, and
-# each partition's scan_clk pin, on a feed of its own, to its core_clk pin
+# In shift mode the core_clk tree is delayed until each partition's scan_clk
+# pin, on a feed of its own, is ahead of its core_clk pin by the partition's
+# lag, and the cfg_clk tree to the core_clk registers. Both delays stand on
+# the muxes' scan_clk inputs.
+set scan_mux_input     B1
+set core_lag_buffer    BUFx4_ASAP7_75t_R
+set core_lag_limit     20
 set cfg_lag_buffer     BUFx4_ASAP7_75t_R
 set cfg_lag_tolerance  15
 set cfg_lag_limit      40

@@ -20,6 +20,7 @@ PARTITION_LEF      := $(PARTITION_VIEWS)/wpq_channel.lef
 PARTITION_LIB_SLOW := $(PARTITION_VIEWS)/wpq_channel_SS.lib
 PARTITION_LIB_FAST := $(PARTITION_VIEWS)/wpq_channel_FF.lib
 PARTITION_GDS      ?= build/wpq_channel/final/wpq_channel.gds
+PARTITION_SCAN_LAG ?= build/wpq_channel/final/scan_clock_lag.txt
 
 # Fast corner of the cells, SRAMs and partition, for the stages that time both
 TOP_FAST_LIBS       = $(FAST_LIB_FILES) $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib) $(PARTITION_LIB_FAST)
@@ -86,12 +87,13 @@ $(TOP_DIR)/cts/wpq_top.odb $(TOP_DIR)/cts/wpq_top.def &: $(TOP_DIR)/keys/cts.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
 
-$(TOP_DIR)/keys/hold.key: $(TOP_DIR)/cts/wpq_top.odb $(PARTITION_LIB_FAST) FORCE
-	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/hold.tcl,$(KIT_VT))
+$(TOP_DIR)/keys/hold.key: $(TOP_DIR)/cts/wpq_top.odb $(PARTITION_LIB_FAST) $(PARTITION_SCAN_LAG) FORCE
+	$(call content_key,$< $(PARTITION_LIB_FAST) $(PARTITION_SCAN_LAG) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/hold.tcl,$(KIT_VT))
 
 $(TOP_DIR)/hold/wpq_top.odb $(TOP_DIR)/hold/wpq_top.def &: $(TOP_DIR)/keys/hold.key
 	@mkdir -p $(@D)
-	FAST_LIB_FILES='$(TOP_FAST_LIBS)' $(call layout_step,$(TOP_FLOW)/hold.tcl,$(@D)/hold.log)
+	FAST_LIB_FILES='$(TOP_FAST_LIBS)' PARTITION_SCAN_LAG=$(PARTITION_SCAN_LAG) \
+	    $(call layout_step,$(TOP_FLOW)/hold.tcl,$(@D)/hold.log)
 
 $(TOP_DIR)/keys/groute.key: $(TOP_DIR)/hold/wpq_top.odb FORCE
 	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/groute.tcl,$(KIT_VT))
