@@ -6,12 +6,14 @@
 # Clocks
 # ============================================================================
 
-# The top muxes scan_clk onto core_clk, so in shift both pins carry the one
-# scan clock. The partition muxes it onto mclk and mclk_div2 itself.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk core_clk}]
+# The top muxes scan_clk onto core_clk, so in shift the core_clk pin carries
+# scan_clk's waveform under its own name, later than the scan_clk pin (see
+# below). The partition muxes scan_clk onto mclk and mclk_div2 itself.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-set_clock_uncertainty -setup 100 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+set_clock_uncertainty -setup 100 [all_clocks]
+set_clock_uncertainty -hold  8   [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -39,58 +41,48 @@ source [file join [file dirname [info script]] wpq_channel.common.sdc]
 # at the corner being timed (::timing_scene names it where a session holds
 # several), and the top aims its scan_clk feed at the same figure.
 
-# scan_arrival pin
-#   Latest arrival of scan_clk's rising edge at a pin, in ps.
-proc scan_arrival {pin} {
+# clock_arrival pin clock
+#   Latest arrival of a clock's rising edge at a pin, in ps.
+proc clock_arrival {pin clock} {
     set scene {}
     if {[info exists ::timing_scene]} {
         set scene [list -scene $::timing_scene]
     }
     with_output_to_variable report [list report_arrival {*}$scene -digits 3 $pin]
-    if {![regexp {\(scan_clk \^\) r \S+:(-?[0-9.]+)} $report -> late]} {
-        error "scan_arrival: no rising scan_clk arrival at [get_full_name $pin]"
+    if {![regexp "\\($clock \\^\\) r \\S+:(-?\[0-9.\]+)" $report -> late]} {
+        error "clock_arrival: no rising $clock arrival at [get_full_name $pin]"
     }
     return $late
 }
 
 # core_clk_lag
-#   Lag of the core_clk pin behind the scan_clk pin, in ps. A trial latency
-#   on the core_clk pin tells its sinks apart, and the earliest and latest
-#   sinks of each side are then timed at the corner being read. The divider
-#   register is left out, since it is clocked early on purpose.
+#   Lag of the core_clk pin behind the scan_clk pin, in ps. The earliest and
+#   latest sinks of each clock are timed at the corner being read. The
+#   divider register is left out, since it is clocked early on purpose.
 proc core_clk_lag {} {
-    set trial 100000.0
-    set_clock_latency -source $trial [get_ports core_clk]
-    set sides {core {} media {}}
-    foreach pin [all_registers -clock scan_clk -clock_pins] {
-        if {[string match *divider* [get_full_name $pin]]} {
-            continue
-        }
-        set value [get_property $pin arrival_max_rise]
-        if {$value > $trial / 2} {
-            dict lappend sides core [list $pin [expr {$value - $trial}]]
-        } else {
-            dict lappend sides media [list $pin $value]
-        }
-    }
-    set_clock_latency -source 0 [get_ports core_clk]
-
     set middles {}
-    foreach side {core media} {
-        set sorted [lsort -real -index 1 [dict get $sides $side]]
-        if {[llength $sorted] == 0} {
-            error "core_clk_lag: no $side sink of scan_clk"
+    foreach clock {core_clk scan_clk} {
+        set sinks {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match *divider* [get_full_name $pin]]} {
+                lappend sinks [list $pin [get_property $pin arrival_max_rise]]
+            }
         }
+        if {[llength $sinks] == 0} {
+            error "core_clk_lag: no sink of $clock"
+        }
+        set sorted [lsort -real -index 1 $sinks]
         set ends [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]]
-        set values [lmap entry $ends {scan_arrival [lindex $entry 0]}]
-        dict set middles $side [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+        set values [lmap entry $ends {clock_arrival [lindex $entry 0] $clock}]
+        dict set middles $clock [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
     }
-    return [expr {[dict get $middles media] - [dict get $middles core]}]
+    return [expr {[dict get $middles scan_clk] - [dict get $middles core_clk]}]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_clock_latency -source 0 [get_clocks core_clk]
     set core_clk_lag [core_clk_lag]
-    set_clock_latency -source $core_clk_lag [get_ports core_clk]
+    set_clock_latency -source $core_clk_lag [get_clocks core_clk]
 }
 
 # ============================================================================

@@ -56,8 +56,9 @@ set channel [open [file join $reports scan_clock_lag.txt] w]
 foreach corner {slow fast} {
     set_mode shift_$corner
     set ::timing_scene shift_$corner
+    set_clock_latency -source 0 [get_clocks core_clk]
     set lag [core_clk_lag]
-    set_clock_latency -source $lag [get_ports core_clk]
+    set_clock_latency -source $lag [get_clocks core_clk]
     puts $channel [format "%-5s %7.1f" $corner $lag]
     puts [format "core_clk pin lag in shift at the %s corner: %.1f ps" $corner $lag]
 }
