@@ -1334,10 +1334,25 @@ a buffer and the second scan mux before its own tree, and the mclk tree is
 delayed to match it. These cells and both scan muxes are kept single, at their
 size and at the low threshold voltage, because copies made by the tree builder
 behind long wires reached their registers up to 600 ps late. The divider
-register is left out of the mclk skew. At the top, buffers behind the cfg_clk
-scan mux delay the cfg_clk tree to the arrival of the core_clk registers, so
-that the register port's paths meet hold in shift, where scan_clk clocks both
-domains.
+register is left out of the mclk skew.
+
+In shift scan_clk reaches every tree through its mux, and every delay that
+balances the trees in shift stands on a mux's scan_clk input, so that no tree
+changes in func. In the partition the divided clock's tree misses the divider
+and comes out some 140 ps ahead of the mclk tree. Lag buffers ahead of its mux
+bring the middles of the two trees' sinks together, and the clock tree script
+counts them on the trees as built. The core_clk tree is then the earliest by
+about 150 ps at SS, and its mux is at the top. The partition's shift
+constraints therefore clock the core_clk pin with scan_clk's waveform under
+the name core_clk, with a source latency behind the scan_clk pin that puts
+the middle of its sinks on the middle of the media sinks, taken from the
+layout at the corner being timed. The top delays its core_clk tree
+in shift by buffers ahead of the core_clk mux until every partition's
+scan_clk feed, taken ahead of them, can lead its core_clk pin by that lag,
+and aims each feed at the lag at SS and FF. Buffers ahead of the cfg_clk mux
+delay the cfg_clk tree in shift to the arrival of the core_clk registers, so
+that the register port's paths meet hold where scan_clk clocks both domains,
+while cfg_clk keeps the insertion of its own tree in func.
 
 The routed trees are measured by the project's insertion check at SS on the
 extracted layouts of partition run C17 and top run T34, as recorded in the

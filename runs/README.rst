@@ -54,6 +54,10 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T34 wpq_top     2429e49     GDS   +50.6                   0      +19.4         0        0   59,272    8,996 um2, 62.6%
    T35 wpq_top     3600d8d     GDS   +30.4                   0      +14.8         0        0   58,770    8,953 um2, 62.6%
    T36 wpq_top     2429e49     GDS   +14.7                   0      +20.3         0        0   58,931    8,899 um2, 62.5%
+   C19 wpq_channel 2429e49     GDS   +31.0 / +345.2 / +263.8 0      +9.2          0        0   70,202    10,093 um2, 64.2%
+   T37 wpq_top     2429e49     GDS   +33.6                   0      +19.7         0        0   59,973    8,998 um2, 62.6%
+   C20 wpq_channel 2429e49     GDS   +51.0 / +373.5 / +262.1 0      +9.1          0        0   70,135    10,091 um2, 64.1%
+   T38 wpq_top     2429e49     GDS   +49.0                   0      +19.3         0        0   59,051    8,992 um2, 62.6%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -89,4 +93,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    release-1.0.rst             S15 to S22, release 1.0 from clean checkouts of commit 5b1a565
    top-sram-clock-gates.rst    T35 and power-t35, a clock gate in front of each SRAM
    register-file-landings.rst  C18, T36, S23 to S26: landings legal with the register files read as empty
+   scan-clock-lag.rst          C19, C20, T37, T38: scan_clk delays ahead of the clock muxes in shift
    =========================== ============================================================
