@@ -90,5 +90,6 @@ The top was synthesized again on each new partition view, and its func tree came
 On T37 (on C19) the SRAM branch was 35.1 to 43.8 ps ahead of the registers' mean and the core_clk skew 64.8 ps.
 On T38 the skew is 58.7 ps, but the top feeds u_channel1 and u_channel2 so early that their mean sinks lie 30.3
 and 25.3 ps ahead of the top registers against the 20 ps of the split, which signoff/pending lists. The shift
-delays stand on the muxes' scan inputs and do not reach these func figures. Sign-off of T37, slack and
-electrical only, passed with setup +45.9 ps and hold +19.5 ps over every mode and corner.
+delays stand on the muxes' scan inputs and do not reach these func figures. Sign-off of the top, slack and
+electrical only, passed on T37 with setup +45.9 ps and hold +19.5 ps and on T38 with setup +51.5 ps and hold
++18.8 ps over every mode and corner (signoff run signoff/wpq_top.toml -j 4 --only slack,electrical).
