@@ -486,8 +486,9 @@ partition-ir-selftest:
 # ============================================================================
 
 # Each unit's properties are bound to its RTL and proved by k-induction from
-# a reset in the first cycle, with every other register free
-INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine
+# a reset in the first cycle, with every other register free. Kit cells and
+# macros are read as the models in tests/formal/kit_cells.v.
+INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine wpq_line_store
 
 .PHONY: invariants invariants-selftest
 invariants: $(foreach unit,$(INVARIANT_UNITS),invariants-$(unit))
@@ -498,7 +499,8 @@ invariants-%:
 	status=$$?; grep -E 'summary|DONE' $(CHECK_DIR)/invariants/$*.log; \
 	test $$status -eq 0 && grep -q 'DONE (PASS' $(CHECK_DIR)/invariants/$*.log
 
-# A select state that is reached after two cycles, claimed unreachable
+# A select state that is reached after two cycles, claimed unreachable, and
+# a drain word gate that may stay closed at an enabled edge
 invariants-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest/invariants
 	sed 's#tests/formal/wpq_issue_props.sv#tests/cases/invariant_false/wpq_issue_props.sv#' tests/formal/wpq_issue.sby \
@@ -508,6 +510,16 @@ invariants-selftest:
 	@grep -q 'DONE (FAIL' $(CHECK_DIR)/selftest/invariants/check.log \
 	    && echo "self-test: failed as it should (select_state_idle)" \
 	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/check.log; echo "self-test: the proof did not fail"; exit 1; }
+	sed 's/ENA || SE || open_anyway/(ENA || SE) \&\& open_anyway/' tests/formal/kit_cells.v \
+	    > $(CHECK_DIR)/selftest/invariants/kit_cells.v
+	sed 's#tests/formal/kit_cells.v#$(CHECK_DIR)/selftest/invariants/kit_cells.v#' tests/formal/wpq_line_store.sby \
+	    > $(CHECK_DIR)/selftest/invariants/wpq_line_store.sby
+	-sby -f -d $(CHECK_DIR)/selftest/invariants/wpq_line_store $(CHECK_DIR)/selftest/invariants/wpq_line_store.sby \
+	    > $(CHECK_DIR)/selftest/invariants/line_store.log 2>&1
+	@grep -q 'DONE (FAIL' $(CHECK_DIR)/selftest/invariants/line_store.log \
+	    && grep -q 'failed assertion .*word_in_order' $(CHECK_DIR)/selftest/invariants/line_store.log \
+	    && echo "self-test: failed as it should (word_in_order)" \
+	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/line_store.log; echo "self-test: the proof did not fail"; exit 1; }
 
 # ============================================================================
 # Groups
