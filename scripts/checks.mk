@@ -487,8 +487,9 @@ partition-ir-selftest:
 
 # Each unit's properties are bound to its RTL and proved by k-induction from
 # a reset in the first cycle, with every other register free. Kit cells and
-# macros are read as the models in tests/formal/kit_cells.v.
-INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine wpq_line_store
+# macros are read as the models in tests/formal/kit_cells.v. wpq_channel is
+# instead two copies of the partition from one state, which must agree.
+INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine wpq_line_store wpq_channel
 
 .PHONY: invariants invariants-selftest
 invariants: $(foreach unit,$(INVARIANT_UNITS),invariants-$(unit))
@@ -499,8 +500,9 @@ invariants-%:
 	status=$$?; grep -E 'summary|DONE' $(CHECK_DIR)/invariants/$*.log; \
 	test $$status -eq 0 && grep -q 'DONE (PASS' $(CHECK_DIR)/invariants/$*.log
 
-# A select state that is reached after two cycles, claimed unreachable, and
-# a drain word gate that may stay closed at an enabled edge
+# A select state that is reached after two cycles, claimed unreachable, a
+# drain word gate that may stay closed at an enabled edge, and a partition
+# that writes tx words whenever a line is open
 invariants-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest/invariants
 	sed 's#tests/formal/wpq_issue_props.sv#tests/cases/invariant_false/wpq_issue_props.sv#' tests/formal/wpq_issue.sby \
@@ -520,6 +522,16 @@ invariants-selftest:
 	    && grep -q 'failed assertion .*word_in_order' $(CHECK_DIR)/selftest/invariants/line_store.log \
 	    && echo "self-test: failed as it should (word_in_order)" \
 	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/line_store.log; echo "self-test: the proof did not fail"; exit 1; }
+	sed 's/assign tx_word_valid = drain_data_valid \&\& head_valid;/assign tx_word_valid = head_valid;/' rtl/wpq_issue.sv \
+	    > $(CHECK_DIR)/selftest/invariants/wpq_issue.sv
+	sed 's#^rtl/wpq_issue.sv#$(CHECK_DIR)/selftest/invariants/wpq_issue.sv#' tests/formal/wpq_channel.sby \
+	    > $(CHECK_DIR)/selftest/invariants/wpq_channel.sby
+	-sby -f -d $(CHECK_DIR)/selftest/invariants/wpq_channel $(CHECK_DIR)/selftest/invariants/wpq_channel.sby \
+	    > $(CHECK_DIR)/selftest/invariants/channel.log 2>&1
+	@! grep -q 'DONE (PASS' $(CHECK_DIR)/selftest/invariants/channel.log \
+	    && grep -q 'failed assertion .*add_eq_assertion' $(CHECK_DIR)/selftest/invariants/channel.log \
+	    && echo "self-test: failed as it should (copies differ)" \
+	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/channel.log; echo "self-test: the proof did not fail"; exit 1; }
 
 # ============================================================================
 # Groups

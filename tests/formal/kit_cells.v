@@ -57,3 +57,77 @@ module formal_clock (
   end
 
 endmodule
+
+// Register file macro, compared at the pins of its array. Write data is
+// cleared while the write enable is low, because the macro ignores it then.
+module fakeregfile_64x64 (
+  input         wclk,
+  input         wen_in,
+  input  [5:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in,
+  input         rclk,
+  input         ren_in,
+  input  [5:0]  raddr_in,
+  output [63:0] rdata_out
+);
+
+  wire [63:0] written = wen_in ? wdata_in : 64'd0;
+
+  fakeregfile_64x64_array u_array (
+    .wclk      (wclk),
+    .wen_in    (wen_in),
+    .waddr_in  (waddr_in),
+    .wdata_in  (written),
+    .wmask_in  (wmask_in),
+    .rclk      (rclk),
+    .ren_in    (ren_in),
+    .raddr_in  (raddr_in),
+    .rdata_out (rdata_out)
+  );
+
+endmodule
+
+(* blackbox *)
+module fakeregfile_64x64_array (
+  input         wclk,
+  input         wen_in,
+  input  [5:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in,
+  input         rclk,
+  input         ren_in,
+  input  [5:0]  raddr_in,
+  output [63:0] rdata_out
+);
+endmodule
+
+module INVx1_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+
+  assign Y = !A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+
+  assign Y = (A1 && A2) || (B1 && B2);
+
+endmodule
+
+module BUFx4_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+
+  assign Y = A;
+
+endmodule
