@@ -2100,8 +2100,8 @@ below with the check that now catches it, or the reason that no bench can.
 
 The invariants behind mutants 90, 94, 102 and 103 are properties bound to the
 RTL of wpq_issue, wpq_match_array and wpq_retry_engine, proved by k-induction
-from a reset in the first cycle with every other register free (make
-invariants, about five seconds). select_state is only ever loaded with a
+from a reset in the first cycle with every other register free (about five
+seconds for these three units). select_state is only ever loaded with a
 defined code, so the unused codes that mutant 90 changes are never reached.
 next_valid is set only while head_valid is 1, and head_valid is cleared only
 when a line closes, at which point it takes next_valid, so mutant 94 drops a
@@ -2114,14 +2114,30 @@ allocator loaded, and the wait that mutant 103 removes never applies.
 
 Mutant 14 holds the test pin of that clock gate high in func mode, so the word
 register of drain channel 3 and its three hold registers also load at the
-core_clk edges at which the gate would have stopped them. drain_data_valid[3]
-is 0 after each of those edges, and every line starts with a load of all four
-registers from the SRAM read, followed by three shifts with the gate open in
-both designs. The partition uses drain_data only with drain_data_valid
-(wpq_issue), so the words that reach the media are unchanged, and only
-drain_data[3] in idle cycles differs, which no port of the top shows. The
-sign-off command's proof did not finish on the whole top, and no shorter proof
-has been made.
+core_clk edges at which the gate would have stopped them. Two further units of
+make invariants show that no port of the top can see this.
+
+In wpq_line_store every clock gate is modelled as a latch that opens whenever
+its enable or test pin is high and may also open at any other edge, and the
+SRAM read data is free. The properties record the four words of each drain read
+and require that every word presented with drain_data_valid[c] is the next
+word of the last read for channel c, and that no word is presented without such
+a read. The gate as built and the mutant are both cases of this model, so
+drain_data[c] is the same in both designs whenever drain_data_valid[c] is 1.
+drain_data_valid itself is clocked by the ungated core_clk in both.
+
+In wpq_channel two copies of the partition are compared from one state, with
+every clock free. One copy clears drain_data at its pin register while
+drain_data_valid is 0, and both take the same inputs. Every named register,
+memory, output and macro pin must agree, except that pin register and the wires
+from it to the write data of the tx FIFO's register files. The register file
+model clears its write data while its write enable is low, because the macro
+ignores it then. The match array, retry engine, gearboxes, ECC, clock mux,
+divider and synchronizers are black boxes whose inputs must agree and whose
+outputs both copies share. The partition therefore never uses drain_data in a
+cycle where drain_data_valid is 0, and the idle words that mutant 14 changes
+reach nothing. The sign-off command still lists the mutant as surviving,
+because its own proof does not finish on the whole top.
 
 The mutant figures before and after these checks are given below. Runs S3 and
 S8 are recorded in runs/, and so are the later whole runs S13 and S14 on the RTL
