@@ -34,6 +34,19 @@ widen_sync_hold
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# Sign-off judges the slew of nets that case analysis holds constant, which
+# the timer passes by: with the clock gates' test pins on it, the scan_en
+# tree drove up to 344 ps against 320 (run S27). Both modes hold scan_mode
+# and scan_en, so those nets are repaired with the constants lifted.
+foreach scene [scene_names] {
+    set_mode [dict get $::scene_modes $scene]
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+read_scene_constraints
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repair.rpt]
