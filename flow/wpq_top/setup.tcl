@@ -38,7 +38,7 @@ set strip_height       5.4
 set sram_master        fakeram_256x128
 set pair_channel       30.24
 set pair_gap           45.36
-set band_gap_min       16.0
+set band_gap_min       19.5
 set band_lower_share   0.75
 
 set macro_halo         2.0
