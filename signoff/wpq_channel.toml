@@ -138,3 +138,31 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["u_media_reset_sync.second_stage", "u_media_pin_reset_sync.second_stage"]
 reason = "media-side reset into the FIFO core side, synchronized into core_clk for assertion and release"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# Built on the top like the partition's own bench
+[[extra_bench]]
+top      = "wpq_deep_queue_tb"
+files    = [
+  "rtl/wpq_ingress.sv",
+  "rtl/wpq_slot_alloc.sv",
+  "rtl/wpq_line_store.sv",
+  "rtl/wpq_response_merge.sv",
+  "rtl/wpq_reg_port.sv",
+  "rtl/wpq_regs.sv",
+  "rtl/wpq_top.sv",
+  "model/wpq_ref_model.sv",
+  "tb/wpq_tb_pkg.sv",
+  "tb/wpq_scoreboard.sv",
+  "tb/wpq_handshake_check.sv",
+  "tb/wpq_host_driver.sv",
+  "tb/wpq_response_monitor.sv",
+  "tb/wpq_remap_monitor.sv",
+  "tb/wpq_reg_driver.sv",
+  "tb/wpq_phy_model.sv",
+  "tests/wpq_deep_queue_tb.sv"
+]
+plusargs = ["+test=successor_chain", "+test=spare_refailure"]

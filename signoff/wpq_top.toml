@@ -118,3 +118,24 @@ from   = ["core_rst_n", "mclk0_rst_n", "mclk1_rst_n", "mclk2_rst_n", "mclk3_rst_
 to     = ["u_channel0.core_rst_n", "u_channel1.core_rst_n", "u_channel2.core_rst_n", "u_channel3.core_rst_n",
           "u_channel0.mclk_rst_n", "u_channel1.mclk_rst_n", "u_channel2.mclk_rst_n", "u_channel3.mclk_rst_n"]
 reason = "raw resets passed to the partitions, which synchronize them; their crossings are judged at the partition's level"
+
+# ============================================================================
+# Extra benches
+# ============================================================================
+
+# Write chains through every match entry and a re-failure at every remap entry
+[[extra_bench]]
+top      = "wpq_deep_queue_tb"
+files    = [
+  "model/wpq_ref_model.sv",
+  "tb/wpq_tb_pkg.sv",
+  "tb/wpq_scoreboard.sv",
+  "tb/wpq_handshake_check.sv",
+  "tb/wpq_host_driver.sv",
+  "tb/wpq_response_monitor.sv",
+  "tb/wpq_remap_monitor.sv",
+  "tb/wpq_reg_driver.sv",
+  "tb/wpq_phy_model.sv",
+  "tests/wpq_deep_queue_tb.sv"
+]
+plusargs = ["+test=successor_chain", "+test=spare_refailure"]
