@@ -2212,3 +2212,60 @@ grid drop at the partitions' supply pins with their current spread along them
 holds the placed design and the flow's settings to the floorplan and scan
 targets (utilization, keep-outs, pin sides, macro orientation, chains and
 routing layers).
+
+The clock gates of the partition and of the line store moved the draw. The
+function run on that RTL leaves four survivors in the partition and three at
+the top, within the bars of 26 of 30 drawn and 14 of 20 in control logic.
+Partition mutants 94 and 102 and top mutants 90 and 105 are the release's 94,
+102, 90 and 103, and the proofs above still hold for them. The other three are
+real changes that the bench did not reach, and are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - channel 24
+     - Bit 2 of the successor of match entry 51 stuck at 0
+     - When entry 52 follows entry 51, entry 48 is released in its place and
+       entry 52 waits forever. Caught by successor_chain.
+   * - channel 96
+     - In wpq_retry_engine, take_again of remap entry 5 stuck at 0
+     - When the reissue held by entry 5 fails again, the entry keeps its
+       first spare, so the report names the spare that failed. Caught by
+       spare_refailure.
+   * - top 16
+     - Enable of the successor gate of match entry 71 in u_channel2 inverted
+     - The successor loads at every edge except the one that links it, so
+       entry 71 releases the last write taken and its own successor waits
+       forever. Caught by successor_chain.
+
+Both runs belong to the testbench wpq_deep_queue_tb, which the configuration
+of each level lists as an extra bench. They are described in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Traffic and check
+   * - successor_chain
+     - One line of each channel is written once for every match entry while
+       the PHYs hold their write answers, so every entry is linked to the
+       next. When the answers are let go, every write must reach the media in
+       order and the queue must drain.
+   * - spare_refailure
+     - With the reports held, 16 lines of each channel fail in turn, so line k
+       takes remap entry k. The first write to each spare fails as well. Every
+       report must name the second spare of its line, and each second spare
+       is read back.
+
+Three more mutants of the new draw (partition 19, 27 and 105) are proved
+equivalent by the sign-off command on the integrated RTL but were left
+undecided by an earlier run, so make invariants covers them as well.
+next_aborted is read only while next_valid is 1, and then agrees with a copy
+that is not cleared when a line closes (mutant 19). A re-key that is neither
+TAKE_NEW nor DROP_AGAIN always names a valid remap entry (mutant 27), and
+action is read only in the cycle after ACT (mutant 105).
