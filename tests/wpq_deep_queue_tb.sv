@@ -563,7 +563,7 @@ module wpq_deep_queue_tb;
       phy_config[channel].hold_responses = 0;
       phy_config[channel].hold_reads     = 1;
     end
-    wait_drained("successor_chain", 30000.0);
+    wait_drained("successor_chain", 10000.0);
     for (int channel = 0; channel < 4; channel++) begin
       read_line(channel, 32'h0000_A000 + channel);
     end
