@@ -2262,6 +2262,11 @@ of each level lists as an extra bench. They are described in the table below.
        report must name the second spare of its line, and each second spare
        is read back.
 
+With this bench the partition's mutant check catches 30 of 30 drawn and 18 of
+20 in control logic, and only mutants 94 and 102 survive. The top's mutant
+check was not run with it. Mutant 16 was applied by hand to the match array of
+u_channel2 alone, and successor_chain failed on it.
+
 Three more mutants of the new draw (partition 19, 27 and 105) are proved
 equivalent by the sign-off command on the integrated RTL but were left
 undecided by an earlier run, so make invariants covers them as well.
