@@ -487,8 +487,8 @@ partition-ir-selftest:
 
 # Each unit's properties are bound to its RTL and proved by k-induction from
 # a reset in the first cycle, with every other register free. Kit cells and
-# macros are read as the models in tests/formal/kit_cells.v. wpq_channel is
-# instead two copies of the partition from one state, which must agree.
+# macros are read as the models in tests/formal/kit_cells.v. wpq_channel has
+# no reset in its property, which holds with scan_en low.
 INVARIANT_UNITS := wpq_issue wpq_match_array wpq_retry_engine wpq_line_store wpq_channel
 
 .PHONY: invariants invariants-selftest
@@ -501,8 +501,8 @@ invariants-%:
 	test $$status -eq 0 && grep -q 'DONE (PASS' $(CHECK_DIR)/invariants/$*.log
 
 # A select state that is reached after two cycles, claimed unreachable, a
-# drain word gate that may stay closed at an enabled edge, and a partition
-# that writes tx words whenever a line is open
+# drain word gate that may stay closed at an enabled edge, a partition drain
+# gate with its test pin inverted, and an issue unit that reads drain_data
 invariants-selftest:
 	@mkdir -p $(CHECK_DIR)/selftest/invariants
 	sed 's#tests/formal/wpq_issue_props.sv#tests/cases/invariant_false/wpq_issue_props.sv#' tests/formal/wpq_issue.sby \
@@ -522,16 +522,27 @@ invariants-selftest:
 	    && grep -q 'failed assertion .*word_in_order' $(CHECK_DIR)/selftest/invariants/line_store.log \
 	    && echo "self-test: failed as it should (word_in_order)" \
 	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/line_store.log; echo "self-test: the proof did not fail"; exit 1; }
-	sed 's/assign tx_word_valid = drain_data_valid \&\& head_valid;/assign tx_word_valid = head_valid;/' rtl/wpq_issue.sv \
-	    > $(CHECK_DIR)/selftest/invariants/wpq_issue.sv
-	sed 's#^rtl/wpq_issue.sv#$(CHECK_DIR)/selftest/invariants/wpq_issue.sv#' tests/formal/wpq_channel.sby \
+	sed 's/\.test_enable (scan_en)/.test_enable (!scan_en)/' rtl/wpq_channel.sv \
+	    > $(CHECK_DIR)/selftest/invariants/wpq_channel.sv
+	sed 's#^rtl/wpq_channel.sv#$(CHECK_DIR)/selftest/invariants/wpq_channel.sv#' tests/formal/wpq_channel.sby \
 	    > $(CHECK_DIR)/selftest/invariants/wpq_channel.sby
 	-sby -f -d $(CHECK_DIR)/selftest/invariants/wpq_channel $(CHECK_DIR)/selftest/invariants/wpq_channel.sby \
 	    > $(CHECK_DIR)/selftest/invariants/channel.log 2>&1
-	@! grep -q 'DONE (PASS' $(CHECK_DIR)/selftest/invariants/channel.log \
-	    && grep -q 'failed assertion .*add_eq_assertion' $(CHECK_DIR)/selftest/invariants/channel.log \
-	    && echo "self-test: failed as it should (copies differ)" \
+	@grep -q 'DONE (FAIL' $(CHECK_DIR)/selftest/invariants/channel.log \
+	    && grep -q 'failed assertion .*load_when_valid .* step [0-9]' $(CHECK_DIR)/selftest/invariants/channel.log \
+	    && echo "self-test: failed as it should (load_when_valid, base case)" \
 	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/channel.log; echo "self-test: the proof did not fail"; exit 1; }
+	mkdir -p $(CHECK_DIR)/selftest/invariants/issue_reads_port_rtl
+	sed 's/\.drain_data         (drain_data_pin),/.drain_data         (drain_data),/' rtl/wpq_channel.sv \
+	    > $(CHECK_DIR)/selftest/invariants/issue_reads_port_rtl/wpq_channel.sv
+	sed 's#^rtl/wpq_channel.sv#$(CHECK_DIR)/selftest/invariants/issue_reads_port_rtl/wpq_channel.sv#' tests/formal/wpq_channel.sby \
+	    > $(CHECK_DIR)/selftest/invariants/issue_reads_port.sby
+	-sby -f -d $(CHECK_DIR)/selftest/invariants/issue_reads_port $(CHECK_DIR)/selftest/invariants/issue_reads_port.sby \
+	    > $(CHECK_DIR)/selftest/invariants/issue_reads_port.log 2>&1
+	@! grep -q 'DONE (PASS' $(CHECK_DIR)/selftest/invariants/issue_reads_port.log \
+	    && grep -q 'Assertion failed: selection contains 2 elements' $(CHECK_DIR)/selftest/invariants/issue_reads_port.log \
+	    && echo "self-test: failed as it should (second reader of drain_data)" \
+	    || { tail -n 5 $(CHECK_DIR)/selftest/invariants/issue_reads_port.log; echo "self-test: the guard did not fail"; exit 1; }
 
 # ============================================================================
 # Groups
