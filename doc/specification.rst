@@ -2083,7 +2083,7 @@ below with the check that now catches it, or the reason that no bench can.
        scan_clk edge. Caught in Section 17.3.
    * - top 14
      - SE of the word gate of drain channel 3 in wpq_line_store inverted
-     - Equivalent at the ports, by the argument below.
+     - Equivalent at the ports in functional mode, by the argument below.
    * - top 90
      - In wpq_issue, the unused-code term of the drain selection stuck at 0
      - Equivalent: select_state never holds an unused code.
@@ -2115,7 +2115,8 @@ allocator loaded, and the wait that mutant 103 removes never applies.
 Mutant 14 holds the test pin of that clock gate high in func mode, so the word
 register of drain channel 3 and its three hold registers also load at the
 core_clk edges at which the gate would have stopped them. Two further units of
-make invariants show that no port of the top can see this.
+make invariants show that no port of the top can see this in functional mode
+(scan_en low).
 
 In wpq_line_store every clock gate is modelled as a latch that opens whenever
 its enable or test pin is high and may also open at any other edge, and the
@@ -2126,18 +2127,25 @@ a read. The gate as built and the mutant are both cases of this model, so
 drain_data[c] is the same in both designs whenever drain_data_valid[c] is 1.
 drain_data_valid itself is clocked by the ungated core_clk in both.
 
-In wpq_channel two copies of the partition are compared from one state, with
-every clock free. One copy clears drain_data at its pin register while
-drain_data_valid is 0, and both take the same inputs. Every named register,
-memory, output and macro pin must agree, except that pin register and the wires
-from it to the write data of the tx FIFO's register files. The register file
-model clears its write data while its write enable is low, because the macro
-ignores it then. The match array, retry engine, gearboxes, ECC, clock mux,
-divider and synchronizers are black boxes whose inputs must agree and whose
-outputs both copies share. The partition therefore never uses drain_data in a
-cycle where drain_data_valid is 0, and the idle words that mutant 14 changes
-reach nothing. The sign-off command still lists the mutant as surviving,
-because its own proof does not finish on the whole top.
+In wpq_channel the partition's RTL is read with every submodule except the
+clock gates as a black box. A structural check requires that drain_data has exactly one
+reader, the register that drives drain_data_pin, so the rest of the partition
+sees drain_data only through that register. The register is clocked through
+the drain clock gate, whose enable is drain_data_valid and whose test pin is
+scan_en. The gate is modelled as the cell's latch, open while core_clk is low,
+and an AND gate. With scan_en held low, the property requires that at every
+rising edge of core_clk drain_data_pin takes drain_data if drain_data_valid was
+1 before the edge and keeps its value otherwise, and that it never changes at a
+falling edge. The property needs no reset and is proved by induction in under
+a second. In functional mode the partition therefore depends on drain_data
+only at the edges at which drain_data_valid is 1, and the idle words that
+mutant 14 changes reach nothing.
+
+The two units together show that mutant 14 is equivalent at the top's ports in
+functional mode. Nothing is claimed for scan mode, because the drain gate then
+opens whenever scan_en is high, and the property fails at its first rising
+edge when scan_en is left free. The sign-off command still lists the mutant as
+surviving, because its own proof does not finish on the whole top.
 
 The mutant figures before and after these checks are given below. Runs S3 and
 S8 are recorded in runs/, and so are the later whole runs S13 and S14 on the RTL
