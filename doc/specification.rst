@@ -2138,8 +2138,9 @@ rising edge of core_clk drain_data_pin takes drain_data if drain_data_valid was
 1 before the edge and keeps its value otherwise, and that it never changes at a
 falling edge. The property needs no reset and is proved by induction in under
 a second. In functional mode the partition therefore depends on drain_data
-only at the edges at which drain_data_valid is 1, and the idle words that
-mutant 14 changes reach nothing.
+only at the edges at which drain_data_valid is 1. The same unit checks that at
+the top drain_data is driven by the line store and read by the four partitions
+alone, so the idle words that mutant 14 changes reach nothing.
 
 The two units together show that mutant 14 is equivalent at the top's ports in
 functional mode. Nothing is claimed for scan mode, because the drain gate then
