@@ -5,5 +5,5 @@
 # One row a level: its run as runs/README.rst names it, and the commit of the
 # flow that made it. Both change when the level is rebuilt.
 level,run,commit
-wpq_channel,C18,d44f565
-wpq_top,T36,d44f565
+wpq_channel,C22,c038295
+wpq_top,T41,c038295
