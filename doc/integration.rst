@@ -185,7 +185,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T34 (commit 0bd813e), as the project's
+The chains of the routed layout of run T41 (commit c038295), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -267,7 +267,7 @@ with the sign-off command, are in the specification, Section 14.
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T34 (commit 0bd813e) is 548.640 x 274.320 um. Every signal pin is on M5, 0.3 um
+The die of run T41 (commit c038295) is 548.640 x 274.320 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
@@ -425,24 +425,25 @@ cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C17 and T34 (commit 0bd813e).
+The checks gave the results below on layouts C22 and T41 (commit c038295),
+the layouts of release 1.1.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C17)
-     - wpq_top (T34)
+     - wpq_channel (C22)
+     - wpq_top (T41)
    * - LEF against DEF
      - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
      - 1,627 pins and 2,125 shapes on M5 and M7 agree, M1 to M7 in use
    * - Liberty, largest difference at SS, TT and FF
-     - setup -0.7, -0.7, -0.4 ps, hold -0.5, -0.4, -0.3 ps
-     - setup -2.4, -2.2, -1.5 ps, hold +1.1, +1.0, -0.9 ps
+     - setup -0.7, -0.7, -0.4 ps, hold -0.4, -0.3, -0.2 ps
+     - setup -2.1, -2.0, -1.3 ps, hold -0.7, -0.7, -0.6 ps
    * - Liberty, most optimistic difference
-     - +0.4 ps (setup at TT, ``scan_out[0]``)
-     - +1.1 ps (hold at SS, ``scan_out[8]``)
+     - +0.0 ps
+     - +0.5 ps (setup at SS and TT, ``scan_in[20]`` and ``scan_in[13]``)
    * - Netlist
      - both proofs pass
      - both proofs pass
