@@ -1275,10 +1275,11 @@ Partitions route on M1 to M6 and the top on M1 to M7, supplies included.
 
 The split of core_clk's 640 ps between the top's feed and the partition's
 tree was planned at 230 and 300 ps. The routed partition's tree came out at
-171 to 215 ps, so the split is taken from the measured trees. The top feeds
+171 to 215 ps in release 1.0, and at 226 to 262 ps with the clock gates of
+release 1.1, so the split is taken from the measured trees. The top feeds
 each partition pin so that the partition's mean sink lands on the mean of the
-top's own registers within 20 ps, which with the partition's mean of 193 ps
-puts the pins near 260 ps. The partition's tree may take up to 230 ps, which
+top's own registers within 20 ps, which with the partition's mean of 235 ps
+puts the pins near 255 ps. The partition's tree may take up to 230 ps, which
 leaves the latest sink about 130 ps under the limit. The insertion check holds
 both levels to this split. The targets below leave margin under the limits of
 Section 3.1.
@@ -1355,8 +1356,9 @@ that the register port's paths meet hold where scan_clk clocks both domains,
 while cfg_clk keeps the insertion of its own tree in func.
 
 The routed trees are measured by the project's insertion check at SS on the
-extracted layouts of partition run C17 and top run T34, as recorded in the
-table below.
+extracted layouts of partition run C22 and top run T41, the layouts of release
+1.1, as recorded in the table below. The partition's clock gates (Section 14)
+add a stage ahead of the gated registers and register-file ports.
 
 .. list-table::
    :header-rows: 1
@@ -1367,55 +1369,64 @@ table below.
      - Measured
    * - core_clk, partition pin to sinks
      - 230 ps
-     - 171.3 to 215.0 ps, mean 192.6 ps, FIFO write clocks earliest
+     - 226.3 to 262.3 ps, mean 235.0 ps, register-file clock pins behind their
+       gates latest (missed)
    * - mclk, partition pin to sinks
      - 330 ps
-     - 297.4 to 305.6 ps
+     - 306.0 to 312.3 ps
    * - mclk_div2, partition pin to sinks
      - 350 ps
-     - 278.3 to 332.1 ps, FIFO read clocks earliest
+     - 305.3 to 331.7 ps, FIFO read clocks latest
    * - core_clk, top pin to partition pins
      - mean sinks matched within 20 ps
-     - 246.6 to 261.1 ps, means 2.0 to 16.6 ps under the top registers' 455.8 ps
+     - 231.0 to 249.4 ps, means 6.0 to 24.4 ps under the top registers'
+       490.3 ps (missed at u_channel1 and u_channel2)
    * - core_clk, top pin to top registers
      - 530 ps
-     - 440.2 to 471.9 ps, SRAM clock pins included
+     - 453.9 to 507.8 ps, SRAM clock pins included
    * - core_clk, top pin to SRAM clock pins
      - 30 to 50 ps before the registers
-     - 440.2 to 443.0 ps, 12.8 to 15.6 ps before the registers' mean
+     - 453.9 to 457.5 ps, 32.9 to 36.4 ps before the registers' mean
    * - core_clk, top pin to any sink
      - 640 ps
-     - 476.1 ps
+     - 511.7 ps
    * - Skew within a domain, partition
      - 60 ps
-     - 43.7 ps core_clk, 8.1 ps mclk, 53.8 ps mclk_div2
+     - 36.0 ps core_clk, 6.3 ps mclk, 26.4 ps mclk_div2
    * - Skew within a domain, top
      - 60 ps
-     - 31.7 ps core_clk with the SRAM clock pins, 1.3 ps cfg_clk
+     - 53.9 ps core_clk with the SRAM clock pins, 2.7 ps cfg_clk
    * - core_clk skew across the hierarchy
      - 120 ps
-     - 58.3 ps, SRAM clock pins included
+     - 57.8 ps, SRAM clock pins included
+   * - scan_clk in shift, partition, all three trees
+     - 60 ps
+     - 36.0 ps at SS, 33.5 ps at FF
+   * - scan_clk in shift, top, all sinks of the level
+     - 60 ps
+     - 61.7 ps at SS (missed), 49.5 ps at FF
+   * - cfg_clk, top pin to sinks in func
+     - 
+     - 130.9 to 133.6 ps (599.6 to 600.9 ps before the lag buffers moved
+       ahead of the cfg_clk mux)
 
-The SRAM clock pins hang on a branch of their own, which the tree builder
-balances and the global route stage aims 35 ps ahead of the registers. Routed
-and extracted they lead by 12.8 to 15.6 ps, less than planned. The lead is
-left there, because the SRAM address paths set the top's setup slack (they
-read -38.8 ps at global routing on T29), and every ps of lead comes off them,
-while hold at the SRAM inputs is met at FF with 30.7 ps in hand and 0.63% of
-the cell area in hold cells (Section 13).
+The SRAM clock pins stand behind their own clock gates, each on the row above
+its SRAM's clock pin, and the gates' clock pins hang on a branch of their own,
+which the tree builder balances and the global route stage aims 35 ps ahead of
+the registers. Routed and extracted the lead follows the aim. In release 1.0,
+with the SRAM pins on the branch directly, the lead was 12.8 to 15.6 ps.
 
-Since each SRAM has its own clock gate (layout T35), the gates' clock pins hang
-on the branch in place of the SRAM pins, and each gate stands on the row above
-its SRAM's clock pin. The routed lead then follows the aim, at 35.6 to 38.6 ps
-at SS and 24.0 to 27.2 ps at FF, and the top's core_clk skew with the SRAM
-clock pins rises to 55.6 ps. In sign-off timing at SS the SRAM address paths
-keep 118.2 ps of setup slack (121.2 ps on T34) and the gate enables 171.0 ps.
-
-In shift mode scan_clk reaches the partition's registers through its three
-trees, whose sinks spread from 171.3 to 368.8 ps. Each chain stays on one
-tree, and within each tree the skew is 43.7, 53.8 and 8.1 ps. The spread over
-all three trees is open against the 60 ps of a domain. At the top scan_clk's
-sinks spread over 38.4 ps.
+The partition's tree misses its 230 ps share because the register-file clock
+pins are now behind their port gates, one gate delay after the leaf buffers
+that feed the registers. The latest sink from the top pin is 511.7 ps, within
+the 640 ps limit. The top's tree builder balances the partition pins as macro
+sinks from the partition's timing views, and on T41 it feeds u_channel1 and
+u_channel2 some 15 ps earlier than the outer partitions, which puts their mean
+sinks 20.6 and 24.4 ps ahead of the top registers. In shift the same early
+feeds and the top's own core_clk skew of 53.9 ps make the top's scan_clk sinks
+spread over 61.7 ps. Sign-off timing is met in both modes with these trees,
+and flat timing across the hierarchy gives +10.2 ps of hold at FF in both
+modes. The three misses are open in the pending list.
 
 12 Port budgets
 ===============
@@ -1741,6 +1752,100 @@ delay that the synchronizers' first stages get for shift mode (Section 15).
 14 Power and IR drop
 ====================
 
+Registers and macro ports that load only on some cycles are clocked through
+wpq_clock_gate (the kit's integrated clock gate with a test enable), whose test
+enable is scan_en, so that every gated register shifts in shift mode. The
+gates replace the enable multiplexers, so a gated register loads on every edge
+that its gate passes. The gated groups and their enables are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Level
+     - Group
+     - Enable
+   * - wpq_channel
+     - Register-file write ports (enable pin tied high)
+     - a write of the port
+   * - wpq_channel
+     - Register-file read ports (enable pin kept)
+     - every read on the core side; a line available on the mclk_div2 side
+   * - wpq_channel
+     - Key, slot and successor of each of the 79 match entries
+     - a store, a re-key or a link of that entry
+   * - wpq_channel
+     - Search key and its copies, compare stage, free-entry take
+     - search_valid, a valid stage 4, a take
+   * - wpq_channel
+     - Remap table line, owner and spare
+     - the table write of that entry
+   * - wpq_channel
+     - Drain data pin register, read data words
+     - drain_data_valid, a word sent
+   * - wpq_top
+     - Each line-store SRAM (ce_in tied high)
+     - an access of its bank
+
+The search key holds while no search is valid, so the compare tree of every
+entry stays quiet on idle cycles, and the compare stays single-cycle with the
+read-hit latency of 10 cycles. The FIFO metadata and the command queues keep
+their enables, because their read on the mclk_div2 side waits on a count kept
+on mclk, which a gate on the divided clock would sample differently from the
+registers in a zero-delay simulation. The macros' Liberty views charge their
+internal power on every clock edge, so a gated port saves it on the cycles
+without access. Power on the workload at SS, by the sign-off command, is given
+below (release 1.0 runs S15 and S16, release 1.1 runs S29 and S30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Level
+     - Part
+     - Release 1.0, mW
+     - Release 1.1, mW
+   * - wpq_channel
+     - Register files (Liberty and 4 x 1.5 mW)
+     - 22.13
+     - 8.72
+   * - wpq_channel
+     - Sequential
+     - 11.05
+     - 5.54
+   * - wpq_channel
+     - Clock tree
+     - 4.71
+     - 3.14
+   * - wpq_channel
+     - Combinational
+     - 0.52
+     - 0.49
+   * - wpq_channel
+     - Leakage
+     - 0.67
+     - 0.70
+   * - wpq_channel
+     - Total
+     - 38.40
+     - 17.90
+   * - wpq_top
+     - Four partitions, each at its own run
+     - 153.62
+     - 71.60
+   * - wpq_top
+     - Eight SRAMs (Liberty and 8 x 3 mW)
+     - 47.76
+     - 28.33
+   * - wpq_top
+     - The top's own cells
+     - 10.01
+     - 9.70
+   * - wpq_top
+     - Total
+     - 211.39
+     - 109.63
+
 Each partition has M1 and M2 rails, M5 straps every 5.4 um and M6 straps
 0.544 um wide every 3.6 um, which are its supply pins, and straps over the FIFO
 macros' M4 pins. Each of those straps lands on a macro's 0.096 um M4 bar with a
@@ -1783,9 +1888,9 @@ macro currents are 4.76 mA for each SRAM (38.1 mA at the top) and 2.38 mA for
 each register file (9.5 mA a partition). The standard-cell current comes from
 the workload's activity.
 
-The measured drop of each rail is given below, from the sign-off runs on the
-routed layouts (partition run S13 on layout C17, top run S14 on layout T34)
-and from the project's own check of the top.
+The measured drop of each rail is given below, from the sign-off runs of
+release 1.1 on the routed layouts (partition run S29 on layout C22, top run S30
+on layout T41) and from the project's own check of the top.
 
 .. list-table::
    :header-rows: 1
@@ -1796,27 +1901,25 @@ and from the project's own check of the top.
      - Worst static drop at SS
    * - wpq_channel
      - 0.5%
-     - 0.407% VDD (2.56 mV at a clock buffer), 0.367% VSS, at 38.4 mW on the
-       workload
+     - 0.235% VDD (1.48 mV at a register), 0.221% VSS, at 17.9 mW on the
+       workload (0.407% and 0.367% at 38.4 mW in release 1.0)
    * - wpq_top, sign-off
      - 2.0%
-     - 2.68% VDD (16.9 mV at u_channel3's supply node), 2.61% VSS
-       (16.5 mV), with each partition's current drawn at its pins' middles
+     - 1.27% VDD (8.02 mV at u_channel0's supply node), 1.24% VSS
+       (7.80 mV), at 109.6 mW (2.68% and 2.61% at 211.4 mW in release 1.0)
    * - wpq_top, own check
      - 2.0%
-     - 1.89% VDD and 1.96% VSS at the partitions' pins with their current
-       spread along them, 2.94% and 2.84% at the pins' middles
+     - 0.83% VDD and 0.85% VSS at the partitions' pins with their current
+       spread along them (1.89% and 1.96% in release 1.0)
 
 The sign-off command draws a hardened partition's current at one node in the
 middle of each of its M6 supply pins, so that the whole partition's current
 enters on one line through its centre, where the worst drop then lies. The own
 check ``partition-ir`` solves the top's M6 and M7 grid from the same feed points
-with the same power, once with each partition's current spread along its pins
-and once at their middles. Spread, the drop stays under the top's share, with
-0.04 points in hand on VSS. The difference is the sign-off command's
-attachment, which is listed as a tool item in the pending list. With the M7
-straps every 4.32 um and the partitions' pins 0.288 um wide every 5.4 um
-(layout T28), the command read 5.88% and the own check 3.8% spread. The PHY port strip under the partitions draws little
+with the same power, with each partition's current spread along its pins. In
+release 1.0 the command read 2.68% that way against 1.96% spread. With the clock
+gates the partitions draw less than half their former current, and both
+figures are under the top's share. The PHY port strip under the partitions draws little
 current of its own and follows the M7 straps above it.
 
 15 Scan

@@ -58,6 +58,11 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T37 wpq_top     2429e49     GDS   +33.6                   0      +19.7         0        0   59,973    8,998 um2, 62.6%
    C20 wpq_channel 2429e49     GDS   +51.0 / +373.5 / +262.1 0      +9.1          0        0   70,135    10,091 um2, 64.1%
    T38 wpq_top     2429e49     GDS   +49.0                   0      +19.3         0        0   59,051    8,992 um2, 62.6%
+   C21 wpq_channel 3536e3c     GDS   +24.0 / +413.2 / +269.4 0      +10.3         0        0   62,757    9,575 um2, 65.5%
+   T39 wpq_top     3536e3c     GDS   +41.0                   0      +20.1         0        0   59,021    \-        59.4%
+   C22 wpq_channel 3536e3c     GDS   +23.6 / +414.0 / +270.5 0      +10.2         0        0   62,768    9,576 um2, 65.5%
+   T40 wpq_top     3536e3c     GDS   +13.7                   0      +19.3         0        0   60,669    \-        62.5%
+   T41 wpq_top     3536e3c     GDS   +36.4                   0      +19.8         0        0   60,769    9,059 um2, 59.4%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -94,4 +99,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    top-sram-clock-gates.rst    T35 and power-t35, a clock gate in front of each SRAM
    register-file-landings.rst  C18, T36, S23 to S26: landings legal with the register files read as empty
    scan-clock-lag.rst          C19, C20, T37, T38: scan_clk delays ahead of the clock muxes in shift
+   release-1.1.rst             C21, C22, T39 to T41, S27 to S31: power recovery, integration and release 1.1
    =========================== ============================================================
