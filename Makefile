@@ -28,9 +28,11 @@ include scripts/checks.mk
 include tools/checks.mk
 
 # The channel's layout rules hand their own list of barred cells down to the
-# netlist they ask for. Synthesis keeps its list, or the netlist's key would
-# change with the target that reached it and synthesis would run again.
+# netlist they ask for, and their cell LEFs too. Synthesis keeps its own, or
+# the netlist's key would change with the target that reached it and
+# synthesis would run again.
 build/wpq_channel/keys/synth.key build/wpq_channel/synth/wpq_channel.v: DONT_USE_CELLS := $(DONT_USE_CELLS)
+build/wpq_channel/keys/synth.key build/wpq_channel/synth/wpq_channel.v: SC_LEF := $(SC_LEF)
 
 # ============================================================================
 # Layout

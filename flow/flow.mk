@@ -12,7 +12,8 @@ KIT_LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
 KIT_VT          ?= LVT RVT
 
 kit_tag          = $(subst VT,,$(1))
-kit_libs         = $(foreach vt,$(KIT_VT), \
+kit_libs         = $(call kit_vt_libs,$(1),$(KIT_VT))
+kit_vt_libs      = $(foreach vt,$(2), \
                      $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                      $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                      $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -37,6 +38,14 @@ DONT_USE_CELLS  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Layout may size the scan flops that it swapped in
 LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE_CELLS))
+
+# The partition's clock tree cells are swapped to the super-low threshold
+# voltage once the tree is built (flow/wpq_channel/cts.tcl), so its layout
+# reads that voltage's views too, and bars its cells from every other use.
+CHANNEL_CLOCK_VT    := SLVT
+CHANNEL_LAYOUT_VT   := $(KIT_VT) $(CHANNEL_CLOCK_VT)
+CHANNEL_SC_LEF      := $(SC_LEF) $(foreach vt,$(CHANNEL_CLOCK_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call kit_tag,$(vt))_1x_220121a.lef)
+CHANNEL_DONT_USE    := $(LAYOUT_DONT_USE) $(foreach vt,$(CHANNEL_CLOCK_VT),*_ASAP7_75t_$(call kit_tag,$(vt)))
 
 # ============================================================================
 # Content keys
@@ -71,7 +80,7 @@ CHANNEL_VIEWS   := $(CHANNEL_DIR)/views/wpq_channel.lef \
                    $(foreach c,SS TT FF,$(CHANNEL_DIR)/views/wpq_channel_$(c).lib)
 
 # One corner's cell and macro Liberty; the macros have a typical view only
-channel_view_libs = $(call kit_libs,$(1)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+channel_view_libs = $(call kit_vt_libs,$(1),$(CHANNEL_LAYOUT_VT)) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
 # Stage whose database the views are written from
 CHANNEL_VIEW_STAGE ?= final
@@ -82,10 +91,10 @@ $(CHANNEL_LAYOUT): export NETLIST         = $(CHANNEL_NETLIST)
 $(CHANNEL_LAYOUT): export SDC_FILE        = constraints/wpq_channel.func.sdc
 $(CHANNEL_LAYOUT): export PLATFORM_DIR   := $(PLATFORM_DIR)
 $(CHANNEL_LAYOUT): export TECH_LEF       := $(TECH_LEF)
-$(CHANNEL_LAYOUT): export SC_LEF         := $(SC_LEF)
+$(CHANNEL_LAYOUT): export SC_LEF         := $(CHANNEL_SC_LEF)
 $(CHANNEL_LAYOUT): export ADDITIONAL_LEFS = $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-$(CHANNEL_LAYOUT): export LIB_FILES       = $(SLOW_LIB_FILES) $(foreach m,$(CHANNEL_MACROS),$(KIT_LIB_DIR)/$(m).lib)
-$(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(LAYOUT_DONT_USE)
+$(CHANNEL_LAYOUT): export LIB_FILES       = $(call channel_view_libs,SS)
+$(CHANNEL_LAYOUT): export DONT_USE_CELLS := $(CHANNEL_DONT_USE)
 $(CHANNEL_LAYOUT): export MODE_SDC        = func constraints/wpq_channel.func.sdc \
                                             shift constraints/wpq_channel.shift.sdc
 $(CHANNEL_LAYOUT): export EXTRACTION_RULES   := $(EXTRACTION_RULES)
@@ -115,28 +124,28 @@ wpq_channel-views:     $(CHANNEL_VIEWS)
 # ============================================================================
 
 $(CHANNEL_DIR)/keys/floorplan.key: $(CHANNEL_NETLIST) FORCE
-	$(call content_key,$(CHANNEL_NETLIST) $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/floorplan.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$(CHANNEL_NETLIST) $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/floorplan.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/floorplan/wpq_channel.odb: $(CHANNEL_DIR)/keys/floorplan.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/floorplan.tcl,$(@D)/floorplan.log)
 
 $(CHANNEL_DIR)/keys/pdn.key: $(CHANNEL_DIR)/floorplan/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/pdn.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/pdn.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/pdn/wpq_channel.odb: $(CHANNEL_DIR)/keys/pdn.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/pdn.tcl,$(@D)/pdn.log)
 
 $(CHANNEL_DIR)/keys/place.key: $(CHANNEL_DIR)/pdn/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/place.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/place.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/place/wpq_channel.odb $(CHANNEL_DIR)/place/wpq_channel.def &: $(CHANNEL_DIR)/keys/place.key
 	@mkdir -p $(@D)
 	$(call layout_step,$(CHANNEL_FLOW)/place.tcl,$(@D)/place.log)
 
 $(CHANNEL_DIR)/keys/cts.key: $(CHANNEL_DIR)/place/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/cts.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/cts.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/cts/wpq_channel.odb $(CHANNEL_DIR)/cts/wpq_channel.def &: $(CHANNEL_DIR)/keys/cts.key
 	@mkdir -p $(@D)
@@ -144,21 +153,21 @@ $(CHANNEL_DIR)/cts/wpq_channel.odb $(CHANNEL_DIR)/cts/wpq_channel.def &: $(CHANN
 
 # Hold is repaired with both corners loaded
 $(CHANNEL_DIR)/keys/hold.key: $(CHANNEL_DIR)/cts/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/hold.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/hold.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/hold/wpq_channel.odb $(CHANNEL_DIR)/hold/wpq_channel.def &: $(CHANNEL_DIR)/keys/hold.key
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/hold.tcl,$(@D)/hold.log)
 
 $(CHANNEL_DIR)/keys/groute.key: $(CHANNEL_DIR)/hold/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/groute.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/groute.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/groute/wpq_channel.odb $(CHANNEL_DIR)/groute/wpq_channel.def &: $(CHANNEL_DIR)/keys/groute.key
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' $(call layout_step,$(CHANNEL_FLOW)/groute.tcl,$(@D)/groute.log)
 
 $(CHANNEL_DIR)/keys/route.key: $(CHANNEL_DIR)/groute/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/route.tcl,$(KIT_VT) $(LAYOUT_DONT_USE))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/route.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE))
 
 $(CHANNEL_DIR)/route/wpq_channel.odb $(CHANNEL_DIR)/route/wpq_channel.def &: $(CHANNEL_DIR)/keys/route.key
 	@mkdir -p $(@D)
@@ -166,10 +175,10 @@ $(CHANNEL_DIR)/route/wpq_channel.odb $(CHANNEL_DIR)/route/wpq_channel.def &: $(C
 
 CHANNEL_FINAL   := $(foreach s,odb def v spef,$(CHANNEL_DIR)/final/wpq_channel.$(s)) \
                    $(foreach c,$(extraction_names),$(CHANNEL_DIR)/final/wpq_channel_$(c).spef) \
-                   $(CHANNEL_DIR)/final/scan_clock_lag.txt
+                   $(CHANNEL_DIR)/final/scan_clock_lag.txt $(CHANNEL_DIR)/final/core_clk_sinks.txt
 
 $(CHANNEL_DIR)/keys/final.key: $(CHANNEL_DIR)/route/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(KIT_VT) $(LAYOUT_DONT_USE) $(EXTRACTION_CORNERS))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/final.tcl,$(CHANNEL_LAYOUT_VT) $(CHANNEL_DONT_USE) $(EXTRACTION_CORNERS))
 
 $(CHANNEL_FINAL) &: $(CHANNEL_DIR)/keys/final.key
 	@mkdir -p $(@D)
@@ -183,7 +192,7 @@ $(CHANNEL_FINAL) &: $(CHANNEL_DIR)/keys/final.key
 .PRECIOUS: $(CHANNEL_DIR)/keys/checks_%.key
 
 $(CHANNEL_DIR)/keys/checks_%.key: $(CHANNEL_DIR)/%/wpq_channel.odb FORCE
-	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/checks.tcl,$(KIT_VT))
+	$(call content_key,$< $(CHANNEL_SDC) $(CHANNEL_SETUP) $(CHANNEL_FLOW)/checks.tcl,$(CHANNEL_LAYOUT_VT))
 
 $(CHANNEL_DIR)/%/checks.txt: $(CHANNEL_DIR)/keys/checks_%.key
 	FAST_LIB_FILES='$(call channel_view_libs,FF)' CHECK_STAGE=$* \
@@ -194,7 +203,7 @@ $(CHANNEL_DIR)/%/checks.txt: $(CHANNEL_DIR)/keys/checks_%.key
 # ============================================================================
 
 # The register file macros ship no layout and stay black boxes
-CHANNEL_GDS_CELLS := $(foreach vt,$(KIT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds)
+CHANNEL_GDS_CELLS := $(foreach vt,$(CHANNEL_LAYOUT_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call kit_tag,$(vt))_220121a.gds)
 CHANNEL_GDS_EMPTY := fake.*
 
 $(CHANNEL_DIR)/keys/gds.key: $(CHANNEL_DIR)/final/wpq_channel.def FORCE
@@ -202,7 +211,7 @@ $(CHANNEL_DIR)/keys/gds.key: $(CHANNEL_DIR)/final/wpq_channel.def FORCE
 
 $(CHANNEL_DIR)/final/wpq_channel.gds: $(CHANNEL_DIR)/keys/gds.key
 	GDS_DEF=$(CHANNEL_DIR)/final/wpq_channel.def GDS_OUT=$@ GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	GDS_LEFS='$(TECH_LEF) $(SC_LEF) $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)' \
+	GDS_LEFS='$(TECH_LEF) $(CHANNEL_SC_LEF) $(foreach m,$(CHANNEL_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)' \
 	GDS_CELLS='$(CHANNEL_GDS_CELLS)' GDS_ALLOW_EMPTY='$(CHANNEL_GDS_EMPTY)' \
 	    klayout -zz -r flow/common/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
@@ -216,7 +225,7 @@ $(CHANNEL_DIR)/final/wpq_channel.gds: $(CHANNEL_DIR)/keys/gds.key
 
 $(CHANNEL_DIR)/keys/views.key: $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/wpq_channel.odb FORCE
 	$(call content_key,$< $(wildcard $(CHANNEL_DIR)/$(CHANNEL_VIEW_STAGE)/*.spef) $(CHANNEL_SDC) \
-	    $(CHANNEL_SETUP) $(CHANNEL_FLOW)/views.tcl,$(CHANNEL_VIEW_STAGE) $(KIT_VT))
+	    $(CHANNEL_SETUP) $(CHANNEL_FLOW)/views.tcl,$(CHANNEL_VIEW_STAGE) $(CHANNEL_LAYOUT_VT))
 
 $(CHANNEL_DIR)/views/wpq_channel.lef $(CHANNEL_DIR)/views/wpq_channel_SS.lib &: $(CHANNEL_DIR)/keys/views.key
 	@mkdir -p $(@D)
@@ -238,7 +247,7 @@ CHANNEL_CONSTRAINTS_INPUTS = $(CHANNEL_DIR)/final/wpq_channel.odb $(CHANNEL_DIR)
 
 $(CHANNEL_DIR)/keys/constraints.key: $(CHANNEL_CONSTRAINTS_INPUTS) FORCE
 	$(call content_key,$(CHANNEL_CONSTRAINTS_INPUTS) $(CHANNEL_SDC) flow/common/stage.tcl \
-	    flow/common/constraints.tcl,$(KIT_VT))
+	    flow/common/constraints.tcl,$(CHANNEL_LAYOUT_VT))
 
 $(CHANNEL_DIR)/views/wpq_channel.%.sdc: $(CHANNEL_DIR)/keys/constraints.key
 	@mkdir -p $(@D)

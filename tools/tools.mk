@@ -64,8 +64,9 @@ space := $(subst ,, )
 # Layouts of the top, as in top.mk, which is read after this file
 TOP_DIR ?= build/wpq_top
 
-# Liberty of the cells at the slow corner and of the macros named
-equivalence_libs = $(SLOW_LIB_FILES) $(foreach m,$(1),$(KIT_LIB_DIR)/$(m).lib)
+# Liberty of the cells at the slow corner, the partition's clock tree cells
+# included, and of the macros named
+equivalence_libs = $(call kit_vt_libs,SS,$(CHANNEL_LAYOUT_VT)) $(foreach m,$(1),$(KIT_LIB_DIR)/$(m).lib)
 
 # Words as a quoted list of a job file
 job_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]

@@ -67,8 +67,206 @@ foreach line [hang_above_leaves $detached [lindex $clock_gate_pins 0]] {
 foreach pair $detached {
     set inst [[lindex $pair 0] getInst]
     if {[[$inst getMaster] getName] eq [lindex $clock_gate_pins 0]} {
-        replace_cell [$inst getName] $macro_clock_gate
+        $inst swapMaster [[ord::get_db] findMaster $macro_clock_gate]
     }
+}
+
+# ============================================================================
+# Tree cells at the super-low threshold voltage
+# ============================================================================
+
+# Built from LVT buffers, with the RTL's RVT clock gates, the tree reached
+# its registers in 226 to 253 ps at SS (layouts C22 and C23) against the
+# partition's 230 ps share: a gate adds a stage to each gated branch, and the
+# tree builder pads the free branches to match. The same cells at the
+# super-low threshold voltage have the same footprints and about an eighth
+# less delay, so the tree's buffers and clock gates are swapped as built, in
+# their places and with their balance (C24: 168 to 201 ps, skew 33 ps). The
+# flow bars that voltage from every other use. It costs power: the partition
+# drew 17.9 mW with the LVT tree (S29 on C22) and 19.0 mW with this one (S32
+# on C24), 0.9 mW of it in the buffers' clock power and leakage; with the
+# gates left at RVT (C25, S33) it drew 18.8 mW, with 49 ps of skew and the
+# latest sink at 218 ps. The divider's cells and the scan muxes stay as they
+# are, so that the media trees keep the balance that the scan legs below are
+# counted on.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((?:BUF|ICG)\S+_ASAP7_75t_)(?:L|R)$} $master -> stem]} {
+        continue
+    }
+    set output [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+    }
+    if {[$inst isDoNotTouch]} {
+        continue
+    }
+    set twin [[ord::get_db] findMaster ${stem}$clock_tree_vt]
+    if {$twin eq "NULL"} {
+        error "no ${stem}$clock_tree_vt for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    incr swapped
+}
+puts "clock tree cells swapped to ${clock_tree_vt}: $swapped"
+
+# ============================================================================
+# Register-file port gates aimed ahead of the registers
+# ============================================================================
+
+# Hung one stage above the leaves, a port gate clocked its two register files
+# 25 to 27 ps after the registers' mean at SS (layout C22), since the gate and
+# its wire to the two clock pins take about 105 ps against a leaf stage's 35,
+# and those pins were the latest sinks of the core_clk tree. Each gate now
+# climbs its tree, one buffer at a time, to the latest net that clocks its
+# register files no later than the registers' mean of its clock less the
+# lead, as the SRAMs are aimed at the top, or else to the earliest. The files
+# are then clocked ahead of the registers that drive them, which also
+# shortens their hold repair. On C24 the aim lies above the tree's root, so
+# both gates take the root buffer's net, and the files are clocked 16 to
+# 23 ps ahead of the registers' mean.
+set regfile_clock_lead   35.0
+set regfile_aimed_clocks {core_clk}
+
+# domain_mean clock
+#   Mean late arrival at SS, in ps, over the registers of a clock, without
+#   clock gates, register files and the divider.
+proc domain_mean {clock} {
+    set values {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]] ||
+            [get_property $cell ref_name] eq $::macro_master ||
+            [string match *divider* [get_full_name $cell]]} {
+            continue
+        }
+        set value [get_property $pin arrival_max_rise]
+        if {$value ne "" && $value < 1e20} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        error "domain_mean: no register of $clock has an arrival"
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# gate_macro_mean gate
+#   Mean late arrival at SS over the register-file clock pins that a port
+#   gate drives, with the estimates brought up to date.
+proc gate_macro_mean {gate} {
+    estimate_parasitics -placement
+    set values {}
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] getName] ne $::macro_master} {
+            continue
+        }
+        set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        set value [get_property [get_pins $name] arrival_max_rise]
+        if {$value eq "" || $value > 1e20} {
+            error "gate_macro_mean: no arrival at $name"
+        }
+        lappend values $value
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Aims, from the registers before any gate moves. Only core_clk's gates
+# climb: the mclk_div2 tree starts at its scan mux, above which no buffer
+# stands, and a tap on its root net delayed its registers by 16 ps (C23).
+estimate_parasitics -placement
+set regfile_targets {}
+set port_gates {}
+foreach pair $detached {
+    set gate [[lindex $pair 0] getInst]
+    if {[[$gate getMaster] getName] ne $macro_clock_gate} {
+        continue
+    }
+    set clock [get_name [lindex [get_property [get_pins "[$gate getName]/[lindex $clock_gate_pins 1]"] clocks] 0]]
+    if {$clock ni $regfile_aimed_clocks} {
+        continue
+    }
+    if {![dict exists $regfile_targets $clock]} {
+        dict set regfile_targets $clock [expr {[domain_mean $clock] - $regfile_clock_lead}]
+    }
+    lappend port_gates [list $gate $clock]
+}
+
+# Each gate is fed by a tap buffer of its own beside the driver of the
+# tapped net, so that a tree net gains one input pin and no wire: hung on the
+# tree's upper nets directly, the wire to a gate had delayed every register
+# under them by up to 55 ps (C23).
+set tap_master [[ord::get_db] findMaster $regfile_tap_buffer]
+foreach entry $port_gates {
+    lassign $entry gate clock
+    set target [dict get $regfile_targets $clock]
+    set clock_pin [$gate findITerm [lindex $clock_gate_pins 1]]
+    set own [$clock_pin getNet]
+    set tries [list [list "" [gate_macro_mean $gate]]]
+
+    # Nets from the gate's own up the tree, through buffers alone
+    set nets [list $own]
+    while 1 {
+        set driver [[lindex $nets end] getFirstOutput]
+        if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+            break
+        }
+        set above [[[$driver getInst] findITerm A] getNet]
+        if {[$above getFirstOutput] eq "NULL"} {
+            break
+        }
+        lappend nets $above
+    }
+    set tap [odb::dbInst_create $block $tap_master [$gate getName]_tap]
+    set tap_net [odb::dbNet_create $block [$gate getName]_tapped]
+    $tap_net setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $tap_net
+    [$tap findITerm Y] connect $tap_net
+    foreach net $nets {
+        [$tap findITerm A] connect $net
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        lappend tries [list $net [gate_macro_mean $gate]]
+        [$tap findITerm A] disconnect
+    }
+
+    # The latest way that is not later than the aim, else the earliest; the
+    # gate's own net without a tap is one of them
+    set best ""
+    foreach try $tries {
+        if {[lindex $try 1] <= $target && ($best eq "" || [lindex $try 1] > [lindex $best 1])} {
+            set best $try
+        }
+    }
+    if {$best eq ""} {
+        foreach try $tries {
+            if {$best eq "" || [lindex $try 1] < [lindex $best 1]} {
+                set best $try
+            }
+        }
+    }
+    lassign $best net value
+    if {$net eq ""} {
+        $clock_pin disconnect
+        $clock_pin connect $own
+        [$tap findITerm Y] disconnect
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $tap_net
+        puts [format "port gate %s stays on %s: register files at %.1f ps, aim %.1f ps (%s)" \
+            [$gate getName] [$own getName] [gate_macro_mean $gate] $target $clock]
+    } else {
+        [$tap findITerm A] connect $net
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        $tap setLocation $x $y
+        puts [format "port gate %s tapped from %s: register files at %.1f ps, aim %.1f ps (%s)" \
+            [$gate getName] [$net getName] [gate_macro_mean $gate] $target $clock]
+    }
+}
+foreach clock [dict keys $regfile_targets] {
+    puts [format "%s registers' mean %.1f ps after the port gates" $clock [domain_mean $clock]]
 }
 
 # ============================================================================

@@ -64,6 +64,31 @@ foreach corner {slow fast} {
 }
 unset ::timing_scene
 close $channel
+
+# The mean core_clk arrival at the partition's sinks in func at each corner,
+# register files included and clock gates and the divider left out, as the
+# insertion check counts it; the top aims each core_clk pin so that this
+# mean lands on its own registers' mean
+set channel [open [file join $reports core_clk_sinks.txt] w]
+foreach corner {slow fast} {
+    set_mode func_$corner
+    set values {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match ICG* [get_property $cell ref_name]] || [string match *divider* [get_full_name $cell]]} {
+            continue
+        }
+        with_output_to_variable report {report_arrival -scene func_$corner -digits 3 $pin}
+        if {![regexp {\(core_clk \^\) r \S+:(-?[0-9.]+)} $report -> late]} {
+            error "no core_clk arrival at [get_full_name $pin] at the $corner corner"
+        }
+        lappend values $late
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    puts $channel [format "%-5s %7.1f" $corner $mean]
+    puts [format "core_clk mean sink at the %s corner: %.1f ps over %d sinks" $corner $mean [llength $values]]
+}
+close $channel
 set_mode [lindex [scene_names] 0]
 
 detailed_route {*}[layout_option route_check_only] -output_drc [file join $reports drc.rpt]

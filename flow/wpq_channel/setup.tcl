@@ -96,10 +96,15 @@ set clock_layers       M4-M6
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx24_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Threshold voltage of the built tree's cells (suffix of the kit's names),
+# and the buffer that drives the wire from a tree net to a register-file
+# port gate
+set clock_tree_vt      SL
+set regfile_tap_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew     60
 set macro_clock_pins   {wclk rclk}
 set clock_gate_pins    {ICGx1_ASAP7_75t_R CLK}
-set macro_clock_gate   ICGx5_ASAP7_75t_L
+set macro_clock_gate   ICGx5_ASAP7_75t_SL
 set divider_buffer     u_divider.u_clock_buffer
 set clock_muxes        {u_mclk_mux.u_mux u_mclk_div2_mux.u_mux}
 set divider_cells      {INVx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
@@ -154,5 +159,6 @@ proc widen_sync_hold {} {
 # ============================================================================
 
 set routing_adjustment 0.25
-set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+set fill_cells         {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+                        FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 set route_iterations   64
