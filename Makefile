@@ -6,6 +6,7 @@ SHELL         := /bin/bash
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
+FUNCTION_CORES ?= $(SIGNOFF_CORES)
 
 # Hand-off views: folder, timing corners and modes
 HANDOFF_DIR     := build/handoff
@@ -49,10 +50,10 @@ place: wpq_channel-place wpq_top-place
 # Function checks need only the sources; each run gets its own folder
 .PHONY: function-wpq_channel function-wpq_top
 function-wpq_channel:
-	$(SIGNOFF) run signoff/wpq_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_channel
+	$(SIGNOFF) run signoff/wpq_channel.toml -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_channel
 
 function-wpq_top:
-	$(SIGNOFF) run signoff/wpq_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_top
+	$(SIGNOFF) run signoff/wpq_top.toml -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function-wpq_top
 
 # Constraints and taps on the placed layouts
 .PHONY: early-wpq_channel early-wpq_top
@@ -66,8 +67,10 @@ early-wpq_top: wpq_top-place wpq_channel-views
 # Continuous integration
 # ============================================================================
 
-CI_CHECKS = function-wpq_channel function-wpq_top \
-            flow-wpq_channel flow-wpq_top flow-selftest \
+# The function groups need only the sources, and run beside the layout
+# checks with four cores each
+CI_BESIDE = function-wpq_channel function-wpq_top
+CI_CHECKS = flow-wpq_channel flow-wpq_top flow-selftest \
             early-wpq_channel early-wpq_top \
             floorplan-wpq_channel floorplan-wpq_top floorplan-selftest \
             wpq_channel-equivalence wpq_channel-equivalence-final \
@@ -75,7 +78,7 @@ CI_CHECKS = function-wpq_channel function-wpq_top \
 
 .PHONY: ci
 ci:
-	scripts/run_checks.sh $(CI_CHECKS)
+	FUNCTION_CORES=4 scripts/run_checks.sh --beside "$(CI_BESIDE)" $(CI_CHECKS)
 
 # ============================================================================
 # Floorplan and scan targets on the placed layouts
