@@ -256,6 +256,182 @@ puts [format "SRAMs clocked at %.1f to %.1f ps from %s through %s and %d lag buf
 global_connect
 
 # ============================================================================
+# Partition core_clk pins on the top registers' mean
+# ============================================================================
+
+# The tree builder balances the partition pins as macro sinks from the
+# partition's timing view, and fed the inner two of them some 15 ps earlier
+# than the outer two (layout T41), which put their mean sinks 20.6 and
+# 24.4 ps ahead of the top registers' mean, against the 20 ps of the
+# specification's split. With the faster partition tree of C24 and the
+# smaller core of T43 it hung u_channel3 on the core_clk mux's output itself,
+# at the end of a long wire, which left the mux's AO22x2 with 41 fF and 273 ps
+# of slew and every top register later. The partition's final stage writes
+# its mean core_clk sink at SS, and each pin is aimed so that this mean lands
+# on the top registers' mean within the tolerance:
+# - a pin on the mux's output is fed through a buffer beside the mux, so that
+#   the mux drives short wires only;
+# - a late pin climbs its branch, through tree buffers alone and below the
+#   mux's output: at each net up from its own it hangs on the net itself, in
+#   place of a leaf that fed it alone, or else through a buffer beside the
+#   net's driver, until the mean sink is no later than the tolerance, and
+#   keeps the last try where that brings it nearer (on T46 a buffer beside a
+#   driver further up left the pins 8 to 45 ps later, since the drivers
+#   stand far from the pins);
+# - an early pin then gets buffers in front of it, each of the size that
+#   brings it nearest, while each brings it nearer.
+set partition_mean {}
+set channel [open $::env(PARTITION_CLOCK_SINKS)]
+foreach line [split [read $channel] \n] {
+    if {[llength $line] == 2} {
+        dict set partition_mean {*}$line
+    }
+}
+close $channel
+if {![dict exists $partition_mean slow]} {
+    error "no slow corner mean in $::env(PARTITION_CLOCK_SINKS)"
+}
+set inner_mean [dict get $partition_mean slow]
+
+# pin_mismatch name
+#   Mean sink of a partition less the top registers' mean, in ps, with the
+#   estimates brought up to date.
+proc pin_mismatch {name} {
+    estimate_parasitics -placement
+    set top_mean [domain_mean [domain_flops core_clk] ""]
+    return [expr {[arrival [get_pins $name/core_clk]] + $::inner_mean - $top_mean}]
+}
+
+# feed_pin pin net master name
+#   Feeds pin through a new buffer of master beside the driver of net, and
+#   returns the buffer.
+proc feed_pin {pin net master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $pin connect $buffer_net
+    place_beside $buffer $net
+    return $buffer
+}
+
+# unfeed_pin pin buffer ?net?
+#   Takes a buffer from feed_pin out again, and puts the pin back on net,
+#   by default the buffer's input net.
+proc unfeed_pin {pin buffer {net ""}} {
+    if {$net eq ""} {
+        set net [[$buffer findITerm A] getNet]
+    }
+    set buffer_net [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+}
+
+set db [ord::get_db]
+foreach inst $partitions {
+    set name [$inst getName]
+    set pin [$inst findITerm core_clk]
+    set mismatch [pin_mismatch $name]
+    set start $mismatch
+    set climbed ""
+
+    # A pin on the mux's output
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getName] eq $core_clock_mux} {
+        feed_pin $pin [$pin getNet] [lindex $partition_trim_buffers end] ${name}_core_clk_feed
+        set mismatch [pin_mismatch $name]
+        set climbed " behind a buffer at the mux"
+    }
+
+    # A late pin climbs its branch
+    if {$mismatch > $partition_pin_tolerance} {
+        set nets {}
+        set net [$pin getNet]
+        while 1 {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            set above [$net getFirstOutput]
+            if {$above eq "NULL" || ![is_repeater [[$above getInst] getMaster]]} {
+                break
+            }
+            lappend nets $net
+        }
+        set own [$pin getNet]
+        set chosen ""
+        foreach net $nets {
+            $pin disconnect
+            $pin connect $net
+            set value [pin_mismatch $name]
+            $pin disconnect
+            $pin connect $own
+            set chosen [list direct $net $value]
+            if {$value <= $partition_pin_tolerance} {
+                break
+            }
+            set buffer [feed_pin $pin $net [lindex $partition_trim_buffers end] ${name}_core_clk_feed]
+            set value [pin_mismatch $name]
+            unfeed_pin $pin $buffer $own
+            if {$value <= $partition_pin_tolerance} {
+                set chosen [list buffer $net $value]
+                break
+            }
+        }
+        if {$chosen ne "" && [lindex $chosen 2] < $mismatch} {
+            lassign $chosen way net mismatch
+            if {$way eq "buffer"} {
+                feed_pin $pin $net [lindex $partition_trim_buffers end] ${name}_core_clk_feed
+                set climbed " through a buffer from [$net getName]"
+            } else {
+                $pin disconnect
+                $pin connect $net
+                set climbed " on [$net getName]"
+
+                # The leaf that fed the pin alone goes
+                if {[llength [$own getITerms]] == 1} {
+                    set leaf [[$own getFirstOutput] getInst]
+                    [$leaf findITerm A] disconnect
+                    odb::dbInst_destroy $leaf
+                    odb::dbNet_destroy $own
+                }
+            }
+        }
+    }
+
+    # An early pin gets buffers in front of it
+    set trims 0
+    while {$mismatch < -$partition_pin_tolerance && $trims < $partition_trim_limit} {
+        set buffer [feed_pin $pin [$pin getNet] [lindex $partition_trim_buffers 0] ${name}_core_clk_trim_$trims]
+        set best ""
+        foreach master $partition_trim_buffers {
+            $buffer swapMaster [$db findMaster $master]
+            set value [pin_mismatch $name]
+            if {$best eq "" || abs($value) < abs([lindex $best 1])} {
+                set best [list $master $value]
+            }
+        }
+
+        # The buffer stays only where it brings the mean sink nearer
+        if {abs([lindex $best 1]) >= abs($mismatch)} {
+            unfeed_pin $pin $buffer
+            break
+        }
+        $buffer swapMaster [$db findMaster [lindex $best 0]]
+        set mismatch [lindex $best 1]
+        incr trims
+    }
+    puts [format "%s core_clk pin: mean sink %+.1f ps from the top registers' mean, %+.1f ps%s after %d trim buffers" \
+        $name $start $mismatch $climbed $trims]
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

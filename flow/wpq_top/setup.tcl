@@ -117,12 +117,22 @@ set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # The tree builder keeps back some 58 ps of this bound for what routing adds.
 # At 45 ps the registers spread over 27 ps at the tree and 50 ps routed.
 set clock_max_skew     20
-set setup_margin       10
+# Repair aims this far past zero at SS. At 10 ps the route stage left the
+# response merge's output select at +12.3 ps on T45, where the aimed
+# partition pins had moved the gated output registers early.
+set setup_margin       30
 
 # SRAM branch, clocked ahead of the registers by the lead
 set sram_clock_buffer  BUFx12f_ASAP7_75t_L
 set sram_tap_buffers   {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set sram_lag_buffer    BUFx2_ASAP7_75t_R
+
+# Partition core_clk pins: buffers that trim a pin fed early, the most of
+# them at one pin, and the distance of its mean sink from the top registers'
+# mean that is left alone (ps)
+set partition_trim_buffers  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set partition_trim_limit    4
+set partition_pin_tolerance 5.0
 set sram_lag_limit     4
 set sram_branch_skew   5
 # The SRAM clock pin is 25 fF, which the synthesized ICGx1 drove with 388 ps

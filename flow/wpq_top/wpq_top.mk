@@ -21,6 +21,7 @@ PARTITION_LIB_SLOW := $(PARTITION_VIEWS)/wpq_channel_SS.lib
 PARTITION_LIB_FAST := $(PARTITION_VIEWS)/wpq_channel_FF.lib
 PARTITION_GDS      ?= build/wpq_channel/final/wpq_channel.gds
 PARTITION_SCAN_LAG ?= build/wpq_channel/final/scan_clock_lag.txt
+PARTITION_CLOCK_SINKS ?= build/wpq_channel/final/core_clk_sinks.txt
 
 # Fast corner of the cells, SRAMs and partition, for the stages that time both
 TOP_FAST_LIBS       = $(FAST_LIB_FILES) $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib) $(PARTITION_LIB_FAST)
@@ -80,12 +81,12 @@ $(TOP_DIR)/place/wpq_top.odb $(TOP_DIR)/place/wpq_top.def &: $(TOP_DIR)/keys/pla
 	@mkdir -p $(@D)
 	$(call layout_step,$(TOP_FLOW)/place.tcl,$(@D)/place.log)
 
-$(TOP_DIR)/keys/cts.key: $(TOP_DIR)/place/wpq_top.odb FORCE
-	$(call content_key,$< $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/cts.tcl,$(KIT_VT))
+$(TOP_DIR)/keys/cts.key: $(TOP_DIR)/place/wpq_top.odb $(PARTITION_CLOCK_SINKS) FORCE
+	$(call content_key,$< $(PARTITION_CLOCK_SINKS) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/cts.tcl,$(KIT_VT))
 
 $(TOP_DIR)/cts/wpq_top.odb $(TOP_DIR)/cts/wpq_top.def &: $(TOP_DIR)/keys/cts.key
 	@mkdir -p $(@D)
-	$(call layout_step,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
+	PARTITION_CLOCK_SINKS=$(PARTITION_CLOCK_SINKS) $(call layout_step,$(TOP_FLOW)/cts.tcl,$(@D)/cts.log)
 
 $(TOP_DIR)/keys/hold.key: $(TOP_DIR)/cts/wpq_top.odb $(PARTITION_LIB_FAST) $(PARTITION_SCAN_LAG) FORCE
 	$(call content_key,$< $(PARTITION_LIB_FAST) $(PARTITION_SCAN_LAG) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/hold.tcl,$(KIT_VT))
