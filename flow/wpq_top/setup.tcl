@@ -38,7 +38,14 @@ set strip_height       5.4
 set sram_master        fakeram_256x128
 set pair_channel       30.24
 set pair_gap           45.36
-set band_gap_min       19.5
+# The band's gaps to the partition row below and the logic above. With their
+# clock gates the partitions narrowed, and the 2:1 core became as tall as the
+# stack of strip, partitions, band and gaps: with gaps of 19.5 um it held
+# 59.4% (T41) against the 62% target. At 16.0 um the core is 527.04 x
+# 263.52 um and holds 62.4% as routed (T43 to T47; 62.5% on T40). Hold repair
+# took 5.12% of cell area there with the LVT partition tree (T40), and 3.90%
+# with the faster one (T47).
+set band_gap_min       16.0
 set band_lower_share   0.75
 
 set macro_halo         2.0
