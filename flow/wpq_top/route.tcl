@@ -46,12 +46,16 @@ repair_timing -setup -setup_margin $setup_margin -skip_size_down
 # the timer passes by: on run T25 scan_en's buffers and the core clock mux's
 # select inverter drove up to 419 ps. Both modes hold scan_mode and scan_en,
 # so those nets are repaired with the constants lifted. Without estimates
-# from the placement the repair found none of them.
+# from the placement the repair found none of them. The placement estimate
+# reads these long, quiet nets low: with a margin of 20% a scan_en pin in the
+# line store still drove 325 ps against 320 after extraction (T47), so these
+# nets are repaired with a margin of their own.
+set constant_slew_margin 40
 each_scene {
     unset_case_analysis [get_ports {scan_mode scan_en}]
 }
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $constant_slew_margin -cap_margin $slew_margin
 read_constraints
 
 detailed_placement
