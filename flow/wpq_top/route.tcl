@@ -45,15 +45,17 @@ repair_timing -setup -setup_margin $setup_margin -skip_size_down
 # Sign-off judges the slew of nets that case analysis holds constant, which
 # the timer passes by: on run T25 scan_en's buffers and the core clock mux's
 # select inverter drove up to 419 ps. Both modes hold scan_mode and scan_en,
-# so those nets are repaired with the constants lifted. Without estimates
-# from the placement the repair found none of them. The placement estimate
-# reads these long, quiet nets low: with a margin of 20% a scan_en pin in the
-# line store still drove 325 ps against 320 after extraction (T47), so these
-# nets are repaired with a margin of their own.
+# so those nets are repaired with the constants lifted: first on the wires
+# extracted above, then on placement estimates, which see the nets that the
+# repairs above have changed. On placement estimates alone a BUFx2 that drove
+# one scan_en pin over 57 um read low and was left at 325 ps against 320
+# after extraction (T47, T48), at a margin of 20% or 40%; on the extracted
+# wires it is mended (T49).
 set constant_slew_margin 40
 each_scene {
     unset_case_analysis [get_ports {scan_mode scan_en}]
 }
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 estimate_parasitics -placement
 repair_design -slew_margin $constant_slew_margin -cap_margin $slew_margin
 read_constraints
