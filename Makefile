@@ -84,7 +84,7 @@ ci:
 # Floorplan and scan targets on the placed layouts
 # ============================================================================
 
-CHANNEL_CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CHANNEL_CHECK_LEFS = $(TECH_LEF) $(CHANNEL_SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 TOP_CHECK_LEFS     = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PARTITION_LEF)
 
 .PHONY: floorplan-wpq_channel floorplan-wpq_top
