@@ -185,7 +185,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T41 (commit c038295), as the project's
+The chains of the routed layout of run T49 (commit ef9a625), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -244,11 +244,42 @@ points no more than 40 um apart. The points for which the block was analysed
 lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
 in signoff/wpq_top.sources.toml.
 
+On the bench's workload at the SS corner (0.63 V) the sign-off command gives the
+power below for release 1.1 (runs S37 and S38 on layouts C24 and T49), about
+181 mA a rail in all. The macros count at their Liberty views plus the
+specification's figure for each (1.5 mW a register file, 3 mW an SRAM), which
+can only overstate their current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - mW
+     - Of which
+   * - Each partition (wpq_channel)
+     - 18.96
+     - register files 8.72, clock tree 4.20, sequential 5.56, combinational
+       0.48, leakage 1.04
+   * - Four partitions
+     - 75.83
+     - 
+   * - Eight line-store SRAMs
+     - 28.34
+     - Liberty 4.34, specification 24.0
+   * - The top's own cells
+     - 9.89
+     - 
+   * - The block (wpq_top)
+     - 114.06
+     - 
+
 The specification's static IR-drop limit of 2.5% per rail covers the block
 from its feed points to every cell. Because the drops of the two levels add,
 the limit is shared out as given below. The drop of the chip grid above the feed
-points is outside it. The measured drops, and the top's item that stays open
-with the sign-off command, are in the specification, Section 14.
+points is outside it. The measured drops are in the specification, Section 14:
+1.34% VDD and 1.27% VSS at the top by the sign-off command, and 0.281% and
+0.264% in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +298,7 @@ with the sign-off command, are in the specification, Section 14.
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T41 (commit c038295) is 548.640 x 274.320 um. Every signal pin is on M5, 0.3 um
+The die of run T49 (commit ef9a625) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
@@ -417,33 +448,34 @@ The reset inputs are bounded by set_max_delay with -ignore_clock_latency,
 which a view cannot model, because its arcs count from the clock pin with the
 clock's path inside folded in. The check lists these ports with their
 difference and leaves them out. At SS the views are optimistic on them by
-about the inner clock latency (137.8 ps on core_rst_n and 236.0 ps on
-mclk_rst_n of the partition, 236.7 to 457.2 ps at the top), so reset paths
+about the inner clock latency (148.9 ps on core_rst_n and 219.0 ps on
+mclk_rst_n of the partition, 100.2 to 345.9 ps at the top), so reset paths
 must be timed flat, as the flat timing check does. The partition's mclk_div2
 carries 60 ps of setup uncertainty against 35 ps on mclk, which its view
 cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C22 and T41 (commit c038295),
-the layouts of release 1.1.
+The checks gave the results below on layouts C24 and T49 (commit ef9a625),
+the layouts of release 1.1, in a copy of its release clone after the release
+run (``make handoff handoff-checks``, 74 checks, all passing).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C22)
-     - wpq_top (T41)
+     - wpq_channel (C24)
+     - wpq_top (T49)
    * - LEF against DEF
      - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
-     - 1,627 pins and 2,125 shapes on M5 and M7 agree, M1 to M7 in use
+     - 1,627 pins and 2,113 shapes on M5 and M7 agree, M1 to M7 in use
    * - Liberty, largest difference at SS, TT and FF
-     - setup -0.7, -0.7, -0.4 ps, hold -0.4, -0.3, -0.2 ps
-     - setup -2.1, -2.0, -1.3 ps, hold -0.7, -0.7, -0.6 ps
+     - setup -0.8, -0.5, -0.4 ps, hold -0.4, -0.3, -0.2 ps
+     - setup -2.3, -1.9, -1.4 ps, hold -0.7, -0.7, -0.7 ps
    * - Liberty, most optimistic difference
      - +0.0 ps
-     - +0.5 ps (setup at SS and TT, ``scan_in[20]`` and ``scan_in[13]``)
+     - +0.6 ps (setup at FF, ``scan_in[11]``)
    * - Netlist
      - both proofs pass
      - both proofs pass

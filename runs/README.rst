@@ -63,6 +63,17 @@ detailed router's violations. A dash means that the stage did not produce the fi
    C22 wpq_channel 3536e3c     GDS   +23.6 / +414.0 / +270.5 0      +10.2         0        0   62,768    9,576 um2, 65.5%
    T40 wpq_top     3536e3c     GDS   +13.7                   0      +19.3         0        0   60,669    \-        62.5%
    T41 wpq_top     3536e3c     GDS   +36.4                   0      +19.8         0        0   60,769    9,059 um2, 59.4%
+   C23 wpq_channel 3536e3c     GDS   +37.5 / +427.3 / +302.4 0      +9.5          \-       \-  62,843    \-        65.9%
+   C24 wpq_channel 3536e3c     GDS   +37.5 / +371.1 / +256.3 0      +10.6         0        0   62,493    9,509 um2, 65.5%
+   C25 wpq_channel 3536e3c     GDS   +33.7 / \- / \-         0      +10.2         \-       \-  62,382    \-        65.5%
+   T42 wpq_top     3536e3c     GDS   +45.2                   0      +19.9         \-       \-  59,214    \-        59.4%
+   T43 wpq_top     3536e3c     GDS   +32.4                   0      +19.7         \-       \-  59,241    \-        62.4%
+   T44 wpq_top     3536e3c     GDS   +28.5                   0      +19.7         \-       \-  \-        \-        62.4%
+   T45 wpq_top     3536e3c     GDS   +12.3                   0      +19.4         \-       \-  60,125    \-        62.4%
+   T46 wpq_top     3536e3c     GDS   +30.7                   0      +19.8         \-       \-  59,399    \-        62.4%
+   T47 wpq_top     3536e3c     GDS   +37.0                   0      +19.8         \-       \-  59,383    9,061 um2, 62.4%
+   T48 wpq_top     3536e3c     GDS   +37.0                   0      +8.4          \-       \-  59,580    \-        62.4%
+   T49 wpq_top     3536e3c     GDS   +37.1                   0      +8.4          0        0   59,591    9,075 um2, 62.4%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -100,4 +111,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    register-file-landings.rst  C18, T36, S23 to S26: landings legal with the register files read as empty
    scan-clock-lag.rst          C19, C20, T37, T38: scan_clk delays ahead of the clock muxes in shift
    release-1.1.rst             C21, C22, T39 to T41, S27 to S31: power recovery, integration and release 1.1
+   clock-trees-and-outline.rst C23 to C25, T42 to T49, S32 to S40: the open rows of release 1.1 closed, and its release run
    =========================== ============================================================

@@ -1,9 +1,8 @@
 # ============================================================================
 # layouts.csv : runs behind the generated hold and clock report
 # ============================================================================
-
 # One row a level: its run as runs/README.rst names it, and the commit of the
 # flow that made it. Both change when the level is rebuilt.
 level,run,commit
-wpq_channel,C22,c038295
-wpq_top,T41,c038295
+wpq_channel,C24,ef9a625
+wpq_top,T49,ef9a625
