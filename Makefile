@@ -24,6 +24,7 @@ include flow/flow.mk
 include tools/top.mk
 include flow/wpq_top/wpq_top.mk
 include tools/sim.mk
+include tests/port_rules.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 include tools/checks.mk

@@ -156,7 +156,8 @@ foreach channel {0 1 2 3} {
 }
 
 # core_rst_n asserts asynchronously and is released through two-stage
-# synchronizers at this level and in each partition, so one core_clk period
+# synchronizers in core_clk and cfg_clk at this level and in core_clk in each
+# partition, so one core_clk period
 # bounds it.
 set_max_delay 952 -ignore_clock_latency -from [get_ports core_rst_n]
 # The reset is asynchronous to every clock, so hold has no meaning.

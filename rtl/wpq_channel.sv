@@ -366,14 +366,23 @@ module wpq_channel
       drain_data_valid_pin <= 1'b0;
       rdata_ready_pin      <= 1'b0;
       remap_ack_pin        <= 1'b0;
-      cfg_spare_load_pin   <= 1'b0;
     end else begin
       search_valid_pin     <= search_valid;
       drain_req_ack_pin    <= drain_req_ack;
       drain_data_valid_pin <= drain_data_valid;
       rdata_ready_pin      <= rdata_ready;
       remap_ack_pin        <= remap_ack;
-      cfg_spare_load_pin   <= cfg_spare_load;
+    end
+  end
+
+  // The register file is out of reset while the core modules may still wait
+  // for the media side (rule 4 of the FIFO resets), so a load arriving then is
+  // held until they leave reset. Only a new core reset drops it.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_sync_n) begin
+      cfg_spare_load_pin <= 1'b0;
+    end else begin
+      cfg_spare_load_pin <= cfg_spare_load || (cfg_spare_load_pin && !core_reset_n);
     end
   end
 
@@ -736,6 +745,7 @@ module wpq_channel
     .clock            (mclk_muxed),
     .divided_clock    (mclk_div2),
     .reset_n          (media_reset_n),
+    .lane_enable      (mclk_reset_n),
     .pair_write       (tx_word_in_flight),
     .pair_data        ({tx_codeword_high, tx_codeword_low}),
     .pair_free        (pair_free),
@@ -778,6 +788,7 @@ module wpq_channel
     .clock            (mclk_muxed),
     .divided_clock    (mclk_div2),
     .reset_n          (media_reset_n),
+    .lane_enable      (mclk_reset_n),
     .phy_rx_valid     (phy_rx_valid),
     .phy_rx_ready     (phy_rx_ready),
     .phy_rx_first     (phy_rx_first),

@@ -6,6 +6,7 @@ module wpq_gearbox_rx (
   input  logic         clock,
   input  logic         divided_clock,
   input  logic         reset_n,
+  input  logic         lane_enable,
 
   input  logic         phy_rx_valid,
   output logic         phy_rx_ready,
@@ -155,15 +156,23 @@ module wpq_gearbox_rx (
   // Ready launch registers
   // ==========================================================================
 
+  // lane_enable falls at once with mclk_rst_n, so the readies fall with the
+  // pin even while mclk is stopped and the synchronous reset cannot act
+  logic rx_ready_launch;
+  logic rsp_ready_launch;
+
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      phy_rx_ready     <= 1'b0;
-      phy_rx_rsp_ready <= 1'b0;
+      rx_ready_launch  <= 1'b0;
+      rsp_ready_launch <= 1'b0;
     end else begin
-      phy_rx_ready     <= (beats_used <= BEAT_LIMIT);
-      phy_rx_rsp_ready <= (responses_used <= RESPONSE_LIMIT);
+      rx_ready_launch  <= (beats_used <= BEAT_LIMIT);
+      rsp_ready_launch <= (responses_used <= RESPONSE_LIMIT);
     end
   end
+
+  assign phy_rx_ready     = rx_ready_launch && lane_enable;
+  assign phy_rx_rsp_ready = rsp_ready_launch && lane_enable;
 
   // ==========================================================================
   // Assertions

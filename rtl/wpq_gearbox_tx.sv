@@ -6,6 +6,7 @@ module wpq_gearbox_tx (
   input  logic         clock,
   input  logic         divided_clock,
   input  logic         reset_n,
+  input  logic         lane_enable,
 
   input  logic         pair_write,
   input  logic [143:0] pair_data,
@@ -30,6 +31,9 @@ module wpq_gearbox_tx (
   // mclk_div2 is generated from mclk and timed against it both ways, so the
   // pointers below are read across the two clocks as ordinary timed paths.
   // reset_n is released on an mclk_div2 edge, which is also an mclk edge.
+
+  logic         tx_valid_launch;
+  logic         cmd_valid_launch;
 
   // ==========================================================================
   // Pair buffer, written on mclk_div2
@@ -115,12 +119,12 @@ module wpq_gearbox_tx (
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      phy_tx_valid      <= 1'b0;
+      tx_valid_launch   <= 1'b0;
       phy_tx_first      <= 1'b0;
       second_half       <= 1'b0;
       pair_read_pointer <= 3'd0;
     end else begin
-      phy_tx_valid <= beat_launch;
+      tx_valid_launch <= beat_launch;
       if (beat_launch) begin
         phy_tx_first <= !second_half;
         second_half  <= !second_half;
@@ -149,11 +153,11 @@ module wpq_gearbox_tx (
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      phy_tx_cmd_valid     <= 1'b0;
+      cmd_valid_launch     <= 1'b0;
       phy_tx_cmd_write     <= 1'b0;
       command_read_pointer <= 3'd0;
     end else begin
-      phy_tx_cmd_valid <= command_launch;
+      cmd_valid_launch <= command_launch;
       if (command_launch) begin
         phy_tx_cmd_write     <= head_command[40];
         command_read_pointer <= command_read_pointer + 3'd1;
@@ -167,6 +171,17 @@ module wpq_gearbox_tx (
       phy_tx_cmd_addr  <= head_command[31:0];
     end
   end
+
+  // ==========================================================================
+  // Valids out
+  // ==========================================================================
+  // lane_enable is the mclk reset synchronizer's output, which falls at once
+  // with mclk_rst_n, so the valids fall with the pin even while mclk is
+  // stopped and the synchronous reset cannot act. It is launched on mclk, so
+  // the partition's timing view models the gate as it does the registers.
+
+  assign phy_tx_valid     = tx_valid_launch && lane_enable;
+  assign phy_tx_cmd_valid = cmd_valid_launch && lane_enable;
 
   // ==========================================================================
   // Assertions

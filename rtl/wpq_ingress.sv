@@ -48,10 +48,16 @@ module wpq_ingress
   output logic [CHANNELS-1:0][ID_BITS-1:0]                  search_id,
   output logic [CHANNELS-1:0][RSP_BITS-1:0]                 search_tag,
 
+  // Accepted remap report, for one cycle after its acceptance
+  input  logic                                              redirect_valid,
+  input  logic [1:0]                                        redirect_channel,
+  input  logic [CHANNEL_LINE_BITS-1:0]                      redirect_line,
+  input  logic [CHANNEL_LINE_BITS-1:0]                      redirect_spare,
+
   // Counters and remap acknowledge tracking
   output logic                                              write_accepted,
   output logic                                              read_accepted,
-  output logic [1:0]                                        beats_waiting,
+  output logic                                              header_open,
   output logic                                              beat_leaving
 );
 
@@ -77,27 +83,84 @@ module wpq_ingress
   assign host_req_ready = buffer_open && reset_n;
   assign host_accept    = host_req_valid && host_req_ready;
 
+  // ==========================================================================
+  // Remap redirect
+  // ==========================================================================
+  // In the cycle after the host accepts a report of line L, every request for
+  // L that it had presented by then is moved to the spare: the headers in the
+  // buffer are rewritten, the head leaving now is moved on its way to the
+  // ingress register, and a header held on the port is marked and moved when
+  // it is taken. The remap entry can then be freed without waiting for them.
+
+  function automatic logic redirected(input logic [LINE_BITS-1:0] request_line);
+    return redirect_valid && (request_line[1:0] == redirect_channel)
+        && (request_line[LINE_BITS-1:2] == redirect_line);
+  endfunction
+
+  logic                              port_moved;
+  logic [CHANNEL_LINE_BITS-1:0]      port_spare;
+  logic [LINE_BITS-1:0]              port_line;
+  logic                              port_redirect;
+  logic [LINE_BITS-1:0]              port_line_taken;
+
+  assign port_line       = port_moved ? {port_spare, host_req_line[1:0]} : host_req_line;
+  assign port_redirect   = host_req_valid && expect_first && redirected(port_line);
+  assign port_line_taken = port_redirect ? {redirect_spare, host_req_line[1:0]} : port_line;
+
+  // A request on the port is held until it is taken, so the mark stays with it
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      port_moved <= 1'b0;
+    end else if (host_accept) begin
+      port_moved <= 1'b0;
+    end else if (port_redirect) begin
+      port_moved <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (port_redirect) begin
+      port_spare <= redirect_spare;
+    end
+  end
+
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
     logic                           entry_clock;
+    logic                           line_clock;
+    logic                           taken;
+    logic                           moved;
     logic                           first;
     logic                           write;
     logic [LINE_BITS-1:0]           line;
     logic [ID_BITS-1:0]             id;
     logic [HOST_DATA_BITS-1:0]      data;
 
+    assign taken = host_accept && (write_pointer == entry[0]);
+    assign moved = !taken && first && redirected(line);
+
     wpq_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (host_accept && (write_pointer == entry[0])),
+      .enable      (taken),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
+    );
+
+    wpq_clock_gate u_line_gate (
+      .clock       (clock),
+      .enable      (taken || moved),
+      .test_enable (scan_en),
+      .gated_clock (line_clock)
     );
 
     always_ff @(posedge entry_clock) begin
       first <= expect_first;
       write <= host_req_write;
-      line  <= host_req_line;
       id    <= host_req_id;
       data  <= host_req_data;
+    end
+
+    always_ff @(posedge line_clock) begin
+      line <= taken ? port_line_taken : {redirect_spare, line[1:0]};
     end
   end
 
@@ -288,7 +351,7 @@ module wpq_ingress
 
   always_ff @(posedge header_clock) begin
     ingress_channel <= head_channel;
-    ingress_line    <= head_line[LINE_BITS-1:2];
+    ingress_line    <= redirected(head_line) ? redirect_spare : head_line[LINE_BITS-1:2];
     ingress_id      <= head_id;
     ingress_slot    <= slot;
     ingress_tag     <= response_tag;
@@ -312,9 +375,17 @@ module wpq_ingress
   assign write_accepted    = ingress_valid && ingress_second;
   assign read_accepted     = ingress_valid && ingress_read;
 
-  // Beats still ahead of the dispatch point, including a beat 1 not yet sent
-  assign beats_waiting = buffer_count + {1'b0, !expect_first};
-  assign beat_leaving  = ingress_valid;
+  // A write's search leaves with its beat 1, so a header that has left the
+  // buffer without it still has its search to come
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      header_open <= 1'b0;
+    end else if (head_pop) begin
+      header_open <= head_is_write;
+    end
+  end
+
+  assign beat_leaving = ingress_valid;
 
   // ==========================================================================
   // Dispatch registers (E2)

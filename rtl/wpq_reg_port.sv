@@ -5,6 +5,7 @@
 module wpq_reg_port (
   input  logic          clock,
   input  logic          reset_n,
+  input  logic          core_reset_n,
 
   // Register port
   input  logic          reg_req,
@@ -56,6 +57,17 @@ module wpq_reg_port (
   // After a reset the port waits three cycles and then for the core side to
   // drop its acknowledge, which covers an acknowledge still on its way
   // through the synchronizer.
+  //
+  // core_reset_n is core_rst_n synchronized into cfg_clk. A core reset clears
+  // the register file and its acknowledge, so an acknowledge seen before
+  // three cycles after the reset may be from an access that the reset undid.
+  // A request keeps port_request high through the reset and is performed
+  // again once the core leaves it. An access already acknowledged is ended
+  // as though the host had released it.
+
+  logic settled;
+
+  assign settled = (settle == 2'd0);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -63,18 +75,26 @@ module wpq_reg_port (
       settle       <= 2'd3;
       port_request <= 1'b0;
       acknowledge  <= 1'b0;
+    end else if (!core_reset_n) begin
+      settle      <= 2'd3;
+      acknowledge <= 1'b0;
+      if (state == ACKNOWLEDGE) begin
+        port_request <= 1'b0;
+        state        <= RELEASE;
+      end
     end else begin
+      if (!settled) begin
+        settle <= settle - 2'd1;
+      end
       case (state)
         IDLE: begin
-          if (settle != 2'd0) begin
-            settle <= settle - 2'd1;
-          end else if (reg_req && !acknowledge_sync) begin
+          if (settled && reg_req && !acknowledge_sync) begin
             port_request <= 1'b1;
             state        <= REQUEST;
           end
         end
         REQUEST: begin
-          if (acknowledge_sync) begin
+          if (settled && acknowledge_sync) begin
             acknowledge <= 1'b1;
             state       <= ACKNOWLEDGE;
           end
@@ -95,8 +115,9 @@ module wpq_reg_port (
     end
   end
 
-  // The reset synchronizer asserts at once, so reg_ack falls with cfg_rst_n
-  assign reg_ack = acknowledge && reset_n;
+  // Both reset synchronizers assert at once, so reg_ack falls with cfg_rst_n
+  // and with core_rst_n
+  assign reg_ack = acknowledge && reset_n && core_reset_n;
 
   // ==========================================================================
   // Held request and read data
@@ -113,7 +134,7 @@ module wpq_reg_port (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       reg_rdata <= '0;
-    end else if ((state == REQUEST) && acknowledge_sync) begin
+    end else if (core_reset_n && (state == REQUEST) && settled && acknowledge_sync) begin
       reg_rdata <= port_read_data;
     end
   end

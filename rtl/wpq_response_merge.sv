@@ -316,7 +316,9 @@ module wpq_response_merge
   // Response selection
   // ==========================================================================
   // Both beats of a line leave back to back from one source. Between lines,
-  // forwarded lines go first and media lines take turns between channels.
+  // forwarded lines go first and media lines take turns between channels. A
+  // media line that has waited through one forwarded line goes next, so that
+  // a stream of hits cannot hold it for ever.
 
   logic                                   response_valid;
   logic                                   can_load;
@@ -328,6 +330,7 @@ module wpq_response_merge
   logic [1:0]                             media_select;
   logic                                   select_forward;
   logic                                   select_valid;
+  logic                                   media_owed;
   logic                                   load_output;
   logic                                   output_forward;
   logic [RSP_BITS-1:0]                    output_tag;
@@ -352,7 +355,7 @@ module wpq_response_merge
       media_select   = line_channel;
       select_valid   = line_forward || media_available[line_channel];
     end else begin
-      select_forward = order_valid;
+      select_forward = order_valid && !(media_owed && (|media_line));
       media_select   = media_choice;
       select_valid   = order_valid || (|media_line);
     end
@@ -402,6 +405,7 @@ module wpq_response_merge
       line_forward      <= 1'b0;
       line_channel      <= '0;
       media_round_robin <= '0;
+      media_owed        <= 1'b0;
       host_rsp_last     <= 1'b0;
       host_rsp_error    <= 1'b0;
     end else begin
@@ -416,6 +420,9 @@ module wpq_response_merge
         line_channel   <= media_select;
         if (!line_active && !select_forward) begin
           media_round_robin <= media_choice + 2'd1;
+          media_owed        <= 1'b0;
+        end else if (!line_active && (|media_line)) begin
+          media_owed        <= 1'b1;
         end
       end
     end

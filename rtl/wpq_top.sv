@@ -146,6 +146,7 @@ module wpq_top
   logic                                          cfg_clock;
   logic                                          core_reset_n;
   logic                                          cfg_reset_n;
+  logic                                          core_reset_cfg_n;
 
   wpq_clock_mux u_core_clock_mux (
     .clock_a (core_clk),
@@ -173,6 +174,15 @@ module wpq_top
     .reset_n_in  (cfg_rst_n),
     .scan_mode   (scan_mode),
     .reset_n_out (cfg_reset_n)
+  );
+
+  // The register port sees the core reset too, so that it acknowledges no
+  // access that the reset has undone
+  wpq_reset_sync u_core_reset_cfg_sync (
+    .clock       (cfg_clock),
+    .reset_n_in  (core_rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (core_reset_cfg_n)
   );
 
   // ==========================================================================
@@ -240,7 +250,11 @@ module wpq_top
   logic                                          write_accepted;
   logic                                          read_accepted;
   logic                                          read_hit;
-  logic [1:0]                                    beats_waiting;
+  logic                                          redirect_valid;
+  logic [1:0]                                    redirect_channel;
+  logic [CHANNEL_LINE_BITS-1:0]                  redirect_line;
+  logic [CHANNEL_LINE_BITS-1:0]                  redirect_spare;
+  logic                                          header_open;
   logic                                          beat_leaving;
   logic                                          forward_valid;
   logic [SLOT_BITS-1:0]                          forward_slot;
@@ -288,7 +302,11 @@ module wpq_top
     .search_tag        (search_tag),
     .write_accepted    (write_accepted),
     .read_accepted     (read_accepted),
-    .beats_waiting     (beats_waiting),
+    .redirect_valid    (redirect_valid),
+    .redirect_channel  (redirect_channel),
+    .redirect_line     (redirect_line),
+    .redirect_spare    (redirect_spare),
+    .header_open       (header_open),
     .beat_leaving      (beat_leaving)
   );
 
@@ -360,6 +378,7 @@ module wpq_top
   wpq_reg_port u_reg_port (
     .clock            (cfg_clock),
     .reset_n          (cfg_reset_n),
+    .core_reset_n     (core_reset_cfg_n),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),
@@ -493,33 +512,53 @@ module wpq_top
   // ==========================================================================
   // Remap acknowledge
   // ==========================================================================
-  // The acknowledge waits until every beat accepted up to the report's
-  // acceptance has left the ingress register, and leaves one cycle after the
-  // last of their searches, so the partition sees them all before it.
+  // The accepted report is passed to the ingress for one cycle, which moves
+  // every request for its line still behind the ingress register to the
+  // spare. Only searches already past that point can still carry the line,
+  // so the acknowledge waits for those alone: a write whose header has left
+  // and whose beat 1 has not. It leaves one cycle after the last of their
+  // searches, so the partition sees them all before it, and never waits on
+  // credits.
 
+  logic                                          redirect_clock;
   logic [CHANNELS-1:0]                           remap_accepted;
   logic [CHANNELS-1:0]                           ack_waiting;
-  logic [CHANNELS-1:0][1:0]                      ack_count;
+  logic [CHANNELS-1:0]                           ack_beat;
+
+  wpq_clock_gate u_redirect_gate (
+    .clock       (core_clock),
+    .enable      (host_remap_valid && host_remap_ready),
+    .test_enable (scan_en),
+    .gated_clock (redirect_clock)
+  );
+
+  always_ff @(posedge redirect_clock) begin
+    redirect_channel <= host_remap_channel;
+    redirect_line    <= host_remap_line;
+    redirect_spare   <= host_remap_spare;
+  end
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
+      redirect_valid <= 1'b0;
       remap_accepted <= '0;
       ack_waiting    <= '0;
-      ack_count      <= '0;
+      ack_beat       <= '0;
       remap_ack      <= '0;
     end else begin
+      redirect_valid <= host_remap_valid && host_remap_ready && !host_remap_error;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         remap_accepted[channel] <= host_remap_valid && host_remap_ready
                                 && (host_remap_channel == 2'(channel));
         remap_ack[channel]      <= 1'b0;
         if (remap_accepted[channel]) begin
           ack_waiting[channel] <= 1'b1;
-          ack_count[channel]   <= beats_waiting;
-        end else if (ack_waiting[channel] && (ack_count[channel] == 2'd0)) begin
+          ack_beat[channel]    <= header_open;
+        end else if (ack_waiting[channel] && !ack_beat[channel]) begin
           ack_waiting[channel] <= 1'b0;
           remap_ack[channel]   <= 1'b1;
         end else if (ack_waiting[channel] && beat_leaving) begin
-          ack_count[channel] <= ack_count[channel] - 2'd1;
+          ack_beat[channel] <= 1'b0;
         end
       end
     end
@@ -847,5 +886,7 @@ module wpq_top
     (remap_arrived & remap_pending) == '0);
   ack_single : assert property (@(posedge core_clock) disable iff (!core_reset_n)
     (remap_accepted & ack_waiting) == '0);
+  redirect_single : assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    !redirect_valid || ($countones(remap_accepted) == 1));
 
 endmodule

@@ -36,7 +36,7 @@ UNITS = [
     ("u_response_merge", "Response merge", "hit register, response buffer, media skid stores"),
     ("u_regs", "Register block", "identification, spares, status, event counters"),
     ("u_reg_port", "Register port", "cfg_clk handshake, held access, read data"),
-    ("remap", "Remap reports", "capture per partition, arbitration, acknowledge"),
+    ("remap", "Remap reports", "capture per partition, arbitration, redirect, acknowledge"),
     ("clocks", "Clocks and resets", "scan clock muxes, reset synchronizers"),
     ("scan", "Scan", "top chains 32 to 35, tied low until stitched"),
     ("u_channel", "Partitions", "hardened channels, black boxes"),
@@ -45,8 +45,8 @@ UNIT_NAMES = {key: name for key, name, _ in UNITS}
 SHARED = "shared"
 
 # Top-level names of the remap report logic and the clock and reset cells
-REMAP_NAMES = re.compile(r"^(gen_report|u_remap_gate|remap_|report_|host_remap_|ack_)")
-CLOCK_NAMES = re.compile(r"^(u_core_clock_mux|u_cfg_clock_mux|u_core_reset_sync|u_cfg_reset_sync)")
+REMAP_NAMES = re.compile(r"^(gen_report|u_remap_gate|u_redirect_gate|remap_|report_|host_remap_|ack_|redirect_)")
+CLOCK_NAMES = re.compile(r"^(u_core_clock_mux|u_cfg_clock_mux|u_core_reset_sync|u_cfg_reset_sync|u_core_reset_cfg_sync)")
 
 
 def unit_of_name(name):

@@ -166,3 +166,36 @@ files    = [
   "tests/wpq_deep_queue_tb.sv"
 ]
 plusargs = ["+test=successor_chain", "+test=spare_refailure"]
+
+# Port rules at remaps, resets and the response merge, on the top as above
+[[extra_bench]]
+top      = "wpq_port_rules_tb"
+files    = [
+  "rtl/wpq_ingress.sv",
+  "rtl/wpq_slot_alloc.sv",
+  "rtl/wpq_line_store.sv",
+  "rtl/wpq_response_merge.sv",
+  "rtl/wpq_reg_port.sv",
+  "rtl/wpq_regs.sv",
+  "rtl/wpq_top.sv",
+  "model/wpq_ref_model.sv",
+  "tb/wpq_tb_pkg.sv",
+  "tb/wpq_scoreboard.sv",
+  "tb/wpq_handshake_check.sv",
+  "tb/wpq_host_driver.sv",
+  "tb/wpq_response_monitor.sv",
+  "tb/wpq_remap_monitor.sv",
+  "tb/wpq_reg_driver.sv",
+  "tb/wpq_phy_model.sv",
+  "tests/wpq_port_rules_tb.sv"
+]
+plusargs = [
+  "+test=remap_release_deadlock",
+  "+test=remap_release_race_read",
+  "+test=remap_release_race_write",
+  "+test=spare_load_in_reset",
+  "+test=spare_load_mclk_stopped",
+  "+test=reg_access_across_reset",
+  "+test=phy_lanes_in_reset",
+  "+test=response_starvation"
+]

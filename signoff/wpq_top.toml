@@ -101,8 +101,9 @@ reason = "read data held in core_clk while the acknowledge is high, taken by cfg
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-reason = "top core reset input into its synchronizer"
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
+          "u_core_reset_cfg_sync.first_stage", "u_core_reset_cfg_sync.second_stage"]
+reason = "top core reset input into its synchronizers in core_clk and, for the register port, in cfg_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -139,3 +140,29 @@ files    = [
   "tests/wpq_deep_queue_tb.sv"
 ]
 plusargs = ["+test=successor_chain", "+test=spare_refailure"]
+
+# Port rules at remaps, resets and the response merge
+[[extra_bench]]
+top      = "wpq_port_rules_tb"
+files    = [
+  "model/wpq_ref_model.sv",
+  "tb/wpq_tb_pkg.sv",
+  "tb/wpq_scoreboard.sv",
+  "tb/wpq_handshake_check.sv",
+  "tb/wpq_host_driver.sv",
+  "tb/wpq_response_monitor.sv",
+  "tb/wpq_remap_monitor.sv",
+  "tb/wpq_reg_driver.sv",
+  "tb/wpq_phy_model.sv",
+  "tests/wpq_port_rules_tb.sv"
+]
+plusargs = [
+  "+test=remap_release_deadlock",
+  "+test=remap_release_race_read",
+  "+test=remap_release_race_write",
+  "+test=spare_load_in_reset",
+  "+test=spare_load_mclk_stopped",
+  "+test=reg_access_across_reset",
+  "+test=phy_lanes_in_reset",
+  "+test=response_starvation"
+]
