@@ -35,8 +35,10 @@ global_route -start_incremental
 # ============================================================================
 
 # Placement estimates had put the SRAMs 2 to 14 ps nearer the registers than
-# routing did, while the global routes foretold the routed lead within 1 ps.
-# The branch's lag buffers and tap buffer are therefore chosen again here.
+# routing did, while the global routes foretold the routed lead within 1 ps
+# until T50, where they fell 13 ps short. The branch's lag buffers and tap
+# buffer are therefore chosen again here, and the tap buffer once more on the
+# extracted wires in the route stage.
 set tap_buffer [[ord::get_db_block] findInst sram_clock_tap]
 set best ""
 for {set lags 0} {$lags <= $sram_lag_limit} {incr lags} {

@@ -103,12 +103,13 @@ $(TOP_DIR)/groute/wpq_top.odb $(TOP_DIR)/groute/wpq_top.def &: $(TOP_DIR)/keys/g
 	@mkdir -p $(@D)
 	FAST_LIB_FILES='$(TOP_FAST_LIBS)' $(call layout_step,$(TOP_FLOW)/groute.tcl,$(@D)/groute.log)
 
-$(TOP_DIR)/keys/route.key: $(TOP_DIR)/groute/wpq_top.odb FORCE
-	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/route.tcl,$(KIT_VT))
+$(TOP_DIR)/keys/route.key: $(TOP_DIR)/groute/wpq_top.odb $(PARTITION_CLOCK_SINKS) FORCE
+	$(call content_key,$< $(PARTITION_LIB_FAST) $(PARTITION_CLOCK_SINKS) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/route.tcl,$(KIT_VT))
 
 $(TOP_DIR)/route/wpq_top.odb $(TOP_DIR)/route/wpq_top.def &: $(TOP_DIR)/keys/route.key
 	@mkdir -p $(@D)
-	FAST_LIB_FILES='$(TOP_FAST_LIBS)' $(call layout_step,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
+	FAST_LIB_FILES='$(TOP_FAST_LIBS)' PARTITION_CLOCK_SINKS=$(PARTITION_CLOCK_SINKS) \
+	    $(call layout_step,$(TOP_FLOW)/route.tcl,$(@D)/route.log)
 
 $(TOP_DIR)/keys/final.key: $(TOP_DIR)/route/wpq_top.odb FORCE
 	$(call content_key,$< $(PARTITION_LIB_FAST) $(TOP_SDC) $(TOP_SETUP) $(TOP_FLOW)/final.tcl,$(KIT_VT) $(EXTRACTION_CORNERS))
