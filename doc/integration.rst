@@ -57,6 +57,9 @@ jitter and skew at the ports must stay within it.
      - 100 / 8 ps
      - No limit
 
+The FIFOs need Tcore < 2 Tmclk < 3 Tcore, so mclkN must lie between 700 MHz
+and 2.1 GHz when core_clk runs at 1.05 GHz.
+
 The link layer and the PHYs see the block's insertion delay as latency. The
 port budgets of Section 5 count from the mean clock arrival at the block's
 registers behind each port, so the chip must clock its registers on these
@@ -172,8 +175,8 @@ output. The budgets of each interface in each mode are given below.
 The resets enter through synchronizers and are bounded to one period of their
 domain. The PHY lanes transfer on every edge at which valid is 1, and ready is
 a credit level that the sender obeys within two edges. A PHY must therefore
-take two more transfers after it lowers ready, and may send on an rx lane only
-when the channel's ready was 1 at the edge before. The link layer's
+take two more transfers after it lowers ready, and follows the same two-edge
+rule when it sends on an rx lane. The link layer's
 host_remap_ready must not depend on host_req_ready.
 
 6 Scan
@@ -185,7 +188,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T49 (commit ef9a625), as the project's
+The chains of the routed layout of run T52 (commit e9e7515), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -218,10 +221,15 @@ complement of the bit shifted in.
      - mclk
      - 1,534
      - in phase
-   * - 32 to 34
+   * - 32, 33
      - top
      - core_clk
-     - 4,550
+     - 4,583
+     - inverting
+   * - 34
+     - top
+     - core_clk
+     - 4,582
      - in phase
    * - 35
      - top
@@ -229,7 +237,7 @@ complement of the bit shifted in.
      - 84
      - in phase
 
-A full load therefore takes 4,550 scan_clk cycles.
+A full load therefore takes 4,583 scan_clk cycles.
 
 7 Power, pins and layers
 ========================
@@ -245,8 +253,8 @@ lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
 in signoff/wpq_top.sources.toml.
 
 On the bench's workload at the SS corner (0.63 V) the sign-off command gives the
-power below for release 1.1 (runs S37 and S38 on layouts C24 and T49), about
-181 mA a rail in all. The macros count at their Liberty views plus the
+power below for release 1.2 (runs S44 and S45 on layouts C27 and T52), about
+182 mA a rail in all. The macros count at their Liberty views plus the
 specification's figure for each (1.5 mW a register file, 3 mW an SRAM), which
 can only overstate their current.
 
@@ -258,28 +266,28 @@ can only overstate their current.
      - mW
      - Of which
    * - Each partition (wpq_channel)
-     - 18.96
-     - register files 8.72, clock tree 4.20, sequential 5.56, combinational
-       0.48, leakage 1.04
+     - 18.95
+     - register files 8.72, clock tree 4.19, sequential 5.53, combinational
+       0.50, leakage 1.07
    * - Four partitions
-     - 75.83
+     - 75.79
      - 
    * - Eight line-store SRAMs
-     - 28.34
-     - Liberty 4.34, specification 24.0
+     - 28.35
+     - Liberty 4.35, specification 24.0
    * - The top's own cells
-     - 9.89
+     - 10.51
      - 
    * - The block (wpq_top)
-     - 114.06
+     - 114.65
      - 
 
 The specification's static IR-drop limit of 2.5% per rail covers the block
 from its feed points to every cell. Because the drops of the two levels add,
 the limit is shared out as given below. The drop of the chip grid above the feed
 points is outside it. The measured drops are in the specification, Section 14:
-1.34% VDD and 1.27% VSS at the top by the sign-off command, and 0.281% and
-0.264% in the partition.
+1.34% VDD and 1.28% VSS at the top by the sign-off command, and 0.434% and
+0.384% in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +306,7 @@ points is outside it. The measured drops are in the specification, Section 14:
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T49 (commit ef9a625) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
+The die of run T52 (commit e9e7515) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
@@ -343,7 +351,9 @@ power cycle. The host keeps it, and restores it as follows.
    with the next free spare kept from the last session, or with the start of
    the region on first use.
 3. Read CHANNEL_STATUS (0x108 + 0x40 N) and check that bit 0 (loaded) is 1
-   and bit 1 (exhausted) is 0.
+   and bit 1 (exhausted) is 0. After a core reset, bit 0 rises only once the
+   channel's core logic has left reset, which needs its mclkN running
+   (Section 3).
 4. Start traffic. Until SPARE_NEXT of a channel is written, a failed write of
    that channel waits, so step 2 must come before failed writes can be
    remapped.
@@ -448,34 +458,34 @@ The reset inputs are bounded by set_max_delay with -ignore_clock_latency,
 which a view cannot model, because its arcs count from the clock pin with the
 clock's path inside folded in. The check lists these ports with their
 difference and leaves them out. At SS the views are optimistic on them by
-about the inner clock latency (148.9 ps on core_rst_n and 219.0 ps on
-mclk_rst_n of the partition, 100.2 to 345.9 ps at the top), so reset paths
+about the inner clock latency (147.1 ps on core_rst_n and 234.2 ps on
+mclk_rst_n of the partition, 107.2 to 397.5 ps at the top, on C27 and T52), so reset paths
 must be timed flat, as the flat timing check does. The partition's mclk_div2
 carries 60 ps of setup uncertainty against 35 ps on mclk, which its view
 cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C24 and T49 (commit ef9a625),
-the layouts of release 1.1, in a copy of its release clone after the release
-run (``make handoff handoff-checks``, 74 checks, all passing).
+The checks gave the results below on layouts C27 and T52 (commit e9e7515),
+the layouts of release 1.2, in a working build that holds the release run's
+layouts (``make handoff handoff-checks``, 74 checks, all passing).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C24)
-     - wpq_top (T49)
+     - wpq_channel (C27)
+     - wpq_top (T52)
    * - LEF against DEF
      - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
      - 1,627 pins and 2,113 shapes on M5 and M7 agree, M1 to M7 in use
    * - Liberty, largest difference at SS, TT and FF
-     - setup -0.8, -0.5, -0.4 ps, hold -0.4, -0.3, -0.2 ps
-     - setup -2.3, -1.9, -1.4 ps, hold -0.7, -0.7, -0.7 ps
+     - setup -0.7, -0.7, -0.5 ps, hold -0.5, -0.3, -0.2 ps
+     - setup -2.5, -1.9, -1.6 ps, hold -0.8, -0.6, -0.6 ps
    * - Liberty, most optimistic difference
-     - +0.0 ps
-     - +0.6 ps (setup at FF, ``scan_in[11]``)
+     - +0.2 ps (setup at SS and TT, ``rdata_data``)
+     - +0.5 ps (setup at FF, ``scan_in[18]``, and hold at SS, ``scan_in[7]``)
    * - Netlist
      - both proofs pass
      - both proofs pass

@@ -334,8 +334,9 @@ host_req_line must be equal on both beats. A read is one beat with
 host_req_last = 1. A request is accepted at the edge that transfers its last
 beat, and acceptance sets the order of Section 7.
 
-The port is in order. A request whose channel has no credit left holds the
-port until a credit returns. The queue sustains one line write every three
+The port is in order. A request whose channel has no credit left waits in the
+two-beat request buffer, and host_req_ready falls while the buffer is full, so
+the port takes at most two beats beyond the credits. The queue sustains one line write every three
 core cycles with a read in each third cycle. After core_rst_n is released,
 host_req_ready rises within 32 core_clk cycles, and a request presented in the
 first cycle after the release is accepted then. A channel returns its credits
@@ -358,8 +359,11 @@ cycle for any length of time.
 
 A read that hits returns its first beat 10 core cycles after acceptance when
 ``host_rsp_`` is free (the uncontended hit latency). Reads that hit leave in the
-order in which they were accepted. The order between a hit and a media read,
-and between media reads, is free, and the host matches responses by id.
+order in which they were accepted. Between responses a hit goes ahead of a
+media line, but a media line that has waited through one hit response leaves
+next, so a stream of hits delays a media response by one hit response at most.
+Otherwise the order between a hit and a media read, and between media reads, is
+free, and the host matches responses by id.
 
 2.3 Remap reports
 -----------------
@@ -376,9 +380,10 @@ depend on host_req_ready.
 
 A report with host_remap_error = 0 says that the data of line L of channel C
 is now at spare S. The host addresses S in place of L from the cycle after it
-accepts the report, for reads and for writes. The queue translates requests
-for L to S that were accepted up to the acceptance edge. A request for L
-accepted later may go to L or to S, so the host must not address L again.
+accepts the report, for reads and for writes. Every request for L that the
+host presented by the acceptance edge goes to S, whether it was transferred by
+then or is still held on the port. A request for L presented later may go to L
+or to S, so the host must not address L again.
 
 A report with host_remap_error = 1 says that the spares of channel C are
 exhausted, the failed write to L was dropped, and later writes of L go to L
@@ -410,18 +415,25 @@ cycles of the edge at which reg_req is first sampled 0.
 
 While cfg_rst_n is 0, reg_ack is 0 and reg_req is ignored. An access in
 progress when cfg_rst_n falls may or may not take effect, and it is not
-acknowledged, so the host repeats it. After cfg_rst_n rises the port waits
+acknowledged, so the host repeats it. A SPARE_NEXT write that cfg_rst_n cut is
+repeated only if CHANNEL_STATUS bit 0 reads 0 or SPARE_NEXT reads below the
+value written. After cfg_rst_n rises the port waits
 until a pending acknowledge from the core side has cleared, and then takes the
 next request. Counting the first cfg_clk edge that samples cfg_rst_n at 1 as
 the first, it takes a request at the sixth edge at the earliest, so a request
 that is first sampled at the first edge is acknowledged within 13 cfg_clk
 cycles of it.
 
-While the core domain is in reset, a request waits and is not acknowledged.
+While the core domain is in reset, reg_ack is 0, and a request waits and is
+not acknowledged. The port sees core_rst_n through a synchronizer of its own in
+cfg_clk, so after core_rst_n rises it takes or acknowledges a request at the
+sixth cfg_clk edge at the earliest, counted as after cfg_rst_n.
 An access that is pending or in progress when core_rst_n falls is performed
-after the core reset ends and is acknowledged then. A write can therefore take
-effect before and again after the reset, which leaves every writable register
-with the written value. A read returns the value after the reset.
+after the core reset ends and is acknowledged then. An access whose reg_ack
+has risen when core_rst_n falls may also be performed again after the reset. A
+write can therefore take effect before and again after the reset, which leaves
+every writable register with the written value. A read returns the value after
+the reset.
 
 4 Register map
 ==============
@@ -460,12 +472,14 @@ and wrap. The map is given below, with N the channel.
      - WRITES_ACCEPTED
      - RO
      - 0
-     - Line writes accepted on ``host_req_``
+     - Line writes accepted on ``host_req_``, counted as they leave the
+       request buffer, so one waiting there for credits is not yet counted
    * - 0x014
      - READS_ACCEPTED
      - RO
      - 0
-     - Line reads accepted on ``host_req_``
+     - Line reads accepted on ``host_req_``, counted as they leave the request
+       buffer, so one waiting there for credits is not yet counted
    * - 0x018
      - READ_HITS
      - RO
@@ -476,7 +490,10 @@ and wrap. The map is given below, with N the channel.
      - RW
      - 0
      - A write loads channel N's spare allocator with its next free spare and
-       marks it loaded. A read returns the allocator's current next free spare
+       marks it loaded. A write made while the channel's core logic is still
+       in reset after a core reset is held in the channel and loads the
+       allocator when the channel leaves reset. A read returns the allocator's
+       current next free spare
    * - 0x104 + 0x40 N
      - SPARE_LIMIT
      - RW
@@ -487,7 +504,9 @@ and wrap. The map is given below, with N the channel.
      - RO
      - 0x0000_0002
      - [0] allocator loaded since the last core reset, [1] spares exhausted
-       (SPARE_NEXT >= SPARE_LIMIT), [15:8] queued writes of the channel
+       (SPARE_NEXT >= SPARE_LIMIT), [15:8] writes held in the channel's
+       match entries, so a write waiting in the request buffer for a credit
+       is not counted
    * - 0x10C + 0x40 N
      - WRITES_DONE
      - RO
@@ -513,8 +532,8 @@ and wrap. The map is given below, with N the channel.
      - RO
      - 0
      - Remap reports sent with host_remap_error = 0. A committed remap is
-       counted when its report is sent, so the count lags the commits while
-       reports wait. Drops are not counted
+       counted when its channel passes the report to the host port, which can
+       be before it is presented or accepted. Drops are not counted
 
 Responses that a channel drops after a core reset (Section 5.7) are not
 counted. A line with both a corrected and an uncorrectable word counts in both
@@ -543,8 +562,7 @@ has room for two transfers.
 
 On the tx lanes the channel is the sender and PHY N the receiver, which must
 take every beat or command presented with valid = 1. On the rx lanes PHY N is
-the sender and may present a transfer at edge t only if phyN_rx_ready or
-phyN_rx_rsp_ready was 1 at edge t - 1. The channel takes every valid transfer.
+the sender under the same rule, and the channel takes every valid transfer.
 
 5.2 Command lane
 ----------------
@@ -690,8 +708,8 @@ follows.
        names the final spare.
    * - Report and the host's use of S
      - The host addresses S from the cycle after it accepts the report.
-       Requests for L accepted up to that edge are translated to S. Requests
-       for L accepted later may go to L or to S.
+       Requests for L presented by that edge go to S. Requests for L
+       presented later may go to L or to S.
    * - Write to S that fails while L to S is live
      - It waits, with later writes held, until the entry L to S is freed
        after its report is accepted. It then moves to a new spare S2 and is
@@ -714,13 +732,15 @@ follows.
        line is still in the write buffer reads it from there, and a drain read
        waits until its line has left the buffer.
    * - ``host_rsp_`` busy
-     - Hits wait in the 8-line response buffer, which the response credits
-       keep from overflowing, and leave in acceptance order ahead of media
-       data. Media data waits in the channel's 4-word skid buffer and then in
-       the channel, which stops taking rx beats when full.
+     - Hits wait in the 8-line response buffer, which the response credits keep
+       from overflowing, and leave in acceptance order, ahead of media data
+       except as the next case gives. Media data waits in the channel's 4-word
+       skid buffer and then in the channel, which stops taking rx beats when
+       full.
    * - Media line and hit ready together
-     - A response in progress is finished first. Between responses, hits go
-       first and media lines take turns between channels.
+     - A response in progress is finished first. Between responses a hit goes
+       first, but a media line that has waited through one hit response goes
+       next. Media lines take turns between channels.
    * - Tags at the PHY
      - A write and a read can carry the same tag value. (kind class, tag) is
        unique among a channel's outstanding commands.
