@@ -188,7 +188,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T52 (commit e9e7515), as the project's
+The chains of the routed layout of run T53 (commit baecb16), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -253,7 +253,7 @@ lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
 in signoff/wpq_top.sources.toml.
 
 On the bench's workload at the SS corner (0.63 V) the sign-off command gives the
-power below for release 1.2 (runs S44 and S45 on layouts C27 and T52), about
+power below for release 1.2 (runs S48 and S49 on layouts C28 and T53), about
 182 mA a rail in all. The macros count at their Liberty views plus the
 specification's figure for each (1.5 mW a register file, 3 mW an SRAM), which
 can only overstate their current.
@@ -306,7 +306,7 @@ points is outside it. The measured drops are in the specification, Section 14:
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T52 (commit e9e7515) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
+The die of run T53 (commit baecb16) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge
@@ -459,14 +459,14 @@ which a view cannot model, because its arcs count from the clock pin with the
 clock's path inside folded in. The check lists these ports with their
 difference and leaves them out. At SS the views are optimistic on them by
 about the inner clock latency (147.1 ps on core_rst_n and 234.2 ps on
-mclk_rst_n of the partition, 107.2 to 397.5 ps at the top, on C27 and T52), so reset paths
+mclk_rst_n of the partition, 107.2 to 397.5 ps at the top, on C28 and T53), so reset paths
 must be timed flat, as the flat timing check does. The partition's mclk_div2
 carries 60 ps of setup uncertainty against 35 ps on mclk, which its view
 cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C27 and T52 (commit e9e7515),
+The checks gave the results below on layouts C28 and T53 (commit baecb16),
 the layouts of release 1.2, in a working build that holds the release run's
 layouts (``make handoff handoff-checks``, 74 checks, all passing).
 
@@ -475,8 +475,8 @@ layouts (``make handoff handoff-checks``, 74 checks, all passing).
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C27)
-     - wpq_top (T52)
+     - wpq_channel (C28)
+     - wpq_top (T53)
    * - LEF against DEF
      - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
      - 1,627 pins and 2,113 shapes on M5 and M7 agree, M1 to M7 in use

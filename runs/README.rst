@@ -74,6 +74,13 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T47 wpq_top     3536e3c     GDS   +37.0                   0      +19.8         \-       \-  59,383    9,061 um2, 62.4%
    T48 wpq_top     3536e3c     GDS   +37.0                   0      +8.4          \-       \-  59,580    \-        62.4%
    T49 wpq_top     3536e3c     GDS   +37.1                   0      +8.4          0        0   59,591    9,075 um2, 62.4%
+   C26 wpq_channel 2758ff2     GDS   +25.8 / +356.9 / +247.6 0      +10.3         0        0   62,907    9,636 um2, 65.9%
+   T50 wpq_top     2758ff2     GDS   +30.8                   0      +6.7          0        0   60,838    9,193 um2, 62.5%
+   T51 wpq_top     2758ff2     GDS   +30.3                   0      +6.8          0        0   60,743    9,187 um2, 62.5%
+   C27 wpq_channel e9e7515     GDS   +43.3 / +372.5 / +272.6 0      +10.7         0        0   63,169    9,670 um2, 66.1%
+   T52 wpq_top     e9e7515     GDS   +41.1                   0      +9.4          0        0   60,880    9,329 um2, 62.6%
+   C28 wpq_channel baecb16     GDS   +43.3 / +372.5 / +272.6 0      +10.7         0        0   63,169    9,670 um2, 66.1%
+   T53 wpq_top     baecb16     GDS   +41.1                   0      +9.4          0        0   60,880    9,329 um2, 62.6%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -81,6 +88,12 @@ flow and RTL were committed a minute after it ended, as 2e03416 and 95cc54c. Syn
 netlist exactly (59,008 cells, 11,805 registers), while dfbd57d, the last commit before the run, gives 57,554
 cells. T9 ran at about 10:00 on the top's route stages, committed as 5599530 and ee3127f at 10:08 and 10:12.
 The top's synthesized netlist is the same at 2a2f469, the last commit before the run, and at ee3127f.
+
+Runs C26, C27 and T50 to T52, and the sign-off runs S41 to S47 on them, were made from working commits that are
+not in the history. 2758ff2 held the RTL of f85e8ed but for the lane-control gate, with the flow of release 1.1;
+T51 ran the route stage that 7341bef commits. e9e7515 held the RTL, flow, constraints and sign-off
+configuration of baecb16. C28 and T53 are the layouts of baecb16, rebuilt from RTL by its release run in a
+clean clone, and they give the figures of C27 and T52.
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
 Runs C1 and C2 are at MATCH_ENTRIES = 128 and C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top
@@ -112,4 +125,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    scan-clock-lag.rst          C19, C20, T37, T38: scan_clk delays ahead of the clock muxes in shift
    release-1.1.rst             C21, C22, T39 to T41, S27 to S31: power recovery, integration and release 1.1
    clock-trees-and-outline.rst C23 to C25, T42 to T49, S32 to S40: the open rows of release 1.1 closed, and its release run
+   release-1.2.rst             C26 to C28, T50 to T53, S41 to S51: the port rules mended at both levels, and release 1.2
    =========================== ============================================================
