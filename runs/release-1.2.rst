@@ -243,6 +243,8 @@ Open and unchecked
   1.1.
 - The main bench's twelve runs took 60 to 73 s in S48 to S50 against the 40 s that the command notes, and
   the port-rule bench adds about 40 s at 79 entries; the command only notes it.
+- CI: ``.ci/run`` with an empty HOME on a clean clone of e08c9d9 (the release documents, after baecb16 and its
+  record) passed 15 of 15 checks from 09:11:04 to 09:42:51 UTC (1,907 s) on the same machine.
 - Runs S42 (sign-off of T50, stopped when T51 replaced it) and a first release run of working commit f462894
   (stopped when the view fault was found) are not counted. S44 to S47, the release run of working commit
   e9e7515, passed and gave the figures that S48 to S51 repeat; the release record is that of baecb16.

@@ -124,7 +124,8 @@ partition (S48, SIGNOFF PASS, 27 passed) and at the top (S49, SIGNOFF PASS, 29 p
 [runs/signoff.csv](runs/signoff.csv), and then the own checks, which all passed (`checks: 3 passed, 0 failed`). The
 partition's release bars, run in the same clone beside S49, passed (S50, 28 passed, 06:52:02 to 07:22:55). The
 top's release bars, run after `make signoff` from 08:00:45 to 08:48:04, passed (S51, 30 passed). In the same clone, `make handoff handoff-checks` then
-passed its 74 checks of the hand-off views of both levels. The figures equal, one for one, those of an earlier release run of working commit e9e7515, which
+passed its 74 checks of the hand-off views of both levels. A CI dry run (`.ci/run` with an empty HOME, on a
+clean clone of e08c9d9, the documents' commit before this sentence) passed 15 of 15 in 1,907 s. The figures equal, one for one, those of an earlier release run of working commit e9e7515, which
 held the same RTL, flow and constraints but is not in the history (S44 to S47 on C27 and T52).
 
 ## Release 1.1
