@@ -35,6 +35,7 @@ module wpq_reg_port (
   logic            acknowledge_sync;
   logic            acknowledge;
   logic [1:0]      settle;
+  logic            acknowledge_seen;
 
   // ==========================================================================
   // Acknowledge synchronizer
@@ -62,12 +63,25 @@ module wpq_reg_port (
   // the register file and its acknowledge, so an acknowledge seen before
   // three cycles after the reset may be from an access that the reset undid.
   // A request keeps port_request high through the reset and is performed
-  // again once the core leaves it. An access already acknowledged is ended
-  // as though the host had released it.
+  // again once the core leaves it. So is an access whose acknowledge was
+  // registered but cleared by the reset before the host could sample it. An
+  // access whose acknowledge the host has sampled is ended as though the host
+  // had released it, and the port then waits for reg_req to fall.
 
   logic settled;
 
   assign settled = (settle == 2'd0);
+
+  // acknowledge_seen is 1 from a cfg_clk edge that samples reg_ack at 1
+  // until one that samples reg_req at 0: the host has taken an acknowledge
+  // and may still hold its request, which the port must not take as a new
+  // one. reg_ack is 0 while either reset is asserted, so a reset cannot set
+  // it, and it is not reset with cfg_rst_n, so that it also holds through a
+  // cfg reset. A host that keeps reg_req at 0 in reset clears it at the first
+  // edge.
+  always_ff @(posedge clock) begin
+    acknowledge_seen <= reg_ack || (acknowledge_seen && reg_req);
+  end
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
@@ -79,8 +93,12 @@ module wpq_reg_port (
       settle      <= 2'd3;
       acknowledge <= 1'b0;
       if (state == ACKNOWLEDGE) begin
-        port_request <= 1'b0;
-        state        <= RELEASE;
+        if (acknowledge_seen) begin
+          port_request <= 1'b0;
+          state        <= RELEASE;
+        end else begin
+          state        <= REQUEST;
+        end
       end
     end else begin
       if (!settled) begin
@@ -88,7 +106,7 @@ module wpq_reg_port (
       end
       case (state)
         IDLE: begin
-          if (settled && reg_req && !acknowledge_sync) begin
+          if (settled && reg_req && !acknowledge_seen && !acknowledge_sync) begin
             port_request <= 1'b1;
             state        <= REQUEST;
           end
