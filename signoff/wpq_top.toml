@@ -164,5 +164,6 @@ plusargs = [
   "+test=spare_load_mclk_stopped",
   "+test=reg_access_across_reset",
   "+test=phy_lanes_in_reset",
-  "+test=response_starvation"
+  "+test=response_starvation",
+  "+test=reg_ack_held_across_reset"
 ]

@@ -9,7 +9,7 @@ PORT_RULES_JOBS  ?= 4
 PORT_RULES_SIZES := 79 160
 PORT_RULES_RUNS  := remap_release_deadlock remap_release_race_read remap_release_race_write \
                     spare_load_in_reset spare_load_mclk_stopped reg_access_across_reset \
-                    phy_lanes_in_reset response_starvation
+                    phy_lanes_in_reset response_starvation reg_ack_held_across_reset
 
 # Every file of the top but the package, which each size takes from its copy
 port_rules_rtl    = $(patsubst rtl/%,$(PORT_RULES_RTL)/%,$(filter-out rtl/wpq_pkg.sv,$(BENCH_RTL)))

@@ -410,13 +410,38 @@ module wpq_port_rules_tb;
     .host_req_line      (host_req_line)
   );
 
+  // The register driver owns the port, unless a run drives it as a host of
+  // its own (reg_ack_held_across_reset)
+  logic         driver_req;
+  logic         driver_write;
+  logic [11:0]  driver_addr;
+  logic [31:0]  driver_wdata;
+  bit           own_host;
+  logic         own_req;
+  logic         own_write;
+  logic [11:0]  own_addr;
+  logic [31:0]  own_wdata;
+
+  initial begin
+    own_host  = 0;
+    own_req   = 1'b0;
+    own_write = 1'b0;
+    own_addr  = '0;
+    own_wdata = '0;
+  end
+
+  assign reg_req   = own_host ? own_req   : driver_req;
+  assign reg_write = own_host ? own_write : driver_write;
+  assign reg_addr  = own_host ? own_addr  : driver_addr;
+  assign reg_wdata = own_host ? own_wdata : driver_wdata;
+
   wpq_reg_driver registers (
     .cfg_sample (cfg_sample),
     .cfg_rst_n  (cfg_rst_n),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
+    .reg_req    (driver_req),
+    .reg_write  (driver_write),
+    .reg_addr   (driver_addr),
+    .reg_wdata  (driver_wdata),
     .reg_ack    (reg_ack),
     .reg_rdata  (reg_rdata)
   );
@@ -590,6 +615,21 @@ module wpq_port_rules_tb;
 
   always @(posedge core_rst_n) begin
     reg_ack_reported = 0;
+  end
+
+  // A host holds reg_req at 1 until it samples reg_ack at 1, so reg_ack
+  // first sampled 1 with reg_req sampled 0 at the same edge acknowledges a
+  // request that the host is not making
+  logic reg_ack_before;
+  initial begin
+    reg_ack_before = 1'b0;
+  end
+
+  always @(posedge cfg_sample) begin
+    if (started && cfg_rst_n === 1'b1 && reg_ack === 1'b1 && reg_ack_before !== 1'b1 && reg_req !== 1'b1) begin
+      scoreboard.fail("reg", $sformatf("reg_ack rose with reg_req at %b (write %b, address %h)", reg_req, reg_write, reg_addr));
+    end
+    reg_ack_before = reg_ack;
   end
 
   // The four lane controls are 0 whenever mclkN_rst_n is 0 in func, seen on
@@ -1548,6 +1588,223 @@ module wpq_port_rules_tb;
   endtask
 
   // ==========================================================================
+  // reg_ack_held_across_reset
+  // ==========================================================================
+
+  // The bench drives the register port itself, as a host that keeps reg_req
+  // at 1 for some cycles after it has sampled reg_ack at 1 (Interface,
+  // Section 3.1 sets no limit), and raises it again for the next access at
+  // the first edge that samples reg_ack at 0. A core reset or a cfg reset
+  // falls while the request is held. The port must wait for reg_req to fall
+  // and must not perform the access again, and the next access must get its
+  // own acknowledge and its own data. In other rounds the reset clears
+  // reg_ack before the host can sample it, and the access must then be
+  // performed again after the reset.
+
+  // Events that a round starts from the host: 0 none, 1 a core reset, 2 a
+  // cfg reset, at the edge that samples reg_ack at 1 (after that many edges)
+  int          held_reset_kind;
+  int          held_reset_edges;
+  int          held_reset_width;
+  event        held_acknowledged;
+
+  // One access at the edge the caller waited for. hold is the number of
+  // edges that sample reg_req at 1 after the one that samples reg_ack at 1.
+  // Ends at the first edge that samples reg_ack at 0 after reg_req fell.
+  task automatic held_access(bit write, logic [11:0] address, logic [31:0] data, int hold, output logic [31:0] value);
+    int    waited;
+    int    ack_cycles;
+    bit    quiet;
+    logic  previous;
+    string access_name;
+    access_name = write ? "write" : "read";
+    value = 'x;
+    if (cfg_rst_n !== 1'b1) begin
+      wait (cfg_rst_n === 1'b1);
+      ack_cycles = 13;
+    end else begin
+      ack_cycles = 8;
+    end
+    quiet = registers.core_quiet_since(100.0 * 8);
+    #(DRIVE_SKEW);
+    own_req   = 1'b1;
+    own_write = write;
+    own_addr  = address;
+    own_wdata = data;
+
+    waited = 0;
+    do begin
+      @(posedge cfg_sample);
+      waited++;
+      if (waited == ack_cycles + 2 && quiet && registers.core_quiet_since(100.0 * 8)) begin
+        scoreboard.fail("reg_ack_held_across_reset", $sformatf("no acknowledge within %0d cfg_clk cycles for %s of %h", ack_cycles, access_name, address));
+      end
+      if (waited > 400) begin
+        scoreboard.fail("reg_ack_held_across_reset", $sformatf("no acknowledge for %s of %h", access_name, address));
+        #(DRIVE_SKEW);
+        own_req = 1'b0;
+        return;
+      end
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    -> held_acknowledged;
+
+    // reg_ack may fall with a reset here, and must not rise again
+    previous = 1'b1;
+    for (int edge_index = 0; edge_index < hold; edge_index++) begin
+      @(posedge cfg_sample);
+      if (reg_ack === 1'b1 && previous !== 1'b1) begin
+        scoreboard.fail("reg_ack_held_across_reset", $sformatf("a second acknowledge for the %s of %h, %0d cycles after the first, with reg_req still 1", access_name, address, edge_index + 1));
+      end
+      previous = reg_ack;
+    end
+    #(DRIVE_SKEW);
+    own_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge cfg_sample);
+      waited++;
+      if (waited == 10 && registers.core_quiet_since(100.0 * 8) && cfg_rst_n === 1'b1) begin
+        scoreboard.fail("reg_ack_held_across_reset", $sformatf("acknowledge of %h still high 8 cfg_clk cycles after reg_req fell", address));
+      end
+      if (waited > 400) begin
+        scoreboard.fail("reg_ack_held_across_reset", $sformatf("acknowledge of %h never fell", address));
+        return;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  // The reset of a round, started from the edge that samples reg_ack at 1;
+  // it falls a little after a later edge
+  initial begin
+    held_reset_kind = 0;
+    forever begin
+      @(held_acknowledged);
+      if (held_reset_kind != 0) begin
+        repeat (held_reset_edges) @(posedge cfg_sample);
+        #(SAMPLE_LEAD + 0.35);
+        if (held_reset_kind == 1) begin
+          core_reset_pulse(held_reset_width);
+        end else begin
+          cfg_rst_n = 1'b0;
+          #(held_reset_width * 1.0);
+          cfg_rst_n = 1'b1;
+        end
+      end
+    end
+  end
+
+  // A core reset that falls between the edge that registers reg_ack at 1
+  // and the next one, so that the host never samples it
+  task automatic cut_before_sample(realtime after_rise, int width);
+    wait (reg_ack === 1'b1);
+    #(after_rise);
+    core_reset_pulse(width);
+  endtask
+
+  task automatic expect_value(string what, logic [31:0] value, logic [31:0] expected);
+    if (value !== expected) begin
+      scoreboard.fail("reg_ack_held_across_reset", $sformatf("%s returned %h, expected %h", what, value, expected));
+    end
+  endtask
+
+  // One round: SCRATCH is loaded with A, read with the request held for hold
+  // edges after reg_ack while a reset of kind falls after edges edges, and
+  // the next access follows at once: 0 a write of B to SCRATCH and a read of
+  // it, 1 a read of ID, 2 a read of PARAMS.
+  task automatic held_round(int round, int kind, int hold, int edges, int width, int next);
+    logic [31:0] value;
+    logic [31:0] a_value;
+    logic [31:0] b_value;
+    string       reset_name;
+    reset_name = kind == 1 ? "core reset" : "cfg reset";
+    a_value = 32'hA000_0000 + round;
+    b_value = 32'hB000_0000 + round;
+    scoreboard.note($sformatf("round %0d: %s %0d edges after reg_ack, reg_req held %0d edges, width %0d%s", round,
+                              reset_name, edges, hold, width, kind == 1 ? " cycles" : " ns"));
+    @(posedge cfg_sample);
+    held_access(1, 12'h008, a_value, 0, value);
+    held_reset_kind  = kind;
+    held_reset_edges = edges;
+    held_reset_width = width;
+    held_access(0, 12'h008, 32'h0, hold, value);
+    held_reset_kind  = 0;
+    expect_value($sformatf("round %0d: the held read of SCRATCH", round), value, a_value);
+    case (next)
+      0: begin
+        held_access(1, 12'h008, b_value, 0, value);
+        // a core reset clears SCRATCH, so only one after the write is wrong
+        held_access(0, 12'h008, 32'h0, 0, value);
+        expect_value($sformatf("round %0d: SCRATCH after the write of %h that followed the held read", round, b_value), value, b_value);
+      end
+      1: begin
+        held_access(0, 12'h000, 32'h0, 0, value);
+        expect_value($sformatf("round %0d: the read of ID that followed the held read", round), value, ID_VALUE);
+      end
+      default: begin
+        held_access(0, 12'h004, 32'h0, 0, value);
+        expect_value($sformatf("round %0d: the read of PARAMS that followed the held read", round), value, params_value);
+      end
+    endcase
+    core_cycles(30);
+  endtask
+
+  // A round whose core reset clears reg_ack before the host samples it: the
+  // read must be performed again after the reset, and so returns the reset
+  // value of SCRATCH
+  task automatic unseen_round(int round, realtime after_rise, int width, int hold, int next);
+    logic [31:0] value;
+    scoreboard.note($sformatf("round %0d: core reset %0.1f ns after reg_ack rose, width %0d, reg_req held %0d edges", round, after_rise, width, hold));
+    @(posedge cfg_sample);
+    held_access(1, 12'h008, 32'hC000_0000 + round, 0, value);
+    fork
+      held_access(0, 12'h008, 32'h0, hold, value);
+      cut_before_sample(after_rise, width);
+    join
+    expect_value($sformatf("round %0d: the read of SCRATCH cut before its acknowledge was sampled", round), value, 32'h0);
+    if (next == 1) begin
+      held_access(0, 12'h000, 32'h0, 0, value);
+      expect_value($sformatf("round %0d: the read of ID that followed the cut read", round), value, ID_VALUE);
+    end else begin
+      held_access(1, 12'h008, 32'hD000_0000 + round, 0, value);
+      held_access(0, 12'h008, 32'h0, 0, value);
+      expect_value($sformatf("round %0d: SCRATCH after the write that followed the cut read", round), value, 32'hD000_0000 + round);
+    end
+    core_cycles(30);
+  endtask
+
+  task automatic test_reg_ack_held_across_reset();
+    wait_host_idle("reg_ack_held_across_reset", 1000.0);
+    own_host = 1;
+    // The case as first found: held 9 edges, an 11 ns core reset just after
+    // the edge that samples reg_ack
+    held_round(0, 1, 9, 0, 12, 0);
+    held_round(1, 1, 9, 0, 12, 1);
+    // Held 4 to 40 edges, the core reset after 0 to 3 edges and 3 to 60
+    // cycles wide, so that reg_req falls in the reset and after it
+    held_round(2, 1, 4, 0, 3, 2);
+    held_round(3, 1, 4, 2, 60, 0);
+    held_round(4, 1, 17, 5, 33, 1);
+    held_round(5, 1, 40, 3, 58, 0);
+    held_round(6, 1, 6, 1, 20, 2);
+    // cfg resets of 25 to 95 ns, in the hold and past its end
+    held_round(7, 2, 9, 0, 25, 0);
+    held_round(8, 2, 4, 1, 95, 1);
+    held_round(9, 2, 30, 4, 40, 2);
+    // reg_ack registered and cleared before the host sampled it
+    unseen_round(10, 0.2, 12, 9, 0);
+    unseen_round(11, 4.0, 30, 4, 1);
+    unseen_round(12, 8.4, 5, 20, 0);
+    own_host = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      write_line(channel, 32'h0000_9100);
+      read_line(channel, 32'h0000_9100);
+    end
+    drain("reg_ack_held_across_reset", 3000.0);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1584,6 +1841,7 @@ module wpq_port_rules_tb;
         test_phy_lanes_in_reset();
       end
       "response_starvation":      test_response_starvation();
+      "reg_ack_held_across_reset": test_reg_ack_held_across_reset();
       default:                    scoreboard.fail("bench", $sformatf("unknown test %s", test));
     endcase
 
