@@ -93,7 +93,8 @@ behind it is in reset.
    * - cfg_rst_n
      - cfg_clk
      - Resets the register port handshake only. The registers keep their
-       values.
+       values. A request that the host holds through it after sampling
+       reg_ack at 1 is not taken again (Interface, Section 3.2).
 
 The resets may be released in this order after power-up:
 

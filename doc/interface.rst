@@ -435,6 +435,14 @@ write can therefore take effect before and again after the reset, which leaves
 every writable register with the written value. A read returns the value after
 the reset.
 
+Once a cfg_clk edge has sampled reg_ack at 1, the port takes no request until
+an edge has sampled reg_req at 0, whether a core reset, a cfg reset or both
+fall in between. The host may therefore keep reg_req at 1 through either reset
+after it has sampled reg_ack, as phase 3 allows: that access is not performed
+again, and the next access gets its own acknowledge. Only an access whose
+reg_ack rose and was cleared by a reset before the next cfg_clk edge could
+sample it is performed again.
+
 4 Register map
 ==============
 

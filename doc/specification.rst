@@ -296,7 +296,11 @@ A reset of mclkN_rst_n alone has these effects.
 A reset of cfg_rst_n alone resets the register port handshake on the cfg_clk
 side and nothing else. The registers keep their values. After the reset the port
 waits until a pending acknowledge from the core side has cleared before it
-accepts a request.
+accepts a request. The port's record that a cfg_clk edge has sampled reg_ack at
+1 is not reset by cfg_rst_n: it clears at the first edge that samples reg_req
+at 0, and until then the port takes no request, so a request that the host
+holds through either reset after its acknowledge is not taken again
+(Interface, Section 3.2).
 
 4 Interfaces
 ============
@@ -2525,3 +2529,16 @@ and at 160. The runs are described in the table below.
        at 1. The missed read's response must start within 300 ns of its last
        beat at PHY 1 while the hits go on, and an uncontended hit must still
        return its first beat 10 cycles after acceptance.
+   * - reg_ack_held_across_reset
+     - The bench drives the register port as a host that keeps reg_req at 1
+       for 4 to 40 edges after the edge that samples reg_ack at 1, and raises
+       it for the next access at the first edge that samples reg_ack at 0.
+       A core reset of 3 to 60 cycles or a cfg reset of 25 to 95 ns falls 0
+       to 5 edges after that edge. The held read of SCRATCH must return the
+       value loaded, the next access must get its own acknowledge and data (a
+       write of SCRATCH read back, a read of ID or of PARAMS), and reg_ack
+       must not rise again while the host holds its request. In three more
+       rounds a core reset clears reg_ack 0.2 to 8.4 ns after it rose, before
+       the host samples it, and the read must be performed again after the
+       reset. In every run, reg_ack first sampled 1 with reg_req sampled 0 is
+       a failure.
