@@ -44,20 +44,43 @@ extract_parasitics {*}[layout_option extraction_to_timer] \
     -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_constraints
 
-# SRAM branch
+# SRAM branch. The lead is aimed at only as far as the core_clk skew over
+# the registers and SRAM clock pins stays within its aim: on T54
+# the size nearest the lead gave 39.6 ps of lead, and with the registers'
+# latest 23.9 ps after their mean the skew came to 67.1 ps. Sizes within the
+# skew aim are judged by the lead, and the least skew is taken if none is.
+# The aim leaves 6 ps of the specification's 60 ps for the repairs below (ps).
+set core_clk_skew_aim 54
 set tap_buffer [$block findInst sram_clock_tap]
 set start [sram_lead func_slow]
+lassign [spread [lmap pin [domain_flops core_clk] {arrival $pin func_slow}]] earliest_register latest_register
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"]
 set best ""
 foreach master $sram_tap_buffers {
     $tap_buffer swapMaster [$db findMaster $master]
     set lead [sram_lead func_slow]
-    if {$best eq "" || abs($lead - $sram_clock_lead) < abs([lindex $best 1] - $sram_clock_lead)} {
-        set best [list $master $lead]
+    set earliest [tcl::mathfunc::min $earliest_register {*}[lmap pin $sram_pins {arrival $pin func_slow}]]
+    set skew [expr {$latest_register - $earliest}]
+    set within [expr {$skew <= $core_clk_skew_aim}]
+    if {$best eq ""} {
+        set better 1
+    } else {
+        lassign $best best_master best_lead best_skew best_within
+        if {$within != $best_within} {
+            set better $within
+        } elseif {$within} {
+            set better [expr {abs($lead - $sram_clock_lead) < abs($best_lead - $sram_clock_lead)}]
+        } else {
+            set better [expr {$skew < $best_skew}]
+        }
+    }
+    if {$better} {
+        set best [list $master $lead $skew $within]
     }
 }
 $tap_buffer swapMaster [$db findMaster [lindex $best 0]]
-puts [format "SRAM branch on extracted wires: %.1f ps ahead of the registers, %.1f ps through %s" \
-    $start [lindex $best 1] [lindex $best 0]]
+puts [format "SRAM branch on extracted wires: %.1f ps ahead of the registers, %.1f ps through %s, core_clk skew %.1f ps (aim %.1f ps)" \
+    $start [lindex $best 1] [lindex $best 0] [lindex $best 2] $core_clk_skew_aim]
 
 # Extracted figures of the cfg_clk leg and the partition pins
 set core_flops [domain_flops core_clk]
