@@ -189,7 +189,7 @@ clocks reach only deselected clock mux inputs in shift and may run or stop.
 Each chain stays in one clock domain, and a chain's scan_in and scan_out bits
 share its number. Partition N owns bits 8N to 8N+7.
 
-The chains of the routed layout of run T53 (commit baecb16), as the project's
+The chains of the routed layout of run T56 (commit f81dd7c), as the project's
 scan shift check traced and shifted them, are listed below. An inverting chain delivers the
 complement of the bit shifted in.
 
@@ -235,7 +235,7 @@ complement of the bit shifted in.
    * - 35
      - top
      - cfg_clk
-     - 84
+     - 85
      - in phase
 
 A full load therefore takes 4,583 scan_clk cycles.
@@ -254,7 +254,7 @@ lie on a 40 um grid centred on the core, 14 by 7 of them a rail, and are listed
 in signoff/wpq_top.sources.toml.
 
 On the bench's workload at the SS corner (0.63 V) the sign-off command gives the
-power below for release 1.2 (runs S48 and S49 on layouts C28 and T53), about
+power below for release 1.3 (runs S53 and S54 on layouts C29 and T56), about
 182 mA a rail in all. The macros count at their Liberty views plus the
 specification's figure for each (1.5 mW a register file, 3 mW an SRAM), which
 can only overstate their current.
@@ -274,13 +274,13 @@ can only overstate their current.
      - 75.79
      - 
    * - Eight line-store SRAMs
-     - 28.35
-     - Liberty 4.35, specification 24.0
+     - 28.34
+     - Liberty 4.34, specification 24.0
    * - The top's own cells
-     - 10.51
+     - 10.60
      - 
    * - The block (wpq_top)
-     - 114.65
+     - 114.74
      - 
 
 The specification's static IR-drop limit of 2.5% per rail covers the block
@@ -307,7 +307,7 @@ points is outside it. The measured drops are in the specification, Section 14:
 7.2 Pins and keep-outs
 ----------------------
 
-The die of run T53 (commit baecb16) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
+The die of run T56 (commit f81dd7c) is 535.680 x 267.840 um. Every signal pin is on M5, 0.3 um
 long, on the north or the south edge. The north edge carries the host ports,
 the register port, the scan ports and the clocks and resets of core_clk,
 cfg_clk and scan_clk, within the middle 70% of the edge. The south edge

@@ -81,6 +81,10 @@ detailed router's violations. A dash means that the stage did not produce the fi
    T52 wpq_top     e9e7515     GDS   +41.1                   0      +9.4          0        0   60,880    9,329 um2, 62.6%
    C28 wpq_channel baecb16     GDS   +43.3 / +372.5 / +272.6 0      +10.7         0        0   63,169    9,670 um2, 66.1%
    T53 wpq_top     baecb16     GDS   +41.1                   0      +9.4          0        0   60,880    9,329 um2, 62.6%
+   T54 wpq_top     d89e8f5     GDS   +31.0                   0      +19.6         0        0   \-        \-
+   T55 wpq_top     f81dd7c     GDS   +31.0                   0      +19.6         0        0   62,909    9,383 um2, 62.7%
+   C29 wpq_channel f81dd7c     GDS   +43.3 / +372.5 / +272.6 0      +10.7         0        0   63,169    9,670 um2, 66.1%
+   T56 wpq_top     f81dd7c     GDS   +31.0                   0      +19.6         0        0   62,909    9,383 um2, 62.7%
    === =========== =========== ===== ======================= ====== ============= ======== === ========= ========================
 
 Runs C7 and T9 were made from trees that were committed only after the run. C7 ran at about 09:30, and its
@@ -94,6 +98,12 @@ not in the history. 2758ff2 held the RTL of f85e8ed but for the lane-control gat
 T51 ran the route stage that 7341bef commits. e9e7515 held the RTL, flow, constraints and sign-off
 configuration of baecb16. C28 and T53 are the layouts of baecb16, rebuilt from RTL by its release run in a
 clean clone, and they give the figures of C27 and T52.
+
+T54 and T55 were made in a working build on the partition layout of release 1.2 (C28). T54 held the mended
+register port with the route stage of release 1.2; its figures file was overwritten by T55 before its
+instances and area were read, so those are left out. T55 ran the route stage of f81dd7c from the working tree
+a few minutes before that commit, with the same content. C29 and T56 are the layouts of f81dd7c, rebuilt from
+RTL by its release run in a clean clone: C29 equals C28 (same netlist and figures) and T56 equals T55.
 
 C14 is the layout of the full sign-off run S2 (flow at commit 73ca339, grid over the FIFO macros strengthened).
 Runs C1 and C2 are at MATCH_ENTRIES = 128 and C3 to C6 are the sizing runs at 64, 96, 80 and 79 entries. The top
@@ -126,4 +136,5 @@ that rest on the typical-only SRAM and register-file views are estimates.
    release-1.1.rst             C21, C22, T39 to T41, S27 to S31: power recovery, integration and release 1.1
    clock-trees-and-outline.rst C23 to C25, T42 to T49, S32 to S40: the open rows of release 1.1 closed, and its release run
    release-1.2.rst             C26 to C28, T50 to T53, S41 to S51: the port rules mended at both levels, and release 1.2
+   release-1.3.rst             C29, T54 to T56, S52 to S56: the register port after a sampled acknowledge, and release 1.3
    =========================== ============================================================
