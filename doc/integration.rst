@@ -460,33 +460,34 @@ which a view cannot model, because its arcs count from the clock pin with the
 clock's path inside folded in. The check lists these ports with their
 difference and leaves them out. At SS the views are optimistic on them by
 about the inner clock latency (147.1 ps on core_rst_n and 234.2 ps on
-mclk_rst_n of the partition, 107.2 to 397.5 ps at the top, on C28 and T53), so reset paths
+mclk_rst_n of the partition, 113.1 to 355.5 ps at the top, on C29 and T56), so reset paths
 must be timed flat, as the flat timing check does. The partition's mclk_div2
 carries 60 ps of setup uncertainty against 35 ps on mclk, which its view
 cannot carry either. The one func input that mclk_div2 captures,
 ``scan_in[8N+6]`` at the top, is therefore timed there with 25 ps less
 uncertainty than in the partition's own constraints.
 
-The checks gave the results below on layouts C28 and T53 (commit baecb16),
-the layouts of release 1.2, in a working build that holds the release run's
-layouts (``make handoff handoff-checks``, 74 checks, all passing).
+The checks gave the results below on layouts C29 and T56 (commit f81dd7c),
+the layouts of release 1.3, in the clone of its release run
+(``make handoff handoff-checks``, 74 checks, all passing).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - Check
-     - wpq_channel (C28)
-     - wpq_top (T53)
+     - wpq_channel (C29)
+     - wpq_top (T56)
    * - LEF against DEF
      - 769 pins and 843 shapes on M5 and M6 agree, M1 to M6 in use
      - 1,627 pins and 2,113 shapes on M5 and M7 agree, M1 to M7 in use
    * - Liberty, largest difference at SS, TT and FF
      - setup -0.7, -0.7, -0.5 ps, hold -0.5, -0.3, -0.2 ps
-     - setup -2.5, -1.9, -1.6 ps, hold -0.8, -0.6, -0.6 ps
+     - setup -1.9, -1.8, -1.2 ps, hold -0.8, -0.7, -0.7 ps
    * - Liberty, most optimistic difference
      - +0.2 ps (setup at SS and TT, ``rdata_data``)
-     - +0.5 ps (setup at FF, ``scan_in[18]``, and hold at SS, ``scan_in[7]``)
+     - +0.6 ps (setup at FF, ``scan_in[10]``); hold +0.5 ps at SS and TT,
+       ``scan_in[7]``
    * - Netlist
      - both proofs pass
      - both proofs pass

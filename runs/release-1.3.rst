@@ -110,6 +110,17 @@ landings (592 within the supply pins, 0.072 um tall), flat timing (setup +9.1 ps
 core_reset_sync, hold +10.7 ps at FF in func and +10.2 ps in shift), partition-ir (worst 0.89% VDD and 0.88% VSS
 at u_channel0, against 2.0%), and the unit invariants (proved by k-induction).
 
+S56 ran the top's release bars in the same clone after ``make signoff``, from 18:23:19 to 19:21:10, and compared
+its figures with S54's:
+
+.. code-block:: text
+
+   SIGNOFF PASS wpq_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+In the same clone after S56, ``make handoff handoff-checks`` gathered the hand-off views of C29 and T56 and passed
+all 74 of their own checks (exit 0, 19:21:10 to 19:23:33); the top's timing view differs from flat timing by at
+most -1.9 ps at SS, and by +0.6 ps on its most optimistic side.
+
 Before and after
 ----------------
 
@@ -169,3 +180,7 @@ Open and unchecked
 - The bench's own-host register accesses are checked against Interface, Section 3 at the port, in RTL
   simulation; the port's behaviour at a reset that falls within a cfg_clk edge's setup window is that of any
   asynchronous assertion and is not simulated.
+- CI: ``.ci/run`` with an empty HOME on a clean clone of 22532d5 (the release documents, after f81dd7c and its
+  record) passed 15 of 15 checks from 19:17:30 to 19:52:33 UTC (2,103 s) on the same machine; S56 and the hand-off checks ran
+  beside its first six minutes.
+- S52, the working sign-off of T55, failed only ``levels``, as above; it is not a release run.

@@ -72,7 +72,7 @@ bench (`tests/wpq_deep_queue_tb.sv`) and the port-rule bench (`tests/wpq_port_ru
 160 entries); coverage and mutants; constraints for both modes; the flow of both levels from RTL to GDS with scan,
 clock trees, hold repair, routing, fill, an extraction per corner and views per corner; the sign-off of both
 levels; the top's static IR drop and DRC; the clock-tree split between the levels, the scan_clk spreads and the
-top's utilization; equivalence of both levels in CI; the hand-off views of both levels with an own check of each;
+top's utilization; equivalence of both levels in CI; the hand-off views of both levels with an own check of each (74 checks on C29 and T56);
 the hold-buffer and clock report; the integration notes; the project's own checks,
 each seen to fail on a bad input, with the unit invariants that make the surviving mutants and release 1.0's
 mutant 14 equivalent.
@@ -111,7 +111,10 @@ From a fresh clone of f81dd7c with no `build/` folder, `make signoff SIGNOFF_FLA
 18:23:19 UTC on 15 cores: it rebuilt both levels from RTL to GDS (C29, T56), ran the sign-off command at the
 partition (S53, SIGNOFF PASS, 27 passed) and at the top (S54, SIGNOFF PASS, 29 passed), writing their figures to
 [runs/signoff.csv](runs/signoff.csv), and then the own checks, which all passed (`checks: 3 passed, 0 failed`).
-The partition's release bars, run in the same clone beside S54, passed (S55, 28 passed, 17:33:16 to 18:09:49).
+The partition's release bars, run in the same clone beside S54, passed (S55, 28 passed, 17:33:16 to 18:09:49), and
+the top's, run after `make signoff` from 18:23:19 to 19:21:10, passed (S56, 30 passed). In the same clone, `make
+handoff handoff-checks` then passed its 74 checks of the hand-off views of both levels. A CI dry run (`.ci/run`
+on a clean clone of 22532d5, the documents' commit before this sentence) passed 15 of 15 in 2,103 s.
 
 ## Building and testing
 
@@ -125,8 +128,8 @@ constraints, macros, supplies, unrouted nets and router violations, the early co
 placed layouts, the floorplan and scan check, and the equivalence checks of both levels (synthesized netlist
 against RTL, routed netlist against synthesized netlist), with the self-tests of the gate, the floorplan
 check and the equivalence checks. The function checks run in the background beside the rest, with four cores
-each. A clean clone of commit 8c71189 took 38 minutes (2,308 s, 15 of 15 passing) on 15 cores that a sign-off
-run and layout runs shared at the same time. Other targets:
+each. A clean clone of commit 22532d5 took 35 minutes (2,103 s, 15 of 15 passing) on 15 cores, which the top's
+release bars and the hand-off checks shared for its first six minutes. Other targets:
 
 | Target | Result |
 |---|---|
