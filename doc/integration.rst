@@ -98,7 +98,9 @@ behind it is in reset.
 
 The resets may be released in this order after power-up:
 
-1. Start core_clk, mclk0 to mclk3 and cfg_clk with every reset asserted.
+1. Start core_clk, mclk0 to mclk3 and cfg_clk with every reset asserted, and
+   hold reg_req at 0 until a cfg_clk edge has sampled it there (Interface,
+   Section 3.2).
 2. Release mclk0_rst_n to mclk3_rst_n, each with the reset of its PHY.
 3. Release core_rst_n and cfg_rst_n.
 4. Program the registers (Section 8), then start traffic.

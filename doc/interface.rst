@@ -413,7 +413,11 @@ cycles of the edge at which reg_req is first sampled 0.
 3.2 Resets
 ----------
 
-While cfg_rst_n is 0, reg_ack is 0 and reg_req is ignored. An access in
+After power-up and after scan shift, a cfg_clk edge must sample reg_req at 0,
+with reg_ack at 0, before the host first raises reg_req; a request raised
+before such an edge may never be acknowledged. While cfg_rst_n is 0, reg_ack is
+0 and reg_req is ignored, so a host that holds reg_req at 0 through the
+power-up reset, with cfg_clk running, meets the first rule. An access in
 progress when cfg_rst_n falls may or may not take effect, and it is not
 acknowledged, so the host repeats it. A SPARE_NEXT write that cfg_rst_n cut is
 repeated only if CHANNEL_STATUS bit 0 reads 0 or SPARE_NEXT reads below the

@@ -297,10 +297,12 @@ A reset of cfg_rst_n alone resets the register port handshake on the cfg_clk
 side and nothing else. The registers keep their values. After the reset the port
 waits until a pending acknowledge from the core side has cleared before it
 accepts a request. The port's record that a cfg_clk edge has sampled reg_ack at
-1 is not reset by cfg_rst_n: it clears at the first edge that samples reg_req
-at 0, and until then the port takes no request, so a request that the host
-holds through either reset after its acknowledge is not taken again
-(Interface, Section 3.2).
+1 has no reset: it clears at the first edge that samples reg_req at 0, and
+until then the port takes no request, so a request that the host holds through
+either reset after its acknowledge is not taken again (Interface, Section 3.2).
+After power-up and after scan shift the record may hold 1 until such an edge,
+which is why the interface specification, Section 3.2, asks the host for one
+before its first request.
 
 4 Interfaces
 ============
