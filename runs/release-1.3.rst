@@ -163,10 +163,47 @@ Mutants 90 and 105 are those of the specification, Section 17.4, that the unit i
 (``make invariants``, part of the own checks, passed in the clone); 18 of 20 is above the 70% bar.
 
 
+Limit on the host at power-up
+-----------------------------
+
+After the release, a host that raised reg_req before the first cfg_clk edge after power-up, held it through the
+power-up reset and waited for reg_ack as Interface, Section 3.1 says, was not acknowledged in about half of the
+power-ups and never in the four-state simulator, at 79 and at 160 entries. acknowledge_seen powers up with any
+value, keeps it while every edge samples reg_req at 1, and IDLE takes no request while it is 1; scan shift loads
+it through chain 35 with any value in the same way.
+
+The flop has no reset so that a request held after a sampled reg_ack is not taken again across a core reset, a cfg
+reset or both (Interface, Section 3.2). A power-up looks to the port like a reset of both sides that falls while
+such a request is held, since every flop that could tell them apart powers up with any value and the block has no
+power-on reset. Clearing the flop in a reset of both sides would break that rule, and a power-on reset would be a
+new port, so the design is unchanged and the documents limit the host instead: after power-up and after scan
+shift a cfg_clk edge must sample reg_req at 0, with reg_ack at 0, before the host first raises reg_req (Interface,
+Section 3.2, first sentence). The power-up order of the integration notes (Section 3, step 1) holds reg_req at 0
+until such an edge, and the specification's reset section says why the port needs it.
+
+A probe of wpq_reg_port alone in the four-state simulator, with its two reset synchronizers, a core side that
+acknowledges the synchronized request, cfg_clk at 100 MHz and cfg_rst_n released 240 ns after power-up (a scratch
+bench, not kept in the tree), gave:
+
+.. code-block:: text
+
+   host (reg_req), acknowledge_seen at power-up       first edge with reg_ack 1 (edge 1 samples cfg_rst_n at 1)
+   1 from power-up, X                                  none in 400 edges
+   1 from power-up, 1                                  none in 400 edges
+   1 from power-up, 0                                  10, reg_rdata 57500100
+   0 while cfg_rst_n is 0, 1 from its release; X,0,1  10, reg_rdata 57500100
+
+The project's benches drive reg_req at 0 in the power-up reset, so they meet the limit; no layout, sign-off or
+bench run was made for this change, and the figures of this record stand.
+
 Open and unchecked
 ------------------
 
 - Nothing is left in signoff/pending.
+- After power-up and after scan shift the register port takes a request only once a cfg_clk edge has sampled
+  reg_req at 0, with reg_ack at 0 (Interface, Section 3.2): a limit on the host, since the port cannot tell a
+  power-up from a reset of both sides. No bench runs a host that breaks it, since the port's behaviour then is
+  the fault described above.
 - Thin margins: flat setup is +9.1 ps at SS, on u_channel3's core_rst_n recovery path; the top's core_clk skew and
   scan_clk spread are 57.0 ps of 60; the partition's static drop is 0.434% of 0.5% at one clock cell.
 - The top's registers alone spread over 48.1 ps of core_clk on T56 (the flow's final clock figures), so no tap
