@@ -21,8 +21,8 @@ this scale. The routed partition, with its four FIFO register files on the south
 `make signoff` gives SIGNOFF PASS for the partition `wpq_channel` (run S53) and for the top `wpq_top` (run S54),
 and every own check passes; the release bars (`--release`) give SIGNOFF PASS at the partition (S55) and at the
 top (S56). The pending list is empty. No ECO or metal change is used, and the tree holds no ECO script. The
-documents after f81dd7c add one limit on the host, at power-up and after scan shift (Interface, Section 3.2); the
-design and every figure below are those of f81dd7c.
+documents after f81dd7c add one limit on the host at power-up and after scan shift (Interface, Section 3.2), which
+[Closed and open](#closed-and-open) explains; the design and every figure below are those of f81dd7c.
 
 ## Targets and measured results
 
@@ -81,15 +81,15 @@ mutant 14 equivalent.
 
 Open: nothing in [signoff/pending](signoff/pending). Weaknesses found and not mended, each in
 [runs/release-1.3.rst](runs/release-1.3.rst): after power-up and after scan shift the register port takes a request
-only once a cfg_clk edge has sampled reg_req at 0 (Interface, Section 3.2), because its record of a sampled reg_ack
-has no reset and the block has no power-on reset that could tell a power-up from a reset of both sides; the top's
-core_clk registers alone spread over 48.1 ps on T56, so the route stage's 54 ps skew aim for the SRAM tap buffer was
-not met and the least skew, 57.0 ps, was taken; the top's global route ends with soft overflow (13,206 tracks on
-12,528 edges, none short of tracks), which the detailed router clears; the partition's mclk_div2 register files are
-clocked 12 to 19 ps after their registers' mean, because their gates stay one stage above the leaves; the route
-stage judges a trim buffer at a partition pin by a predicted gain, which the extracted wires moved by 2 ps on T51;
-and the main bench's twelve runs took 62 to 65 s in S53 and S54 against the 40 s that the command notes, with the
-port-rule bench adding more.
+only once a cfg_clk edge has sampled reg_req at 0, with reg_ack at 0 (Interface, Section 3.2, and the power-up order
+of the integration notes, Section 3), because its record of a sampled reg_ack has no reset and the block has no
+power-on reset that could tell a power-up from a reset of both sides; the top's core_clk registers alone spread over
+48.1 ps on T56, so the route stage's 54 ps skew aim for the SRAM tap buffer was not met and the least skew, 57.0 ps,
+was taken; the top's global route ends with soft overflow (13,206 tracks on 12,528 edges, none short of tracks),
+which the detailed router clears; the partition's mclk_div2 register files are clocked 12 to 19 ps after their
+registers' mean, because their gates stay one stage above the leaves; the route stage judges a trim buffer at a
+partition pin by a predicted gain, which the extracted wires moved by 2 ps on T51; and the main bench's twelve runs
+took 62 to 65 s in S53 and S54 against the 40 s that the command notes, with the port-rule bench adding more.
 
 Thin margins that a later change can move: flat setup (+9.1 ps, on u_channel3's core_rst_n recovery path), the
 top's core_clk skew and scan_clk spread (57.0 ps of 60), the partition's static drop (0.434% of 0.5%, at a clock
@@ -110,11 +110,7 @@ clone carries no tags, so the commits are named here.
 In release 1.3 the register port takes no request after the host has sampled reg_ack at 1 until it has sampled
 reg_req at 0, whether a core or a cfg reset falls in between (Interface, Section 3.2). The port-rule bench's run
 reg_ack_held_across_reset checks it, at 79 and at 160 entries; both sign-off configurations list the bench.
-The partition's RTL, flow and layout are those of release 1.2. The port's record of a sampled reg_ack has no reset,
-so that it holds through either reset or both, and after power-up or scan shift it may therefore hold 1 until a
-cfg_clk edge samples reg_req at 0. The documents after the release state this as a limit on the host: a cfg_clk
-edge must sample reg_req at 0, with reg_ack at 0, before the host first raises it (Interface, Section 3.2), and the
-integration notes' power-up order holds reg_req at 0 until then (Section 3, step 1). The design is unchanged.
+The partition's RTL, flow and layout are those of release 1.2.
 
 From a fresh clone of f81dd7c with no `build/` folder, `make signoff SIGNOFF_FLAGS=--record` ran from 16:22:38 to
 18:23:19 UTC on 15 cores: it rebuilt both levels from RTL to GDS (C29, T56), ran the sign-off command at the
