@@ -119,7 +119,8 @@ partition (S53, SIGNOFF PASS, 27 passed) and at the top (S54, SIGNOFF PASS, 29 p
 The partition's release bars, run in the same clone beside S54, passed (S55, 28 passed, 17:33:16 to 18:09:49), and
 the top's, run after `make signoff` from 18:23:19 to 19:21:10, passed (S56, 30 passed). In the same clone, `make
 handoff handoff-checks` then passed its 74 checks of the hand-off views of both levels. A CI dry run (`.ci/run`
-on a clean clone of 22532d5, the documents' commit before this sentence) passed 15 of 15 in 2,103 s.
+on a clean clone of 22532d5, the release documents) passed 15 of 15 in 2,103 s, and one of a2a44a6, which adds the
+host's power-up limit to the documents, passed 15 of 15 in 2,015 s.
 
 ## Building and testing
 
@@ -133,8 +134,8 @@ constraints, macros, supplies, unrouted nets and router violations, the early co
 placed layouts, the floorplan and scan check, and the equivalence checks of both levels (synthesized netlist
 against RTL, routed netlist against synthesized netlist), with the self-tests of the gate, the floorplan
 check and the equivalence checks. The function checks run in the background beside the rest, with four cores
-each. A clean clone of commit 22532d5 took 35 minutes (2,103 s, 15 of 15 passing) on 15 cores, which the top's
-release bars and the hand-off checks shared for its first six minutes. Other targets:
+each. A clean clone of commit a2a44a6 took 34 minutes (2,015 s, 15 of 15 passing) on 15 cores, with an empty
+environment and HOME, alone on the machine. Other targets:
 
 | Target | Result |
 |---|---|
