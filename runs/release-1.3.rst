@@ -219,7 +219,7 @@ Open and unchecked
   asynchronous assertion and is not simulated.
 - CI: ``.ci/run`` with an empty HOME on a clean clone of 22532d5 (the release documents, after f81dd7c and its
   record) passed 15 of 15 checks from 19:17:30 to 19:52:33 UTC (2,103 s) on the same machine; S56 and the hand-off checks ran
-  beside its first six minutes. On a clean clone of a2a44a6 (the power-up limit in the documents), with an
-  empty environment and HOME, it passed 15 of 15 from 21:49:30 to 22:23:05 UTC on 24 December (2,015 s), alone on
+  beside its first six minutes. On a clean clone of a2a44a6 (the power-up limit in the documents), with only PATH
+  in its environment and an empty HOME, it passed 15 of 15 from 21:49:30 to 22:23:05 UTC on 24 December (2,015 s), alone on
   the machine.
 - S52, the working sign-off of T55, failed only ``levels``, as above; it is not a release run.

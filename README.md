@@ -134,8 +134,8 @@ constraints, macros, supplies, unrouted nets and router violations, the early co
 placed layouts, the floorplan and scan check, and the equivalence checks of both levels (synthesized netlist
 against RTL, routed netlist against synthesized netlist), with the self-tests of the gate, the floorplan
 check and the equivalence checks. The function checks run in the background beside the rest, with four cores
-each. A clean clone of commit a2a44a6 took 34 minutes (2,015 s, 15 of 15 passing) on 15 cores, with an empty
-environment and HOME, alone on the machine. Other targets:
+each. A clean clone of commit a2a44a6 took 34 minutes (2,015 s, 15 of 15 passing) on 15 cores, with only PATH
+in its environment and an empty HOME, alone on the machine. Other targets:
 
 | Target | Result |
 |---|---|
